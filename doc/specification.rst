@@ -1,0 +1,888 @@
+=========================
+Opaleye-SVR specification
+=========================
+
+Opaleye-SVR is the Stokes vector receiver and overlap-save framer of one wavelength in a
+self-coherent optical receiver DSP. A carrier rides one polarization and the complex signal rides
+the other. The block takes 16 Stokes samples in each cycle of a 1.000 GHz sample clock, rotates
+every sample into an 8-bit I and Q field with a tracked 2x3 matrix, and writes the fields into a
+ring of 4,096 fields held in 16 SRAMs. Blocks of 256 samples, overlapping by 64, leave on the north
+edge as four half-rate beats of 64 samples, one block every 12 sample cycles. The kit is ASAP7. The
+requirements are those of "Statement of work: Opaleye-SVR". Ports and registers are specified in
+*Opaleye-SVR interface*.
+
+Four lane partitions each take four samples per cycle. A lane registers its samples at its south
+edge, multiplies S1 to S3 by six coefficients, rounds the results to fields and registers them at
+its north edge. The lane also sums S0 to S3 over each quarter-rate window. The tracker in the top
+adds the four lanes' sums, turns its rotation a small step against the sign of the two off-axis
+components, estimates the carrier power and broadcasts six new coefficients to all lanes. The
+framer writes the lanes' fields into the SRAMs and reads overlapping blocks out at half rate. An
+AHB-Lite register bank on the fabric clock holds the configuration, which crosses into the sample
+domain by a handshake.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 10 50
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Contents
+   * - lane partition
+     - ``svr_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 24,000 each
+     - ``svr_lane_sums``, ``svr_lane_rotate`` (input registers, coefficient registers, 24
+       multipliers with rounding, field registers) and ``svr_lane_clocks`` (its /4 divider)
+   * - top
+     - ``svr_top``
+     - one
+     - 18,000 own
+     - ``svr_tracker`` (``u_tracker``), ``svr_framer`` (``u_framer`` with ``u_sram0`` to
+       ``u_sram15``), ``svr_clocks`` (``u_clocks``), ``svr_regbank`` (``u_regbank``) and the four
+       lanes as hard macros
+
+Library cells appear only inside wrappers: ``svr_sram_64x64`` (macro ``fakeregfile_64x64`` as
+``u_macro``), ``svr_clock_gate`` (ICGx1_ASAP7_75t_R), ``svr_clock_mux``, ``svr_sync`` (two flops)
+and ``svr_reset_sync`` (two non-scan flops). Cell instances inside wrappers are named ``u_cell``,
+``u_stage1`` and ``u_stage2``.
+
+The sizing parameter is ``COEF_WIDTH`` (W below). It is set once in package ``svr_pkg`` to 12 and is
+never overridden at instantiation. Every unit must work for W from 10 to 14.
+
+
+Formats
+=======
+
+All signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Format
+   * - sample (32 bits)
+     - S0 in [7:0] unsigned, S1 in [15:8], S2 in [23:16] and S3 in [31:24] signed
+   * - lane ``stokes_data[127:0]``
+     - sample s (0 to 3) in [32s+31:32s]
+   * - top ``stokes_data[511:0]``
+     - lane k takes [128k+127:128k] and ``stokes_valid[k]``. Sample s of lane k is sample 4k+s of
+       the cycle.
+   * - field (16 bits)
+     - I in [7:0], Q in [15:8], both signed
+   * - lane ``field_data[63:0]``
+     - field of the lane's sample s in [16s+15:16s]
+   * - coefficient (W bits)
+     - signed, real value c / 2^(W-2), so the range is -2.0 to just below 2.0
+   * - ``coef_data[6W-1:0]``
+     - coefficient i (0 to 5) in [Wi+W-1:Wi]. c0 to c2 form I, c3 to c5 form Q.
+
+
+Lane datapath
+=============
+
+The lane datapath runs on ``clk_sample``. For samples at the lane port in port cycle c, the
+registers load at these edges (edge n is a rising edge of ``clk_sample``, and a value at an input in
+cycle c is captured at edge c+1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register
+   * - c+1
+     - input register at the south edge (128 bits and valid), loaded only when out of reset
+   * - c+2
+     - multiplier stage 1, products or partial products, using the coefficient register at the
+       multipliers
+   * - c+3
+     - multiplier stage 2, sum of the three products at full precision
+   * - c+4
+     - round and saturate, field register at the north edge (``field_data``, ``field_valid``)
+
+``field_valid`` after edge c+4 equals ``stokes_valid`` of port cycle c, and is 0 for cycles not
+accepted because of reset. Fields are computed whatever the valid, which only qualifies them.
+
+For each sample, with >>> an arithmetic (floor) shift and sat8 a clamp to [-128, 127]::
+
+   P_I = c0*S1 + c1*S2 + c2*S3          P_Q = c3*S1 + c4*S2 + c5*S3     (full precision)
+   I   = sat8((P_I + 2^(W-3)) >>> (W-2))
+   Q   = sat8((P_Q + 2^(W-3)) >>> (W-2))
+
+The lane coefficient register loads ``coef_data`` at every sample edge (edge n takes the port value
+of cycle n-1). The coefficient register at the multipliers copies it at the next edge and may be
+replicated per sample slot. Samples at the port in cycle c are multiplied with the value that the
+coefficient register at the multipliers holds after edge c+1. The lane's two coefficient registers
+reset to 0, and the tracker coefficient register resets to the unity rows (see `Tracker`_). Port
+cycle 12, the first accepted after a reset, is therefore multiplied with 0, and the following cycles
+with the unity rows until the tracker output changes.
+
+
+Stokes sums and windows
+=======================
+
+Each lane adds S0, S1, S2 and S3 over its 16 samples of a window, which is four port cycles
+[4j, 4j+3] in the edge numbering of `Resets`_. Samples are added whatever their valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edges
+     - Register
+   * - 4j+1 to 4j+4
+     - input register
+   * - 4j+2 to 4j+5
+     - four-sample sum register, one sum of each component per cycle
+   * - 4j+3
+     - accumulator loads
+   * - 4j+4 to 4j+6
+     - accumulator adds
+   * - 4j+7
+     - sum register on the lane quarter-rate clock (``sum_s0`` to ``sum_s3``, ``sum_full``)
+
+``sum_s0[11:0]`` is unsigned (0 to 4,080) and ``sum_s1`` to ``sum_s3`` are signed (-2,048 to
+2,032). All four wrap modulo 2^12. ``sum_full`` is 1 when all four cycles of the window had
+``stokes_valid`` = 1 and the lane's divider did not hold during the window.
+
+A realignment that holds the lane's divider makes its window longer than four cycles. The window
+then contains every sample between two lane quarter edges, is summed like any other and is marked
+not full, because its sums can wrap. The tracker skips a window that is not full.
+
+
+Tracker
+=======
+
+The tracker runs on the top quarter-rate clock and is bit exact. All integers are two's complement,
+>>> is an arithmetic shift right (floor), and intermediate values keep full precision unless a
+shift or a saturation is stated. Its state is a rotation quaternion q = (w, x, y, z), four 16-bit
+signed values in Q1.14 (1.0 = 16384, reset value (16384, 0, 0, 0)), and the carrier power P (reset
+value 0). The tracker coefficient register resets to the unity rows (0, 2^(W-2), 0, 0, 0, 2^(W-2)),
+and every other tracker register to 0. Each stage loads at the next top quarter edge after the one
+before it.
+
+Stage 0, input
+--------------
+
+The tracker input register takes the four lanes' ``sum_s0`` to ``sum_s3`` and ``sum_full`` one
+quarter edge after the lanes' sum registers load.
+
+Stage 1, totals
+---------------
+
+::
+
+   T0 = sum of the four sum_s0          14 bits unsigned
+   Tn = sum of the four sum_sn          14 bits signed, n = 1, 2, 3
+   window_ok = AND of the four sum_full AND TRACK_EN
+
+Stage 2, rotation and update
+----------------------------
+
+With ab = (a * b) >>> 13 for each pair needed (that is 2ab in Q1.14), the rotation matrix of q is::
+
+   r11 = 16384 - (yy + zz)   r12 = xy - wz             r13 = xz + wy
+   r21 = xy + wz             r22 = 16384 - (xx + zz)   r23 = yz - wx
+   r31 = xz - wy             r32 = yz + wx             r33 = 16384 - (xx + yy)
+
+The mean Stokes vector is rotated and the off-axis signs taken::
+
+   a_i = r_i1*T1 + r_i2*T2 + r_i3*T3       (i = 1, 2, 3, full precision)
+   m1  = a_1 >>> 14
+   s2  = sign(a_2)   s3 = sign(a_3)        (-1, 0 or +1, and 0 only for exactly 0)
+
+The step is d(v) = v >>> k with k = 6 + STEP (``CONTROL.STEP``, 0 to 7). Each unit of STEP halves
+the step. The rotation is turned against the two signs::
+
+   w' = w - s3*d(y) + s2*d(z)
+   x' = x + s3*d(z) + s2*d(y)
+   y' = y + s3*d(w) - s2*d(x)
+   z' = z - s2*d(w) - s3*d(x)
+
+Repeated sign steps would let the norm of q grow, so every update is renormalized by one Newton
+step towards unit length, computed from the old q::
+
+   n = (w*w + x*x + y*y + z*z) >>> 14
+   f = (49152 - n) >>> 1
+   q_new = ((w'*f) >>> 14, (x'*f) >>> 14, (y'*f) >>> 14, (z'*f) >>> 14)
+
+Each component of q_new saturates to [-32768, 32767], which is never reached in practice. The
+carrier power is Pc = (T0 + m1) >>> 1, which is signed and may be negative. When ``window_ok`` is 1,
+q takes q_new and P takes Pc. Otherwise both hold. The recurrence from q through the rotated mean,
+the signs and the step back to q closes within one quarter cycle (4 ns).
+
+Stage 3, coefficients
+---------------------
+
+Stage 3 loads the tracker coefficient register from the q and P registers. Rows 2 and 3 of R(q) are
+formed by the formulas above. The carrier power gets a floor before the inverse square root, to
+avoid dividing the fields by a tiny or negative power after a poor window::
+
+   FLOORE = max(FLOOR, 16)                 (FLOOR.FLOOR)
+   p      = max(P, FLOORE)
+
+Because renormalization keeps the norm of q near 1, Pc stays below 15,300, so p fits 15 bits.
+
+The inverse square root uses a table of 240 entries for m = 16 to 255, ISQ[m] = isqrt(floor(2^34 /
+m)), where isqrt is the integer square root rounded down. The entries run from 32,768 (m = 16) down
+to 8,208 (m = 255), and ISQ[64] = 16,384::
+
+   e   = 0 if p < 256, else the smallest e with (p >> 2e) < 256
+   m   = p >> 2e                           (16 to 255)
+   isq = ISQ[m] >> e                       (Q2.14 of 8/sqrt(p))
+   h   = isq * GAIN                        (GAIN.GAIN, real gain GAIN/16)
+   c_j = sat_W((r * h + 2^(33-W)) >>> (34-W))
+
+for r = r21, r22, r23, r31, r32, r33 giving c0 to c5. sat_W clamps to [-2^(W-1), 2^(W-1)-1]. From q
+and P at their reset values and the configuration at its reset values, stage 3 computes the unity
+rows (0, 2^(W-2), 0, 0, 0, 2^(W-2)), for which I = S2 and Q = S3. The tracker coefficient register
+drives ``coef_data`` of all four lanes and holds each value for one quarter cycle.
+
+
+Rotation loop latency
+=====================
+
+The loop is counted from the port. It starts when the window's first samples are at the lane input
+port (port cycle 0 of the window) and ends at the edge at which the updated coefficient enters the
+coefficient register at that lane's multipliers. For window j, add 4j to every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Clock
+     - Step
+   * - 1
+     - lane sample
+     - window's first samples in the input register
+   * - 4
+     - lane sample
+     - window's last samples in the input register
+   * - 5
+     - lane sample
+     - their four-sample sum
+   * - 6
+     - lane sample
+     - window total complete in the accumulator
+   * - 7
+     - lane quarter
+     - lane sum register
+   * - 11
+     - top quarter
+     - tracker input register (stage 0)
+   * - 15
+     - top quarter
+     - totals and ``window_ok`` (stage 1)
+   * - 19
+     - top quarter
+     - rotation, signs, step, q and P (stage 2)
+   * - 23
+     - top quarter
+     - scaled rows, tracker coefficient register (stage 3)
+   * - 24
+     - lane sample
+     - lane coefficient register, one sample period across the hierarchy
+   * - 25
+     - lane sample
+     - coefficient register at the multipliers
+
+The loop latency is 25 sample cycles against the specification's limit of 28. Samples at the port
+in cycle 24 of the window are the first to use the new coefficients. The loop gain is set for this
+latency, so no stage may be added or removed. The window phase puts the lane quarter edge one
+sample cycle after the window total is complete. The table holds for every window that no
+realignment holds.
+
+
+Framer
+======
+
+Writing
+-------
+
+The framer input register takes every lane's ``field_data`` and ``field_valid`` at every sample edge
+(edge c+5 for port cycle c), and the SRAMs are written at the following edge. The write counter t is
+0 in the first framer-input cycle after the datapath reset in which all four ``field_valid`` are 1.
+From then on t counts every cycle, valid or not, until the next datapath reset. Nothing is written
+before t starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Rule
+   * - word
+     - w = 4t + k, the four fields of lane k in cycle t (samples 4w to 4w+3)
+   * - SRAM
+     - w mod 16 = 4(t mod 4) + k
+   * - address
+     - (w >> 4) mod 64 = (t >> 2) mod 64
+
+Lane k therefore writes only SRAMs k, k+4, k+8 and k+12, one of them per cycle, and all four lanes
+write the same address in a cycle. No write-data multiplexer is needed.
+
+Blocks and beats
+----------------
+
+Block b holds samples 192b to 192b+255, which are words 48b to 48b+63, written in cycles t = 12b to
+12b+15. Beat j (0 to 3) reads address (3b+j) mod 64 from all 16 SRAMs. SRAM i gives samples
+192b+64j+4i to 192b+64j+4i+3, so ``blk_data[64i+63:64i]`` is SRAM i's read data and
+``blk_data[16n+15:16n]`` is the field of sample 192b+64j+n. Beat 3 of block b and beat 0 of block
+b+1 read the same address, which is the overlap of 64 samples.
+
+A block is valid when all four ``field_valid`` were 1 in each of its 16 cycles. An invalid block is
+still read and sent, with ``blk_valid`` and ``blk_start`` at 0 on all its beats.
+
+Reading
+-------
+
+The reader runs on the half-rate clock. A half-rate register takes the sample-domain flag that
+marks a block's last word as written. The reader starts block b at the first half-rate edge at which
+the block is ready and at least one idle half-rate cycle has followed the previous block's last
+beat. The lag is a fixed number of half-rate edges, counted from the sample edge that writes the
+block's last word to the half-rate edge that puts beat 0 on ``blk_data``. Its value is fixed by the
+RTL.
+
+The four beats leave on consecutive half-rate cycles. Blocks are ready every 12 sample cycles, so in
+steady state two idle half-rate cycles follow each block and one block leaves every 6 half-rate
+cycles. ``blk_valid`` is 1 on the four beats of a valid block and ``blk_start`` on its beat 0.
+Outside beats both are 0 and ``blk_data`` holds its last value.
+
+A realignment that holds the half-rate divider lengthens one half-rate cycle by one sample cycle and
+moves the half-rate edges by one sample cycle against the writes. Where the next block is then
+ready early, the reader leaves a single idle cycle before it, once, so the lag in half-rate edges
+never grows. No block is lost or repeated.
+
+Address 3b, the first of block b, is written again in cycle t = 12b+256, 241 sample cycles after the
+block's last word and long after its last beat is read. A read and a write therefore never meet on
+one address.
+
+
+Memories and clock gating
+=========================
+
+The 16 macros are ``fakeregfile_64x64`` (8.36 x 28 um, pins on M4 along one long edge), each behind
+``svr_sram_64x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``wclk``
+     - in
+     - ``clk_sample`` through a clock gate, enabled in the SRAM's write cycle (one in four, only
+       while t runs)
+   * - ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]``
+     - in
+     - write on the rising edge of ``wclk`` when ``wen_in`` is 1
+   * - ``wmask_in[63:0]``
+     - in
+     - tied high by one tie cell per macro
+   * - ``rclk``
+     - in
+     - half-rate clock through a clock gate, enabled for the four read beats of each block
+   * - ``ren_in``, ``raddr_in[5:0]``
+     - in
+     - read on the rising edge of ``rclk`` when ``ren_in`` is 1
+   * - ``rdata_out[63:0]``
+     - out
+     - registered inside the macro, valid 218 ps after the ``rclk`` edge and held until the next
+       enabled ``rclk`` edge
+
+A write stores ``(wdata & wmask) | (mem & ~wmask)`` at ``waddr_in``. The macro's Liberty charges
+1.345 pJ on every edge of ``wclk`` and ``rclk``, rising and falling. Free-running at 1 GHz and 500
+MHz, the two clock pins would draw 4.0 mW per macro. Gated, a macro draws about 2.1 mW with data and
+leakage, close to the 2 mW per SRAM that the IR-drop analysis takes. The clock gates are
+``svr_clock_gate`` instances whose test enable lets the shift clock pass in test mode.
+
+The kit's simulation model of the macro has the wrong ports, so the testbench uses the project's
+own model under the macro's name. The macro has a typical timing view only. Timing through it
+carries a 10% derate, and every figure that rests on it is an estimate.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 12 30
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk_sample``
+     - port ``clk_sample``
+     - 1.000 ns
+     - reference
+   * - ``clk_half``
+     - /2 in ``svr_clocks``
+     - 2.000 ns
+     - synchronous
+   * - ``clk_quarter``
+     - /4 in ``svr_clocks``, and /4 in each lane's ``svr_lane_clocks``
+     - 4.000 ns
+     - synchronous
+   * - ``clk_half_out``
+     - generated on output port ``blk_clk`` from ``clk_half``
+     - 2.000 ns
+     - forwarded
+   * - ``clk_fabric``
+     - port ``clk_fabric``
+     - 2.500 ns
+     - asynchronous to all others
+   * - ``clk_scan``
+     - port ``clk_scan`` at the top, the lane's ``clk_sample`` port in the lane
+     - 10.000 ns
+     - shift mode only
+
+Both levels have two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are
+1, and every clock root is switched to ``clk_scan`` by ``svr_clock_mux``, bypassing the dividers.
+The top has four such muxes (sample, half-rate, quarter-rate and fabric roots). The lanes' clock
+port is driven by the top's muxed sample clock, so it carries ``clk_scan`` in shift mode, and each
+lane's quarter-rate root selects that port in test mode. ``blk_clk`` is the half-rate root after its
+mux, through an output buffer.
+
+Dividers
+--------
+
+There are six dividers: the top's /2 (``clk_half``) and /4 (``clk_quarter``), and one /4 in each
+lane. Each is a counter of scan flops with synchronous control, clocked by ``clk_sample``. Its clock
+is the counter's MSB through a cell, and the generated clock is defined on that cell's output, never
+on the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 20 30 16
+
+   * - Divider
+     - Count
+     - Clock
+     - Rising edge
+     - Divider reset
+     - v0
+   * - /4
+     - 0 to 3
+     - count[1]
+     - count 1 to 2
+     - count forced to 3 (clock high)
+     - 0
+   * - /2
+     - 0, 1
+     - count
+     - count 0 to 1
+     - count forced to 0 (clock low)
+     - 1
+
+If edge r is the first edge at which a divider sees its reset low, its count after edge r+i is
+(v0 + i) mod D, where D is 4 or 2. The half-rate clock then rises at r, r+2, r+4 and so on, and the
+quarter-rate clock at r+2, r+6 and so on. Every quarter edge is also a half edge.
+
+Forcing a /4 to 3 can shorten one quarter cycle at reset entry (count 3, then 0, then forced to 3).
+That edge comes one sample edge after the datapath registers have taken their reset value (see
+`Resets`_), so only registers in reset see it. The half-rate clock is never shortened.
+
+Realignment
+-----------
+
+A realignment is a pulse on ``phase_align`` that is high for one cycle and seen by the divider's
+control before edge n+1. The divider must end in the phase it would have if a divider reset had been
+released at edge n+1 (count (v0 + i) mod D after edge n+1+i), and it gets there by holding instead
+of forcing. With c its count before edge n+1, it holds the count for h = (c + 1 - v0) mod D edges
+(n+1 to n+h) and counts again from edge n+h+1. A divider already in phase has h = 0. Holding
+lengthens a divided cycle by up to three sample cycles (/4) or one (/2) and never shortens one, so
+no path in a divided domain loses time.
+
+``phase_align`` high for two or more consecutive cycles at the divider is a divider reset, and a
+single high cycle is a realignment. The first cycle of a divider reset is therefore handled as a
+realignment, which is harmless. The top's two dividers and the four lane dividers see the pulse at
+the same depth (two registers), so all six realign to the same phase.
+
+Phase check
+-----------
+
+Each lane drives ``quarter_phase``, a register loaded with (next count == 3), so it is 1 in exactly
+the cycles in which the lane's /4 count is 3. The top registers it and compares it with its own /4
+phase delayed to the same depth. Outside the divider reset and the 8 sample cycles after a
+realignment pulse, a difference sets ``STATUS.PHASE_MISMATCH``. The bit stays set until a
+realignment or a datapath reset clears it.
+
+Crossings
+---------
+
+``clk_fabric`` is asynchronous to the sample clock and its divided clocks. Only these signals cross:
+
+* ``rst_sample_n`` into ``svr_reset_sync``, synchronized on both edges by two flops without
+  asynchronous clear, which are the only non-scan flops of the design
+* the configuration transfer (holding register, ``req`` and ``ack``) described in `Register bank`_
+* ``PHASE_MISMATCH`` and the datapath reset state (``STATUS.DP_RESET``) into the fabric domain as
+  levels through ``svr_sync``
+
+No path from ``clk_fabric`` reaches a half-rate or quarter-rate register directly. Every crossing
+and asynchronous input is bounded by set_max_delay of 2.5 ns, one fabric period.
+
+The bound is enough for the configuration payload because the holding register is loaded one fabric
+cycle before ``req`` rises. With the load at fabric edge f, ``req`` leaves at f + 2.5 ns and cannot
+reach the first synchronizer flop earlier. The first flop takes it at a sample edge s no earlier
+than f + 2.5 ns, the second at s + 1 ns, and the configuration registers capture the payload at
+s + 2 ns, at least 4.5 ns after the load. The payload has settled by f + 2.5 ns, which leaves 2.0
+ns for setup and skew. The holding register does not change again until the handshake is idle.
+
+
+Register bank
+=============
+
+``svr_regbank`` is an AHB-Lite slave with zero wait states on ``clk_fabric``. Fields, access, reset
+values and bus behaviour are given in *Opaleye-SVR interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Address
+     - Register
+     - Contents
+   * - 0x000
+     - ``ID``
+     - design identifier
+   * - 0x004
+     - ``CONTROL``
+     - tracking enable and step size
+   * - 0x008
+     - ``GAIN``
+     - gain applied to the coefficients
+   * - 0x00C
+     - ``FLOOR``
+     - carrier-power floor
+   * - 0x010
+     - ``COMMAND``
+     - realignment request
+   * - 0x014
+     - ``STATUS``
+     - transfer busy, command refused, phase mismatch, datapath in reset
+
+A write to ``CONTROL``, ``GAIN`` or ``FLOOR``, or a write of 1 to ``COMMAND.REALIGN``, makes a
+configuration transfer pending and sets ``BUSY``. A transfer proceeds as follows.
+
+#. When the handshake is idle (``req`` = 0 and synchronized ``ack`` = 0), the fabric side loads the
+   holding register with {REALIGN pending, TRACK_EN, STEP, GAIN, FLOOR}. The holding register has no
+   reset and is frozen while the handshake is busy.
+#. One fabric cycle later it raises ``req``.
+#. The sample side synchronizes ``req`` (two flops). On seeing it with ``ack`` = 0, it captures the
+   holding register into its configuration registers, which the tracker uses, sends the
+   realignment pulse if REALIGN was set, and raises ``ack``.
+#. The fabric side synchronizes ``ack`` (two flops), drops ``req`` and clears ``BUSY`` for that
+   transfer.
+#. The sample side drops ``ack`` when it sees ``req`` low.
+
+Writes during a transfer update the fabric registers and make a new transfer pending, which is sent
+after the current one with the newest values. REALIGN requests merge while pending. Each tracker
+stage uses the sample-side configuration registers as they are at its own quarter edge.
+
+The sample-side configuration registers reset to the register reset values on a datapath reset. The
+fabric side sees ``DP_RESET``, drops ``req`` and holds a configuration transfer pending until the
+datapath has left reset, so the datapath takes the fabric values again without a realignment. A
+REALIGN that is pending or in flight when the fabric side sees ``DP_RESET``, or that is written
+while it is set, is dropped and sets ``STATUS.REFUSED``. It is never replayed. Both ends of the
+handshake are idle after a datapath reset, because ``ack`` is reset and ``req`` is dropped.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Kind
+     - Resets
+   * - ``rst_sample_n``
+     - asynchronous assertion, synchronized on both edges by ``svr_reset_sync``
+     - the datapath: every sample, half-rate and quarter-rate register at both levels, and the six
+       dividers through their own divider reset
+   * - ``ahb_hresetn``
+     - synchronous to ``clk_fabric``, used without a synchronizer
+     - the fabric registers: register bank and fabric side of the handshake
+
+A sequencer in ``svr_clocks`` turns the synchronized reset into a divider-reset request and a
+datapath-reset request. Datapath registers use synchronous reset, because the ASAP7 scan flop has no
+asynchronous reset. The lanes take their resets already synchronous to the sample clock on ports
+``rst_n`` and ``phase_align``. Each ends on one register at the lane pin, and the ``rst_n`` register
+is fanned out to the lane's registers in the following cycle. The top's own reset paths have the
+same depth.
+
+Release
+-------
+
+Edge 0 is the first ``clk_sample`` edge at which the first flop of ``svr_reset_sync`` samples
+``rst_sample_n`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - After edge
+     - Event
+   * - 0
+     - synchronizer stage 1 high
+   * - 1
+     - synchronizer stage 2 high, synchronized reset released
+   * - 2
+     - sequencer divider-reset request low
+   * - 3
+     - top output register ``phase_align`` low, top divider-reset stage 1 low
+   * - 4
+     - lane pin registers of ``phase_align`` low, top divider-reset stage 2 low
+   * - 5
+     - first divider count edge (r = 5): /4 count 0, /2 count 1, first rise of ``clk_half``
+   * - 7
+     - first rise of ``clk_quarter``
+   * - 10
+     - sequencer datapath-reset request low, 8 cycles after the divider request
+   * - 11
+     - top output register ``rst_n`` high, top datapath-reset stage 1 high
+   * - 12
+     - lane pin registers of ``rst_n`` high, top datapath-reset stage 2 high
+   * - 13
+     - datapath registers at both levels take their first non-reset value
+
+The first accepted port cycle is 12 (captured at edge 13). Half edges 5, 7, 9 and 11 and quarter
+edges 7 and 11 fall inside the datapath reset, so every divided-domain register is reset before the
+datapath leaves reset. The first full window is port cycles 12 to 15 (j = 3).
+
+Entry
+-----
+
+Edge a is the first edge at which synchronizer stage 1 samples ``rst_sample_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - After edge
+     - Event
+   * - a
+     - synchronizer stage 1 low
+   * - a+1
+     - synchronizer stage 2 low, synchronized reset asserted
+   * - a+2
+     - sequencer divider-reset and datapath-reset requests high
+   * - a+3
+     - top output registers ``phase_align`` high and ``rst_n`` low, stage 1 of the top's own resets
+   * - a+4
+     - lane pin registers, stage 2 of the top's own resets
+   * - a+5
+     - datapath registers at both levels take their reset value, dividers handle the first cycle of
+       ``phase_align`` as a realignment
+   * - a+6
+     - dividers forced (/4 count 3, /2 count 0)
+
+While the synchronized reset is asserted, ``phase_align`` is high and ``rst_n`` is low.
+
+Minimum lengths
+---------------
+
+``rst_sample_n`` must be low for at least 4 sample cycles with ``clk_sample`` running. The
+synchronizer then sees it low on at least three edges, even if one edge resolves late, so
+``phase_align`` is high at the dividers for at least three cycles: one handled as a realignment and
+two that force the counts. The datapath reset outlasts the divider reset by 8 sample cycles, which
+gives the quarter-rate registers two edges and the half-rate registers four in reset. The datapath
+reset request is then high for at least 12 sample cycles, more than four fabric cycles, so the
+fabric side sees ``DP_RESET``.
+
+``ahb_hresetn`` must be low for at least 4 fabric cycles (10 ns). The fabric registers need one
+edge. ``req`` falls on the first edge of the reset. Under the 2.5 ns crossing bound the sample side
+sees it low within two sample cycles and drops ``ack`` one cycle later, so it has finished any
+capture of the holding register and is idle at most 5.5 ns after that edge. The fabric side sees
+``ack`` low through its synchronizer up to three cycles later, and it starts no transfer before
+that.
+
+Each reset alone
+----------------
+
+A datapath reset alone resets the datapath and the six dividers, stops ``blk_clk`` low, and ends
+any block in progress (it may have sent fewer than four beats). The framer's write counter stops and
+restarts with the start rule. The SRAM contents are not cleared, but nothing is read until a new
+block is written. The fabric registers keep their values and the configuration is resent after the
+datapath leaves reset.
+
+A fabric reset alone returns the register bank to its reset values and clears any pending
+transfer, ``BUSY`` and ``REFUSED``. The datapath keeps running with its current configuration,
+which no longer matches the registers until software writes them again. A transfer in flight either
+completes with the frozen holding register or is not taken, and both leave a consistent
+configuration in the datapath.
+
+Both resets together can be asserted and released in any order. The datapath ends with the reset
+configuration, or with values written after the fabric reset once the resend arrives.
+
+While the logic behind a port is in reset, the port accepts no transfer. No sample is accepted
+while the datapath is in reset, and the AHB slave ignores transfers while ``ahb_hresetn`` is low
+(``hreadyout`` = 1, ``hresp`` = OKAY, ``hrdata`` = 0).
+
+
+Scan and test
+=============
+
+Every functional flop except the two of ``svr_reset_sync`` is a scan flop (SDFHx1, which has QN
+only). Chains hold at most 400 flops and never end on a synchronizer's first stage. A chain stays
+inside one clock's tree or crosses with a lockup latch (DLLx1). Each lane has 8 chains on its own
+ports, and the top has 8 chains of its own. The top's 40 scan ports carry lane k's chains on
+``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` and its own on bits [39:32]. Chains are stitched in
+layout, so in the RTL every ``scan_out`` is 0 and ``scan_in`` is unread. A shift simulation through
+every chain and a four-state reset simulation check the netlists. SLVT cells are at most 25% of the
+cells at each level.
+
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The die is a 2:1 rectangle with the four lanes in a row along the south edge and the top's strip
+along the north edge. The sizes below come from the planned cell counts and an average placed cell
+of 0.13 um2. Core margins of about 1 um are neglected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - lane
+     - 24,000 x 0.13 = 3,120 um2 at 58% gives 5,380 um2, so 60 x 90 um (5,400 um2)
+   * - top contents
+     - 18,000 x 0.13 = 2,340 um2 of cells and 16 x 8.36 x 28 = 3,745 um2 of SRAM, 6,085 um2 in all
+   * - top free area
+     - 6,085 / 0.52 = 11,700 um2 of core outside the lane outlines
+   * - die
+     - 4 x 5,400 + 11,700 = 33,300 um2, 258 x 129 um at 2:1, rounded to 260 x 130 um
+   * - width
+     - 4 x 60 = 240 um of lanes, three 6 um channels and 1 um at each side
+   * - strip
+     - 130 - 90 = 40 um above the lanes, about 38 um inside the margins
+
+At 260 x 130 um the top's free area is 12,200 um2. The rounding leaves about 260 um2 (2,000 average
+cells) for the clock tree and repair buffers, which bring the top to about 52%. The outline is fixed
+at RTL freeze from the placed and repaired areas, and routed utilization must stay within two
+points of 58% in the lanes and 52% at the top. Channels are 12 um at most.
+
+Placement
+---------
+
+The SRAMs stand in two groups of eight, at the west end over lanes 0 and 1 and at the east end over
+lanes 2 and 3. A group is four facing pairs across shared pin channels (R180 and MX), 4 x (2 x 8.36)
+= 67 um of macros and about 3 um of channel per pair, so about 80 um. SRAM i holds lane (i mod 4)'s
+words, so the west group holds SRAMs 0, 1, 4, 5, 8, 9, 12 and 13. In this orientation the read-data
+pins lie at the north end and the write-data pins mid-edge, past the tied masks and addresses.
+Channel widths are taken from the LEF pin order, and the write routes of lanes 1 and 2, about 40 um
+longer than the others, set the fields budget.
+
+The output registers stand in rows along the north edge above the SRAM groups, in the 10 um that the
+28 um macros leave, and the ``blk_data`` pins follow the SRAM columns. The tracker and
+``svr_clocks`` take the centre of the strip, about 100 x 38 um over the middle channel. The tracker
+needs about 13,000 x 0.13 / 0.52 = 3,250 um2 of it. ``svr_regbank`` sits at the west end beside the
+AHB pins. Lanes 0 and 3 are the far ones and set the sums and coefficient budgets.
+
+Each lane has its input registers along its south edge, its multipliers in the middle, and its
+field, sum and coefficient registers along its north edge. Lane pins are on M5, on the edge that
+faces their logic.
+
+Boundary budgets
+----------------
+
+A 1 ns crossing between the top and a lane is split into a top share and a lane share that add to
+at most 0.80 ns. The remaining 0.20 ns covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - setup uncertainty, 3% of the 1 ns capture period
+     - 30
+   * - skew allowed between the sample and divided clocks, and between trees
+     - 100
+   * - OCV, 5% late on about 370 ps of unshared launch branch and 5% early on the capture branch
+     - 40
+   * - margin
+     - 30
+   * - total
+     - 200
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 10 20 20
+
+   * - Path
+     - Launch, capture
+     - Window
+     - Top share
+     - Lane share
+   * - coefficient broadcast
+     - top ``clk_quarter``, lane ``clk_sample``
+     - 1.000 ns
+     - 0.55 ns, register to lane pin
+     - 0.25 ns, pin to register with setup
+   * - fields to framer, ``quarter_phase``
+     - lane ``clk_sample``, top ``clk_sample``
+     - 1.000 ns
+     - 0.45 ns
+     - 0.30 ns, register to pin
+   * - reset and phase pulse
+     - top ``clk_sample``, lane ``clk_sample``
+     - 1.000 ns
+     - 0.50 ns
+     - 0.25 ns, to one register at the pin
+   * - sums to tracker
+     - lane ``clk_quarter``, top ``clk_quarter``
+     - 4.000 ns
+     - 2.5 ns
+     - 0.30 ns
+
+The lanes' Stokes inputs take the die's input budget plus 0.05 ns for the wire from the die pin to
+the lane pin. The lanes' timing views are written from constraints without the clock port's driving
+cell, which would otherwise add about 25 ps to every arc. In the top's timing with those views, the
+sum outputs are related to the lane's clock pin, not to its divided clock, and any multicycle path
+that this needs is backed by a testbench assertion that the sums change only in the sample cycle
+after a quarter edge. Flat timing across the hierarchy is the reference for all four paths.
+
+Clock structure
+---------------
+
+The sample clock enters at the south centre and rises through the middle channel to a central point
+in the strip, where ``svr_clocks`` divides it. An H-tree from that point reaches the four lane clock
+pins, at the centre of each lane's north edge, over equal wire lengths. Each lane divides its own
+quarter-rate clock beside its clock pin. Insertion delay from the pin is at most 600 ps for the
+sample clock and 700 ps for the divided clocks. Skew is at most 100 ps within a clock, across the
+five quarter-rate trees, and between the sample and divided clocks on every cross-ratio path of each
+lane. The SRAM clock pins, behind their clock gates, are fed about 60 ps ahead of the framer
+registers that drive them, so their 50 ps hold is met without buffer chains. At every port register
+the clock arrives within 5% of its period of that clock's mean arrival.
+
+Power and routing
+-----------------
+
+Lanes route on M1 to M6, and their grid ends in M6 straps, which are their supply pins. The top
+routes signals on M1 to M7, joins the lane straps with M7 and carries the supply to M8 and M9 straps
+that the chip meets. The top blocks one M7 track in three over the whole die, which the chip keeps
+for its routes between wavelengths.
+
+Static IR drop is limited to 2.5% per rail, with 2 mW in each SRAM. The drops of the two levels add,
+so the limit is shared out as 0.5% inside a lane, measured from its M6 straps, and 2.0% from the
+top's M8 and M9 straps to the lane straps and the top's own cells. The top takes the larger share
+because its grid carries the current of all four lanes and the SRAMs from the chip's straps, while a
+lane's grid carries only the lane's own current over at most 90 um.
