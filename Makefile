@@ -1,0 +1,108 @@
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include tools/sim.mk
+
+LANE := build/svr_lane
+TOP := build/svr_top
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl
+LANE_SETTINGS := flow/svr_lane/settings.tcl constraints/svr_lane.func.sdc
+TOP_SETTINGS := flow/svr_top/settings.tcl constraints/svr_top.func.sdc
+LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib
+
+.PHONY: all svr_lane svr_top place check clean FORCE
+.PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views
+.PHONY: svr_top-synth svr_top-floorplan svr_top-place svr_top-report
+
+all: svr_lane svr_top
+svr_lane: svr_lane-report svr_lane-views
+svr_top: svr_top-report
+place: svr_lane-place svr_top-place
+
+svr_lane-synth: $(LANE)/synth/svr_lane.v
+svr_lane-floorplan: $(LANE)/floorplan/svr_lane.odb
+svr_lane-place: $(LANE)/place/svr_lane.odb
+svr_lane-report: $(LANE)/place/reports/summary.txt $(LANE)/place/svr_lane.png
+svr_lane-views: $(LANE_VIEWS)
+svr_top-synth: $(TOP)/synth/svr_top.v
+svr_top-floorplan: $(TOP)/floorplan/svr_top.odb
+svr_top-place: $(TOP)/place/svr_top.odb
+svr_top-report: $(TOP)/place/reports/summary.txt $(TOP)/place/svr_top.png
+
+# A stage runs again when the content of its inputs changes, not their dates: each stage depends on a file of
+# input hashes, which is rewritten only when a hash differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# lane partition
+$(LANE)/synth/inputs.sha256: FORCE
+	$(call hash_inputs,$(RTL) tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(LANE_SETTINGS))
+$(LANE)/synth/svr_lane.v: $(LANE)/synth/inputs.sha256
+	$(call synthesize,svr_lane,$(LANE)/logs/synth.log)
+
+$(LANE)/floorplan/inputs.sha256: $(LANE)/synth/svr_lane.v FORCE
+	$(call hash_inputs,$(LANE)/synth/svr_lane.v flow/svr_lane/floorplan.tcl flow/common/scan_swap.tcl $(COMMON) $(LANE_SETTINGS))
+$(LANE)/floorplan/svr_lane.odb: $(LANE)/floorplan/inputs.sha256
+	$(call lay_out,,flow/svr_lane/floorplan.tcl,$(LANE)/logs/floorplan.log)
+
+$(LANE)/place/inputs.sha256: $(LANE)/floorplan/svr_lane.odb FORCE
+	$(call hash_inputs,$(LANE)/floorplan/svr_lane.odb flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(LANE_SETTINGS))
+$(LANE)/place/svr_lane.odb: $(LANE)/place/inputs.sha256
+	$(call lay_out,LEVEL=svr_lane,flow/common/place.tcl,$(LANE)/logs/place.log)
+
+$(LANE)/place/reports/inputs.sha256: $(LANE)/place/svr_lane.odb FORCE
+	$(call hash_inputs,$(LANE)/place/svr_lane.odb flow/common/report.tcl flow/common/image.tcl $(COMMON) $(LANE_SETTINGS))
+$(LANE)/place/reports/summary.txt: $(LANE)/place/reports/inputs.sha256
+	$(call lay_out,LEVEL=svr_lane,flow/common/report.tcl,$(LANE)/logs/report.log)
+
+$(LANE)/place/svr_lane.png: $(LANE)/place/reports/inputs.sha256
+	QT_QPA_PLATFORM=offscreen LEVEL=svr_lane RESOLUTION=0.08 $(OPENROAD) -exit flow/common/image.tcl > $(LANE)/logs/image.log 2>&1
+
+$(LANE)/views/inputs.sha256: $(LANE)/place/svr_lane.odb FORCE
+	$(call hash_inputs,$(LANE)/place/svr_lane.odb flow/svr_lane/views.tcl constraints/svr_lane.views.sdc $(COMMON) $(LANE_SETTINGS))
+$(LANE_VIEWS): $(LANE)/views/inputs.sha256
+	$(call lay_out,CORNER=SS,flow/svr_lane/views.tcl,$(LANE)/logs/views_ss.log)
+	$(call lay_out,CORNER=TT,flow/svr_lane/views.tcl,$(LANE)/logs/views_tt.log)
+	$(call lay_out,CORNER=FF,flow/svr_lane/views.tcl,$(LANE)/logs/views_ff.log)
+
+# top
+$(TOP)/synth/inputs.sha256: FORCE
+	$(call hash_inputs,$(RTL) tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(TOP_SETTINGS))
+$(TOP)/synth/svr_top.v: $(TOP)/synth/inputs.sha256
+	$(call synthesize,svr_top,$(TOP)/logs/synth.log)
+
+$(TOP)/floorplan/inputs.sha256: $(TOP)/synth/svr_top.v $(LANE_VIEWS) FORCE
+	$(call hash_inputs,$(TOP)/synth/svr_top.v $(LANE_VIEWS) flow/svr_top/floorplan.tcl flow/common/scan_swap.tcl $(COMMON) $(TOP_SETTINGS))
+$(TOP)/floorplan/svr_top.odb: $(TOP)/floorplan/inputs.sha256
+	$(call lay_out,,flow/svr_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
+
+$(TOP)/place/inputs.sha256: $(TOP)/floorplan/svr_top.odb FORCE
+	$(call hash_inputs,$(TOP)/floorplan/svr_top.odb $(LANE_VIEWS) flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(TOP_SETTINGS))
+$(TOP)/place/svr_top.odb: $(TOP)/place/inputs.sha256
+	$(call lay_out,LEVEL=svr_top,flow/common/place.tcl,$(TOP)/logs/place.log)
+
+$(TOP)/place/reports/inputs.sha256: $(TOP)/place/svr_top.odb FORCE
+	$(call hash_inputs,$(TOP)/place/svr_top.odb $(LANE_VIEWS) flow/common/report.tcl flow/common/image.tcl $(COMMON) $(TOP_SETTINGS))
+$(TOP)/place/reports/summary.txt: $(TOP)/place/reports/inputs.sha256
+	$(call lay_out,LEVEL=svr_top,flow/common/report.tcl,$(TOP)/logs/report.log)
+
+$(TOP)/place/svr_top.png: $(TOP)/place/reports/inputs.sha256
+	QT_QPA_PLATFORM=offscreen LEVEL=svr_top RESOLUTION=0.25 $(OPENROAD) -exit flow/common/image.tcl > $(TOP)/logs/image.log 2>&1
+
+# floorplan and scan targets of the placed levels
+check: svr_lane-place svr_top-place
+	$(PYTHON) scripts/check_floorplan.py svr_lane
+	$(PYTHON) scripts/check_floorplan.py svr_top
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

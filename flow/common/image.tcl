@@ -1,0 +1,22 @@
+# LEVEL names the settings under flow/, RESOLUTION is in um per pixel
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+source $root/flow/common/kit.tcl
+source $root/flow/$::env(LEVEL)/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $extra_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/place/$design.def
+
+# the supply wires would hide the cells
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
+save_image -resolution $::env(RESOLUTION) $build_dir/place/$design.png

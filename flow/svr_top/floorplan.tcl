@@ -1,0 +1,241 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $root/flow/svr_top/settings.tcl
+
+read_layouts
+read_libraries
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_constraints $sdc_file
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# area of the top's own cells, counting the scan flops that replace the plain ones, and of its macros
+set plain_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+set scan_master [$db findMaster ${scan_master_prefix}R]
+set scan_growth [expr {([$scan_master getWidth] - [$plain_master getWidth]) * [$scan_master getHeight]}]
+set cell_area 0.0
+set sram_area 0.0
+set lanes {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] eq $sram_master} {
+    set sram_area [expr {$sram_area + $area}]
+    regexp {u_sram([0-9]+)} [$inst getName] -> index
+    lappend srams [list $index [$inst getName]]
+  } elseif {[$master isBlock]} {
+    regexp {u_lane([0-9]+)} [$inst getName] -> index
+    lappend lanes [list $index [$inst getName]]
+    set lane_master $master
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match DFFHQN* [$master getName]]} {
+      set cell_area [expr {$cell_area + $scan_growth}]
+    }
+  }
+}
+set cell_area [expr {$cell_area / $dbu / $dbu}]
+set sram_area [expr {$sram_area / $dbu / $dbu}]
+set lanes [lsort -integer -index 0 $lanes]
+set srams [lsort -integer -index 0 $srams]
+set lane_width [um [$lane_master getWidth]]
+set lane_height [um [$lane_master getHeight]]
+
+# die: the lanes' outlines plus the free area that holds the top's cells, with their taps and repairs, and
+# the SRAMs at the target
+set free_area [expr {($cell_area * $placement_growth + $sram_area) / $target_utilization}]
+set core_area [expr {[llength $lanes] * $lane_width * $lane_height + $free_area}]
+set a $die_aspect
+set m $core_margin
+set b [expr {2.0 * $m * ($a + 1)}]
+set height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
+set site_master [$plain_master getSite]
+set row_height [um [$site_master getHeight]]
+set site_width [um [$site_master getWidth]]
+set rows [expr {int(round(($height - 2 * $m) / $row_height))}]
+set sites [expr {int(round(($a * $height - 2 * $m) / $site_width))}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, free %.1f um2, core %.1f um2, %d rows of %d sites" \
+  $cell_area $sram_area $free_area $core_area $rows $sites]
+set core_x1 [expr {$core_margin + $sites * $site_width}]
+set core_y1 [expr {$core_margin + $rows * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_margin $core_margin $core_x1 $core_y1]
+source $tracks_script
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# lanes in a row along the south edge, each centred in a quarter of the core
+set slot [expr {($core_x1 - $core_x0) / [llength $lanes]}]
+set lane_channel [expr {$slot - $lane_width}]
+puts [format "floorplan: lane %.2f x %.2f um, channels %.2f um" $lane_width $lane_height $lane_channel]
+if {$lane_channel > $max_lane_channel || $lane_channel < 0} {
+  puts "floorplan: lane channel [format %.2f $lane_channel] um is outside 0 to $max_lane_channel um"
+}
+
+# lane pins on M5 and rows both stay on their grids
+set lane_grid 0.432
+foreach lane $lanes {
+  lassign $lane index name
+  set x [expr {$lane_grid * floor(($core_x0 + $index * $slot + $lane_channel / 2) / $lane_grid)}]
+  place_macro -macro_name $name -location [list $x $core_y0] -orientation R0
+}
+
+# SRAMs: two groups of four facing pairs at the ends of the strip, below the output register band.
+# A pair holds two SRAMs of one lane, west R180 and east MX, so that both read pins face the channel
+# between them and lie at its north end.
+set sram [$db findMaster $sram_master]
+set sram_width [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+set passing_pins 0
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![string match wmask* [$mterm getName]]} {
+    incr passing_pins
+  }
+}
+set tracks_per_um 0.0
+foreach layer_name $sram_channel_layers {
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $layer_name] getPitch]]}]
+}
+set sram_channel [expr {$site_width * ceil(2 * $passing_pins / ($tracks_per_um * $sram_channel_track_share) / $site_width)}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+set group_width [expr {4 * $pair_width + 3 * $sram_back_gap}]
+puts [format "floorplan: %d write pins pass each SRAM's mask field, channel %.3f um, group %.2f um" $passing_pins $sram_channel $group_width]
+
+set sram_y [expr {$core_y1 - $register_band - $sram_height}]
+set group_x [list $core_x0 [expr {$core_x1 - $group_width}]]
+set pairs {}
+foreach lane {0 1 2 3} {
+  foreach half {0 1} {
+    set west [expr {$lane + 8 * $half}]
+    lappend pairs [list $lane [lindex $srams $west 1] [lindex $srams [expr {$west + 4}] 1]]
+  }
+}
+set position 0
+set back_gaps {}
+foreach pair $pairs {
+  lassign $pair lane west_name east_name
+  set group [expr {$lane / 2}]
+  set slot_in_group [expr {$position % 4}]
+  set x [expr {[lindex $group_x $group] + $slot_in_group * ($pair_width + $sram_back_gap)}]
+  place_macro -macro_name $west_name -location [list $x $sram_y] -orientation R180
+  place_macro -macro_name $east_name -location [list [expr {$x + $sram_width + $sram_channel}] $sram_y] -orientation MX
+  if {$slot_in_group < 3} {
+    set gap_x [expr {$x + $pair_width}]
+    lappend back_gaps [list $gap_x $sram_y [expr {$gap_x + $sram_back_gap}] [expr {$sram_y + $sram_height}]]
+  }
+  incr position
+}
+foreach gap $back_gaps {
+  lassign $gap x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# power grid: rails and M5/M6 straps over the cells, M7 joins the lanes' M6 pins, M8 and M9 for the chip
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 {*}[dict_options $strap_m5]
+add_pdn_stripe -grid top -layer M6 {*}[dict_options $strap_m6]
+add_pdn_stripe -grid top -layer M7 {*}[dict_options $strap_m7]
+add_pdn_stripe -grid top -layer M8 {*}[dict_options $strap_m8]
+add_pdn_stripe -grid top -layer M9 {*}[dict_options $strap_m9]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+define_pdn_grid -name srams -macro -cells $sram_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+define_pdn_grid -name lanes -macro -cells [$lane_master getName] -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+pdngen
+
+# one M7 track in three stays free over the whole die for the chip's routes between wavelengths
+set reserved [$tech findLayer $reserved_layer]
+set reserved_width [$reserved getWidth]
+set die [$block getDieArea]
+set track_grid [$block findTrackGrid $reserved]
+set index 0
+foreach x [$track_grid getGridX] {
+  if {$index % $reserved_track_period == 0} {
+    odb::dbObstruction_create $block $reserved [expr {$x - $reserved_width / 2}] [$die yMin] \
+      [expr {$x + $reserved_width / 2}] [$die yMax]
+  }
+  incr index
+}
+
+# pins: stokes under each lane, block output over each SRAM column, clock and reset at the south centre,
+# the fabric port and test on the west, and the test ports of the east lanes on the east
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+set centre [expr {$die_x1 / 2}]
+place_pin -pin_name clk_sample -layer $vertical_pin_layer -location [list $centre 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names rst_sample_n -region bottom:[expr {$centre - 5}]-[expr {$centre + 5}]
+
+proc bus_bits {bus first count} {
+  set names {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+proc edge_span {inst} {
+  set box [$inst getBBox]
+  return "[um [$box xMin]]-[um [$box xMax]]"
+}
+
+foreach lane $lanes {
+  lassign $lane index name
+  set ports [concat [bus_bits stokes_data [expr {128 * $index}] 128] [bus_bits stokes_valid $index 1]]
+  set_io_pin_constraint -pin_names $ports -region bottom:[edge_span [$block findInst $name]]
+}
+foreach entry $srams {
+  lassign $entry index name
+  set_io_pin_constraint -pin_names [bus_bits blk_data [expr {64 * $index}] 64] -region top:[edge_span [$block findInst $name]]
+}
+set_io_pin_constraint -pin_names {blk_clk blk_valid blk_start} -region top:[expr {$centre - 10}]-[expr {$centre + 10}]
+
+set west_ports [get_full_names [get_ports {ahb_* clk_fabric clk_scan test_mode scan_en}]]
+set east_ports {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  regexp {\[([0-9]+)\]} [get_full_name $port] -> chain
+  if {($chain >= 16 && $chain < 32) || $chain >= 36} {
+    lappend east_ports [get_full_name $port]
+  } else {
+    lappend west_ports [get_full_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $east_ports -region right:*
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+
+# scan flops
+source $root/flow/common/scan_swap.tcl
+
+save_stage $build_dir/floorplan $design

@@ -1,0 +1,58 @@
+set design svr_top
+set build_dir $root/build/svr_top
+set sdc_file $root/constraints/svr_top.func.sdc
+set lane_views $root/build/svr_lane/views
+set extra_lefs [list $sram_lef $lane_views/svr_lane.lef]
+set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
+set partition_masters {svr_lane}
+
+# synthesis
+# the tracker's rotation update spans the whole strip once placed and lost 0.25 ns to wires at the derate of
+# the constraints, so synthesis builds it against a late derate of 1.20
+set synthesis_late_derate 1.20
+set synthesis_libs [list $sram_lib]
+set synthesis_blackboxes {svr_lane}
+
+# floorplan
+# taps (5%) and repair buffers on the long nets of the strip added 10% to the synthesized area at placement
+set placement_growth 1.10
+set target_utilization 0.52
+set die_aspect 2.0
+set core_margin 2.16
+set max_lane_channel 12.0
+set lane_halo 1.08
+set register_band 7.56
+set sram_back_gap 0.864
+set sram_channel_track_share 0.5
+set sram_channel_layers {M3 M5}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set reserved_layer M7
+set reserved_track_period 3
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# scan
+set scan_enable_port scan_en
+set non_scan_flops {*u_reset_sync.u_stage*}
+set expected_plain_flops 2
+set scan_in_ports {}
+set scan_out_ports {}
+for {set chain 32} {$chain < 40} {incr chain} {
+  lappend scan_in_ports "scan_in\[$chain\]"
+  lappend scan_out_ports "scan_out\[$chain\]"
+}
+set max_chain_length 400
+
+# placement
+set placement_density 0.60
