@@ -22,6 +22,7 @@ module svr_clocks (
 );
 
   logic       reset_released;
+  logic [7:0] reset_history;
   logic       divider_reset_request;
   logic [2:0] release_count;
   logic       datapath_reset_request;
@@ -69,8 +70,15 @@ module svr_clocks (
   );
 
   // reset sequencer
+  // The datapath reset asserts at once and the dividers stop nine cycles later, so that every divided
+  // domain takes its reset on a running clock. Stopping both together left a valid beat on blk_data
+  // through the whole reset.
   always_ff @(posedge sample_clock) begin
-    divider_reset_request <= !reset_released;
+    reset_history <= {reset_history[6:0], !reset_released};
+  end
+
+  always_ff @(posedge sample_clock) begin
+    divider_reset_request <= !reset_released && reset_history[7];
   end
 
   always_ff @(posedge sample_clock) begin
@@ -82,7 +90,7 @@ module svr_clocks (
   end
 
   always_ff @(posedge sample_clock) begin
-    datapath_reset_request <= divider_reset_request || (release_count != 3'd7);
+    datapath_reset_request <= !reset_released || divider_reset_request || (release_count != 3'd7);
   end
 
   // phase_align to the lanes and the top dividers

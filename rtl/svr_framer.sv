@@ -385,17 +385,27 @@ module svr_framer (
   end
 
   // ring checks
+  // A random start can hold any pointer values, so the checks begin once the half-rate reset has
+  // been seen. The flag only serves the assertions and synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge half_clock) begin
+    if (half_rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar sram = 0; sram < 16; sram++) begin : g_collision_check
-    assert property (@(posedge sample_clock) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge sample_clock) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(write_enable[sram] && read_active && (write_address == read_address)))
       else $error("sram %0d read and written at address %0d", sram, write_address);
   end
 
-  assert property (@(posedge half_clock) disable iff (half_rst_n !== 1'b1)
+  assert property (@(posedge half_clock) disable iff (half_rst_n !== 1'b1 || !checks_armed)
     (read_active && (read_beat == 2'd0)) |-> !$past(read_active))
     else $error("block started during another block");
 
-  assert property (@(posedge half_clock) disable iff (half_rst_n !== 1'b1)
+  assert property (@(posedge half_clock) disable iff (half_rst_n !== 1'b1 || !checks_armed)
     (2'(blocks_published - blocks_started) <= 2'd1))
     else $error("reader more than one block behind the writer");
 

@@ -53,6 +53,7 @@ module svr_regbank (
   logic        handshake_idle;
   logic        load;
   logic        hold_realign;
+  logic        realign_sent;
   logic        hold_track_enable;
   logic [2:0]  hold_step;
   logic [7:0]  hold_gain;
@@ -229,21 +230,34 @@ module svr_regbank (
     end
   end
 
+  // the realignment pulse leaves at the first edge that sees the request, whatever the divider phase
+  always_ff @(posedge sample_clock) begin
+    if (!sample_rst_n) begin
+      realign_pulse <= 1'b0;
+      realign_sent <= 1'b0;
+    end else begin
+      realign_pulse <= 1'b0;
+      if (request_seen && request_cleared && !acknowledge && !realign_sent) begin
+        realign_pulse <= hold_realign;
+        realign_sent <= 1'b1;
+      end else if (!request_seen) begin
+        realign_sent <= 1'b0;
+      end
+    end
+  end
+
   // the configuration is taken only at sample edges that are not quarter-rate edges, so the tracker
   // reads it at the same quarter edge in the simulated RTL as in the layout
   always_ff @(posedge sample_clock) begin
     if (!sample_rst_n) begin
       acknowledge <= 1'b0;
-      realign_pulse <= 1'b0;
       track_enable <= 1'b1;
       step <= 3'd3;
       gain <= 8'd16;
       power_floor <= 15'd64;
     end else begin
-      realign_pulse <= 1'b0;
       if (request_seen && request_cleared && !acknowledge && !quarter_edge) begin
         acknowledge <= 1'b1;
-        realign_pulse <= hold_realign;
         track_enable <= hold_track_enable;
         step <= hold_step;
         gain <= hold_gain;
