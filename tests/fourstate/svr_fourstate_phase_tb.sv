@@ -2,7 +2,7 @@
 
 module svr_fourstate_phase_tb;
 
-  localparam int RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 12;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int FIRST_COUNT_EDGE = 5;
   localparam int SETTLE_CYCLES = 300;

@@ -2,7 +2,7 @@
 
 module svr_fourstate_reset_tb;
 
-  localparam int RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 12;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int REPORT_LIMIT = 20;
 
