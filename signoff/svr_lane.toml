@@ -1,0 +1,80 @@
+include = "signoff/svr_lane.limits.toml"
+design = "designs/svr_lane.json"
+
+[files]
+synth = "build/svr_lane/synth/svr_lane.v"
+def = "build/svr_lane/final/svr_lane.def"
+gds = "build/svr_lane/final/svr_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svr_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svr_lane.shift.sdc"]
+
+# stokes input budget is the top's 0.40 ns plus 0.05 ns for the top's port buffer and its short route to the lane's south edge
+[[timing.port]]
+name = ["stokes_*"]
+modes = ["func"]
+input_ns = [0.05, 0.45]
+
+# coefficients leave the lane 0.25 ns of the 1 ns broadcast, setup included
+# a minimum of 0 ns has the top launch at the lane's mean clock arrival, and skew between the trees is left to flat timing
+[[timing.port]]
+name = ["coef_data"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+# reset and phase pulse get 0.25 ns to one register at the pin
+[[timing.port]]
+name = ["rst_n", "phase_align"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+# fields and phase get 0.30 ns from register to pin
+[[timing.port]]
+name = ["field_*", "quarter_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+# sums get 0.30 ns from register to pin on the quarter-rate clock
+[[timing.port]]
+name = ["sum_*"]
+modes = ["func"]
+output_ns = [0.0, 3.7]
+
+# test ports outside shift get the top's 40% plus its route to the lane
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# every port in shift gets the top's 4.0 ns plus its route to the lane
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the scan data for half a cycle where a chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during layout, and the rtl ties the scan outputs low"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,61 @@
+include = "signoff/svr_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/svr_top/synth/svr_top.v"
+def = "build/svr_top/final/svr_top.def"
+gds = "build/svr_top/final/svr_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svr_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "svr_lane"
+lef = "build/svr_lane/views/svr_lane.lef"
+gds = "build/svr_lane/final/svr_lane.gds"
+lib = { slow = "build/svr_lane/views/svr_lane_ss.lib", typical = "build/svr_lane/views/svr_lane_tt.lib", fast = "build/svr_lane/views/svr_lane_ff.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the scan data for half a cycle where a chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during layout, and the rtl ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+modes = ["func"]
+reason = "the datapath reset pin is asynchronous and enters through svr_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regbank.request"]
+reason = "the configuration request is a level, held until the acknowledge returns, and enters the sample domain through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regbank.acknowledge", "u_clocks.phase_mismatch", "u_clocks.sample_rst_n"]
+reason = "the acknowledge and the PHASE_MISMATCH and DP_RESET status bits are levels that enter the fabric domain through u_acknowledge_sync, u_mismatch_sync and u_datapath_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.hold_*"]
+reason = "the holding register is frozen while the request is high, and the sample side loads it only after u_request_sync has seen the request"
+
+[power]
+workload = "test=workload"
