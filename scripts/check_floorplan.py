@@ -250,6 +250,7 @@ def check_chains(design, in_ports, out_ports, max_length):
     seen = set()
     problems = []
     lengths = []
+    chain_lengths = {}
     for in_port, out_port in zip(in_ports, out_ports):
         net = next((n for n, d in drivers.items() if d == ("PIN", in_port)), None)
         if net is None:
@@ -283,6 +284,7 @@ def check_chains(design, in_ports, out_ports, max_length):
                 problems.append(f"{component} drives nothing")
                 break
         lengths.append(length)
+        chain_lengths[in_port] = length
         if length > max_length:
             problems.append(f"{in_port} has {length} flops, over {max_length}")
     missing = scan_flops - seen
@@ -293,6 +295,7 @@ def check_chains(design, in_ports, out_ports, max_length):
         fail(message + ": " + "; ".join(problems[:6]))
     else:
         passed(message)
+    return chain_lengths
 
 
 def bits(bus, first, count):

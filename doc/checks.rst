@@ -1,0 +1,169 @@
+==================
+Opaleye-SVR checks
+==================
+
+Sign-off judges each level on its own: the lane with its own constraints and the top with the lanes'
+timing views. The paths that cross the hierarchy, the clock trees seen from the top's pin, several
+floorplan targets and the scan chains are checked by four scripts of the project. ``make
+own-checks`` runs all four, and ``make signoff`` runs it after the sign-off command. Each check is
+also a make goal of its own. Every check prints a table and ends with a line ``NAME PASS`` or ``NAME
+FAIL``, and its goal fails with it. A check that cannot read an input, whose tool fails or times out
+(30 minutes), or that finds a line it cannot parse, fails.
+
+The checks work on the newest layout of each level. The routed netlist and parasitics written by the
+sign-off command (``build/signoff/LEVEL/layout/final.v`` and ``parasitics/SS.spef`` and
+``FF.spef``) come first. Without them the flow's routed netlist (``build/LEVEL/final``) is used with
+an extraction of its own, and before routing the placed netlist with parasitics estimated from the
+placement. Each table names the inputs it used. Figures from a placed level are estimates, and clocks
+are ideal until both levels are routed.
+
+The limits below are the specification's, from "Statement of work: Opaleye-SVR" (section 4,
+Targets) and from *Opaleye-SVR specification* (Boundary budgets, Clock structure, Scan and test).
+
+
+Flat timing
+===========
+
+``make flat-timing`` links the top's netlist with the lane's netlist in each of ``u_lane0`` to
+``u_lane3``, reads the top's parasitics and the lane's parasitics once per instance, and times the
+whole design with ``constraints/svr_top.flat.sdc`` (mode ``func``) and
+``constraints/svr_top.shift.sdc`` (mode ``shift``) at the SS and FF corners. The constraints set the
+5% on-chip variation. The flat constraints add a generated clock for each lane's divider
+(``clk_quarter_lane0`` to ``clk_quarter_lane3``). Clocks are propagated once both levels are routed.
+
+The check reports the worst setup and hold slack through each lane's pins, by crossing, and the
+worst setup and hold slack of the whole design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Crossing
+     - Lane pins
+     - Launch and capture
+   * - coefficients
+     - ``coef_data``
+     - top ``clk_quarter`` to lane ``clk_sample``
+   * - fields
+     - ``field_data``, ``field_valid``, ``quarter_phase``
+     - lane ``clk_sample`` to top ``clk_sample``
+   * - reset_phase
+     - ``rst_n``, ``phase_align``
+     - top ``clk_sample`` to lane ``clk_sample``
+   * - sums
+     - ``sum_s0`` to ``sum_s3``, ``sum_full``
+     - lane ``clk_quarter`` to top ``clk_quarter``
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``clk_scan`` in shift
+
+Every slack must be at least 0 in both modes and at both corners. A budgeted crossing without a
+timed path in ``func`` fails. The count of drivers without parasitics is printed. Unused input ports
+of the top are among them.
+
+
+Clock targets
+=============
+
+``make clock-targets`` reads the ``func`` sessions of the flat timing. For every rising-edge register
+it takes the clock arrival at its clock pin, midway between the early and the late arrival, less
+the arrival at the ``clk_sample`` pin of the top. Divided clocks are counted from the same pin,
+through the divider, and lane registers through the top's tree and the lane's own. SRAM macros, clock
+gates, latches and the divider registers behind a generated clock are no sinks of a tree and are left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Figure, at SS and FF
+     - Limit
+     - Sinks
+   * - insertion delay of ``clk_sample``
+     - 600 ps
+     - latest register
+   * - insertion delay of ``clk_half``, ``clk_quarter`` and the lanes' quarter-rate clocks
+     - 700 ps
+     - latest register
+   * - skew within each clock
+     - 100 ps
+     - capture less launch register, on every path of the clock
+   * - skew across the five quarter-rate trees (top and four lanes)
+     - 100 ps
+     - all their registers
+   * - sample-to-divided skew of each path between clocks of different period
+     - 100 ps
+     - capture less launch register
+   * - distance of a port register from its level's mean arrival
+     - 5% of the period
+     - registers on paths through the level's ports
+
+The spread of each clock (latest less earliest register) is printed beside its skew. The paths are
+the timer's worst five to each endpoint within a clock and the worst 20 between two clocks. The
+sample-to-divided skew is printed as one table for each lane and corner, with the paths that start
+or end in that lane, and one for the top's own paths. Paths into scan inputs and paths from
+latches or dividers are counted but not judged. The port registers of a lane are those behind its
+budgeted pins, and those of the top are behind the top's ports and the lane pins. Until both levels
+are routed the trees cannot be measured and the check fails.
+
+
+Targets
+=======
+
+``make targets`` reads the placed and routed DEF of each level (``build/LEVEL/place`` and
+``build/LEVEL/final``), the lane's LEF and the bench log of the rotation loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Target
+     - Measured as
+     - Limit
+   * - lane utilization
+     - cells, taps and macros over the core, placed and routed
+     - 58% within 2 points
+   * - top utilization
+     - top cells, taps and SRAMs over the core less the lane outlines, placed and routed
+     - 52% within 2 points
+   * - lane channels
+     - gap between neighbouring lane outlines in the top
+     - 12 um
+   * - SLVT share
+     - SLVT cells over all cells of the level, without taps, fillers and decaps
+     - 25%
+   * - scan chain length
+     - flops from each ``scan_in`` to its ``scan_out`` of the level's own chains
+     - 400 flops
+   * - M7 reservation
+     - M7 tracks with signal wires or vias in the routed top, in three classes of every third track
+     - one class entirely free
+   * - rotation loop
+     - ``FIGURE loop_cycles`` in the log of the bench's ``loop`` run
+     - 28 sample cycles
+
+Fillers and decaps are left out of the utilization. The chain lengths are traced with the floorplan
+check's own code. The M7 reservation counts only signal nets, so power straps on M7 do not count
+against it. The loop log is ``build/signoff/svr_top/bench/run.test=loop.log`` unless ``LOOP_LOG``
+names another one. A target that has no input yet (a level not routed, or no loop log) fails.
+
+
+Scan shift
+==========
+
+``make scan-shift`` traces every chain through the top's netlist and, for chains 0 to 31, into the
+lane netlist of the instance that holds them. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and chains ``8k`` to ``8k+7`` belong to lane ``k``. The trace follows buffers,
+inverters and lockup latches, and it fails if a net has more or fewer than one successor, if a flop
+is on two chains, or if a scan flop is on none. ``SDFHx1`` has only ``QN``, so every flop inverts.
+The polarity of a chain is the parity of its flops and inverters.
+
+The simulator then runs ``tests/scan/svr_scan_tb.sv`` on the top's netlist with the lane netlists
+inside, in four states, with every register unknown at the start. Cell models are written from the
+kit's Liberty functions (registers with non-blocking assignments, so that a zero-delay clock tree
+cannot race), and the clock gate's model by hand. The bench holds ``test_mode`` and ``scan_en`` at
+1, keeps ``clk_sample`` and ``clk_fabric`` low, and clocks ``clk_scan``. Each chain gets its own
+pseudo-random pattern. After ``n`` shifts, ``scan_out[k]`` must show the bit that entered ``L``
+shifts earlier (``L`` the chain's length), inverted for an inverting chain. The bench compares 64
+bits of every chain, so a chain one flop longer or shorter than traced fails. The table lists each
+chain with its length, polarity and mismatches.

@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+"""Usage: flat_timing.py run --timer COMMAND | timing | clocks
+
+run    times svr_top flat, with the lanes' netlists and parasitics, in every mode at SS and FF
+timing reports the boundary crossings of each lane and the worst paths
+clocks reports insertion delay, skew and the port registers' clock arrival
+
+The exit code is 0 only if the step ran and, for timing and clocks, every figure is within its limit.
+"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = Path(os.environ.get("CHECKS_BUILD", ROOT / "build"))
+OUT = BUILD / "checks" / "flat"
+PARASITICS = BUILD / "checks" / "parasitics"
+LEVELS = ("svr_lane", "svr_top")
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+LANES = tuple(f"u_lane{lane}" for lane in range(4))
+GROUPS = ("coefficients", "fields", "reset_phase", "sums", "scan")
+BUDGETED = GROUPS[:4]
+SESSION_TIMEOUT = 1800
+
+# limits of the specification, in ps
+SAMPLE_INSERTION = 600.0
+DIVIDED_INSERTION = 700.0
+SKEW = 100.0
+PORT_REGISTER_SHARE = 0.05
+SAMPLE_FAMILY = ("clk_sample", "clk_half", "clk_quarter") + tuple(f"clk_quarter_lane{lane}" for lane in range(4))
+QUARTER_TREES = ("clk_quarter",) + tuple(f"clk_quarter_lane{lane}" for lane in range(4))
+
+
+class CheckError(Exception):
+    pass
+
+
+def newer(path, than):
+    return path.exists() and (not than.exists() or path.stat().st_mtime >= than.stat().st_mtime)
+
+
+def level_source(level):
+    """The newest layout of a level: the sign-off export, the routed flow result or the placement."""
+    signoff = BUILD / "signoff" / level
+    routed = BUILD / level / "final" / f"{level}.def"
+    netlist = signoff / "layout" / "final.v"
+    if netlist.exists() and all((signoff / "parasitics" / f"{corner}.spef").exists() for corner in CORNERS) \
+            and newer(netlist, routed):
+        return {"stage": "signoff", "netlist": netlist,
+                "spef": {corner: signoff / "parasitics" / f"{corner}.spef" for corner in CORNERS},
+                "text": f"{level} routed, sign-off netlist and extraction"}
+    if routed.exists():
+        return {"stage": "final", "def": routed, "netlist": BUILD / level / "final" / f"{level}.v",
+                "spef": {corner: PARASITICS / f"{level}.final.spef" for corner in CORNERS},
+                "text": f"{level} routed, own extraction"}
+    placed = BUILD / level / "place" / f"{level}.def"
+    if placed.exists():
+        return {"stage": "place", "def": placed, "netlist": BUILD / level / "place" / f"{level}.v",
+                "spef": {corner: PARASITICS / f"{level}.place.spef" for corner in CORNERS},
+                "text": f"{level} placed, parasitics estimated from placement, clocks ideal"}
+    raise CheckError(f"no layout of {level}: neither build/{level}/final nor build/{level}/place exists")
+
+
+def run_tool(timer, script, environment, log):
+    command = shlex.split(timer) + [str(script)]
+    started = time.time()
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, cwd=ROOT, env={**os.environ, **environment}, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{script.name} timed out after {SESSION_TIMEOUT} s, see {log}")
+    if result.returncode != 0:
+        raise CheckError(f"{script.name} exited with {result.returncode}, see {log}")
+    return time.time() - started
+
+
+def run(arguments):
+    OUT.mkdir(parents=True, exist_ok=True)
+    PARASITICS.mkdir(parents=True, exist_ok=True)
+    for stale in OUT.glob("*.txt"):
+        stale.unlink()
+    sources = {level: level_source(level) for level in LEVELS}
+    for level, source in sources.items():
+        if not source["netlist"].exists():
+            raise CheckError(f"{source['netlist']} is missing")
+        if source["stage"] == "signoff":
+            continue
+        spef = source["spef"]["SS"]
+        if newer(spef, source["def"]) and newer(spef, source["netlist"]):
+            continue
+        log = OUT / f"parasitics_{level}.log"
+        seconds = run_tool(arguments.timer, ROOT / "scripts" / "level_parasitics.tcl",
+                           {"LEVEL": level, "STAGE": source["stage"], "DEF": str(source["def"]),
+                            "SPEF": str(spef), "THREADS": str(arguments.threads)}, log)
+        print(f"parasitics of {level} ({source['stage']}) in {seconds:.0f} s")
+
+    clock_tree = all(source["stage"] != "place" for source in sources.values())
+    with open(OUT / "inputs.txt", "w") as stream:
+        for level in LEVELS:
+            stream.write(f"{level} {sources[level]['stage']} {sources[level]['text']}\n")
+        stream.write(f"clock_tree {int(clock_tree)}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            report = OUT / f"{mode}_{corner}.txt"
+            environment = {
+                "MODE": mode, "CORNER": corner, "CLOCK_TREE": str(int(clock_tree)), "REPORT": str(report),
+                "THREADS": str(arguments.threads),
+                "LANE_NETLIST": str(sources["svr_lane"]["netlist"]), "TOP_NETLIST": str(sources["svr_top"]["netlist"]),
+                "LANE_SPEF": str(sources["svr_lane"]["spef"][corner]), "TOP_SPEF": str(sources["svr_top"]["spef"][corner]),
+            }
+            seconds = run_tool(arguments.timer, ROOT / "scripts" / "flat_timing.tcl", environment,
+                               OUT / f"{mode}_{corner}.log")
+            print(f"flat timing {mode} {corner} in {seconds:.0f} s")
+    return 0
+
+
+def read_inputs():
+    path = OUT / "inputs.txt"
+    if not path.exists():
+        raise CheckError(f"{path} is missing: the flat timing sessions have not run")
+    stages = {}
+    clock_tree = None
+    for line in path.read_text().splitlines():
+        words = line.split(" ", 2)
+        if words[0] == "clock_tree":
+            clock_tree = words[1] == "1"
+        else:
+            stages[words[0]] = (words[1], words[2])
+    return stages, clock_tree
+
+
+def read_session(mode, corner):
+    path = OUT / f"{mode}_{corner}.txt"
+    if not path.exists():
+        raise CheckError(f"{path} is missing: the {mode} {corner} session did not finish")
+    session = {"crossing": {}, "worst": {}, "clock": {}, "sink": {}, "port_register": set(), "path": [],
+               "unannotated": None, "port": None}
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise CheckError(f"{path} ends before its last line")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        kind = words[0]
+        try:
+            if kind in ("session", "end"):
+                continue
+            if kind == "unannotated":
+                session["unannotated"] = words[1]
+            elif kind == "crossing":
+                key = (words[1], words[2], words[3])
+                session["crossing"][key] = None if words[4] == "none" else (float(words[4]), words[5:])
+            elif kind == "worst":
+                session["worst"][words[2]] = None if words[3] == "none" else (float(words[3]), words[4:])
+            elif kind == "port":
+                session["port"] = float(words[2])
+            elif kind == "clock":
+                session["clock"][words[1]] = float(words[2])
+            elif kind == "sink":
+                if words[3] not in ("tree", "divider"):
+                    raise ValueError(words[3])
+                session["sink"][words[2]] = (words[1], (float(words[4]) + float(words[5])) / 2, words[3] == "tree")
+            elif kind == "port_register":
+                session["port_register"].add(words[2])
+            elif kind == "path":
+                session["path"].append((words[1], words[2], words[3], words[4], words[5], float(words[6])))
+            else:
+                raise ValueError(kind)
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}:{number}: unreadable line: {line[:120]}")
+    return session
+
+
+def print_header(stages):
+    for level in LEVELS:
+        print(f"  {stages[level][1]}")
+
+
+def timing(_arguments):
+    stages, clock_tree = read_inputs()
+    sessions = {(mode, corner): read_session(mode, corner) for mode in MODES for corner in CORNERS}
+    print("flat timing of svr_top with four lane netlists, slack in ps (setup / hold)")
+    print_header(stages)
+    columns = [(mode, corner) for mode in MODES for corner in CORNERS]
+    print(f"{'lane':8} {'crossing':13}" + "".join(f" {mode + ' ' + corner:>17}" for mode, corner in columns))
+    problems = []
+
+    def cell(value):
+        return "-" if value is None else f"{value[0]:.0f}"
+
+    for lane in LANES:
+        for group in GROUPS:
+            row = f"{lane:8} {group:13}"
+            for mode, corner in columns:
+                values = []
+                for check in ("setup", "hold"):
+                    value = sessions[mode, corner]["crossing"].get((lane, group, check), "missing")
+                    if value == "missing":
+                        raise CheckError(f"{mode} {corner}: no line for {lane} {group} {check}")
+                    if value is None and mode == "func" and group in BUDGETED:
+                        problems.append(f"{lane} {group} {check} is not timed in {mode} {corner}")
+                    if value is not None and value[0] < 0:
+                        problems.append(f"{lane} {group} {check} {mode} {corner}: {value[0]:.1f} ps, "
+                                        f"{value[1][2]} -> {value[1][3]}")
+                    values.append(cell(value))
+                row += f" {' / '.join(values):>17}"
+            print(row)
+    row = f"{'worst':8} {'any path':13}"
+    for mode, corner in columns:
+        values = []
+        for check in ("setup", "hold"):
+            value = sessions[mode, corner]["worst"].get(check)
+            if value is None:
+                problems.append(f"no {check} path in {mode} {corner}")
+            elif value[0] < 0:
+                problems.append(f"worst {check} {mode} {corner}: {value[0]:.1f} ps, {value[1][2]} -> {value[1][3]}")
+            values.append(cell(value))
+        row += f" {' / '.join(values):>17}"
+    print(row)
+    unannotated = sorted({session["unannotated"] for session in sessions.values()})
+    print(f"drivers without parasitics: {', '.join(unannotated)}")
+    if not clock_tree:
+        print("note: clocks are ideal because a level is not routed yet")
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if len(problems) > 20:
+        print(f"  and {len(problems) - 20} more")
+    print(f"flat-timing {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+def level_of(instance):
+    match = re.match(r"(u_lane\d)/", instance)
+    return match.group(1) if match else "svr_top"
+
+
+def path_skews(session, keep):
+    """Capture less launch arrival of each register path that keep accepts, by clock pair, and the paths left out."""
+    skews = {}
+    left_out = 0
+    for launch, capture, start, end, end_pin, _slack in session["path"]:
+        if not keep(launch, capture, start, end):
+            continue
+        if end_pin.endswith("/SI") or start not in session["sink"] or end not in session["sink"] \
+                or not session["sink"][start][2] or not session["sink"][end][2]:
+            left_out += 1
+            continue
+        skews.setdefault((launch, capture), []).append(session["sink"][end][1] - session["sink"][start][1])
+    return skews, left_out
+
+
+def clocks(_arguments):
+    stages, clock_tree = read_inputs()
+    print("clock targets of the flat svr_top, ps from the clk_sample pin")
+    print_header(stages)
+    if not clock_tree:
+        print("the clock trees are not built at both levels, so nothing can be measured")
+        print("clock-targets FAIL")
+        return 1
+    problems = []
+    sessions = {corner: read_session("func", corner) for corner in CORNERS}
+
+    # insertion delay, spread of the arrivals and skew on the paths within each clock
+    print(f"{'clock':18} {'corner':6} {'sinks':>6} {'first':>7} {'last':>7} {'spread':>7} {'paths':>6} {'skew':>6} "
+          f"{'limits':>11}")
+    for corner, session in sessions.items():
+        if session["port"] is None:
+            raise CheckError(f"func {corner}: no arrival at the clk_sample pin")
+        by_clock = {}
+        for instance, (clock, arrival, tree) in session["sink"].items():
+            if tree:
+                by_clock.setdefault(clock, []).append(arrival - session["port"])
+        same, _left_out = path_skews(session, lambda launch, capture, start, end: launch == capture)
+        for clock in SAMPLE_FAMILY + ("clk_fabric",):
+            arrivals = by_clock.get(clock)
+            if not arrivals:
+                problems.append(f"{clock} reaches no register at {corner}")
+                continue
+            low, high = min(arrivals), max(arrivals)
+            skews = same.get((clock, clock), [])
+            skew = max((abs(value) for value in skews), default=0.0)
+            limit = None if clock == "clk_fabric" else SAMPLE_INSERTION if clock == "clk_sample" else DIVIDED_INSERTION
+            limits = f"{limit:.0f} / {SKEW:.0f}" if limit else f"- / {SKEW:.0f}"
+            print(f"{clock:18} {corner:6} {len(arrivals):6d} {low:7.1f} {high:7.1f} {high - low:7.1f} {len(skews):6d} "
+                  f"{skew:6.1f} {limits:>11}")
+            if limit is not None and high > limit:
+                problems.append(f"{clock} insertion delay {high:.1f} ps at {corner}, over {limit:.0f}")
+            if skew > SKEW:
+                problems.append(f"{clock} skew {skew:.1f} ps on a path at {corner}, over {SKEW:.0f}")
+        quarter = [arrival for clock in QUARTER_TREES for arrival in by_clock.get(clock, [])]
+        if quarter:
+            spread = max(quarter) - min(quarter)
+            print(f"{'five quarter trees':18} {corner:6} {len(quarter):6d} {min(quarter):7.1f} {max(quarter):7.1f} "
+                  f"{spread:7.1f} {'':6} {'':6} {'- / ' + format(SKEW, '.0f'):>11}")
+            if spread > SKEW:
+                problems.append(f"the five quarter-rate trees differ by {spread:.1f} ps at {corner}, over {SKEW:.0f}")
+
+    # sample to divided skew on every path between clocks of different period
+    for lane in LANES + ("svr_top",):
+        for corner, session in sessions.items():
+            def keep(launch, capture, start, end):
+                if session["clock"][launch] == session["clock"][capture]:
+                    return False
+                if lane == "svr_top":
+                    return level_of(start) == "svr_top" and level_of(end) == "svr_top"
+                return lane in (level_of(start), level_of(end))
+
+            rows, left_out = path_skews(session, keep)
+            print(f"sample to divided skew, {lane}, {corner}\n"
+                  f"  {'launch':18} {'capture':18} {'paths':>6} {'min':>7} {'max':>7} {'limit':>6}")
+            if not rows:
+                problems.append(f"no path between clocks of different period for {lane} at {corner}")
+            for (launch, capture), skews in sorted(rows.items()):
+                low, high = min(skews), max(skews)
+                print(f"  {launch:18} {capture:18} {len(skews):6d} {low:7.1f} {high:7.1f} {SKEW:6.0f}")
+                if max(abs(low), abs(high)) > SKEW:
+                    problems.append(f"{lane} {launch} -> {capture} skew {max(abs(low), abs(high)):.1f} ps at {corner}")
+            if left_out:
+                print(f"  ({left_out} paths into scan inputs or from dividers and latches left out)")
+
+    # port registers against their level's mean arrival
+    print(f"port registers against the mean arrival of their level\n"
+          f"  {'level':8} {'clock':18} {'corner':6} {'count':>6} {'worst':>7} {'limit':>6}")
+    for corner, session in sessions.items():
+        means = {}
+        for instance, (clock, arrival, tree) in session["sink"].items():
+            if tree:
+                means.setdefault((level_of(instance), clock), []).append(arrival)
+        means = {key: sum(values) / len(values) for key, values in means.items()}
+        worst = {}
+        for instance in session["port_register"]:
+            if instance not in session["sink"] or not session["sink"][instance][2]:
+                continue
+            clock, arrival, _tree = session["sink"][instance]
+            key = (level_of(instance), clock)
+            worst.setdefault(key, []).append(abs(arrival - means[key]))
+        if not worst:
+            problems.append(f"no port register found at {corner}")
+        for (level, clock), offsets in sorted(worst.items()):
+            limit = PORT_REGISTER_SHARE * session["clock"][clock]
+            print(f"  {level:8} {clock:18} {corner:6} {len(offsets):6d} {max(offsets):7.1f} {limit:6.0f}")
+            if max(offsets) > limit:
+                problems.append(f"{level} port register on {clock} {max(offsets):.1f} ps from the mean at {corner}, "
+                                f"over {limit:.0f}")
+
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if len(problems) > 20:
+        print(f"  and {len(problems) - 20} more")
+    print(f"clock-targets {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("step", choices=("run", "timing", "clocks"))
+    parser.add_argument("--timer", help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--threads", type=int, default=2)
+    arguments = parser.parse_args()
+    if arguments.step == "run":
+        if not arguments.timer:
+            raise CheckError("run needs --timer")
+        return run(arguments)
+    return {"timing": timing, "clocks": clocks}[arguments.step](arguments)
+
+
+if __name__ == "__main__":
+    name = sys.argv[1] if len(sys.argv) > 1 else ""
+    label = {"timing": "flat-timing", "clocks": "clock-targets"}.get(name, "flat timing sessions")
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"cannot run: {error}")
+        print(f"{label} FAIL")
+        sys.exit(1)
+    except Exception as error:
+        print(f"cannot run: {error!r}")
+        print(f"{label} FAIL")
+        sys.exit(1)
