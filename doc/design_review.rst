@@ -4,8 +4,9 @@ Opaleye-SVR design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Rows 1 to 12 are the first review of the plan. Rows 13 to 16 are a second review of the
-changed plan. Every fix below is part of the specification. A covering run marked planned has not
-been done yet.
+changed plan. Rows 17 to 22 are changes made during design, each with the case that required it.
+Every fix below is part of the specification. A covering run marked run has been done and passes,
+and one marked planned has not been done yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,36 +24,37 @@ been done yet.
      - high
      - The six dividers have their own reset, released on one edge 8 sample cycles before the
        datapath reset. The minimum reset length is derived from it.
-     - four-state reset simulation from a random start, bench run divreset (planned)
+     - four-state reset simulation from an unknown start, bench run divreset (run)
    * - 2
      - With a synchronizer on ``ahb_hresetn``, a write in the first cycle after reset is dropped and
        a read returns 0 with OKAY.
      - high
      - ``ahb_hresetn`` is deasserted on ``clk_fabric`` and used directly as a synchronous reset,
        timed as an AHB input.
-     - bench run resets, access in the first cycle after the fabric reset (planned)
+     - four-state reset simulation, read in the first cycle after the fabric reset (run, value
+       known), bench run resets (run)
    * - 3
      - A lane divider one cycle early launches its sums one cycle before the tracker captures them,
        leaving 1 ns, and no port shows it.
      - high
      - Each lane drives ``quarter_phase``, and the top compares the four phases with its own into
        ``STATUS.PHASE_MISMATCH``.
-     - four-state simulation after reset and after a realignment, bench run realign (planned)
+     - four-state phase simulation, dividers in phase after reset and after seven realignments,
+       bench run realign (run, mismatch not provoked)
    * - 4
      - A realignment that holds a /4 makes a 20-sample window. S0 = 205 sums to 4,100, wraps to 4,
        and the tracker divides the carrier power by about 800.
      - medium
      - A held window clears ``sum_full`` and the tracker skips it. The carrier power has a floor
        before the inverse square root.
-     - bench run realign at every divider phase with full-scale S0, model test at the floor
-       (planned)
+     - model tests at the floor, bench run realign with full-scale S0 at holds 0, 1, 2 and 3 (run)
    * - 5
      - A realignment write completes and ``rst_sample_n`` falls before the request reaches the
        sample domain. The command is lost silently, or a handshake reset on one side replays it.
      - medium
      - The command stays pending until acknowledged. A datapath reset while it is pending sets
        ``REFUSED``, and both ends of the handshake return to idle together.
-     - bench run resets, datapath reset in each cycle of the crossing (planned)
+     - bench run cmdreset, datapath reset in each cycle of the crossing (run)
    * - 6
      - Free-running SRAM clocks draw 4.0 mW in the clock pins, about 4.6 mW per SRAM and 73 mW for
        16, against 2 mW per SRAM in the IR-drop target.
@@ -73,47 +75,49 @@ been done yet.
      - medium
      - The loop is counted from the port with every step on a fixed edge, giving 25 cycles and 3
        spare.
-     - bench run workload (loop_cycles), model with the same latency (planned)
+     - model with the same latency, bench run loop (run, loop_cycles 25)
    * - 9
      - In R180 and MX the SRAM write-data pins sit 14.6 to 20.6 um up the edge, so the write fan-in
        crosses the mask and address pins.
      - medium
      - Channel widths come from the LEF pin order, masks are tied on the outer side, and the
        longest write route sets the fields budget.
-     - first placement of the top, global route without overflow in the SRAM channels (planned)
+     - first placement and routing of the top (run)
    * - 10
      - ``rst_n`` as a synchronous reset on 1,450 or more lane registers needs three buffer levels,
        slack -6 ps, -56 ps at a register clocked 50 ps early.
      - high
      - The crossing ends on one register at ``rst_n`` and one at ``phase_align``, fanned out in the
        next cycle. Shares are top 0.50 ns and lane 0.25 ns.
-     - lane timing with its port budgets, flat timing across the hierarchy (planned)
+     - lane timing with its port budgets at placement (run, +44 ps) and at the lane's sign-off
+       (run, +38 ps), flat timing across the hierarchy (planned)
    * - 11
      - A 0.20 ns lane share for the fields leaves 170 ps against about 155 ps of clock-to-QN, port
        buffer and wire, with 50 ps of allowed register lateness.
      - high
      - Lane share 0.30 ns and top share 0.45 ns.
-     - lane timing with its port budgets, flat timing across the hierarchy (planned)
+     - lane timing with its port budgets at placement (run, +44 ps) and at the lane's sign-off
+       (run, +38 ps), flat timing across the hierarchy (planned)
    * - 12
      - With each lane's SRAM group above it, the centre of the strip is about 52 x 38 um, and the
        tracker needs about 3,250 um2.
      - medium
      - Eight SRAMs at each end of the strip free about 100 x 38 um at the centre.
-     - first placement of the top, utilization by region (planned)
+     - first placement of the top (run), superseded by row 17
    * - 13
      - The framer had no rule for invalid samples.
      - medium
      - The write counter starts at the first cycle after reset with all four valids high and then
        counts every cycle. A block with an invalid cycle is sent with ``blk_valid`` = ``blk_start``
        = 0.
-     - bench run valid (planned)
+     - model tests of the start rule, bench run valid (run)
    * - 14
      - Asynchronous reset assertion could make a divider flop metastable and put a runt pulse on
        ``blk_clk``.
      - high
      - Both edges of ``rst_sample_n`` are synchronized by two flops without asynchronous clear, and
        the divider and datapath resets derive from them.
-     - bench runs divreset and resets, four-state reset simulation (planned)
+     - four-state reset simulation, bench runs divreset and resets (run)
    * - 15
      - Under the 2.5 ns crossing bound the sample domain could capture the configuration before it
        settled.
@@ -121,12 +125,100 @@ been done yet.
      - The holding register is loaded one fabric cycle (2.5 ns) before ``req`` rises. With the
        two-flop synchronizer the capture comes at least 2.5 + 1 + 1 = 4.5 ns after the load, so the
        2.5 ns bound on the payload leaves 2.0 ns.
-     - crossings check of sign-off, set_max_delay of 2.5 ns on every crossing in the constraints
-       (planned)
+     - set_max_delay on every crossing in the constraints, 1.0 ns into the sample domain and 2.5
+       ns into the fabric domain, crossings check of sign-off (planned)
    * - 16
      - A fabric reset during a transfer could leave a corrupt configuration in the datapath.
      - medium
      - The holding register has no reset and is frozen while the handshake is busy. The fabric
        reset lasts at least 4 fabric cycles, which covers the return of request and acknowledge
        to idle.
-     - bench run resets (planned)
+     - four-state reset simulation, fabric reset during a transfer, bench run resets, fabric reset
+       in each of the first five fabric cycles after a ``GAIN`` write (run)
+   * - 17
+     - At W = 14 a lane has about 9,300 cells, not 24,000, and the utilization targets give a
+       228.0 x 113.9 um die. The SRAM groups then take 190 um of the 224 um core width, so the
+       100 x 38 um centre of row 12 does not exist, while the tracker alone needs about 3,570 um2
+       at 52%.
+     - medium
+     - The outline is derived from the synthesized areas. The tracker and ``svr_clocks`` are
+       placed in the 33 um centre gap and the 17.9 um band between the lanes and the SRAMs.
+     - placement of both levels (run, lanes at 57.7%, top free area at 51.9%, positive slack on
+       every clock), routing and sign-off of the lane (run), routing of the top (run), sign-off of
+       the top (planned)
+   * - 18
+     - With at least two idle half-rate cycles between blocks the reader is exactly as fast as the
+       writer. Every realignment that lengthens a half-rate cycle then adds one sample cycle of lag
+       until the next datapath reset, and about 200 of them would let the ring be overwritten
+       before it is read.
+     - medium
+     - The reader needs one idle half-rate cycle. Steady state keeps two, and a single one occurs
+       once after a lengthened cycle, so the lag stays at three half-rate edges.
+     - bench run realign, constant lag in half-rate edges and a single idle cycle only after a
+       lengthened ``blk_clk`` cycle (run)
+   * - 19
+     - In RTL simulation a divided clock rises after the sample-domain registers of the same edge
+       have updated. A lane sum register that read the accumulator took the next window's value,
+       and every divided-domain register that reads a sample register changing at its edge would do
+       the same, while silicon takes the old value.
+     - high
+     - Every such source loads only at sample edges that are not edges of the reading clock: the
+       lanes' window copy, the divided-domain resets, the framer's published block count and the
+       sample-side configuration.
+     - four-state reset and phase simulations, gate-level simulation of the lane's routed netlist
+       (run), of the top's netlist (planned)
+   * - 20
+     - The fabric side drops ``req`` only once its ``DP_RESET`` synchronizer has resolved. When it
+       resolves late, ``req`` is still high as the sample side leaves a short datapath reset, and a
+       realignment already reported as ``REFUSED`` is replayed. Seen in simulation with that
+       synchronizer held for three fabric cycles.
+     - medium
+     - After a datapath reset the sample side takes a request only once it has seen ``req`` low.
+     - four-state reset simulation with a realignment in flight at the datapath reset, bench run
+       cmdreset (run). The bench cannot make the synchronizer resolve late.
+   * - 21
+     - The realignment pulse left with the configuration capture, only at a sample edge that is not
+       a quarter edge, so a realignment written over AHB reached the dividers with the /4 count at
+       1, 2 or 3. Dividers in phase held 2, 3 or 0 cycles, and the hold of one could not be produced
+       or checked over AHB.
+     - low
+     - The pulse leaves at the first sample edge that sees the request, at any divider phase. Only
+       the configuration capture waits for an edge that is not a quarter edge.
+     - four-state phase simulation, holds of 1, 3, 3, 3, 2, 1 and 0 cycles, bench run realign,
+       every hold from 0 to 3 (run)
+   * - 22
+     - The dividers stopped at the edge at which the datapath reset arrived, so the half-rate output
+       registers never took it. A beat launched before the stop stayed on the block output through
+       the reset with ``blk_valid`` = 1 and was taken at the first ``blk_clk`` rise after it.
+     - medium
+     - The datapath reset asserts one edge after the synchronized reset, and the divider reset only
+       after nine cycles of it, so every divided domain takes its reset on a running clock. The
+       minimum ``rst_sample_n`` low time becomes 12 sample cycles.
+     - four-state reset simulation, bench runs resets, divreset and cmdreset (run)
+
+
+Bench results
+=============
+
+All nine runs of the top-level testbench (workload, loop, valid, resets, divreset, realign,
+cmdreset, ahb and random) pass in the sign-off bench check, with ``block_cycles`` 12 and
+``loop_cycles`` 25. Line and branch coverage are 90%, and the mutant check of the top passes. The
+mutants that survive are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it survives
+   * - SRAM write-mask tie stuck at its own value
+     - the circuit is unchanged
+   * - test-mode select of a clock mux stuck at 0
+     - no bench run uses the ``shift`` mode
+   * - reset of a product register inverted
+     - the products of a zero input register are zero anyway
+   * - request guard after a datapath reset
+     - it acts only when the ``DP_RESET`` synchronizer resolves late, which zero-delay simulation
+       cannot produce (row 20)
+   * - holding-register load inverted for ``GAIN``
+     - it shows only if the sample side captures within one fabric cycle of a fabric reset (row 16)

@@ -2,10 +2,11 @@
 Opaleye-SVR integration notes
 =============================
 
-Opaleye-SVR is hardened as one macro, ``svr_top``, for one wavelength, and the DSP places eight of
-them. An instance divides its own half-rate and quarter-rate clocks from ``clk_sample``, has its own
-register bank, and shares no signal with the other instances. Ports, registers and their behaviour
-are specified in *Opaleye-SVR interface*, and the design in *Opaleye-SVR specification*.
+Opaleye-SVR is hardened as one macro, ``svr_top``, of 228.0 x 113.9 um for one wavelength, and the
+DSP places eight of them. An instance divides its own half-rate and quarter-rate clocks from
+``clk_sample``, has its own register bank, and shares no signal with the other instances. Ports,
+registers and their behaviour are specified in *Opaleye-SVR interface*, and the design in
+*Opaleye-SVR specification*.
 
 
 Hand-off views
@@ -48,13 +49,16 @@ Pin order
 * The block output lies on the north edge. ``blk_data`` is placed in 16 groups of 64 bits, one above
   each SRAM, and the groups follow the SRAM columns from west to east, not bit order. The group of
   SRAM i is ``blk_data[64i+63:64i]``, and inside a group the bits follow the order of the macro's
-  read-data pins along its edge. SRAM i holds the words of lane (i mod 4), so the west half of the
-  bus carries SRAMs 0, 1, 4, 5, 8, 9, 12 and 13 and the east half the others. ``blk_clk``,
-  ``blk_valid`` and ``blk_start`` lie at the centre between the two halves. The exact list is
-  written by the pin placement step of the layout flow, and the LEF is the reference.
+  read-data pins along its edge. From west to east the groups are those of SRAMs 0, 4, 8, 12, 1, 5,
+  9, 13, 2, 6, 10, 14, 3, 7, 11 and 15, because the SRAMs stand in facing pairs that hold the words
+  of one lane. ``blk_clk``, ``blk_valid`` and ``blk_start`` lie at the centre between the two
+  halves. The exact list is written by the pin placement step of the layout flow, and the LEF is
+  the reference.
 * The AHB-Lite pins and ``ahb_hresetn`` lie on the west edge.
-* ``clk_sample`` enters at the south centre. ``clk_fabric``, ``clk_scan`` and ``rst_sample_n`` lie
-  on the west edge. The test pins lie on the west and east edges.
+* ``clk_sample`` enters at the south centre, with ``rst_sample_n`` within 5 um of it.
+  ``clk_fabric`` and ``clk_scan`` lie on the west edge.
+* ``test_mode``, ``scan_en`` and the scan ports of lanes 0 and 1 and bits [35:32] lie on the west
+  edge, and the scan ports of lanes 2 and 3 and bits [39:36] on the east edge.
 
 Routing layers
 --------------
@@ -91,7 +95,7 @@ Clocks and resets at the pins
    * - ``clk_scan``
      - 100 MHz, in shift mode only.
    * - ``rst_sample_n``
-     - may be asserted at any time, asynchronously. Low for at least 4 sample cycles.
+     - may be asserted at any time, asynchronously. Low for at least 12 sample cycles.
    * - ``ahb_hresetn``
      - deasserted synchronously to ``clk_fabric``, as AHB-Lite requires, and timed like the other
        AHB inputs. Low for at least 4 fabric cycles.
@@ -99,9 +103,9 @@ Clocks and resets at the pins
      - 0 in functional operation, 1 in scan shift.
 
 After ``rst_sample_n`` rises, ``blk_clk`` runs from the fifth sample edge and the first samples are
-accepted twelve sample cycles after the synchronizer sees the reset released. The neighbour FFT sees
-``blk_clk`` stop low while the datapath is in reset, and a block in progress at reset entry may end
-after fewer than four beats. Such a block must be discarded.
+accepted twelve sample cycles after the synchronizer sees the reset released. At reset entry the
+neighbour FFT takes at least three beats with ``blk_valid`` = 0 before ``blk_clk`` stops low, and a
+block in progress may end after fewer than four beats. Such a block must be discarded.
 
 
 Realignment
@@ -116,11 +120,12 @@ needed when ``STATUS.PHASE_MISMATCH`` is 1.
    again once ``DP_RESET`` is 0.
 #. ``PHASE_MISMATCH`` is then 0.
 
-A divider that is out of phase holds its count, so a divided cycle can lengthen by up to three
-sample cycles and is never shortened. The tracker skips the windows that the hold lengthened. One
-``blk_clk`` cycle can lengthen by one sample cycle, and the next two blocks may then be separated by
-a single idle cycle, once. The receiver must accept both. No block is lost or repeated, and the
-block lag, counted in ``blk_clk`` edges, is unchanged.
+Each divider holds its count for 0 to 3 sample cycles, depending on its count when the pulse
+arrives, so a divided cycle can lengthen by up to three sample cycles and is never shortened. The
+tracker skips the windows that the hold lengthened. One ``blk_clk`` cycle can lengthen by one sample
+cycle, and the next two blocks may then be separated by a single idle cycle, once. The receiver must
+accept both. No block is lost or repeated, and the block lag, counted in ``blk_clk`` edges, is
+unchanged.
 
 
 Effects of each reset

@@ -86,11 +86,14 @@ idle cycles follow it in steady state, and after a realignment that lengthened a
 single idle cycle may separate two blocks once. ``blk_valid`` is 1 on the four beats of a valid
 block and ``blk_start`` on its beat 0. On the beats of an invalid block both are 0. Outside beats
 both are 0 and ``blk_data`` holds its last value, which has no meaning. In steady state a block
-starts every 6 ``blk_clk`` cycles (12 sample cycles). The contents of each beat and the lag from the
-last write of a block to its beat 0 are given in the specification (Framer).
+starts every 6 ``blk_clk`` cycles (12 sample cycles). Beat 0 of a block is on ``blk_data`` three
+half-rate edges after the sample edge that writes the block's last word. The contents of each beat
+and the lag in sample cycles are given in the specification (Framer).
 
-Before the framer's write counter starts, no block is sent and ``blk_valid`` is 0. ``blk_clk`` is
-low and stopped while the dividers are in reset and first rises at edge 5 after a datapath reset.
+At a datapath reset ``blk_valid`` and ``blk_start`` return to 0 while ``blk_clk`` still runs, and
+the receiver takes at least three idle beats before ``blk_clk`` stops low. ``blk_clk`` first rises
+again at edge 5 of the release, and both stay 0 until the first block after the reset. The edges are
+given in the specification (Resets).
 
 AHB-Lite slave
 --------------
@@ -168,7 +171,8 @@ for hold.
 Clocks and resets
 -----------------
 
-``clk_sample`` enters at the south centre. The other pins lie on the west edge.
+``clk_sample`` and ``rst_sample_n`` lie at the south centre, and ``clk_fabric`` and ``clk_scan``
+on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +197,14 @@ Clocks and resets
    * - ``rst_sample_n``
      - in
      - 1
-     - asynchronous, low at least 4 sample cycles with ``clk_sample`` running, path to the
+     - asynchronous, low at least 12 sample cycles with ``clk_sample`` running, path to the
        synchronizer bounded to 2.5 ns
 
 Test
 ----
 
-The test pins lie on the west and east edges.
+``test_mode`` and ``scan_en`` lie on the west edge. The scan ports of lanes 0 and 1 and bits [35:32]
+lie on the west edge, and those of lanes 2 and 3 and bits [39:36] on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +247,9 @@ Ports of svr_lane
 
 Budgets are the lane shares of the boundary budgets in the specification (Floorplan and clocking),
 named here by path. Lane pins are on M5 on the north edge, except the Stokes input on the south
-edge. W is ``COEF_WIDTH``.
+edge. W is ``COEF_WIDTH``, which is 14. The port registers (the input register and the coefficient
+register at ``coef_data``) reset one edge ahead of the lane's other registers, as the specification
+describes (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -262,14 +269,15 @@ edge. W is ``COEF_WIDTH``.
      - in
      - 1
      - ``clk_sample``
-     - datapath reset, active low, one register at the pin. A value in port cycle c takes effect at
-       edge c+2. Budget: reset and phase pulse.
+     - datapath reset, active low, one register at the pin. A value in port cycle c reaches the
+       port registers at edge c+2 and the other registers at c+3, so after a low-to-high change in
+       cycle c the first accepted port cycle is c+1. Budget: reset and phase pulse.
    * - ``phase_align``
      - in
      - 1
      - ``clk_sample``
-     - one register at the pin. One high cycle is a realignment, two or more a divider reset.
-       Budget: reset and phase pulse.
+     - one register at the pin, acting on the divider at edge c+2 for port cycle c. One high cycle
+       is a realignment, two or more a divider reset. Budget: reset and phase pulse.
    * - ``quarter_phase``
      - out
      - 1
@@ -308,9 +316,9 @@ edge. W is ``COEF_WIDTH``.
      - as the sums
    * - ``coef_data``
      - in
-     - 6W
+     - 6W (84)
      - ``clk_sample``
-     - registered at every sample edge. Budget: coefficient broadcast.
+     - registered at every sample edge, reset to 0. Budget: coefficient broadcast.
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -420,16 +428,17 @@ and ``STATUS`` 0x0000_0000.
 ``BUSY`` is 1 from the write that makes a transfer pending until the fabric side sees the
 acknowledge of the last pending transfer. It is also 1 from the time the fabric side sees
 ``DP_RESET`` until the automatic resend after the datapath reset is acknowledged. Software can take
-``BUSY`` = 0 to mean that the datapath holds the register values.
+``BUSY`` = 0 to mean that the datapath holds the register values, except after a fabric reset alone
+(see `Resets at the ports`_).
 
 ``REFUSED`` is set when a datapath reset drops a transfer that carried REALIGN. It stays set until
 software writes 1 to it or the fabric is reset.
 
 ``PHASE_MISMATCH`` and ``DP_RESET`` are levels from the sample domain seen through two flops, so a
 read shows them two to three fabric cycles late. ``PHASE_MISMATCH`` is sticky in the sample domain
-and is cleared only by a realignment or a datapath reset. ``DP_RESET`` is 1 while the datapath reset
-request is asserted, from edge a+2 of reset entry to edge 10 of the release in the specification's
-reset tables.
+and is cleared only by a realignment or a datapath reset. ``DP_RESET`` follows the top's own
+datapath reset, which is asserted from edge a+4 of reset entry to edge 12 of the release in the
+specification's reset tables.
 
 
 AHB-Lite behaviour
@@ -449,14 +458,17 @@ unmapped and read-only addresses too.
   shows ``BUSY`` = 1.
 * Unmapped addresses read 0 and ignore writes. Writes to ``ID`` and to the read-only bits of
   ``STATUS`` are ignored.
-* While ``ahb_hresetn`` is low, transfers are ignored, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY
-  and ``ahb_hrdata`` is 0. A transfer whose data phase falls in a reset cycle has no effect. A
-  transfer whose address phase is the first cycle after the reset is taken, because
-  ``ahb_hresetn`` is used without a synchronizer.
+* While ``ahb_hresetn`` is low, transfers are ignored, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
+  OKAY. ``ahb_hrdata`` is 0 from the first ``clk_fabric`` edge that sees the reset, so a read whose
+  data phase is the first reset cycle still returns its data. A write whose data phase falls in a
+  reset cycle has no effect. A transfer whose address phase is the first cycle after the reset is
+  taken, because ``ahb_hresetn`` is used without a synchronizer.
 
 To realign the dividers, software writes 1 to ``COMMAND.REALIGN``, waits for ``BUSY`` = 0, then
 reads ``STATUS``. ``REFUSED`` = 1 means a datapath reset intervened, and software clears it and may
-write the command again. ``PHASE_MISMATCH`` = 0 means the six dividers agree.
+write the command again. ``PHASE_MISMATCH`` = 0 means the six dividers agree. The pulse reaches the
+dividers at any /4 count, so dividers that are already in phase hold for 0 to 3 sample cycles
+(specification, Realignment).
 
 
 Resets at the ports
@@ -469,10 +481,11 @@ Resets at the ports
    * - Reset
      - Seen at the ports
    * - ``rst_sample_n``
-     - At least 4 sample cycles low. Port cycle 12 is the first whose samples are accepted, with
-       edge 0 as in the specification (Resets). ``blk_clk`` stops low and first rises at edge 5.
-       ``blk_valid`` and ``blk_start`` are 0 until the first block. ``STATUS.DP_RESET`` is 1 while
-       the datapath is in reset. The register values are kept and resent to the datapath.
+     - At least 12 sample cycles low. Port cycle 12 is the first whose samples are accepted, with
+       edge 0 as in the specification (Resets). ``blk_valid`` and ``blk_start`` fall to 0 before
+       ``blk_clk`` stops low, and stay 0 until the first block. ``blk_clk`` first rises at edge 5.
+       ``STATUS.DP_RESET`` is 1 while the datapath is in reset. The register values are kept and
+       resent to the datapath.
    * - ``ahb_hresetn``
      - At least 4 fabric cycles low, deasserted on ``clk_fabric``. The registers return to their
        reset values and the bus is idle. The datapath keeps its configuration and the block output
@@ -492,8 +505,8 @@ Requests that meet
      - They never meet in one cycle. A block is read only after its last word is written, and its
        first address is written again 241 sample cycles after that, long after the block is read.
        The macro gives no defined result for a read and a write of one address on its two
-       clocks, so the testbench asserts this. A read and a write of different addresses of one SRAM
-       in one cycle are independent.
+       clocks, so ``svr_framer`` asserts this once its half-rate reset has been seen. A read and
+       a write of different addresses of one SRAM in one cycle are independent.
    * - W1C write of ``REFUSED`` in the cycle in which a datapath reset sets it
      - The set wins and ``REFUSED`` stays 1.
    * - Configuration write while a transfer is in flight
@@ -502,7 +515,8 @@ Requests that meet
        holding register is loaded goes in the next transfer.
    * - Several REALIGN writes before the transfer leaves
      - They merge into one realignment. A REALIGN written while a transfer with REALIGN is in
-       flight gives a second pulse, which finds the dividers in phase and holds nothing.
+       flight gives a second pulse, which realigns all six dividers together once more, holding them
+       for 0 to 3 sample cycles.
    * - Realignment against a block in flight
      - When the half-rate divider holds, one ``blk_clk`` cycle lengthens by one sample cycle and the
        beats continue. The reader may then leave a single idle cycle before the next block, once, and
@@ -513,9 +527,12 @@ Requests that meet
    * - REALIGN against a datapath reset
      - A REALIGN pending or in flight when the fabric side sees ``DP_RESET``, or written while it is
        1, sets ``REFUSED`` and is not replayed. The datapath reset restarts the dividers in phase
-       anyway. If the sample side took the transfer just before the reset but the fabric side sees
-       ``DP_RESET`` before the acknowledge, ``REFUSED`` is set although the pulse may have been
-       sent.
+       anyway. ``REFUSED`` can also be set for a realignment whose pulse left just before the
+       reset (specification, Register bank).
+   * - Request still high when a short datapath reset ends
+     - The sample side takes no request after a datapath reset until it has seen ``req`` low, so a
+       request that the fabric side drops late is not taken and a refused realignment is not
+       replayed.
    * - Configuration write against a datapath reset
      - The register changes at once, and the values reach the datapath in the automatic resend
        after the datapath leaves reset.
@@ -527,15 +544,17 @@ Requests that meet
    * - Fabric and datapath resets together
      - Assertion and release may come in any order.
    * - Datapath reset during a block
-     - The block ends at once and may have fewer than four beats. The receiver must discard it.
+     - The block ends and may have fewer than four beats. The receiver must discard it.
    * - Invalid samples
      - Fields are computed and marked invalid, and the window is not full. The framer's write
        counter starts at the first cycle with all four lanes valid. After that, a block with an
        invalid cycle is still sent, with ``blk_valid`` = ``blk_start`` = 0.
    * - Configuration capture against the tracker stages
-     - Each stage uses the values present at its own quarter edge. The window at which a new value
-       first applies is not fixed, because the crossing is asynchronous. After a datapath reset the
-       first windows use the reset values until the resend arrives.
+     - The sample side captures a transfer only at a sample edge that is not a quarter edge. The
+       tracker registers the configuration at every quarter edge, and a stage result registered at
+       quarter edge E uses the values registered at E-4. The window at which a new value first
+       applies is not fixed, because the crossing is asynchronous. After a datapath reset the first
+       windows use the reset values until the resend arrives.
    * - ``PHASE_MISMATCH`` set against its clearing
      - They cannot meet. A realignment clears it and masks the comparison for 8 sample cycles, and a
        datapath reset clears it and masks it during the divider reset.

@@ -26,34 +26,47 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 16 10 50
+   :widths: 12 11 14 11 11 41
 
    * - Level
      - Module
      - Instances
      - Planned cells
+     - Built cells
      - Contents
    * - lane partition
      - ``svr_lane``
      - ``u_lane0`` to ``u_lane3``
      - 24,000 each
-     - ``svr_lane_sums``, ``svr_lane_rotate`` (input registers, coefficient registers, 24
-       multipliers with rounding, field registers) and ``svr_lane_clocks`` (its /4 divider)
+     - 9,449 each
+     - input and lane coefficient registers, ``svr_lane_rotate`` (coefficient copies, 24
+       multipliers with rounding, field registers), ``svr_lane_sums`` and ``svr_lane_clocks``
+       (pin registers and the /4 divider)
    * - top
      - ``svr_top``
      - one
      - 18,000 own
+     - 22,696 own
      - ``svr_tracker`` (``u_tracker``), ``svr_framer`` (``u_framer`` with ``u_sram0`` to
        ``u_sram15``), ``svr_clocks`` (``u_clocks``), ``svr_regbank`` (``u_regbank``) and the four
        lanes as hard macros
 
-Library cells appear only inside wrappers: ``svr_sram_64x64`` (macro ``fakeregfile_64x64`` as
-``u_macro``), ``svr_clock_gate`` (ICGx1_ASAP7_75t_R), ``svr_clock_mux``, ``svr_sync`` (two flops)
-and ``svr_reset_sync`` (two non-scan flops). Cell instances inside wrappers are named ``u_cell``,
-``u_stage1`` and ``u_stage2``.
+Built cells are counted after placement, with repair buffers and without taps. After synthesis the
+lane has 9,312 cells and the top 20,749 of its own, of which the tracker takes about 15,600. The
+lane is far below its plan at every width. The top is about 15% above its plan after synthesis,
+because the tracker needs 34 multipliers for its arithmetic. The floorplan is derived from the
+synthesized areas (see `Floorplan and clocking`_).
 
-The sizing parameter is ``COEF_WIDTH`` (W below). It is set once in package ``svr_pkg`` to 12 and is
-never overridden at instantiation. Every unit must work for W from 10 to 14.
+Library cells appear only inside wrappers: ``svr_sram_64x64`` (macro ``fakeregfile_64x64`` as
+``u_macro`` and a tie cell ``u_tie_high``), ``svr_clock_gate`` (ICGx1_ASAP7_75t_R),
+``svr_clock_mux`` (AO22x2_ASAP7_75t_R with an inverter on the select, because the kit has no 2:1
+mux cell), ``svr_clock_buffer`` (BUFx4_ASAP7_75t_R, driving ``blk_clk``), ``svr_sync`` (two flops)
+and ``svr_reset_sync`` (two non-scan flops). Cell instances inside wrappers are named ``u_cell``,
+``u_select``, ``u_stage1`` and ``u_stage2``.
+
+The sizing parameter is ``COEF_WIDTH`` (W below). It is set once in package ``svr_pkg`` to 14 and is
+never overridden at instantiation. Every unit must work for W from 10 to 14. After synthesis the
+widths 10 to 14 give 6,900 to 9,200 cells per lane, and 14 is the nearest to the planned 24,000.
 
 
 Formats
@@ -79,9 +92,10 @@ All signed values are two's complement.
    * - lane ``field_data[63:0]``
      - field of the lane's sample s in [16s+15:16s]
    * - coefficient (W bits)
-     - signed, real value c / 2^(W-2), so the range is -2.0 to just below 2.0
+     - signed, real value c / 2^(W-2), so the range is -2.0 to just below 2.0 and 1.0 is 4096 at
+       W = 14
    * - ``coef_data[6W-1:0]``
-     - coefficient i (0 to 5) in [Wi+W-1:Wi]. c0 to c2 form I, c3 to c5 form Q.
+     - coefficient i (0 to 5) in [Wi+W-1:Wi], 84 bits at W = 14. c0 to c2 form I, c3 to c5 form Q.
 
 
 Lane datapath
@@ -98,7 +112,7 @@ cycle c is captured at edge c+1).
    * - Edge
      - Register
    * - c+1
-     - input register at the south edge (128 bits and valid), loaded only when out of reset
+     - input register at the south edge (128 bits and valid), a port register
    * - c+2
      - multiplier stage 1, products or partial products, using the coefficient register at the
        multipliers
@@ -108,20 +122,21 @@ cycle c is captured at edge c+1).
      - round and saturate, field register at the north edge (``field_data``, ``field_valid``)
 
 ``field_valid`` after edge c+4 equals ``stokes_valid`` of port cycle c, and is 0 for cycles not
-accepted because of reset. Fields are computed whatever the valid, which only qualifies them.
+accepted because of reset (see `Lane reset`_). Fields are computed whatever the valid, which only
+qualifies them.
 
 For each sample, with >>> an arithmetic (floor) shift and sat8 a clamp to [-128, 127]::
 
    P_I = c0*S1 + c1*S2 + c2*S3          P_Q = c3*S1 + c4*S2 + c5*S3     (full precision)
-   I   = sat8((P_I + 2^(W-3)) >>> (W-2))
+   I   = sat8((P_I + 2^(W-3)) >>> (W-2))          at W = 14: sat8((P_I + 2048) >>> 12)
    Q   = sat8((P_Q + 2^(W-3)) >>> (W-2))
 
-The lane coefficient register loads ``coef_data`` at every sample edge (edge n takes the port value
-of cycle n-1). The coefficient register at the multipliers copies it at the next edge and may be
-replicated per sample slot. Samples at the port in cycle c are multiplied with the value that the
-coefficient register at the multipliers holds after edge c+1. The lane's two coefficient registers
+The lane coefficient register, a port register, loads ``coef_data`` at every sample edge (edge n
+takes the port value of cycle n-1). The coefficient register at the multipliers, one copy per sample
+slot, copies it at the next edge. Samples at the port in cycle c are multiplied with the value that
+the coefficient register at the multipliers holds after edge c+1. Both lane coefficient registers
 reset to 0, and the tracker coefficient register resets to the unity rows (see `Tracker`_). Port
-cycle 12, the first accepted after a reset, is therefore multiplied with 0, and the following cycles
+cycle 12, the first accepted after a reset, is therefore multiplied with 0, and cycles 13 onwards
 with the unity rows until the tracker output changes.
 
 
@@ -144,9 +159,14 @@ Each lane adds S0, S1, S2 and S3 over its 16 samples of a window, which is four 
    * - 4j+3
      - accumulator loads
    * - 4j+4 to 4j+6
-     - accumulator adds
+     - accumulator adds, and the window copy takes the accumulator's new value
    * - 4j+7
-     - sum register on the lane quarter-rate clock (``sum_s0`` to ``sum_s3``, ``sum_full``)
+     - sum register on the lane quarter-rate clock (``sum_s0`` to ``sum_s3``, ``sum_full``), loaded
+       from the window copy
+
+The window copy holds at quarter edges, while the accumulator reloads there. The sum register
+therefore reads a value that does not change at its own edge (see `Transfers into the divided
+domains`_).
 
 ``sum_s0[11:0]`` is unsigned (0 to 4,080) and ``sum_s1`` to ``sum_s3`` are signed (-2,048 to
 2,032). All four wrap modulo 2^12. ``sum_full`` is 1 when all four cycles of the window had
@@ -163,10 +183,16 @@ Tracker
 The tracker runs on the top quarter-rate clock and is bit exact. All integers are two's complement,
 >>> is an arithmetic shift right (floor), and intermediate values keep full precision unless a
 shift or a saturation is stated. Its state is a rotation quaternion q = (w, x, y, z), four 16-bit
-signed values in Q1.14 (1.0 = 16384, reset value (16384, 0, 0, 0)), and the carrier power P (reset
-value 0). The tracker coefficient register resets to the unity rows (0, 2^(W-2), 0, 0, 0, 2^(W-2)),
-and every other tracker register to 0. Each stage loads at the next top quarter edge after the one
-before it.
+signed values in Q1.14 (1.0 = 16384, reset value (16384, 0, 0, 0)), and the carrier power P, 16
+bits signed (reset value 0). The tracker coefficient register resets to the unity rows (0, 2^(W-2),
+0, 0, 0, 2^(W-2)), which are (0, 4096, 0, 0, 0, 4096) at W = 14. Each stage loads at the next top
+quarter edge after the one before it.
+
+The tracker registers the configuration at every quarter edge: ``TRACK_EN``, ``STEP``, ``GAIN`` and
+FLOORE (stage 3), with reset values 1, 3, 16 and 64. A stage result registered at quarter
+edge E uses the configuration registered at E-4 (``window_ok`` in stage 1, STEP in stage 2, GAIN
+and FLOORE in stage 3). This keeps the one-period path from the sample-side configuration registers
+free of stage logic. Every other tracker register resets to 0.
 
 Stage 0, input
 --------------
@@ -238,7 +264,7 @@ to 8,208 (m = 255), and ISQ[64] = 16,384::
    m   = p >> 2e                           (16 to 255)
    isq = ISQ[m] >> e                       (Q2.14 of 8/sqrt(p))
    h   = isq * GAIN                        (GAIN.GAIN, real gain GAIN/16)
-   c_j = sat_W((r * h + 2^(33-W)) >>> (34-W))
+   c_j = sat_W((r * h + 2^(33-W)) >>> (34-W))     at W = 14: sat_W((r * h + 2^19) >>> 20)
 
 for r = r21, r22, r23, r31, r32, r33 giving c0 to c5. sat_W clamps to [-2^(W-1), 2^(W-1)-1]. From q
 and P at their reset values and the configuration at its reset values, stage 3 computes the unity
@@ -311,7 +337,8 @@ The framer input register takes every lane's ``field_data`` and ``field_valid`` 
 (edge c+5 for port cycle c), and the SRAMs are written at the following edge. The write counter t is
 0 in the first framer-input cycle after the datapath reset in which all four ``field_valid`` are 1.
 From then on t counts every cycle, valid or not, until the next datapath reset. Nothing is written
-before t starts.
+before t starts. If t starts with port cycle c0, the words of cycle t are written at edge c0+t+6, so
+with all lanes valid from port cycle 12 they are written at edge t+18.
 
 .. list-table::
    :header-rows: 1
@@ -344,22 +371,46 @@ still read and sent, with ``blk_valid`` and ``blk_start`` at 0 on all its beats.
 Reading
 -------
 
-The reader runs on the half-rate clock. A half-rate register takes the sample-domain flag that
-marks a block's last word as written. The reader starts block b at the first half-rate edge at which
-the block is ready and at least one idle half-rate cycle has followed the previous block's last
-beat. The lag is a fixed number of half-rate edges, counted from the sample edge that writes the
-block's last word to the half-rate edge that puts beat 0 on ``blk_data``. Its value is fixed by the
-RTL.
+The reader runs on the half-rate clock. The write side counts the blocks whose last word has been
+written, and the reader compares a copy of that count with the number of blocks it has started. The
+copy loads only at sample edges that are not half-rate edges (see `Transfers into the divided
+domains`_). The reader starts a block at the first half-rate edge at which a block is ready and the
+reader is idle, which leaves at least one idle half-rate cycle on ``blk_data`` between blocks.
 
-The four beats leave on consecutive half-rate cycles. Blocks are ready every 12 sample cycles, so in
-steady state two idle half-rate cycles follow each block and one block leaves every 6 half-rate
-cycles. ``blk_valid`` is 1 on the four beats of a valid block and ``blk_start`` on its beat 0.
-Outside beats both are 0 and ``blk_data`` holds its last value.
+Let E be the sample edge that writes block b's last word (SRAMs 12 to 15 at address (3b+3) mod 64).
+Counted in half-rate edges strictly after E:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Half edge
+     - Step
+   * - 1st
+     - reader starts block b at address 3b mod 64
+   * - 2nd
+     - SRAMs read beat 0
+   * - 3rd
+     - beat 0 on ``blk_data`` with ``blk_start`` and ``blk_valid``
+
+Beats 1 to 3 follow on the next three half-rate edges. The lag from E to beat 0 is therefore three
+half-rate edges, which is 5 sample cycles when E is not a half-rate edge and 6 when it is. After a
+datapath reset the half-rate edges are the odd edges, and with t starting at port cycle c0 the last
+word of block b is written at E = c0+12b+21. With all lanes valid from port cycle 12, E = 12b+33 is
+a half-rate edge and beat 0 is on ``blk_data`` after edge 12b+39. Block 0 holds port cycles 12 to 27
+and its ``blk_start`` is high in port cycle 39.
+
+Blocks are ready every 12 sample cycles, which is the reader's rate of one block per 6 half-rate
+cycles, so in steady state two idle half-rate cycles follow each block. ``blk_valid`` is 1 on the
+four beats of a valid block and ``blk_start`` on its beat 0. Outside beats both are 0 and
+``blk_data`` holds its last value.
 
 A realignment that holds the half-rate divider lengthens one half-rate cycle by one sample cycle and
-moves the half-rate edges by one sample cycle against the writes. Where the next block is then
-ready early, the reader leaves a single idle cycle before it, once, so the lag in half-rate edges
-never grows. No block is lost or repeated.
+moves the half-rate edges by one sample cycle against the writes. When E changes from a half-rate
+edge to another edge, the next block is ready one half-rate cycle early and the reader leaves a
+single idle cycle before it, once. The lag stays at three half-rate edges and no block is lost or
+repeated. A minimum of two idle cycles would make the reader exactly as fast as the writer, so every
+such realignment would add one sample cycle of lag until the next datapath reset.
 
 Address 3b, the first of block b, is written again in cycle t = 12b+256, 241 sample cycles after the
 block's last word and long after its last beat is read. A read and a write therefore never meet on
@@ -490,8 +541,9 @@ If edge r is the first edge at which a divider sees its reset low, its count aft
 quarter-rate clock at r+2, r+6 and so on. Every quarter edge is also a half edge.
 
 Forcing a /4 to 3 can shorten one quarter cycle at reset entry (count 3, then 0, then forced to 3).
-That edge comes one sample edge after the datapath registers have taken their reset value (see
-`Resets`_), so only registers in reset see it. The half-rate clock is never shortened.
+The short cycle ends at edge a+14 of the entry (see `Resets`_). Every quarter-rate register at both
+levels has taken its reset value by edge a+9, and its reset input has been steady since a+5, so the
+short cycle only reloads reset values. The half-rate clock is never shortened.
 
 Realignment
 -----------
@@ -509,14 +561,21 @@ single high cycle is a realignment. The first cycle of a divider reset is theref
 realignment, which is harmless. The top's two dividers and the four lane dividers see the pulse at
 the same depth (two registers), so all six realign to the same phase.
 
+The register bank sends the pulse at the first sample edge at which it sees the request, whatever
+the divider phase (see `Register bank`_), and the dividers act on it three edges later. The /4 count
+before that edge can be 0, 1, 2 or 3, so a realignment written over AHB holds dividers that already
+agree with one another for 1, 2, 3 or 0 cycles. A divider that is out of phase takes its hold from
+its own count.
+
 Phase check
 -----------
 
 Each lane drives ``quarter_phase``, a register loaded with (next count == 3), so it is 1 in exactly
 the cycles in which the lane's /4 count is 3. The top registers it and compares it with its own /4
-phase delayed to the same depth. Outside the divider reset and the 8 sample cycles after a
-realignment pulse, a difference sets ``STATUS.PHASE_MISMATCH``. The bit stays set until a
-realignment or a datapath reset clears it.
+phase delayed to the same depth. The comparison is blanked while the source of ``phase_align``
+(divider-reset request or realignment pulse) is high and for 8 sample cycles after it falls.
+Outside that, a difference sets ``STATUS.PHASE_MISMATCH``. The bit stays set until a realignment or
+a datapath reset clears it.
 
 Crossings
 ---------
@@ -529,15 +588,56 @@ Crossings
 * ``PHASE_MISMATCH`` and the datapath reset state (``STATUS.DP_RESET``) into the fabric domain as
   levels through ``svr_sync``
 
-No path from ``clk_fabric`` reaches a half-rate or quarter-rate register directly. Every crossing
-and asynchronous input is bounded by set_max_delay of 2.5 ns, one fabric period.
+No path from ``clk_fabric`` reaches a half-rate or quarter-rate register directly. The
+specification bounds every crossing and asynchronous input to 2.5 ns, one fabric period. The
+constraints bound each to one period of the capturing clock: 1.0 ns into the sample domain
+(``rst_sample_n`` included) and 2.5 ns into the fabric domain.
 
-The bound is enough for the configuration payload because the holding register is loaded one fabric
-cycle before ``req`` rises. With the load at fabric edge f, ``req`` leaves at f + 2.5 ns and cannot
-reach the first synchronizer flop earlier. The first flop takes it at a sample edge s no earlier
-than f + 2.5 ns, the second at s + 1 ns, and the configuration registers capture the payload at
-s + 2 ns, at least 4.5 ns after the load. The payload has settled by f + 2.5 ns, which leaves 2.0
-ns for setup and skew. The holding register does not change again until the handshake is idle.
+The 2.5 ns bound is enough for the configuration payload because the holding register is loaded one
+fabric cycle before ``req`` rises. With the load at fabric edge f, ``req`` leaves at f + 2.5 ns and
+cannot reach the first synchronizer flop earlier. The first flop takes it at a sample edge s no
+earlier than f + 2.5 ns and the second at s + 1 ns. The realignment pulse takes its bit of the
+payload at s + 2 ns, and the configuration registers capture the rest at s + 2 ns, or at s + 3 ns
+when s + 2 ns is a quarter edge. That is at least 4.5 ns after the load. The payload has settled by
+f + 2.5 ns, which leaves 2.0 ns for setup and skew. The holding register does not change again until
+the handshake is idle.
+
+Transfers into the divided domains
+----------------------------------
+
+In RTL simulation a divided clock rises after the sample-domain registers of the same edge have
+updated, because it is generated from a register. A half-rate or quarter-rate register that reads a
+sample-domain register changing at its own edge would take the new value in simulation and the old
+one in silicon. Every such source therefore loads only at sample edges that are not edges of the
+reading clock, and keeps its value across those edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Sample-domain register
+     - Read by
+     - Holds at
+   * - window copy of the accumulator (``svr_lane_sums``)
+     - lane sum register
+     - lane quarter edges
+   * - half-rate datapath reset (``u_clocks.half_rst_n``)
+     - framer reader and output registers
+     - half-rate edges
+   * - quarter-rate datapath reset (``u_clocks.quarter_rst_n``)
+     - tracker
+     - quarter edges
+   * - published block count (``u_framer.blocks_published``)
+     - framer reader
+     - half-rate edges
+   * - sample-side configuration (``u_regbank``)
+     - tracker configuration registers
+     - quarter edges
+
+A change that would fall on such an edge is taken one sample cycle later.
+Synthesis cannot see these conditions and still reports the divider registers as clocking registers
+that read same-edge values. Quarter-to-quarter paths (lane sums to the tracker) and paths from a
+divided clock into the sample domain (coefficients to the lanes) need no rule.
 
 
 Register bank
@@ -575,27 +675,37 @@ values and bus behaviour are given in *Opaleye-SVR interface*.
 A write to ``CONTROL``, ``GAIN`` or ``FLOOR``, or a write of 1 to ``COMMAND.REALIGN``, makes a
 configuration transfer pending and sets ``BUSY``. A transfer proceeds as follows.
 
-#. When the handshake is idle (``req`` = 0 and synchronized ``ack`` = 0), the fabric side loads the
-   holding register with {REALIGN pending, TRACK_EN, STEP, GAIN, FLOOR}. The holding register has no
-   reset and is frozen while the handshake is busy.
+#. When the handshake is idle (``req`` = 0, synchronized ``ack`` = 0 and ``DP_RESET`` = 0), the
+   fabric side loads the holding register with {REALIGN pending, TRACK_EN, STEP, GAIN, FLOOR}. The
+   holding register has no reset and is frozen while the handshake is busy.
 #. One fabric cycle later it raises ``req``.
-#. The sample side synchronizes ``req`` (two flops). On seeing it with ``ack`` = 0, it captures the
-   holding register into its configuration registers, which the tracker uses, sends the
-   realignment pulse if REALIGN was set, and raises ``ack``.
+#. The sample side synchronizes ``req`` (two flops). At the first sample edge at which it sees
+   ``req`` with ``ack`` = 0, it sends the realignment pulse if REALIGN was set. At the first such
+   edge that is not a quarter edge, which is the same edge or the next, it captures the holding
+   register into its configuration registers and raises ``ack``.
 #. The fabric side synchronizes ``ack`` (two flops), drops ``req`` and clears ``BUSY`` for that
    transfer.
 #. The sample side drops ``ack`` when it sees ``req`` low.
 
 Writes during a transfer update the fabric registers and make a new transfer pending, which is sent
-after the current one with the newest values. REALIGN requests merge while pending. Each tracker
-stage uses the sample-side configuration registers as they are at its own quarter edge.
+after the current one with the newest values. REALIGN requests merge while pending. The tracker
+registers the sample-side configuration at its quarter edges (see `Tracker`_). Because the capture
+never falls on a quarter edge, simulation and silicon agree on the quarter edge at which a new value
+is first registered.
 
 The sample-side configuration registers reset to the register reset values on a datapath reset. The
 fabric side sees ``DP_RESET``, drops ``req`` and holds a configuration transfer pending until the
 datapath has left reset, so the datapath takes the fabric values again without a realignment. A
 REALIGN that is pending or in flight when the fabric side sees ``DP_RESET``, or that is written
-while it is set, is dropped and sets ``STATUS.REFUSED``. It is never replayed. Both ends of the
-handshake are idle after a datapath reset, because ``ack`` is reset and ``req`` is dropped.
+while it is set, is dropped and sets ``STATUS.REFUSED``. In flight means loaded into the holding
+register and not yet acknowledged, so ``REFUSED`` can be set for a realignment whose pulse left just
+before the reset.
+
+A dropped REALIGN must never be replayed. The fabric side sees ``DP_RESET`` two to three fabric
+cycles late and drops ``req`` one cycle after that, so ``req`` can still be high when the sample
+side leaves a short datapath reset. After a datapath reset the sample side therefore takes a request
+only once it has seen ``req`` low. Both ends of the handshake are then idle, because ``ack`` is
+reset and ``req`` is dropped.
 
 
 Resets
@@ -616,12 +726,38 @@ Resets
      - synchronous to ``clk_fabric``, used without a synchronizer
      - the fabric registers: register bank and fabric side of the handshake
 
-A sequencer in ``svr_clocks`` turns the synchronized reset into a divider-reset request and a
-datapath-reset request. Datapath registers use synchronous reset, because the ASAP7 scan flop has no
-asynchronous reset. The lanes take their resets already synchronous to the sample clock on ports
-``rst_n`` and ``phase_align``. Each ends on one register at the lane pin, and the ``rst_n`` register
-is fanned out to the lane's registers in the following cycle. The top's own reset paths have the
-same depth.
+A sequencer in ``svr_clocks`` turns the synchronized reset into a datapath-reset request and a
+divider-reset request. At entry the datapath request follows the synchronized reset at once, and the
+divider request rises only after nine cycles of it, so every divided domain takes its reset on a
+running clock. At release the divider request falls first and the datapath request 8 cycles later.
+
+Datapath registers use synchronous reset, because the ASAP7 scan flop has no asynchronous reset. The
+lanes take their resets already synchronous to the sample clock on ports ``rst_n`` and
+``phase_align``, each from its own output register in ``svr_clocks``. The top's own resets pass the
+same two registers: a first stage and a second stage that drives the top's sample-domain registers
+(``sample_rst_n``) and its half-rate and quarter-rate registers (``half_rst_n``, ``quarter_rst_n``).
+
+Lane reset
+----------
+
+Each of ``rst_n`` and ``phase_align`` ends on one register at the lane pin. The ``rst_n`` pin
+register resets the port registers, which are the input register and the lane coefficient register,
+and loads a fan-out register that resets every other lane register one edge later. A later stage
+thus leaves reset on the edge that brings its first data, and at the ports the lane behaves as if
+all its registers left reset with the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``rst_n`` at the lane port
+     - Effect
+   * - low in port cycle d
+     - port registers take their reset value at edge d+2, the other registers at d+3. The last field
+       to leave is that of port cycle d-2, after edge d+2, and port cycles d-1 and d are dropped.
+   * - high in port cycle d
+     - port registers leave reset at edge d+2, the other registers at d+3. Port cycle d+1 is the
+       first accepted.
 
 Release
 -------
@@ -656,7 +792,12 @@ Edge 0 is the first ``clk_sample`` edge at which the first flop of ``svr_reset_s
    * - 12
      - lane pin registers of ``rst_n`` high, top datapath-reset stage 2 high
    * - 13
-     - datapath registers at both levels take their first non-reset value
+     - top sample-domain registers, top half-rate registers and lane port registers take their first
+       non-reset value, lane fan-out registers high
+   * - 14
+     - the lanes' other sample-domain registers leave reset
+   * - 15
+     - top quarter-rate registers take their first non-reset value
 
 The first accepted port cycle is 12 (captured at edge 13). Half edges 5, 7, 9 and 11 and quarter
 edges 7 and 11 fall inside the datapath reset, so every divided-domain register is reset before the
@@ -678,29 +819,52 @@ Edge a is the first edge at which synchronizer stage 1 samples ``rst_sample_n`` 
    * - a+1
      - synchronizer stage 2 low, synchronized reset asserted
    * - a+2
-     - sequencer divider-reset and datapath-reset requests high
+     - sequencer datapath-reset request high
    * - a+3
-     - top output registers ``phase_align`` high and ``rst_n`` low, stage 1 of the top's own resets
+     - top output registers ``rst_n`` low, top datapath-reset stage 1 low
    * - a+4
-     - lane pin registers, stage 2 of the top's own resets
+     - lane pin registers of ``rst_n`` low, top datapath-reset stage 2 low (the half-rate or
+       quarter-rate one at a+5 if a+4 is an edge of its clock)
    * - a+5
-     - datapath registers at both levels take their reset value, dividers handle the first cycle of
-       ``phase_align`` as a realignment
+     - top sample-domain registers and lane port registers take their reset value, lane fan-out
+       registers low
+   * - a+5 or a+6
+     - top half-rate registers take their reset value at the first half edge, ``blk_valid`` and
+       ``blk_start`` 0
    * - a+6
-     - dividers forced (/4 count 3, /2 count 0)
+     - the lanes' other sample-domain registers take their reset value
+   * - a+5 to a+9
+     - quarter-rate registers take their reset value at their first quarter edge, from a+5 to a+8 at
+       the top and by a+9 in the lanes
+   * - a+10
+     - sequencer divider-reset request high
+   * - a+11
+     - top output registers ``phase_align`` high, top divider-reset stage 1 high
+   * - a+12
+     - lane pin registers of ``phase_align`` high, top divider-reset stage 2 high
+   * - a+13
+     - dividers handle the first cycle of ``phase_align`` as a realignment and hold
+   * - a+14
+     - dividers forced (/4 count 3, /2 count 0), ``blk_clk`` low
 
-While the synchronized reset is asserted, ``phase_align`` is high and ``rst_n`` is low.
+While the synchronized reset is asserted, ``rst_n`` is low from a+3 and ``phase_align`` is high from
+a+11. Every half-rate and quarter-rate register therefore takes its reset while the dividers still
+run. The last rise of ``blk_clk`` is at edge a+12 or a+13. The receiver takes at least three beats
+with ``blk_valid`` = ``blk_start`` = 0 before ``blk_clk`` stops, the first at a+7 or a+8, so a block
+in progress at entry may end after fewer than four beats.
 
 Minimum lengths
 ---------------
 
-``rst_sample_n`` must be low for at least 4 sample cycles with ``clk_sample`` running. The
-synchronizer then sees it low on at least three edges, even if one edge resolves late, so
-``phase_align`` is high at the dividers for at least three cycles: one handled as a realignment and
-two that force the counts. The datapath reset outlasts the divider reset by 8 sample cycles, which
-gives the quarter-rate registers two edges and the half-rate registers four in reset. The datapath
-reset request is then high for at least 12 sample cycles, more than four fabric cycles, so the
-fabric side sees ``DP_RESET``.
+``rst_sample_n`` must be low for at least 12 sample cycles with ``clk_sample`` running. The
+synchronizer then sees it low on at least 11 edges, even if one edge resolves late. The
+divider-reset request needs nine of them before it rises, so ``phase_align`` is high at the dividers
+for at least three cycles: one handled as a realignment and two that force the counts. A shorter
+pulse still resets the datapath but may leave the dividers running, which is harmless because all
+six stay in phase. At release the datapath reset outlasts the divider reset by 8 sample cycles,
+which gives the quarter-rate registers two edges and the half-rate registers four in reset. The
+top's datapath reset (``sample_rst_n``, the source of ``DP_RESET``) is low for at least 19 sample
+cycles, more than seven fabric cycles, so the fabric side sees ``DP_RESET``.
 
 ``ahb_hresetn`` must be low for at least 4 fabric cycles (10 ns). The fabric registers need one
 edge. ``req`` falls on the first edge of the reset. Under the 2.5 ns crossing bound the sample side
@@ -713,8 +877,8 @@ Each reset alone
 ----------------
 
 A datapath reset alone resets the datapath and the six dividers, stops ``blk_clk`` low, and ends
-any block in progress (it may have sent fewer than four beats). The framer's write counter stops and
-restarts with the start rule. The SRAM contents are not cleared, but nothing is read until a new
+any block in progress, which may have sent fewer than four beats. The framer's write counter stops
+and restarts with the start rule. The SRAM contents are not cleared, but nothing is read until a new
 block is written. The fabric registers keep their values and the configuration is resent after the
 datapath leaves reset.
 
@@ -741,8 +905,9 @@ inside one clock's tree or crosses with a lockup latch (DLLx1). Each lane has 8 
 ports, and the top has 8 chains of its own. The top's 40 scan ports carry lane k's chains on
 ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` and its own on bits [39:32]. Chains are stitched in
 layout, so in the RTL every ``scan_out`` is 0 and ``scan_in`` is unread. A shift simulation through
-every chain and a four-state reset simulation check the netlists. SLVT cells are at most 25% of the
-cells at each level.
+every chain checks the netlists. Four-state simulations of reset and of the divider phase, from an
+unknown start, check that every control output and divided-domain register is known after reset.
+SLVT cells are at most 25% of the cells at each level.
 
 
 Floorplan and clocking
@@ -752,53 +917,93 @@ Outline
 -------
 
 The die is a 2:1 rectangle with the four lanes in a row along the south edge and the top's strip
-along the north edge. The sizes below come from the planned cell counts and an average placed cell
-of 0.13 um2. Core margins of about 1 um are neglected.
+along the north edge. Its size follows from the synthesized areas at W = 14 and the utilization
+targets, 58% in the lanes and 52% in the top's area outside the lane outlines. Areas count every
+flop as the scan flop that replaces it, which is 0.073 um2 larger, and a growth factor covers the
+taps and repair buffers that placement adds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
    * - Item
      - Derivation
-   * - lane
-     - 24,000 x 0.13 = 3,120 um2 at 58% gives 5,380 um2, so 60 x 90 um (5,400 um2)
-   * - top contents
-     - 18,000 x 0.13 = 2,340 um2 of cells and 16 x 8.36 x 28 = 3,745 um2 of SRAM, 6,085 um2 in all
+   * - lane cells
+     - 9,312 cells of 1,328 um2, or 1,433 um2 with 1,437 scan flops
+   * - lane core
+     - 1,433 x 1.03 / 0.58 = 2,545 um2
+   * - lane outline
+     - aspect 1.15 gives 200 rows (54.00 um) of 873 sites (47.14 um), and with 1.08 um margins
+       49.30 x 56.16 um (2,769 um2)
+   * - top cells
+     - 20,749 cells of 2,956 um2 with scan flops, x 1.10 = 3,251 um2
+   * - SRAMs
+     - 16 x 8.36 x 28 = 3,745 um2
    * - top free area
-     - 6,085 / 0.52 = 11,700 um2 of core outside the lane outlines
+     - (3,251 + 3,745) / 0.52 = 13,455 um2
+   * - top core
+     - 4 x 2,769 + 13,455 = 24,530 um2
    * - die
-     - 4 x 5,400 + 11,700 = 33,300 um2, 258 x 129 um at 2:1, rounded to 260 x 130 um
-   * - width
-     - 4 x 60 = 240 um of lanes, three 6 um channels and 1 um at each side
-   * - strip
-     - 130 - 90 = 40 um above the lanes, about 38 um inside the margins
+     - 2:1 with 2.16 um margins gives 406 rows (109.62 um) of 4,142 sites (223.67 um), a die of
+       228.0 x 113.9 um
+   * - lane channels
+     - lanes centred in quarters of the core, 223.67 / 4 - 49.30 = 6.6 um
 
-At 260 x 130 um the top's free area is 12,200 um2. The rounding leaves about 260 um2 (2,000 average
-cells) for the clock tree and repair buffers, which bring the top to about 52%. The outline is fixed
-at RTL freeze from the placed and repaired areas, and routed utilization must stay within two
-points of 58% in the lanes and 52% at the top. Channels are 12 um at most.
+At placement the lanes are at 57.7% and the top's free area at 51.9%. Routed utilization must stay
+within two points of 58% in the lanes and 52% at the top, and channels are 12 um at most. The
+outline is recomputed from the synthesized areas whenever the RTL changes.
+
+The strip above the lanes is divided as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Derivation
+   * - strip
+     - 109.62 - 56.16 = 53.46 um of core above the lanes
+   * - register band
+     - 7.56 um (28 rows) along the north core edge
+   * - SRAM row
+     - 28 um below the register band
+   * - lower band
+     - 53.46 - 7.56 - 28 = 17.90 um between the lanes and the SRAMs
+   * - SRAM channel
+     - 78 signal inputs of each macro (data, both addresses and both enables) pass its mask field.
+       Two macros give 156 routes on M3 and M5 (48.6 tracks per um), which at half the tracks need
+       6.42 um, or 6.43 um in whole sites.
+   * - pair
+     - 2 x 8.36 + 6.43 = 23.15 um
+   * - group
+     - 4 x 23.15 + 3 x 0.864 = 95.18 um, with a 0.864 um keep-out between the backs of neighbouring
+       pairs
+   * - centre gap
+     - 223.67 - 2 x 95.18 = 33.31 um between the groups
+
+The tracker alone has 1,855 um2 of cells and needs about 3,570 um2 at 52%. The plan's 100 x 38 um
+centre does not exist in this die. Above the lower band the centre gap offers 33.3 x 35.6 um
+(1,180 um2), and the lower band 223.7 x 17.9 um (4,000 um2).
 
 Placement
 ---------
 
-The SRAMs stand in two groups of eight, at the west end over lanes 0 and 1 and at the east end over
-lanes 2 and 3. A group is four facing pairs across shared pin channels (R180 and MX), 4 x (2 x 8.36)
-= 67 um of macros and about 3 um of channel per pair, so about 80 um. SRAM i holds lane (i mod 4)'s
-words, so the west group holds SRAMs 0, 1, 4, 5, 8, 9, 12 and 13. In this orientation the read-data
-pins lie at the north end and the write-data pins mid-edge, past the tied masks and addresses.
-Channel widths are taken from the LEF pin order, and the write routes of lanes 1 and 2, about 40 um
-longer than the others, set the fields budget.
+The SRAMs stand in two groups of four facing pairs, at the west end over lanes 0 and 1 and at the
+east end over lanes 2 and 3. A pair holds two SRAMs of one lane that take the same write data,
+(k, k+4) or (k+8, k+12) for lane k. In every pair the western macro is placed R180 and the eastern
+one MX, so both face the channel between them, with their read-data pins at its north end and their
+write-data pins mid-edge, past the tied masks. From west to east the SRAMs stand in the order 0, 4,
+8, 12, 1, 5, 9, 13 and 2, 6, 10, 14, 3, 7, 11, 15. Each lane's two pairs stand above it and overhang
+its outline by at most about 11 um, so the write routes of the four lanes are of similar length.
 
-The output registers stand in rows along the north edge above the SRAM groups, in the 10 um that the
-28 um macros leave, and the ``blk_data`` pins follow the SRAM columns. The tracker and
-``svr_clocks`` take the centre of the strip, about 100 x 38 um over the middle channel. The tracker
-needs about 13,000 x 0.13 / 0.52 = 3,250 um2 of it. ``svr_regbank`` sits at the west end beside the
-AHB pins. Lanes 0 and 3 are the far ones and set the sums and coefficient budgets.
+The output registers stand in the register band over the SRAM groups, where the 1,024 output flops
+take about 300 um2 of 1,440 um2. The ``blk_data`` pins of SRAM i lie above that macro. The tracker
+and ``svr_clocks`` are placed in the centre gap and the lower band. Lanes 0 and 3 are the farthest
+from the tracker and set the sums and coefficient budgets.
 
-Each lane has its input registers along its south edge, its multipliers in the middle, and its
-field, sum and coefficient registers along its north edge. Lane pins are on M5, on the edge that
-faces their logic.
+Each lane has its Stokes pins on its south edge and all other pins on its north edge, on M5.
+``clk_sample`` is at the centre of the north edge, with ``rst_n``, ``phase_align`` and
+``quarter_phase`` within 4 um of it.
 
 Boundary budgets
 ----------------
@@ -857,8 +1062,8 @@ The lanes' Stokes inputs take the die's input budget plus 0.05 ns for the wire f
 the lane pin. The lanes' timing views are written from constraints without the clock port's driving
 cell, which would otherwise add about 25 ps to every arc. In the top's timing with those views, the
 sum outputs are related to the lane's clock pin, not to its divided clock, and any multicycle path
-that this needs is backed by a testbench assertion that the sums change only in the sample cycle
-after a quarter edge. Flat timing across the hierarchy is the reference for all four paths.
+that this needs is backed by an assertion in ``svr_lane`` that the sums change only in the sample
+cycle after a quarter edge. Flat timing across the hierarchy is the reference for all four paths.
 
 Clock structure
 ---------------
@@ -885,4 +1090,4 @@ Static IR drop is limited to 2.5% per rail, with 2 mW in each SRAM. The drops of
 so the limit is shared out as 0.5% inside a lane, measured from its M6 straps, and 2.0% from the
 top's M8 and M9 straps to the lane straps and the top's own cells. The top takes the larger share
 because its grid carries the current of all four lanes and the SRAMs from the chip's straps, while a
-lane's grid carries only the lane's own current over at most 90 um.
+lane's grid carries only the lane's own current over at most 56 um.
