@@ -78,3 +78,9 @@ reason = "scan flops are swapped in and stitched during layout, and the rtl ties
 
 [power]
 workload = "test=workload"
+
+# the lane alone, with short resets and phase pulses that the top cannot apply
+[[extra_bench]]
+top = "svr_lane_tb"
+files = ["rtl/svr_pkg.sv", "rtl/svr_clock_mux.sv", "rtl/svr_lane_clocks.sv", "rtl/svr_lane_rotate.sv", "rtl/svr_lane_sums.sv", "rtl/svr_lane.sv", "tb/svr_lane_tb.sv"]
+plusargs = ["+test=traffic", "+test=divider", "+test=mixed +verilator+rand+reset+2 +verilator+seed+11"]
