@@ -6,6 +6,8 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
+include scripts/checks.mk
 
 LANE := build/svr_lane
 TOP := build/svr_top
@@ -13,7 +15,11 @@ RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl
 LANE_SETTINGS := flow/svr_lane/settings.tcl constraints/svr_lane.func.sdc
 TOP_SETTINGS := flow/svr_top/settings.tcl constraints/svr_top.func.sdc
-LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib
+LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib $(LANE)/views/svr_lane_tt.lib $(LANE)/views/svr_lane_ff.lib
+
+# the later stages of each level use the variables above
+include flow/svr_lane/backend.mk
+include flow/svr_top/backend.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views
@@ -66,13 +72,6 @@ $(LANE)/place/reports/summary.txt: $(LANE)/place/reports/inputs.sha256
 $(LANE)/place/svr_lane.png: $(LANE)/place/reports/inputs.sha256
 	QT_QPA_PLATFORM=offscreen LEVEL=svr_lane RESOLUTION=0.08 $(OPENROAD) -exit flow/common/image.tcl > $(LANE)/logs/image.log 2>&1
 
-$(LANE)/views/inputs.sha256: $(LANE)/place/svr_lane.odb FORCE
-	$(call hash_inputs,$(LANE)/place/svr_lane.odb flow/svr_lane/views.tcl constraints/svr_lane.views.sdc $(COMMON) $(LANE_SETTINGS))
-$(LANE_VIEWS): $(LANE)/views/inputs.sha256
-	$(call lay_out,CORNER=SS,flow/svr_lane/views.tcl,$(LANE)/logs/views_ss.log)
-	$(call lay_out,CORNER=TT,flow/svr_lane/views.tcl,$(LANE)/logs/views_tt.log)
-	$(call lay_out,CORNER=FF,flow/svr_lane/views.tcl,$(LANE)/logs/views_ff.log)
-
 # top
 $(TOP)/synth/inputs.sha256: FORCE
 	$(call hash_inputs,$(RTL) tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(TOP_SETTINGS))
@@ -106,3 +105,48 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 FORCE:
+
+# continuous integration: function, the lane through placement with its equivalence, early sign-off
+# of both levels and the lane's floorplan targets; the top's placement needs the routed lane's views
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan; do \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step (see $(CI_OUT)/$$step.log)"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	$(PYTHON) -m pytest -q model/tests
+
+ci-function:
+	signoff run signoff/svr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top-function -j 8
+
+ci-lane: svr_lane-place
+	LEVEL=svr_lane $(OPENROAD) -exit scripts/check_placed.tcl
+
+ci-early: svr_lane-place svr_top-synth
+	signoff run signoff/svr_lane.toml --early build/svr_lane/place/svr_lane.def --out $(CI_OUT)/svr_lane-early
+	signoff run signoff/svr_top.toml --early build/svr_top/synth/svr_top.v --out $(CI_OUT)/svr_top-early
+
+ci-floorplan: svr_lane-place
+	$(PYTHON) scripts/check_floorplan.py svr_lane
+
+
+# every level from a clean build to GDS, the sign-off command on the lane and then the top, and the
+# project's own checks; all three run, and the target fails if any of them did
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory svr_lane-signoff || status=1; \
+	$(MAKE) --no-print-directory svr_top-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

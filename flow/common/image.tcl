@@ -1,4 +1,4 @@
-# LEVEL names the settings under flow/, RESOLUTION is in um per pixel
+# LEVEL names the settings under flow/, RESOLUTION is in um per pixel, STAGE (default place) the stage drawn
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source $root/flow/common/kit.tcl
@@ -8,7 +8,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $extra_lefs] {
   read_lef $lef
 }
-read_def $build_dir/place/$design.def
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_def $build_dir/$stage/$design.def
 
 # the supply wires would hide the cells
 foreach net [[ord::get_db_block] getNets] {
@@ -19,4 +23,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution $::env(RESOLUTION) $build_dir/place/$design.png
+save_image -resolution $::env(RESOLUTION) $build_dir/$stage/$design.png

@@ -42,5 +42,8 @@ if {[worst_slack -max] < 0} {
 }
 check_placement
 
+# the scan flops swapped in after the floorplan's connection need their supply pins joined
+global_connect
+
 save_stage $build_dir/place $design
 write_verilog $build_dir/place/$design.v

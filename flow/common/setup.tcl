@@ -14,6 +14,46 @@ proc read_libraries {} {
   }
 }
 
+# from the clock tree on, setup and hold are repaired at the slow and fast corners together
+proc read_corner_libraries {} {
+  global extra_libs
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [kit_libs [string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $extra_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# after the clock tree every mode is timed at both corners, func in scenes ss and ff and each other mode in
+# scenes MODE_ss and MODE_ff; a mode's scenes must stand before its SDC is read, or its port delays miss the tree
+proc read_modes {} {
+  global sdc_file other_modes extra_libs rc_script
+  set_mode func
+  read_sdc $sdc_file
+  dict for {mode sdc} $other_modes {
+    set_mode $mode
+    foreach corner {ss ff} {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [kit_libs [string toupper $corner]] $extra_libs]
+    }
+    read_sdc -mode $mode $sdc
+  }
+  set_mode func
+  source $rc_script
+}
+
+proc scene_names {} {
+  global other_modes
+  set names {func {ss ff}}
+  foreach mode [dict keys $other_modes] {
+    dict set names $mode [list ${mode}_ss ${mode}_ff]
+  }
+  return $names
+}
+
 proc read_layouts {} {
   global tech_lef cell_lefs extra_lefs
   read_lef $tech_lef

@@ -1,6 +1,7 @@
 set design svr_lane
 set build_dir $root/build/svr_lane
 set sdc_file $root/constraints/svr_lane.func.sdc
+set other_modes [dict create shift $root/constraints/svr_lane.shift.sdc]
 set extra_lefs {}
 set extra_libs {}
 set partition_masters {}
@@ -41,3 +42,34 @@ set max_chain_length 400
 
 # placement
 set placement_density 0.65
+
+# ports
+# a hold cell, barred elsewhere, buffers the ports: its 30 ps at the fast corner is the hold that the 0 ns input
+# minimums ask for (coef_data in func, every input in shift), where a buffer with a hold buffer behind it took
+# 0.6 % more of the core
+set port_buffer HB3xp67_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_root_port clk_sample
+set clock_root_cells {u_clocks.count* u_clocks.hold* u_clocks.u_quarter_mux.*}
+# each divider's clock register is fed from the clock port ahead of the tree, and its path to the root mux is
+# sized up, so that clk_quarter reaches its registers with clk_sample (register, mux, masters from register to mux)
+set clock_dividers {
+  {{u_clocks.count\[1\]$_DFF_P_} u_clocks.u_quarter_mux.u_cell {SDFHx4_ASAP7_75t_SL INVx3_ASAP7_75t_SL AO22x2_ASAP7_75t_SL}}
+}
+
+# timing repair from the clock tree on
+set setup_margin 20
+set hold_margin 10
+set routed_hold_margin 5
+
+# routing
+set global_route_adjustment 0.25
+# largest setup and hold misses at global route from which detailed routing still starts
+set global_route_setup_limit 10
+set global_route_hold_limit 5
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

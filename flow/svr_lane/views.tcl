@@ -7,9 +7,10 @@ set corner $::env(CORNER)
 foreach lib [kit_libs $corner] {
   read_liberty $lib
 }
-read_db $build_dir/place/$design.odb
+read_db $build_dir/final/$design.odb
+set ::clock_tree_built 1
 read_constraints $root/constraints/svr_lane.views.sdc
-estimate_parasitics -placement
+read_spef $build_dir/final/$design.spef
 
 set view_dir $build_dir/views
 file mkdir $view_dir

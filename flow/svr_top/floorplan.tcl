@@ -170,25 +170,57 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 define_pdn_grid -name srams -macro -cells $sram_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid srams -layer M5 {*}[dict_options $strap_sram_m5]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 define_pdn_grid -name lanes -macro -cells [$lane_master getName] -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
 
-# one M7 track in three stays free over the whole die for the chip's routes between wavelengths
+# one M7 track in three stays free over the whole die for the chip's routes between wavelengths. Tracks under
+# or beside the supply straps cannot be kept free, so the tracks after a strap are taken in their place.
 set reserved [$tech findLayer $reserved_layer]
 set reserved_width [$reserved getWidth]
 set die [$block getDieArea]
-set track_grid [$block findTrackGrid $reserved]
-set index 0
-foreach x [$track_grid getGridX] {
-  if {$index % $reserved_track_period == 0} {
-    odb::dbObstruction_create $block $reserved [expr {$x - $reserved_width / 2}] [$die yMin] \
-      [expr {$x + $reserved_width / 2}] [$die yMax]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
   }
-  incr index
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $reserved} {
+        set spacing [$reserved getSpacing [$box getDX] 0]
+        lappend straps [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+      }
+    }
+  }
 }
+set track_grid [$block findTrackGrid $reserved]
+set tracks [$track_grid getGridX]
+set kept 0
+set index 0
+foreach x $tracks {
+  incr index
+  if {$kept * $reserved_track_period >= $index} {
+    continue
+  }
+  set x0 [expr {$x - $reserved_width / 2}]
+  set x1 [expr {$x + $reserved_width / 2}]
+  set free 1
+  foreach strap $straps {
+    if {$x1 > [lindex $strap 0] && $x0 < [lindex $strap 1]} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    odb::dbObstruction_create $block $reserved $x0 [$die yMin] $x1 [$die yMax]
+    incr kept
+  }
+}
+puts "floorplan: $kept of [llength $tracks] $reserved_layer tracks kept free"
 
 # pins: stokes under each lane, block output over each SRAM column, clock and reset at the south centre,
 # the fabric port and test on the west, and the test ports of the east lanes on the east

@@ -1,0 +1,248 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $root/flow/svr_top/backend.tcl
+source $root/flow/svr_top/tree.tcl
+source $root/flow/svr_top/reports.tcl
+
+read_top_libraries
+read_db $build_dir/place/$design.odb
+read_constraints $sdc_file
+set_dont_use $layout_dont_use
+unset_dont_use $hold_delay_cells
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# port buffers
+# every port that meets logic gets a buffer of its own; the stokes ports meet lane pins along the south edge,
+# where the lanes stand on the core's edge and no row is left for a buffer, so they stay direct
+set buffered 0
+set direct {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk_sample clk_fabric}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0 || [lsearch -not -regexp $cells {^(BUF|INV)}] < 0} {
+    continue
+  }
+  set box [$port getBBox]
+  if {[lsearch -not -exact $cells svr_lane] < 0 && [$box yMin] == [$die yMin]} {
+    lappend direct [$port getName]
+    continue
+  }
+  set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2}]], 3.0), [um [$die xMax]] - 3.0)}]
+  set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], 3.0), [um [$die yMax]] - 3.0)}]
+  if {[$port getIoType] eq "INPUT"} {
+    add_buffer port_buffer_$buffered $port_buffer $x $y $net $loads
+  } else {
+    # the port keeps its net, which has its name, so that no inner net of a netlist takes the port's name
+    set cell [add_buffer port_buffer_$buffered $port_buffer $x $y "" [$net getITerms]]
+    [[lindex $cell 0] findITerm A] connect [lindex $cell 1]
+    [[lindex $cell 0] findITerm Y] disconnect
+    [[lindex $cell 0] findITerm Y] connect $net
+  }
+  incr buffered
+}
+puts "port buffers: $buffered inserted, [llength $direct] ports left on lane pins"
+
+# divider at the centre
+# the divider flops whose outputs are the divided clocks, the muxes of the clock roots and the gates between
+# them move to the centre of the strip, and the flops take the faster threshold, so that the divided roots
+# follow the sample root closely
+set mux_cells {}
+foreach mux {sample half quarter} {
+  foreach part {u_cell u_select} {
+    lappend mux_cells [$block findInst u_clocks.u_${mux}_mux.$part]
+  }
+}
+set divider_cells {}
+foreach mux {half quarter} {
+  set pin [[$block findInst u_clocks.u_${mux}_mux.u_cell] findITerm A1]
+  foreach inst [path_to_register $pin] {
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster INVx3_ASAP7_75t_$clock_cell_vt]
+    }
+    lappend mux_cells $inst
+    set pin [$inst findITerm A]
+  }
+  set flop [[driver_of [$pin getNet]] getInst]
+  swap_vt $flop $clock_cell_vt
+  lappend divider_cells $flop
+}
+# gates before the divider flops go with them if they drive nothing else
+set cone {}
+foreach flop $divider_cells {
+  foreach inst [fanin_cone [$flop findITerm D] 1] {
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength [lsearch -all -inline -not -regexp [lmap load $loads {lsearch -exact $divider_cells $load}] {^\d+$}]] == 0} {
+      lappend cone $inst
+    }
+  }
+}
+set offset 0
+foreach inst [lsort -unique [concat $mux_cells $divider_cells $cone]] {
+  move_to $inst [expr {$clock_centre_x - 3.0 + 0.6 * ($offset % 10)}] [expr {$clock_root_y + 0.27 * ($offset / 10)}]
+  incr offset
+}
+
+# divider outputs
+# each divider flop drives its root alone, and its other loads behind a buffer, which hold repair can then pad
+foreach flop $divider_cells {
+  set net [[$flop findITerm QN] getNet]
+  set others [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $mux_cells [$iterm getInst]] < 0 ? $iterm : [continue]}}]
+  if {[llength $others] > 0} {
+    lassign [$flop getOrigin] x y
+    add_buffer "[regsub -all {[^A-Za-z0-9_]} [$flop getName] {}]_load" BUFx2_ASAP7_75t_$clock_cell_vt [um $x] [um $y] $net $others
+  }
+}
+
+# sample clock input
+set sample_root [[[$block findInst u_clocks.u_sample_mux.u_cell] findITerm Y] getNet]
+set half_root [[[$block findInst u_clocks.u_half_mux.u_cell] findITerm Y] getNet]
+set quarter_root [[[$block findInst u_clocks.u_quarter_mux.u_cell] findITerm Y] getNet]
+set fabric_root [[[$block findInst u_clocks.u_fabric_mux.u_cell] findITerm Y] getNet]
+set input_net [[$block findBTerm clk_sample] getNet]
+set input_buffer [lindex [add_buffer clock_input BUFx12f_ASAP7_75t_$clock_cell_vt $clock_centre_x $clock_input_y \
+  $input_net [$input_net getITerms]] 0]
+
+# lane trunk
+# equal wires from the centre to the middle of each lane pair and on to the lane pins, as an H-tree in one row
+set lane_pins {}
+foreach lane {0 1 2 3} {
+  lappend lane_pins [[$block findInst u_lane$lane] findITerm clk_sample]
+}
+set trunk_cells {}
+set trunk [add_buffer lane_trunk BUFx12f_ASAP7_75t_$clock_cell_vt $clock_centre_x $lane_trunk_y $sample_root]
+lappend trunk_cells [lindex $trunk 0]
+foreach side {west east} pair {{0 1} {2 3}} {
+  set pins [lmap lane $pair {lindex $lane_pins $lane}]
+  set middle [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 1]]) / 2}]
+  set branch [add_buffer lane_trunk_$side BUFx12f_ASAP7_75t_$clock_cell_vt $middle $lane_trunk_y [lindex $trunk 1]]
+  lappend trunk_cells [lindex $branch 0]
+  foreach lane $pair pin $pins {
+    set leaf [add_buffer lane_clock_$lane BUFx12f_ASAP7_75t_$clock_cell_vt [pin_x $pin] $lane_driver_y [lindex $branch 1] [list $pin]]
+    lappend trunk_cells [lindex $leaf 0]
+  }
+}
+
+# taps
+# each group of sinks hangs on a buffer of its own beside its root, where the delay that balances the groups
+# is put; the SRAM clock gates form groups of their own, which come the lead ahead of the registers
+set gate_pins {clk_sample {} clk_half {}}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clk [$inst findITerm CLK]
+    dict lappend gate_pins [expr {[$clk getNet] eq $half_root ? "clk_half" : "clk_sample"}] $clk
+    $inst swapMaster [$db findMaster $sram_gate]
+  }
+}
+set keep [concat $trunk_cells $divider_cells [dict get $gate_pins clk_sample]]
+set sample_loads [lmap iterm [$sample_root getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $keep [$iterm getInst]] < 0 && [lsearch -exact $keep $iterm] < 0 ? $iterm : [continue]}}]
+set half_loads [lmap iterm [$half_root getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact [dict get $gate_pins clk_half] $iterm] < 0 ? $iterm : [continue]}}]
+set quarter_loads [lmap iterm [$quarter_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set taps {}
+foreach {name root loads offset} [list \
+  clk_sample $sample_root $sample_loads 0 \
+  write_gates $sample_root [dict get $gate_pins clk_sample] 1 \
+  clk_half $half_root $half_loads 2 \
+  read_gates $half_root [dict get $gate_pins clk_half] 3 \
+  clk_quarter $quarter_root $quarter_loads 4] {
+  dict set taps $name [add_buffer ${name}_tap BUFx12f_ASAP7_75t_$clock_cell_vt \
+    [expr {$clock_centre_x + 3.0 * ($offset - 2)}] [expr {$clock_root_y + 2.16}] $root $loads]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# trees
+set tree_nets [lmap {name tap} $taps {[lindex $tap 1] getName}]
+clock_tree_synthesis -clk_nets [concat $tree_nets [list [$fabric_root getName]]] -buf_list $clock_buffers {*}$cts_options
+read_top_modes
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+
+# balance
+# the lanes' registers, the top's sample registers and the divided registers meet at the latest of them, and
+# the SRAM clock pins come the lead ahead of them
+set groups [dict create lanes [list $lane_pins [lane_insertion] $lane_clock_lead clk_sample ss]]
+set points [dict create lanes [list pin [[lindex $trunk_cells 0] findITerm A]]]
+dict for {name tap} $taps {
+  set sinks [tree_sinks [lindex $tap 1]]
+  set lead 0.0
+  if {[string match *_gates $name]} {
+    set sinks [lmap gate [lsort -unique [lmap pin $sinks {$pin getInst}]] {sram_clock_pin $gate}]
+    set lead $sram_clock_lead
+  }
+  dict set groups $name [list $sinks 0.0 $lead [expr {[string match write_* $name] ? "clk_sample" : [string match read_* $name] ? "clk_half" : $name}] ss]
+  dict set points $name [list pin [[lindex $tap 0] findITerm A]]
+}
+set delay_cells [balance_groups $groups $points]
+
+# the same in shift, where every root takes the scan clock and the dividers are passed by, so the scan clock
+# reaches the other roots' muxes through delay cells of their own
+set shift_groups {}
+set shift_points {}
+foreach {name root mux} [list \
+  clk_sample [lindex [dict get $taps clk_sample] 1] sample \
+  clk_half [lindex [dict get $taps clk_half] 1] half \
+  clk_quarter [lindex [dict get $taps clk_quarter] 1] quarter \
+  clk_fabric $fabric_root fabric] {
+  dict set shift_groups shift_$name [list [tree_sinks $root] 0.0 0.0 clk_scan shift_ss]
+  dict set shift_points shift_$name [list pin [[$block findInst u_clocks.u_${mux}_mux.u_cell] findITerm B1]]
+}
+set delay_cells [concat $delay_cells [balance_groups $shift_groups $shift_points]]
+
+# forwarded clock, delayed for shift
+set forward [$block findInst u_clocks.u_blk_clk_buffer.u_cell]
+set half_registers [dict get $shift_groups shift_clk_half]
+for {set round 0} {$round < 10} {incr round} {
+  set late [expr {[arrival [$forward findITerm Y] clk_scan shift_ss] - [lindex [group_latency $half_registers clk_scan shift_ss] 0]}]
+  if {$late >= $forward_clock_delay} {
+    break
+  }
+  set box [[$forward findITerm A] getBBox]
+  set cell [add_buffer blk_clk_delay_$round [expr {$forward_clock_delay - $late > $coarse_delay ? $delay_cell : $fine_delay_cell}] \
+    [um [$box xMin]] [expr {[um [$box yMin]] - 0.27 * ($round + 1)}] [[$forward findITerm A] getNet] [list [$forward findITerm A]]]
+  lappend delay_cells [lindex $cell 0]
+  estimate_parasitics -placement
+}
+puts [format "forwarded clock: %.1f ps after the half-rate registers in shift" $late]
+
+# port budgets follow the finished tree
+set ::clock_tree_built 1
+read_top_modes
+
+detailed_placement
+foreach inst [concat $trunk_cells $delay_cells [lmap {name tap} $taps {lindex $tap 0}] [list $input_buffer]] {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+estimate_parasitics -placement
+file mkdir $build_dir/cts/reports
+report_groups [dict merge $groups $shift_groups] $build_dir/cts/reports/latency_tree.rpt
+report_cts -out_file $build_dir/cts/reports/cts.rpt
+write_db $build_dir/cts/$design.tree.odb
+
+# repair
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_groups [dict merge $groups $shift_groups] $build_dir/cts/reports/latency.rpt
+stage_reports $build_dir/cts/reports
+save_stage $build_dir/cts $design

@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+place-1,svr_lane,global placement,44,0,,,,1469,"COEF_WIDTH 14, 9449 cells, 57.7% utilization, SS ideal clocks"
+place-1,svr_top,global placement,45,0,,,,24518,"22696 own cells, 51.9% of the core less the lanes, worst clock clk_quarter"
+svr_lane-cts-1,svr_lane,clock tree,31.7,0,-301.9,,,,"divider register on a tree leaf: clk_quarter 250 ps after clk_sample at SS, estimated wires, before repair"
+svr_lane-cts-1,svr_lane,clock tree,38.3,0,10.0,,,1485.3,"divider register on the port net and a buffer before its scan reader: clk_quarter 13 ps after clk_sample at SS"
+svr_lane-signoff-1,svr_lane,sign-off,37.6,0,-7.7,0,0,1504.5,"hold in shift missed at TT and FF (91 endpoints), repaired in func alone"
+svr_lane-signoff-1,svr_lane,sign-off,35.2,0,9.2,0,0,1515.5,"func and shift repaired together at SS and FF"
+svr_lane-final-1,svr_lane,sign-off,35.5,0,10.3,0,0,1519.0,"utilization 60.24 % against 58 +- 2, from port and hold buffers"
+svr_lane-final-1,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"hold cells as input port buffers, utilization 59.17 %, SIGNOFF OPEN on mutants alone"
