@@ -7,3 +7,4 @@ svr_lane-signoff-1,svr_lane,sign-off,37.6,0,-7.7,0,0,1504.5,"hold in shift misse
 svr_lane-signoff-1,svr_lane,sign-off,35.2,0,9.2,0,0,1515.5,"func and shift repaired together at SS and FF"
 svr_lane-final-1,svr_lane,sign-off,35.5,0,10.3,0,0,1519.0,"utilization 60.24 % against 58 +- 2, from port and hold buffers"
 svr_lane-final-1,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"hold cells as input port buffers, utilization 59.17 %, SIGNOFF OPEN on mutants alone"
+svr_lane-signoff-2,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"lane bench added: mutants 20 of 20 control, SIGNOFF PASS"
