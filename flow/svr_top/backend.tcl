@@ -56,9 +56,9 @@ set clock_wire_layer M5
 set cts_options {}
 set lane_trunk_y 60.48
 set lane_driver_y 59.67
-# SRAM clock pins lead the registers that drive them, so that their 50 ps hold needs no delay cells; 100 ps
-# at the slow corner is about 60 ps at the fast one
-set sram_clock_lead 100
+# SRAM clock pins lead the registers that drive them, so that their 50 ps hold needs no delay cells; 80 ps at
+# the slow corner is about 45 ps at the fast one, and keeps the paths into the SRAMs within the 100 ps of skew
+set sram_clock_lead 80
 # the lanes' registers lead the top's, so that the stokes inputs meet the lanes' hold with the shift mode's
 # 0 ns minimum delay, since no row under the lanes has room for hold buffers
 set lane_clock_lead 60
@@ -83,6 +83,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set setup_margin 0
 set setup_moves sizeup,swap,buffer
 set hold_margin 15
+set routed_hold_margin 5
 set hold_options {}
 
 # global routing

@@ -178,12 +178,13 @@ define_pdn_grid -name lanes -macro -cells [$lane_master getName] -halo {0.5 0.5 
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
 
-# one M7 track in three stays free over the whole die for the chip's routes between wavelengths. Tracks under
-# or beside the supply straps cannot be kept free, so the tracks after a strap are taken in their place.
+# one M7 track in three stays free over the whole die for the chip's routes between wavelengths. Where such a
+# track passes under or beside M7 supply metal, its obstruction stops short of it, since the router would take
+# the overlap for a short.
 set reserved [$tech findLayer $reserved_layer]
 set reserved_width [$reserved getWidth]
 set die [$block getDieArea]
-set straps {}
+set supplies {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
@@ -191,36 +192,45 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $reserved} {
-        set spacing [$reserved getSpacing [$box getDX] 0]
-        lappend straps [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        set spacing [$reserved getSpacing [expr {min([$box getDX], [$box getDY])}] 0]
+        lappend supplies [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}] \
+          [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
       }
     }
   }
 }
-set track_grid [$block findTrackGrid $reserved]
-set tracks [$track_grid getGridX]
+set tracks [[$block findTrackGrid $reserved] getGridX]
 set kept 0
-set index 0
-foreach x $tracks {
-  incr index
-  if {$kept * $reserved_track_period >= $index} {
-    continue
-  }
+set shortened 0
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_track_period} {
+  set x [lindex $tracks $index]
   set x0 [expr {$x - $reserved_width / 2}]
   set x1 [expr {$x + $reserved_width / 2}]
-  set free 1
-  foreach strap $straps {
-    if {$x1 > [lindex $strap 0] && $x0 < [lindex $strap 1]} {
-      set free 0
-      break
+  set gaps {}
+  foreach supply $supplies {
+    lassign $supply sx0 sx1 sy0 sy1
+    if {$x1 > $sx0 && $x0 < $sx1} {
+      lappend gaps [list $sy0 $sy1]
     }
   }
-  if {$free} {
-    odb::dbObstruction_create $block $reserved $x0 [$die yMin] $x1 [$die yMax]
+  set y [$die yMin]
+  foreach gap [lsort -integer -index 0 $gaps] {
+    lassign $gap gy0 gy1
+    if {$gy0 > $y} {
+      odb::dbObstruction_create $block $reserved $x0 $y $x1 $gy0
+    }
+    set y [expr {max($y, $gy1)}]
+  }
+  if {$y < [$die yMax]} {
+    odb::dbObstruction_create $block $reserved $x0 $y $x1 [$die yMax]
+  }
+  if {[llength $gaps] == 0} {
     incr kept
+  } else {
+    incr shortened
   }
 }
-puts "floorplan: $kept of [llength $tracks] $reserved_layer tracks kept free"
+puts "floorplan: $kept of [llength $tracks] $reserved_layer tracks kept free over the die, $shortened more beside supply metal"
 
 # pins: stokes under each lane, block output over each SRAM column, clock and reset at the south centre,
 # the fabric port and test on the west, and the test ports of the east lanes on the east

@@ -16,19 +16,57 @@ set block [ord::get_db_block]
 set report_dir $build_dir/route/reports
 file mkdir $report_dir
 
-# the floorplan keeps one track in three of the reserved layer free over the whole die
+# every third track of the reserved layer is covered along the whole die by obstructions and supply metal,
+# so no signal can take it
 set tech [[ord::get_db] getTech]
 set reserved [$tech findLayer $reserved_layer]
-set kept 0
+set covers {}
 foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $reserved} {
-    incr kept
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved} {
+    lappend covers [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
-set tracks [llength [[$block findTrackGrid $reserved] getGridX]]
-puts "route: $kept of $tracks $reserved_layer tracks kept free"
-if {$kept < $tracks / $reserved_track_period} {
-  error "route: only $kept of $tracks $reserved_layer tracks are kept free"
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $reserved} {
+          set spacing [$reserved getSpacing [expr {min([$box getDX], [$box getDY])}] 0]
+          lappend covers [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}] \
+            [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+        }
+      }
+    }
+  }
+}
+set die [$block getDieArea]
+set tracks [[$block findTrackGrid $reserved] getGridX]
+set half_width [expr {[$reserved getWidth] / 2}]
+set open_tracks 0
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_track_period} {
+  set x [lindex $tracks $index]
+  set spans {}
+  foreach cover $covers {
+    lassign $cover cx0 cx1 cy0 cy1
+    if {$x + $half_width > $cx0 && $x - $half_width < $cx1} {
+      lappend spans [list $cy0 $cy1]
+    }
+  }
+  set y [$die yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[lindex $span 0] > $y} {
+      break
+    }
+    set y [expr {max($y, [lindex $span 1])}]
+  }
+  if {$y < [$die yMax]} {
+    incr open_tracks
+  }
+}
+puts "route: [llength $covers] obstructions and supply shapes on $reserved_layer, $open_tracks reserved tracks left open"
+if {$open_tracks > 0} {
+  error "route: $open_tracks reserved $reserved_layer tracks are open to signals"
 }
 
 # global route

@@ -24,4 +24,22 @@ lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/drc.rpt -verbose 1
 
+# hold on the routed wires
+# the shift mode's fabric tree is balanced at SS and comes about 20 ps early at FF, which routing can turn
+# into a hold miss on a crossing into the fabric synchronizers; such ends get hold cells and are routed again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route/$design.spef
+read_spef $build_dir/route/$design.spef
+set routed_hold [worst_slack -min]
+puts [format "route: hold %.1f ps on the routed wires" $routed_hold]
+if {$routed_hold < $routed_hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_options
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/drc_repaired.rpt -verbose 1
+}
+
 save_stage $build_dir/route $design
