@@ -9,3 +9,4 @@ svr_lane-final-1,svr_lane,sign-off,35.5,0,10.3,0,0,1519.0,"utilization 60.24 % a
 svr_lane-final-1,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"hold cells as input port buffers, utilization 59.17 %, SIGNOFF OPEN on mutants alone"
 svr_lane-signoff-2,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"lane bench added: mutants 20 of 20 control, SIGNOFF PASS"
 svr_top-signoff-1,svr_top,sign-off,80.9,0,9.2,0,0,25983,"SIGNOFF OPEN on electrical port buffers; own checks: path skew 109/118 ps, flat scan hold -44 ps, utilization 55.6%"
+svr_top-signoff-5,svr_top,sign-off,14.4,0,7.1,0,0,25983,"reserved M7 tracks keep their phase, SRAM M5 straps: 53.9% routed, SIGNOFF OPEN on 269 port buffers; path skew 100.8/102.1 ps, flat hold -37 ps"

@@ -10,37 +10,37 @@ AHB-Lite register bank.
 
 ![Routed top level](doc/images/svr_top.png)
 
-The picture is the routed top of run svr_top-signoff-1, with the four lanes along the south edge and
+The picture is the routed top of run svr_top-signoff-5, with the four lanes along the south edge and
 the two groups of eight SRAMs at the ends of the north strip.
 
 ## Targets and results
 
-All figures come from the layouts of commit 37c097c (lane run svr_lane-signoff-2, top run
-svr_top-signoff-1), recorded at commit 7d3060c; the records are in [runs/](runs/). Slack is from the
+All figures come from the lane layout of commit 37c097c (run svr_lane-signoff-2) and the top layout
+of the commit that adds this table (run svr_top-signoff-5); the records are in [runs/](runs/). Slack is from the
 sign-off command at SS (setup) and FF (hold) with extracted parasitics and 5% OCV; the clock, flat
 timing and target rows are the project's own checks on the same layouts.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| sample clock | 1.000 GHz | lane setup +37.9 ps, top setup +80.9 ps | yes |
-| hold at SS and FF | 8 ps uncertainty | lane +9.9 ps, top +9.2 ps (FF) | yes |
-| boundary crossings, flat | one sample period | least setup +104 ps, least hold +10 ps, every lane | yes |
-| flat timing, all paths | no negative slack | hold -44 ps (shift SS), -35 ps (func SS), top scan inputs to scan flops | no |
+| sample clock | 1.000 GHz | lane setup +37.9 ps, top setup +14.4 ps | yes |
+| hold at SS and FF | 8 ps uncertainty | lane +9.9 ps, top +7.1 ps | yes |
+| boundary crossings, flat | one sample period | every crossing of every lane met at SS and FF | yes |
+| flat timing, all paths | no negative slack | hold -37 ps (shift SS), -12 ps (func SS), into the top's own flops | no |
 | block rate | one block every 12 cycles | 12.0 (bench workload) | yes |
 | rotation loop | at most 28 cycles | 25 (bench loop) | yes |
-| insertion delay | 600 ps sample, 700 ps divided | 475 ps sample, 498 ps divided (SS) | yes |
-| skew within a clock | 100 ps | clk_sample 109 ps, clk_half 118 ps (SS) | no |
-| skew across the five quarter-rate trees | 100 ps | 83 ps (SS) | yes |
-| sample-to-divided skew per lane | 100 ps | at most 98 ps (SS), 43 ps (FF) | yes |
+| insertion delay | 600 ps sample, 700 ps divided | 464 ps sample, 476 ps divided (SS) | yes |
+| skew within a clock | 100 ps | clk_sample 100.8 ps, clk_half 102.1 ps (SS) | no |
+| skew across the five quarter-rate trees | 100 ps | 75 ps (SS) | yes |
+| sample-to-divided skew per lane | 100 ps | at most 91 ps (SS) | yes |
 | outline | 2:1 rectangle | 228.042 x 113.940 um (25,983 um2), lanes 49.302 x 56.160 um | yes |
 | lane utilization | 58 % (routed within 2 points) | 57.7 % placed, 59.2 % routed | yes |
-| top utilization | 52 % (routed within 2 points) | 52.0 % placed, 55.6 % routed | no |
+| top utilization | 52 % (routed within 2 points) | 52.0 % placed, 53.9 % routed | yes |
 | channels | at most 12 um | 6.4 to 6.9 um | yes |
-| layers | lanes to M6, top to M7 with one M7 track in three kept | lanes M6; top M7 with two signal tracks in the kept class | no |
+| layers | lanes to M6, top to M7 with one M7 track in three kept | lanes M6; top M7, no signal track in the kept class | yes |
 | SLVT share | at most 25 % | lane 9.7 %, top 16.8 % | yes |
-| static IR drop | 0.5 % lane, 2.0 % top | 0.29 %, 1.68 % | yes |
+| static IR drop | 0.5 % lane, 2.0 % top | 0.29 %, 1.66 % | yes |
 | scan chains | at most 400 flops | 177 to 242, 40 chains, shift simulation passes | yes |
-| port buffers | a buffer at every port | 516 Stokes ports meet the lanes' pins directly | no |
+| port buffers | a buffer at every port | 269 Stokes ports meet the lanes' pins directly | no |
 | planned cells | 24,000 a lane, 18,000 top | 9,303 a lane, 20,754 top own | no (see below) |
 | DRC, LVS, routing | clean | 0 violations, LVS clean at both levels | yes |
 
@@ -50,7 +50,7 @@ involve the SRAMs (framer paths, IR drop, power) are estimates.
 ## Status
 
 `svr_lane` is signed off: its whole sign-off run gives SIGNOFF PASS. `svr_top` is not signed off:
-its whole run gives SIGNOFF OPEN with one open check, the port buffers of the Stokes inputs, and four
+its whole run gives SIGNOFF OPEN with one open check, the port buffers of the Stokes inputs, and two
 of the project's own checks are open. Each open item stands in [signoff/pending](signoff/pending) with
 its figure.
 
@@ -66,17 +66,16 @@ Closed:
 Open:
 - `svr_top:electrical`, port buffers: the lanes stand on the core's south edge with no row under
   them; the planned fix is two rows under each lane and a die 2.2 um taller;
-- flat timing: hold of the top's own scan inputs into scan flops, -44 ps at most;
-- clock targets: path skew within clk_sample (109 ps) and clk_half (118 ps) at SS;
-- targets: routed free utilization of the top 55.6 %, and signal wires on two tracks of the reserved
-  M7 class where the supply straps take reserved tracks;
+- flat timing: hold into the top's own flops from its scan and AHB inputs, -37 ps at most;
+- clock targets: path skew within clk_sample (100.8 ps) and clk_half (102.1 ps) at SS;
 - the planned cell counts: every COEF_WIDTH from 10 to 14 gives 6,900 to 9,200 cells a lane, so the
   width is 14, the nearest to 24,000; the top's own logic is 15% over its 18,000;
 - at a release only a level's own bench counts, and the lane's own bench is the top's bench, whose
   mutants alone catch 65% of the lane's control mutants (70% needed);
 - surviving mutants with no test that can reach them from the ports: a mask tie stuck at its own
   value, test-mode selects stuck at 0, the request guard after a datapath reset (it needs a
-  synchronizer that resolves late), and the GAIN holding register's load inverted.
+  synchronizer that resolves late), and the GAIN holding register's load inverted;
+- STATUS.PHASE_MISMATCH cannot be provoked from the top's ports, so no test sets it.
 
 RTL freeze: the RTL is frozen from commit 5abebe9 on, with the die outline 228.042 x 113.940 um
 (25,983 um2). Later RTL changes need a reason from a report, a review or a failing test.
