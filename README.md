@@ -67,7 +67,8 @@ Open:
 - `svr_top:electrical`, port buffers: the lanes stand on the core's south edge with no row under
   them; the planned fix is two rows under each lane and a die 2.2 um taller;
 - flat timing: hold into the top's own flops from its scan and AHB inputs, -37 ps at most;
-- clock targets: path skew within clk_sample (100.8 ps) and clk_half (102.1 ps) at SS;
+- clock targets: path skew within clk_sample (100.8 ps) and clk_half (102.1 ps) at SS, on paths that
+  end at the SRAM clock pins, which the tree feeds about 95 ps early for their hold;
 - the planned cell counts: every COEF_WIDTH from 10 to 14 gives 6,900 to 9,200 cells a lane, so the
   width is 14, the nearest to 24,000; the top's own logic is 15% over its 18,000;
 - at a release only a level's own bench counts, and the lane's own bench is the top's bench, whose
