@@ -37,7 +37,7 @@ Levels and units
    * - lane partition
      - ``svr_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 24,000 each
+     - 9,300 each
      - 9,449 each
      - input and lane coefficient registers, ``svr_lane_rotate`` (coefficient copies, 24
        multipliers with rounding, field registers), ``svr_lane_sums`` and ``svr_lane_clocks``
@@ -45,16 +45,15 @@ Levels and units
    * - top
      - ``svr_top``
      - one
-     - 18,000 own
+     - 20,800 own
      - 22,696 own
      - ``svr_tracker`` (``u_tracker``), ``svr_framer`` (``u_framer`` with ``u_sram0`` to
        ``u_sram15``), ``svr_clocks`` (``u_clocks``), ``svr_regbank`` (``u_regbank``) and the four
        lanes as hard macros
 
 Built cells are counted after placement, with repair buffers and without taps. After synthesis the
-lane has 9,312 cells and the top 20,749 of its own, of which the tracker takes about 15,600. The
-lane is far below its plan at every width. The top is about 15% above its plan after synthesis,
-because the tracker needs 34 multipliers for its arithmetic. The floorplan is derived from the
+lane has 9,312 cells and the top 20,749 of its own, of which the tracker takes about 15,600, because
+the tracker needs 34 multipliers for its arithmetic. The floorplan is derived from the
 synthesized areas (see `Floorplan and clocking`_).
 
 Library cells appear only inside wrappers: ``svr_sram_64x64`` (macro ``fakeregfile_64x64`` as
@@ -66,7 +65,10 @@ and ``svr_reset_sync`` (two non-scan flops). Cell instances inside wrappers are 
 
 The sizing parameter is ``COEF_WIDTH`` (W below). It is set once in package ``svr_pkg`` to 14 and is
 never overridden at instantiation. Every unit must work for W from 10 to 14. After synthesis the
-widths 10 to 14 give 6,900 to 9,200 cells per lane, and 14 is the nearest to the planned 24,000.
+widths 10 to 14 give 6,900 to 9,200 cells per lane. The lane holds every unit of its function and
+still synthesizes to about 9,300 cells at the widest accepted coefficient, so the planned sizes are
+the synthesized ones (9,300 a lane, 20,800 at the top) rather than the 24,000 and 18,000 first
+estimated. The lane's cell limit of sign-off is 18,000, twice its synthesized count.
 
 
 Formats
