@@ -4,6 +4,10 @@
 # the first global route, +4 % area), which no sign-off limit asks for
 set_signoff_parts -noise_cures 0
 
+# setup repair otherwise sizes the whole top for a miss of a few ps (9,357 cells, 7,430 of them to SLVT, for one
+# endpoint 1.2 ps late at global route)
+set setup_options {-few_cells}
+
 # the tree builder spends skew on timing unless it is bounded
 set cts_options {-max_skew 25}
 
