@@ -363,8 +363,9 @@ def check_top_macros(design, box_of, values):
         if not 0 < channel <= max_channel:
             problems.append(f"channel {left_name}-{right_name} is {channel:.2f} um")
     core = core_box(design)
-    if lanes and lanes[0][0][1] > core[1] + 0.5:
-        problems.append("the lanes are not at the south edge of the core")
+    band = int(values["lane_band_rows"]) * 0.27
+    if lanes and abs(lanes[0][0][1] - core[1] - band) > 0.001:
+        problems.append(f"the lanes stand {lanes[0][0][1] - core[1]:.2f} um above the core's south edge, not {band:.2f}")
 
     srams = {}
     for name in box_of:
@@ -393,7 +394,8 @@ def check_top_macros(design, box_of, values):
         channel = box_of[east_name][0] - box_of[west_name][2]
         if channel <= 0:
             problems.append(f"pair {index}/{index + 4} does not face across a channel")
-    message = f"{len(lanes)} lanes in a row with channels of at most {max_channel:.0f} um, {len(srams)} SRAMs in facing pairs"
+    message = (f"{len(lanes)} lanes in a row {band:.2f} um above the core's south edge with channels of at most "
+               f"{max_channel:.0f} um, {len(srams)} SRAMs in facing pairs")
     if problems:
         fail(message + ": " + "; ".join(problems[:6]))
     else:
@@ -404,11 +406,18 @@ def check_reserved_tracks(design, values):
     layer = values["reserved_layer"]
     period = int(values["reserved_track_period"])
     x0, y0, x1, y1 = design["die"]
-    rects = [b for b in design["blockages"] if b[0] == layer and b[2] <= y0 and b[4] >= y1]
     pitch = 64
     tracks = (x1 - x0) // pitch
-    message = f"{len(rects)} full-height {layer} keep-outs for {tracks} tracks, one in {period}"
-    if len(rects) >= tracks // period:
+    # a kept track's keep-out stops short of the supply straps that it passes, so it may come in pieces
+    kept = {}
+    for rect in design["blockages"]:
+        if rect[0] == layer:
+            kept.setdefault((rect[1] + rect[3]) // 2, []).append((rect[2], rect[4]))
+    phases = {centre % (period * pitch) for centre in kept}
+    full = sum(1 for spans in kept.values() if min(a for a, _ in spans) <= y0 and max(b for _, b in spans) >= y1)
+    message = (f"{len(kept)} {layer} tracks kept for {tracks} tracks, one in {period}, in {len(phases)} phase, "
+               f"{full} of them from die edge to die edge")
+    if len(kept) >= tracks // period and len(phases) == 1 and full == len(kept):
         passed(message)
     else:
         fail(message)

@@ -61,9 +61,11 @@ set clock_dividers {
 }
 
 # timing repair from the clock tree on
+# the routed lane keeps 10 ps of hold, because its hold paths read 4 to 6 ps worse in flat timing than
+# alone; setup keeps 20 ps at the tree for what routing takes
 set setup_margin 20
 set hold_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 10
 
 # routing
 set global_route_adjustment 0.25

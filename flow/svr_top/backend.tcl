@@ -47,21 +47,20 @@ proc read_top_modes {} {
 set port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
-# the sample clock rises through the middle channel to the centre of the strip, where the dividers sit
-set clock_centre_x 113.76
-set clock_root_y 63.18
-set clock_input_y 30.0
+# the sample clock rises through the middle channel to the centre of the strip, where the dividers sit;
+# heights count from the lanes' south or north edge
+set clock_input_rise 27.84
+set clock_root_rise 4.86
 set clock_cell_vt L
 set clock_wire_layer M5
 set cts_options {}
-set lane_trunk_y 60.48
-set lane_driver_y 59.67
-# SRAM clock pins lead the registers that drive them, so that their 50 ps hold needs no delay cells; 80 ps at
-# the slow corner is about 45 ps at the fast one, and keeps the paths into the SRAMs within the 100 ps of skew
-set sram_clock_lead 80
-# the lanes' registers lead the top's, so that the stokes inputs meet the lanes' hold with the shift mode's
-# 0 ns minimum delay, since no row under the lanes has room for hold buffers
-set lane_clock_lead 60
+set lane_trunk_rise 2.16
+set lane_driver_rise 1.35
+# the SRAM clock pins and the lanes' registers meet the top's registers; the SRAMs' 50 ps hold and the lanes'
+# hold on the stokes inputs are met by delay cells on the data side, beside the SRAM pins and in the band of
+# rows under the lanes
+set sram_clock_lead 0
+set lane_clock_lead 0
 # in shift, blk_clk leaves as data against the scan clock's mean register, along 600 ps of tree that it
 # shares with none of them, so it comes that much after them to cover the derates
 set forward_clock_delay 100
@@ -80,10 +79,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # setup repair keeps to the paths that fail, since a free choice of moves resizes most of the top and adds
 # about 6,000 buffers for a few endpoints
-set setup_margin 0
+# the margins cover what the routed top loses against the tree's estimates, and the 4 to 6 ps that hold
+# paths lose in flat timing
+set setup_margin 10
 set setup_moves sizeup,swap,buffer
+set setup_options {}
 set hold_margin 15
-set routed_hold_margin 5
+set routed_hold_margin 10
 set hold_options {}
 
 # global routing

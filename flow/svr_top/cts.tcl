@@ -17,12 +17,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set lane_box [[$block findInst u_lane0] getBBox]
+set clock_centre_x [expr {0.48 * floor([um [$die xMax]] / 2 / 0.48)}]
+set clock_input_y [expr {[um [$lane_box yMin]] + $clock_input_rise}]
+set clock_root_y [expr {[um [$lane_box yMax]] + $clock_root_rise}]
+set lane_trunk_y [expr {[um [$lane_box yMax]] + $lane_trunk_rise}]
+set lane_driver_y [expr {[um [$lane_box yMax]] + $lane_driver_rise}]
 
 # port buffers
-# every port that meets logic gets a buffer of its own; the stokes ports meet lane pins along the south edge,
-# where the lanes stand on the core's edge and no row is left for a buffer, so they stay direct
+# every port that meets logic gets a buffer of its own, the stokes ports in the band of rows under their lane
 set buffered 0
-set direct {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk_sample clk_fabric}} {
@@ -34,10 +38,6 @@ foreach port [$block getBTerms] {
     continue
   }
   set box [$port getBBox]
-  if {[lsearch -not -exact $cells svr_lane] < 0 && [$box yMin] == [$die yMin]} {
-    lappend direct [$port getName]
-    continue
-  }
   set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2}]], 3.0), [um [$die xMax]] - 3.0)}]
   set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], 3.0), [um [$die yMax]] - 3.0)}]
   if {[$port getIoType] eq "INPUT"} {
@@ -51,7 +51,7 @@ foreach port [$block getBTerms] {
   }
   incr buffered
 }
-puts "port buffers: $buffered inserted, [llength $direct] ports left on lane pins"
+puts "port buffers: $buffered inserted"
 
 # divider at the centre
 # the divider flops whose outputs are the divided clocks, the muxes of the clock roots and the gates between
@@ -237,7 +237,7 @@ report_cts -out_file $build_dir/cts/reports/cts.rpt
 write_db $build_dir/cts/$design.tree.odb
 
 # repair
-repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement

@@ -50,16 +50,18 @@ set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 
 # die: the lanes' outlines plus the free area that holds the top's cells, with their taps and repairs, and
-# the SRAMs at the target
+# the SRAMs at the target, above a band of rows across the whole core
+set site_master [$plain_master getSite]
+set row_height [um [$site_master getHeight]]
+set site_width [um [$site_master getWidth]]
+set band [expr {$lane_band_rows * $row_height}]
 set free_area [expr {($cell_area * $placement_growth + $sram_area) / $target_utilization}]
 set core_area [expr {[llength $lanes] * $lane_width * $lane_height + $free_area}]
 set a $die_aspect
 set m $core_margin
-set b [expr {2.0 * $m * ($a + 1)}]
-set height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
-set site_master [$plain_master getSite]
-set row_height [um [$site_master getHeight]]
-set site_width [um [$site_master getWidth]]
+set b [expr {$a * (2.0 * $m + $band) + 2.0 * $m}]
+set c [expr {2.0 * $m * (2.0 * $m + $band) - $core_area}]
+set height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set rows [expr {int(round(($height - 2 * $m) / $row_height))}]
 set sites [expr {int(round(($a * $height - 2 * $m) / $site_width))}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, free %.1f um2, core %.1f um2, %d rows of %d sites" \
@@ -91,7 +93,7 @@ set lane_grid 0.432
 foreach lane $lanes {
   lassign $lane index name
   set x [expr {$lane_grid * floor(($core_x0 + $index * $slot + $lane_channel / 2) / $lane_grid)}]
-  place_macro -macro_name $name -location [list $x $core_y0] -orientation R0
+  place_macro -macro_name $name -location [list $x [expr {$core_y0 + $band}]] -orientation R0
 }
 
 # SRAMs: two groups of four facing pairs at the ends of the strip, below the output register band.

@@ -85,7 +85,7 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 }
 global_route -start_incremental
 repair_design {*}$repair_options
-repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt -verbose

@@ -21,6 +21,9 @@ set die_aspect 2.0
 set core_margin 2.16
 set max_lane_channel 12.0
 set lane_halo 1.08
+# eight rows between the core's south edge and the lanes, of which the four beyond the halo take the Stokes
+# port buffers and their hold cells
+set lane_band_rows 8
 set register_band 7.56
 set sram_back_gap 0.864
 set sram_channel_track_share 0.5
