@@ -107,7 +107,7 @@ clean:
 FORCE:
 
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
-# of both levels and the lane's floorplan targets; the top's placement needs the routed lane's views
+# of both levels and the floorplan targets of both placed levels
 CI_OUT := build/ci
 
 .PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan
@@ -137,8 +137,17 @@ ci-early: svr_lane-place svr_top-synth
 	signoff run signoff/svr_lane.toml --early build/svr_lane/place/svr_lane.def --out $(CI_OUT)/svr_lane-early
 	signoff run signoff/svr_top.toml --early build/svr_top/synth/svr_top.v --out $(CI_OUT)/svr_top-early
 
-ci-floorplan: svr_lane-place
+# the top is placed in a folder of its own against the lane's floorplan abstract, since its own placement
+# waits for the routed lane's views
+CI_LANE_ABSTRACT := build/ci/svr_lane
+CI_TOP := build/ci/svr_top
+ci-floorplan: svr_lane-place svr_top-synth
 	$(PYTHON) scripts/check_floorplan.py svr_lane
+	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT),flow/svr_lane/abstract.tcl,$(CI_OUT)/logs/lane_abstract.log)
+	mkdir -p $(CI_TOP)/synth && cp $(TOP)/synth/svr_top.v $(CI_TOP)/synth/
+	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT),flow/svr_top/floorplan.tcl,$(CI_OUT)/logs/top_floorplan.log)
+	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT) LEVEL=svr_top,flow/common/place.tcl,$(CI_OUT)/logs/top_place.log)
+	$(PYTHON) scripts/check_floorplan.py svr_top $(CI_TOP)/place/svr_top.def $(CI_LANE_ABSTRACT)/svr_lane.lef
 
 
 # every level from a clean build to GDS, the sign-off command on the lane and then the top, and the

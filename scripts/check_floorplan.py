@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py svr_lane|svr_top [DEF]
+"""Usage: check_floorplan.py svr_lane|svr_top [DEF [LANE_LEF]]
 
-DEF defaults to build/LEVEL/place/LEVEL.def. The exit code is 0 only if every check ran and passed.
+DEF defaults to build/LEVEL/place/LEVEL.def, and LANE_LEF to the routed lane's abstract. The exit code is 0
+only if every check ran and passed.
 """
 
 import os
@@ -424,15 +425,15 @@ def check_reserved_tracks(design, values):
 
 
 def main():
-    if len(sys.argv) not in (2, 3) or sys.argv[1] not in ("svr_lane", "svr_top"):
+    if len(sys.argv) not in (2, 3, 4) or sys.argv[1] not in ("svr_lane", "svr_top"):
         print(__doc__)
         return 2
     level = sys.argv[1]
-    def_path = Path(sys.argv[2]) if len(sys.argv) == 3 else ROOT / "build" / level / "place" / f"{level}.def"
+    def_path = Path(sys.argv[2]) if len(sys.argv) >= 3 else ROOT / "build" / level / "place" / f"{level}.def"
     values = settings(level)
     lefs = list((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs.append(PLATFORM / "lef" / "fakeregfile_64x64.lef")
-    lane_lef = ROOT / "build" / "svr_lane" / "views" / "svr_lane.lef"
+    lane_lef = Path(sys.argv[3]) if len(sys.argv) == 4 else ROOT / "build" / "svr_lane" / "views" / "svr_lane.lef"
     if level == "svr_top":
         lefs.append(lane_lef)
     sizes = lef_sizes(lefs)

@@ -2,6 +2,11 @@ set design svr_top
 set build_dir $root/build/svr_top
 set sdc_file $root/constraints/svr_top.func.sdc
 set lane_views $root/build/svr_lane/views
+# continuous integration places the top against the lane's floorplan abstract, in a folder of its own
+if {[info exists ::env(LANE_ABSTRACT)]} {
+  set build_dir $root/build/ci/svr_top
+  set lane_views $::env(LANE_ABSTRACT)
+}
 set extra_lefs [list $sram_lef $lane_views/svr_lane.lef]
 set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
 set partition_masters {svr_lane}
