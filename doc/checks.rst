@@ -167,3 +167,53 @@ pseudo-random pattern. After ``n`` shifts, ``scan_out[k]`` must show the bit tha
 shifts earlier (``L`` the chain's length), inverted for an inverting chain. The bench compares 64
 bits of every chain, so a chain one flop longer or shorter than traced fails. The table lists each
 chain with its length, polarity and mismatches.
+
+
+Planted faults
+==============
+
+Each own check is seen to fail once on a bad input. The faults are listed in the top's sign-off
+configuration, and the sign-off command plants each one in a copy of the project and its build, runs the
+check there and on a clean copy, and expects the clean copy to pass and the planted one to fail with the
+line given below. A script in ``tests/faults`` edits a built file of the copy, and the four-state fault
+is a patch of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - ``make flat-timing``
+     - eight ``HB4xp67`` cells in series between the lane's ``coef_data[0]`` pin and its capture
+       register, in the lane netlist that the flat sessions read
+     - ``u_lane0 coefficients setup func SS: ...``
+   * - ``make clock-targets``
+     - sixteen ``BUFx4`` cells between the lane's ``clk_sample`` pin and its clock tree
+     - ``clk_sample insertion delay ... ps at SS, over 600``
+   * - ``make targets``
+     - a signal wire on M7 across the whole width of the routed top
+     - ``M7 tracks free ... 0 of 3597 free``
+   * - ``make scan-shift``
+     - the clock pin of one lane scan flop (``coef[0]``) tied low, so that its chain carries only
+       unknowns
+     - the chain's row, with all 64 compared bits wrong
+   * - ``scripts/check_floorplan.py svr_lane``
+     - the lane's ``clk_sample`` pin moved to 10 um along the north edge of the placed lane
+     - ``FAIL ... clk_sample at 10.00 um along the north edge``
+   * - ``make fourstate``
+     - the tracker's rotation state without its reset
+     - ``u_tracker rotation unknown``
+
+The copies hold no layout databases, and ``make flat-timing`` and ``make clock-targets`` list the
+flow's layout outputs among their inputs, so in a copy they would start to rebuild both levels. The two
+faults therefore run as ``make -B flat-timing FLAT_INPUTS=`` and ``make -B clock-targets FLAT_INPUTS=``,
+which rerun the sessions. The floorplan check is run as a script for the same reason, because ``make
+check`` and ``make ci-floorplan`` depend on the placement goals. A copy holds the routed layout and
+netlist of each level but not the sign-off exports, so the flat sessions in a copy take the routed
+levels with their own extraction.
+
+The targets check reads the log of the bench's loop run, so its clean copy passes only where a sign-off
+run of the top has left that log in the build. The line of the targets fault holds the count of M7
+tracks across the top's die, and it has to follow a change of the die's width.

@@ -69,3 +69,53 @@ reason = "the holding register is frozen while the request is high, and the samp
 
 [power]
 workload = "test=workload"
+
+# the copies of the build hold no layout databases, so the flat checks run with FLAT_INPUTS empty to keep make from
+# rebuilding both levels, and with -B to rerun the sessions. Without the sign-off exports in the copy, the sessions
+# take the routed layouts of both levels with their own extraction.
+[[fault]]
+name = "slow_coefficient_input"
+build = "python3 tests/faults/lane_netlist.py delay 'coef_data[0]' HB4xp67_ASAP7_75t_R 8"
+command = "make -B flat-timing FLAT_INPUTS="
+says = "u_lane0 coefficients setup func SS"
+needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v"]
+
+[[fault]]
+name = "late_lane_clock"
+build = "python3 tests/faults/lane_netlist.py delay clk_sample BUFx4_ASAP7_75t_R 16"
+command = "make -B clock-targets FLAT_INPUTS="
+says = "clk_sample insertion delay"
+needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v"]
+
+# 3597 is the count of M7 tracks across the top's die
+[[fault]]
+name = "wire_on_reserved_layer"
+build = "python3 tests/faults/layout_def.py wire M7"
+command = "make targets"
+says = "0 of 3597 free"
+needs = [
+  "build/svr_lane/place/svr_lane.def", "build/svr_lane/final/svr_lane.def",
+  "build/svr_top/place/svr_top.def", "build/svr_top/final/svr_top.def",
+]
+
+# the table row of a chain in which all 64 compared bits differ
+[[fault]]
+name = "unclocked_scan_flop"
+build = "python3 tests/faults/lane_netlist.py tie 'coef[0]$_SDFF_PP0_' CLK"
+command = "make scan-shift"
+says = "64         64  FAIL"
+needs = ["build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.v"]
+
+# the script runs on its own, because make check depends on the placement goals
+[[fault]]
+name = "lane_clock_pin_off_centre"
+build = "python3 tests/faults/layout_def.py pin svr_lane clk_sample 10"
+command = "python3 scripts/check_floorplan.py svr_lane"
+says = "clk_sample at 10.00 um along the north edge"
+needs = ["build/svr_lane/place/svr_lane.def"]
+
+[[fault]]
+name = "unreset_rotation"
+patch = "tests/faults/unreset_rotation.patch"
+command = "make fourstate"
+says = "u_tracker rotation unknown"

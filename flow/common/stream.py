@@ -41,7 +41,12 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(args.top).copy_tree(top)
-    output.write(args.output)
+
+    # the same DEF must give the same bytes, so the library and cell records carry no date
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    output.write(args.output, save)
     print(f"stream: {args.output} with {len(list(top.called_cells()))} cells under {args.top}")
 
 
