@@ -1,4 +1,5 @@
-THREADS ?= 8
+# the layout tools give the same result only at the same thread count
+override THREADS := 4
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -20,6 +21,7 @@ LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib $(LANE)/v
 # the later stages of each level use the variables above
 include flow/svr_lane/backend.mk
 include flow/svr_top/backend.mk
+include flow/handoff.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views
@@ -44,7 +46,7 @@ svr_top-report: $(TOP)/place/reports/summary.txt $(TOP)/place/svr_top.png
 # input hashes, which is rewritten only when a hash differs.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+	@{ echo '$(TOOL_VERSIONS) threads $(THREADS)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -28,8 +28,9 @@ set sample_edge [at_mean_arrival clk_sample]
 set quarter_edge [at_mean_arrival clk_quarter]
 
 # stokes input, south
+# the die's 400 ps and 70 ps for the top's port buffer, a delay cell where shift hold needs one, and its wires
 set stokes_inputs [get_ports {stokes_data[*] stokes_valid}]
-set_input_delay {*}$sample_edge -max 450 $stokes_inputs
+set_input_delay {*}$sample_edge -max 470 $stokes_inputs
 set_input_delay {*}$sample_edge -min 50 $stokes_inputs
 
 # coefficients from the tracker

@@ -912,6 +912,135 @@ unknown start, check that every control output and divided-domain register is kn
 SLVT cells are at most 25% of the cells at each level.
 
 
+Verification
+============
+
+Two testbenches check the design at its ports. ``svr_top_tb`` drives the top and compares every block
+on ``blk_data`` with the lane arithmetic, using the coefficients that the tracker must produce or the
+vectors in ``tests/cases``, and it checks the phase of ``blk_clk`` against the last reset in every
+cycle. ``svr_lane_tb`` drives one lane and compares every lane output in every cycle, valid or not,
+with a cycle model of the lane. Each run ends with a pass or fail line and has a watchdog. Sign-off
+runs each bench in a two-state simulator, and the same runs pass in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bench
+     - Run
+     - Checks
+   * - ``svr_top_tb``
+     - workload
+     - blocks of a polarization signal against the vectors, 12 sample cycles between blocks
+   * -
+     - loop
+     - rotation loop latency
+   * -
+     - valid
+     - start rule with invalid samples, after power-up and after a datapath reset
+   * -
+     - resets
+     - each reset alone and both together at their minimum lengths, a fabric reset in each of the
+       first five fabric cycles of a transfer, and two ``GAIN`` writes back to back, each value
+       seen in the fields
+   * -
+     - divreset
+     - datapath reset entered at each /4 count
+   * -
+     - realign
+     - realignments at every point of the quarter cycle, holds of 0 to 3 cycles
+   * -
+     - cmdreset
+     - datapath reset in each cycle of a realignment's crossing
+   * -
+     - ahb
+     - register access, transfers that must not be taken, ``REFUSED``, a read in the first cycle
+       after a fabric reset
+   * -
+     - shortreset
+     - datapath resets of 4 and 5 cycles, shorter than the minimum, while a realignment is in
+       flight. Every realignment is refused and none is replayed.
+   * -
+     - testmode
+     - test mode on ``clk_scan`` at 10 ns with ``clk_sample`` and ``clk_fabric`` stopped
+   * -
+     - random
+     - start from random register values
+   * - ``svr_lane_tb``
+     - workload
+     - lane 0 of the top's workload vectors with the tracker's coefficients of each window. The
+       lane's power is taken from this run.
+   * -
+     - traffic
+     - resets of 1, 2, 3 and 12 cycles at chosen divider counts and realignments, in random traffic
+   * -
+     - divider
+     - realignments at each count, divider resets and resets together with a divider reset
+   * -
+     - mixed
+     - a random mix of the above from random register values
+   * -
+     - testmode
+     - test mode at 10 ns
+
+The four-state simulations start from unknown registers. The reset simulation checks that every
+control output and divided-domain register is known after the minimum resets. The divider-phase
+simulation follows the internal realignment pulse on the RTL. ``make dividers`` watches the six
+divider outputs at the clock mux cells, on the RTL and on the final netlists of both levels, and
+fails on an unknown or out-of-phase output after the minimum reset, after realignments written at
+each /4 count and after resets entered at each /4 count.
+
+In test mode every clock root carries ``clk_scan``, so a register of a divided domain can read a
+sample-domain register that changes at its own edge. Its simulated value then differs from
+silicon, and the test-mode runs check only that each root is clocked: ``blk_clk`` follows
+``clk_scan``, the register bank answers, blocks come out, every lane's quarter-rate sum register
+takes the window copy at every edge, and the coefficients leave the unity rows, which needs the
+tracker and the sums of all four lanes. ``scan_en`` stays 0 in these runs, because in the netlists
+the stitched chains would otherwise replace the state that the runs check. Shifting is checked by
+the scan simulation through every chain.
+
+No stimulus at the top's ports reaches the following, and the benches check what they can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Reason
+   * - ``STATUS.PHASE_MISMATCH`` set
+     - All six dividers take every pulse at the same depth, so they never disagree. The benches
+       check that the bit stays 0.
+   * - SRAM write-mask tie stuck at 1
+     - The tie cell drives 1, so the circuit is unchanged.
+   * - reset of one product register of one lane sample lost
+     - The stale product reaches only the field of the last port cycle before the lane leaves
+       reset. That cycle is never accepted, and the framer writes nothing before the first
+       accepted cycle with all four lanes valid, so no block carries it. ``svr_lane_tb`` sees it at
+       the lane's ports.
+   * - test-mode select of the top's quarter-rate mux stuck at 0 on both pins
+     - The tracker is then clocked by the /4 of ``clk_scan``, and the coefficients still leave the
+       unity rows. A select stuck at 0 on the test pin alone stops the clock and is caught.
+
+Resets shorter than 4 cycles are not part of the sign-off runs. The shortreset run takes its reset
+length from ``+short=N`` and, with ``+early``, asserts the reset up to 1.25 ns earlier against the
+command. These runs fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Seen in simulation
+   * - ``+short=1``
+     - The framer's assertion that the reader is at most one block behind the writer fails.
+   * - ``+short=2``
+     - ``BUSY`` stays 1 in three trials. The fabric side misses ``DP_RESET`` and keeps ``req``
+       high, and the sample side, reset, waits to see ``req`` low.
+   * - ``+short=2``, ``+short=3 +early``
+     - When the request arrives just after the reset, the dividers realign although
+       ``STATUS.REFUSED`` reports the realignment as dropped.
+
+
 Floorplan and clocking
 ======================
 
@@ -1060,8 +1189,11 @@ at most 0.80 ns. The remaining 0.20 ns covers:
      - 2.5 ns
      - 0.30 ns
 
-The lanes' Stokes inputs take the die's input budget plus 0.05 ns for the wire from the die pin to
-the lane pin. The lanes' timing views are written from constraints without the clock port's driving
+The lanes' Stokes inputs take the die's input budget plus 0.07 ns for the top's port buffer, which
+stands in the band of rows under the lane, and its wires from the die pin to the lane pin. Where the
+shift mode's hold at the fast corner needs it, the port buffer is a delay cell, and the port-to-pin
+delay then reaches about 59 ps at SS (0.05 ns, the first allowance, was short by 9 ps). Flat timing
+reports the worst bit of each lane against this allowance. The lanes' timing views are written from constraints without the clock port's driving
 cell, which would otherwise add about 25 ps to every arc. In the top's timing with those views, the
 sum outputs are related to the lane's clock pin, not to its divided clock, and any multicycle path
 that this needs is backed by an assertion in ``svr_lane`` that the sums change only in the sample

@@ -1,18 +1,17 @@
 name,figure,value
-svr_lane,bench_block_cycles,12
-svr_lane,bench_loop_cycles,25
-svr_lane,cell_area_um2,1491.69
+svr_lane,bench_cycles,2620
+svr_lane,cell_area_um2,1490.24
 svr_lane,core_area_um2,2545.67
 svr_lane,die_area_um2,2768.8
 svr_lane,excepted_endpoints,0
 svr_lane,exceptions,4
-svr_lane,hold_slack_ns,0.009895
+svr_lane,hold_slack_ns,0.010498
 svr_lane,period_ns,1
-svr_lane,power_mw,6.11786
-svr_lane,setup_slack_ns,0.03787
+svr_lane,power_mw,6.19616
+svr_lane,setup_slack_ns,0.036625
 svr_lane,synth_cells,9312
 svr_lane,timed_endpoints,5996
-svr_lane,wire_length_um,45263.8
+svr_lane,wire_length_um,44255.8
 svr_top,bench_block_cycles,12
 svr_top,bench_loop_cycles,25
 svr_top,cell_area_um2,3365.68

@@ -25,8 +25,8 @@ LEVELS = ("svr_lane", "svr_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 LANES = tuple(f"u_lane{lane}" for lane in range(4))
-GROUPS = ("coefficients", "fields", "reset_phase", "sums", "scan")
-BUDGETED = GROUPS[:4]
+GROUPS = ("stokes", "coefficients", "fields", "reset_phase", "sums", "scan")
+BUDGETED = GROUPS[:5]
 SESSION_TIMEOUT = 1800
 
 # limits of the specification, in ps
@@ -141,7 +141,7 @@ def read_session(mode, corner):
     path = OUT / f"{mode}_{corner}.txt"
     if not path.exists():
         raise CheckError(f"{path} is missing: the {mode} {corner} session did not finish")
-    session = {"crossing": {}, "worst": {}, "clock": {}, "sink": {}, "port_register": set(), "path": [],
+    session = {"crossing": {}, "worst": {}, "clock": {}, "sink": {}, "port_register": set(), "path": [], "stokes": {},
                "unannotated": None, "port": None}
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
@@ -159,6 +159,8 @@ def read_session(mode, corner):
                 session["crossing"][key] = None if words[4] == "none" else (float(words[4]), words[5:])
             elif kind == "worst":
                 session["worst"][words[2]] = None if words[3] == "none" else (float(words[3]), words[4:])
+            elif kind == "stokes":
+                session["stokes"][words[1]] = (float(words[2]), words[3])
             elif kind == "port":
                 session["port"] = float(words[2])
             elif kind == "clock":
@@ -224,6 +226,18 @@ def timing(_arguments):
             values.append(cell(value))
         row += f" {' / '.join(values):>17}"
     print(row)
+    allowance = stokes_allowance()
+    print(f"stokes port to lane pin, worst bit in ps, against the {allowance:.0f} ps between the lane's and the die's budgets")
+    for lane in LANES:
+        row = f"{lane:8}"
+        for corner in CORNERS:
+            value = sessions["func", corner]["stokes"].get(lane)
+            if value is None:
+                raise CheckError(f"func {corner}: no stokes line for {lane}")
+            row += f" {corner} {value[0]:6.1f} ({value[1]})"
+            if value[0] > allowance:
+                problems.append(f"{lane} stokes {corner}: {value[0]:.1f} ps from {value[1]} to the lane, over {allowance:.0f}")
+        print(row)
     unannotated = sorted({session["unannotated"] for session in sessions.values()})
     print(f"drivers without parasitics: {', '.join(unannotated)}")
     if not clock_tree:
@@ -234,6 +248,18 @@ def timing(_arguments):
         print(f"  and {len(problems) - 20} more")
     print(f"flat-timing {'FAIL' if problems else 'PASS'}")
     return 1 if problems else 0
+
+
+def stokes_allowance():
+    """The lane's maximum Stokes input delay less the die's, from the two functional constraints."""
+    delays = []
+    for name in ("svr_lane.func.sdc", "svr_top.func.sdc"):
+        text = (ROOT / "constraints" / name).read_text()
+        match = re.search(r"^set_input_delay \S+ -max (\d+) \$stokes_inputs$", text, re.M)
+        if not match:
+            raise CheckError(f"{name} has no maximum input delay on $stokes_inputs")
+        delays.append(float(match.group(1)))
+    return delays[0] - delays[1]
 
 
 def level_of(instance):

@@ -87,6 +87,7 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
 
 # boundary crossings of each lane
 set crossings {
+  stokes {stokes_data* stokes_valid}
   coefficients {coef_data*}
   fields {field_data* field_valid quarter_phase}
   reset_phase {rst_n phase_align}
@@ -111,6 +112,35 @@ foreach lane $lanes {
 # whole design
 foreach {check delay} {setup max hold min} {
   put_paths worst "all $check" [worst_path $delay {}]
+}
+
+# stokes ports to the lanes: the port buffer and both wires, from the port to the first pin inside the lane,
+# at the worst bit of each lane
+if {$::env(MODE) eq "func"} {
+  foreach lane $lanes {
+    set worst {}
+    foreach pin [get_pins [list u_lane$lane/stokes_data* u_lane$lane/stokes_valid]] {
+      set path_end [find_timing_paths -through $pin -path_delay max]
+      if {[llength $path_end] == 0} {
+        error "flat timing: no path through [get_full_name $pin]"
+      }
+      set points [get_property $path_end points]
+      set start [get_property [lindex $points 0] arrival]
+      foreach point $points {
+        if {[string match u_lane$lane/* [get_full_name [get_property $point pin]]]} {
+          set delay [expr {[get_property $point arrival] - $start}]
+          if {$worst eq "" || $delay > [lindex $worst 0]} {
+            set worst [list $delay [get_full_name [get_property [lindex $points 0] pin]]]
+          }
+          break
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "flat timing: no stokes path enters u_lane$lane"
+    }
+    puts $report [format "stokes u_lane%d %.2f %s" $lane {*}$worst]
+  }
 }
 
 if {$::env(MODE) ne "func"} {

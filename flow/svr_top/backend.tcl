@@ -39,12 +39,24 @@ proc read_top_modes {} {
     set ::shift_scenes 1
   }
   read_sdc -mode shift $shift_sdc
+  # flat timing counts the inputs' 0 ns minimum delay in shift from a register arrival about 17 ps earlier
+  # than the top's own (OCV on the lanes' clock branch), so the flow repairs those into the top against less
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}[at_mean_arrival clk_scan] -min [expr {-$::port_hold_guard}] [get_ports $::guarded_inputs]
+  }
   set_mode func
   source $rc_script
 }
 
 # ports
 set port_buffer BUFx2_ASAP7_75t_R
+# the AHB inputs' 0 ns minimum delay in shift counts from the mean register arrival, which flat timing takes
+# over the lanes' registers too; OCV on the lanes' clock branch puts that about 17 ps before the top's own
+# mean, so these inputs take a delay cell as their port buffer
+set delayed_inputs {ahb_*}
+set port_delay_buffer HB3xp67_ASAP7_75t_R
+set port_hold_guard 20
+set guarded_inputs {ahb_* scan_in* rst_sample_n}
 
 # clock tree
 # the sample clock rises through the middle channel to the centre of the strip, where the dividers sit;

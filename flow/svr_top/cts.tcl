@@ -34,14 +34,24 @@ foreach port [$block getBTerms] {
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  set delayed 0
+  foreach pattern $delayed_inputs {
+    if {[$port getIoType] eq "INPUT" && [string match $pattern [$port getName]]} {
+      set delayed 1
+    }
+  }
   if {[llength $cells] == 0 || [lsearch -not -regexp $cells {^(BUF|INV)}] < 0} {
+    # a port that placement already buffered keeps that buffer, as a delay cell where asked
+    if {$delayed && [llength $loads] == 1 && [string match BUF* [lindex $cells 0]]} {
+      [[lindex $loads 0] getInst] swapMaster [$db findMaster $port_delay_buffer]
+    }
     continue
   }
   set box [$port getBBox]
   set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2}]], 3.0), [um [$die xMax]] - 3.0)}]
   set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], 3.0), [um [$die yMax]] - 3.0)}]
   if {[$port getIoType] eq "INPUT"} {
-    add_buffer port_buffer_$buffered $port_buffer $x $y $net $loads
+    add_buffer port_buffer_$buffered [expr {$delayed ? $port_delay_buffer : $port_buffer}] $x $y $net $loads
   } else {
     # the port keeps its net, which has its name, so that no inner net of a netlist takes the port's name
     set cell [add_buffer port_buffer_$buffered $port_buffer $x $y "" [$net getITerms]]

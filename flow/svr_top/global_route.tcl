@@ -87,6 +87,8 @@ global_route -start_incremental
 repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+# a weak delay cell on a long net can break the slew limit that repair_design met before it
+repair_design {*}$repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing

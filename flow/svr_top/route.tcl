@@ -33,9 +33,14 @@ write_spef $build_dir/route/$design.spef
 read_spef $build_dir/route/$design.spef
 set routed_hold [worst_slack -min]
 puts [format "route: hold %.1f ps on the routed wires" $routed_hold]
+set repair_options {}
+if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
+  set repair_options $::env(REPAIR_DESIGN_OPTIONS)
+}
 if {$routed_hold < $routed_hold_margin} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_options
+  repair_design {*}$repair_options
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
