@@ -2,141 +2,414 @@
 Opaleye-SVR integration notes
 =============================
 
-Opaleye-SVR is hardened as one macro, ``svr_top``, of 228.0 x 113.9 um for one wavelength, and the
-DSP places eight of them. An instance divides its own half-rate and quarter-rate clocks from
-``clk_sample``, has its own register bank, and shares no signal with the other instances. Ports,
-registers and their behaviour are specified in *Opaleye-SVR interface*, and the design in
-*Opaleye-SVR specification*.
+Opaleye-SVR is hardened as one macro, ``svr_top``, for one wavelength, and the DSP places eight of
+them. An instance divides its own half-rate and quarter-rate clocks from ``clk_sample``, has its own
+register bank, and shares no signal with the other instances. The four lanes and the 16 SRAMs are
+inside the macro. Ports, registers and their behaviour are specified in *Opaleye-SVR interface*, and
+the design in *Opaleye-SVR specification*.
+
+Figures are taken from the runs named beside them, or from the hand-off views. Figures marked
+(refresh) come from layouts ahead of the final run, some of them from before the band of rows
+under the lanes, which enlarged the die. They must be taken again from the final run. The LEF of
+the final run is the reference for size and pin positions.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. The README states the sign-off status of the
-views.
+``make handoff`` finishes both levels and writes the views below into ``build/handoff``. Each view
+is written from the routed database of its level, and each stage runs again only when the content
+of its inputs changes. The Liberty files are written in one session per corner, with only that
+corner's libraries loaded, because with both corners loaded the fast view took the slow corner's
+minimum periods.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 28 56
 
    * - View
+     - Files
      - Content
    * - GDS
-     - full layout of ``svr_top``, with the lanes, the standard cells and the 16 SRAM macros merged
+     - ``svr_top.gds``
+     - full layout of ``svr_top`` with the four lanes merged. The SRAMs are empty cells, as their
+       abstract gives them.
    * - LEF
-     - abstract of ``svr_top``: outline, signal pins, supply straps on M8 and M9, and obstructions
-       that leave the chip's M7 tracks open
+     - ``svr_top.lef``, ``svr_lane.lef``
+     - abstract of the top and of the lane. The top's supply pins are its M8 and M9 straps. Every
+       layer in use is obstructed over the die, except the reserved M7 tracks.
    * - Liberty
-     - timing at the pins at the SS corner (0.63 V, 100 C) and the FF corner. Arcs through the SRAMs
-       rest on a typical-only macro model and are estimates.
+     - ``svr_top_ss.lib``, ``svr_top_ff.lib``
+     - timing model of the top at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode
    * - netlist
-     - Verilog of ``svr_top`` and of ``svr_lane``, scan chains stitched
+     - ``svr_top.v``, ``svr_lane.v``
+     - routed netlists, scan chains stitched. The lane's netlist is read after the top's.
    * - SPEF
-     - parasitics of the routed top and lanes
+     - ``svr_top_ss.spef``, ``svr_top_ff.spef``, ``svr_lane_ss.spef``, ``svr_lane_ff.spef``
+     - parasitics of the routed top and lane. ASAP7 has one set of extraction rules, so the two
+       corners' files of a level hold the same extraction.
    * - SDC
-     - constraints of ``svr_top`` in ``func`` and ``shift`` modes
+     - ``svr_top_func_ss.sdc``, ``svr_top_func_ff.sdc``, ``svr_top_shift_ss.sdc``,
+       ``svr_top_shift_ff.sdc``
+     - the sign-off constraints of each mode as resolved at each corner, with the reference
+       registers of the port budgets written out and no driving cell on the clock ports. The files
+       read without the project's scripts.
+
+The SRAM macro has a typical timing view only, read at every corner with a 10% derate. The port
+arcs of the Liberty do not pass through an SRAM, because ``blk_data`` leaves from registers. The
+following rest on the typical view and are estimates: the minimum periods in the Liberty, the
+sign-off slack of the paths into and out of the SRAMs, the power figure, which counts 2 mW per
+SRAM, and the static drop computed at that power. The GDS has no SRAM layout, so the SRAMs are not
+covered by the block's DRC and LVS.
 
 
 Pins
 ====
 
-Pin order
----------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 32 50
 
-* The Stokes input lies on the south edge. Lane k, counted from the west, has
-  ``stokes_data[128k+127:128k]`` and ``stokes_valid[k]`` directly under it, in the order of the
-  lane's own input pins.
-* The block output lies on the north edge. ``blk_data`` is placed in 16 groups of 64 bits, one above
-  each SRAM, and the groups follow the SRAM columns from west to east, not bit order. The group of
-  SRAM i is ``blk_data[64i+63:64i]``, and inside a group the bits follow the order of the macro's
-  read-data pins along its edge. From west to east the groups are those of SRAMs 0, 4, 8, 12, 1, 5,
-  9, 13, 2, 6, 10, 14, 3, 7, 11 and 15, because the SRAMs stand in facing pairs that hold the words
-  of one lane. ``blk_clk``, ``blk_valid`` and ``blk_start`` lie at the centre between the two
-  halves. The exact list is written by the pin placement step of the layout flow, and the LEF is
-  the reference.
-* The AHB-Lite pins and ``ahb_hresetn`` lie on the west edge.
-* ``clk_sample`` enters at the south centre, with ``rst_sample_n`` within 5 um of it.
-  ``clk_fabric`` and ``clk_scan`` lie on the west edge.
-* ``test_mode``, ``scan_en`` and the scan ports of lanes 0 and 1 and bits [35:32] lie on the west
-  edge, and the scan ports of lanes 2 and 3 and bits [39:36] on the east edge.
+   * - Edge
+     - Layer
+     - Ports
+     - Placement
+   * - south
+     - M5
+     - ``stokes_data[511:0]``, ``stokes_valid[3:0]``
+     - lane k's ``stokes_data[128k+127:128k]`` and ``stokes_valid[k]`` directly under lane k,
+       counted from the west, in the order of the lane's own input pins
+   * - south
+     - M5
+     - ``clk_sample``, ``rst_sample_n``
+     - ``clk_sample`` at the centre, ``rst_sample_n`` within 5 um of it
+   * - north
+     - M5
+     - ``blk_data[1023:0]``
+     - 16 groups of 64 bits, the group of SRAM i (``blk_data[64i+63:64i]``) above that SRAM. From
+       west to east the groups are those of SRAMs 0, 4, 8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11
+       and 15, and inside a group the bits follow the macro's read-data pins.
+   * - north
+     - M5
+     - ``blk_clk``, ``blk_valid``, ``blk_start``
+     - within 10 um of the centre, between the two halves of ``blk_data``
+   * - west
+     - M4
+     - ``ahb_*``, ``clk_fabric``, ``clk_scan``, ``test_mode``, ``scan_en``
+     -
+   * - west
+     - M4
+     - ``scan_in`` and ``scan_out`` bits [15:0] and [35:32]
+     - the chains of lanes 0 and 1, and four of the top's own
+   * - east
+     - M4
+     - ``scan_in`` and ``scan_out`` bits [31:16] and [39:36]
+     - the chains of lanes 2 and 3, and the other four of the top's own
 
-Routing layers
---------------
-
-The block routes signals on M1 to M7. It blocks one M7 track in three over the whole die, and the
-chip may use those tracks for its routes between wavelengths. M8 and M9 carry only the supply
-straps.
-
-Power
------
-
-The supply pins are the VDD and VSS straps on M8 and M9, which the chip's grid meets. Static IR drop
-inside the block is limited to 2.5% per rail, measured from these straps with 2 mW in each SRAM
-(0.5% inside a lane and 2.0% in the top). The chip's own drop to the straps comes on top of it.
+The pins are placed by the floorplan step of the layout flow. The macro is 230.256 x 115.020 um
+(hand-off views, refresh).
 
 
-Clocks and resets at the pins
-=============================
+Clocks
+======
+
+``clk_sample`` enters at the south centre and rises through the middle channel to the centre of the
+strip above the lanes, where the half-rate and quarter-rate dividers stand. A balanced trunk feeds
+the four lane clock pins. Each lane divides its own quarter-rate clock beside its clock pin.
+
+.. list-table:: Clock arrival at the registers from the pin, flat, run svr_top-signoff-5 (refresh)
+   :header-rows: 1
+   :widths: 26 20 20 34
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+     - Limit (ps)
+   * - ``clk_sample``
+     - 383 to 464
+     - 211 to 259
+     - 600
+   * - ``clk_half``
+     - 363 to 467
+     - 201 to 259
+     - 700
+   * - ``clk_quarter``, top
+     - 468 to 476
+     - 245 to 250
+     - 700
+   * - ``clk_quarter``, lanes
+     - 401 to 404
+     - 221 to 225
+     - 700
+   * - ``clk_fabric``
+     - 91 to 93
+     - 50 to 52
+     -
+
+``blk_clk`` is the half-rate root after its mux, driven out through BUFx4_ASAP7_75t_R. It rises on
+every second rising edge of ``clk_sample`` and falls on the others. ``blk_data``, ``blk_valid`` and
+``blk_start`` change after its rising edge and are captured by the receiver at the next one. In the
+Liberty, ``blk_clk`` has a ``rising_edge`` arc from ``clk_sample``, 399 to 467 ps at SS and 221 to
+258 ps at FF into 4 fF (hand-off views, refresh). The chip creates the forwarded clock on the
+instance's pin, for example::
+
+   create_generated_clock -name blk_clk_0 -source [get_pins u_svr0/clk_sample] -divide_by 2 \
+     [get_pins u_svr0/blk_clk]
+
+The clock paths of ``blk_data`` and ``blk_clk`` share the tree from ``clk_sample`` to the half-rate
+root inside the block. Sign-off removes the early-late spread of that shared path, and the Liberty
+cannot. Timed through the Liberty, the earliest change of ``blk_data`` comes 32 ps before the latest
+``blk_clk`` edge at SS (hand-off views, refresh), inside the 0.05 ns that the output budget allows
+but with less margin than sign-off finds. The interface is guaranteed at the block's pins, and the
+chip matches the routes from the pins to the receiver.
+
+
+Port budgets
+============
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with 4 fF. Input and output
+delays count from the mean clock arrival at the block's registers of the named clock, except the
+block output, which counts from the ``blk_clk`` pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 18 22 30
 
-   * - Pin
-     - Requirement
-   * - ``clk_sample``
-     - 1.000 GHz. Insertion delay inside the block is at most 600 ps to the sample-rate registers and
-       700 ps to the divided-clock registers. It must run during and after ``rst_sample_n``.
+   * - Ports
+     - Clock
+     - Delay (ns)
+     - Counted from
+   * - ``stokes_data``, ``stokes_valid``
+     - ``clk_sample``
+     - input 0.05 to 0.40
+     - mean register arrival
+   * - ``blk_data``, ``blk_valid``, ``blk_start``
+     - ``clk_half_out``
+     - output 0.05 to 0.90
+     - ``blk_clk`` pin
+   * - AHB-Lite inputs, ``ahb_hresetn``
+     - ``clk_fabric``
+     - input 0.0 to 1.2
+     - mean register arrival
+   * - AHB-Lite outputs
+     - ``clk_fabric``
+     - output 0.0 to 1.2
+     - mean register arrival
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_sample`` (func), ``clk_scan`` (shift)
+     - 0% to 40% of the period in func, 0.0 to 4.0 in shift
+     - mean register arrival
+
+In the SDC views the mean arrival is written out as a reference register (``-reference_pin``), the
+register whose clock arrives nearest the mean at that corner.
+
+
+Timing model
+============
+
+The Liberty describes ``svr_top`` as one cell. Its delay arcs (clock to output and ``blk_clk``)
+carry no derate, and the chip applies its own on-chip variation to them as to any cell, at least the
+5% of the block's constraints. Its setup and hold arcs already hold the block's 5%. An output's
+delay table counts the load from the pin's own capacitance (the pin's ``capacitance`` attribute, 2.7
+fF at ``blk_valid`` and up to 7.7 fF at ``scan_out``), as a timer does that adds the driving pin to
+its net. A timer that leaves it out reads ``blk_valid`` 19 ps early at SS (hand-off views, refresh).
+The 34 AHB-Lite pins that the design leaves unread or constant have no arc.
+
+``make liberty-check`` times the Liberty as the chip will, inside a wrapper with the 5% derates, and
+compares every arc of the Stokes inputs, the block outputs against ``blk_clk``, and the AHB-Lite
+pins with flat timing of the hand-off netlists and parasitics, at SS and FF. Both see a 15 ps ramp
+at the data inputs, a step at the clock pins and 4 fF at the outputs. The block outputs are
+compared as the receiver uses them, the latest data against the earliest ``blk_clk`` and the reverse.
+
+An arc may differ from flat timing by at most 5 ps. The model's tables are linear between their
+points, and the output tables have four to seven loads from the pin's own capacitance up to 46 or
+92 fF. From the tables' own second differences, interpolation at 4 fF can be off by up to 3.6 ps.
+The model also lumps the net behind each pin into one capacitance, and for the Stokes inputs the
+lane's own model stands behind the top's. These two were below 1 ps together (hand-off views,
+refresh). The tolerance is their sum, rounded up. It is below the 8 ps hold uncertainty of every
+functional clock, so an arc within it cannot by itself use up the hold margin at these ports. The
+faults that the check is to find are far larger. With the lane's slow view read at FF, the Stokes
+setup arcs moved by more than 60 ps.
+
+.. list-table:: Largest difference of any arc, Liberty less flat, hand-off views (refresh)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Setup or late, SS (ps)
+     - Hold or early, SS (ps)
+     - Setup or late, FF (ps)
+     - Hold or early, FF (ps)
+   * - Stokes inputs (1,032 arcs)
+     - -0.7
+     - +0.9
+     - -0.5
+     - +0.7
    * - ``blk_clk``
-     - the block's half-rate clock, for the neighbour FFT. ``blk_data``, ``blk_valid`` and
-       ``blk_start`` change after its rising edge and are captured at the next.
-   * - ``clk_fabric``
-     - 400 MHz, asynchronous to ``clk_sample``. It must run during ``ahb_hresetn``.
-   * - ``clk_scan``
-     - 100 MHz, in shift mode only.
-   * - ``rst_sample_n``
-     - may be asserted at any time, asynchronously. Low for at least 12 sample cycles.
-   * - ``ahb_hresetn``
-     - deasserted synchronously to ``clk_fabric``, as AHB-Lite requires, and timed like the other
-       AHB inputs. Low for at least 4 fabric cycles.
-   * - ``test_mode``, ``scan_en``
-     - 0 in functional operation, 1 in scan shift.
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - block outputs against ``blk_clk`` (2,052 arcs)
+     - +0.5
+     - -0.3
+     - +0.5
+     - -0.3
+   * - AHB-Lite inputs (60 arcs)
+     - +0.1
+     - 0.0
+     - -0.1
+     - 0.0
+   * - AHB-Lite outputs (46 arcs)
+     - +0.5
+     - -0.2
+     - +0.2
+     - -0.1
 
-After ``rst_sample_n`` rises, ``blk_clk`` runs from the fifth sample edge and the first samples are
-accepted twelve sample cycles after the synchronizer sees the reset released. At reset entry the
-neighbour FFT takes at least three beats with ``blk_valid`` = 0 before ``blk_clk`` stops low, and a
-block in progress may end after fewer than four beats. Such a block must be discarded.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Reset
+     - Minimum low
+     - Requirement
+   * - ``rst_sample_n``
+     - 12 cycles of ``clk_sample``
+     - asynchronous, asserted at any time, with ``clk_sample`` running during and after it. The
+       path from the pin to the synchronizer is bounded to one sample period in the constraints.
+   * - ``ahb_hresetn``
+     - 4 cycles of ``clk_fabric`` (10 ns)
+     - deasserted synchronously to ``clk_fabric``, as AHB-Lite requires, and timed like the other
+       AHB-Lite inputs, with ``clk_fabric`` running during it
+
+The two resets can be asserted and released in any order. After ``rst_sample_n`` rises, ``blk_clk``
+runs from the fifth sample edge, and the first samples are accepted twelve sample cycles after the
+synchronizer sees the reset released. At reset entry the receiver takes at least three beats with
+``blk_valid`` = 0 before ``blk_clk`` stops low, and a block in progress may end after fewer than four
+beats. Such a block must be discarded.
+
+A datapath reset restarts the datapath and the dividers in phase and stops the block output until
+the framer has a new block. The registers keep their values, and the block resends the
+configuration to the datapath by itself. A realignment requested just before or during the reset is
+refused and shown in ``STATUS.REFUSED``.
+
+A fabric reset returns the registers to their reset values and leaves the datapath and the block
+output running with the configuration they had. To make the datapath match the registers again,
+software writes ``CONTROL``, ``GAIN`` and ``FLOOR``. Any one of these writes sends all of them,
+including those still at their reset values.
 
 
 Realignment
 ===========
 
 A realignment brings the six dividers of an instance back to one phase without a reset. It is
-needed when ``STATUS.PHASE_MISMATCH`` is 1.
+needed when ``STATUS.PHASE_MISMATCH`` is 1. Software uses word transfers.
 
-#. Write 1 to ``COMMAND.REALIGN``.
-#. Read ``STATUS`` until ``BUSY`` is 0.
-#. If ``REFUSED`` is 1, a datapath reset intervened. Write 0x2 to ``STATUS`` to clear it and start
-   again once ``DP_RESET`` is 0.
-#. ``PHASE_MISMATCH`` is then 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
 
-Each divider holds its count for 0 to 3 sample cycles, depending on its count when the pulse
-arrives, so a divided cycle can lengthen by up to three sample cycles and is never shortened. The
-tracker skips the windows that the hold lengthened. One ``blk_clk`` cycle can lengthen by one sample
-cycle, and the next two blocks may then be separated by a single idle cycle, once. The receiver must
-accept both. No block is lost or repeated, and the block lag, counted in ``blk_clk`` edges, is
-unchanged.
+   * - Step
+     - Transfer
+     - Action
+   * - 1
+     - write 0x0000_0001 to 0x010
+     - ``COMMAND.REALIGN`` requests a realignment
+   * - 2
+     - read 0x014
+     - repeat until ``STATUS.BUSY`` (bit 0) is 0
+   * - 3
+     - check bit 1 of the last read
+     - if ``REFUSED`` is 1, a datapath reset intervened. Write 0x0000_0002 to 0x014 to clear it, wait
+       for ``DP_RESET`` (bit 3) to read 0, and start again at step 1.
+   * - 4
+     - read 0x014
+     - ``PHASE_MISMATCH`` (bit 2) is 0
+
+Each divider holds its count for 0 to 3 sample cycles, so a divided cycle can lengthen by up to
+three sample cycles and is never shortened. The tracker skips the windows that the hold lengthened.
+One ``blk_clk`` cycle can lengthen by one sample cycle, and the next two blocks may then be separated
+by a single idle cycle, once. The receiver must accept both. No block is lost or repeated, and the
+block lag, counted in ``blk_clk`` edges, is unchanged.
 
 
-Effects of each reset
-=====================
+Supply
+======
 
-A datapath reset (``rst_sample_n``) restarts the datapath and the dividers in phase and stops the
-block output until the framer has a new block. The registers keep their values, and the block resends
-the configuration to the datapath by itself. A realignment requested just before or during the
-reset is refused and shown in ``STATUS.REFUSED``.
+The supply pins are the VDD and VSS straps of the top on M8 and M9, 1.6 um wide at a pitch of
+21.6 um on each layer, which the chip's grid meets. The M9 straps run vertically and the M8 straps
+horizontally. Static drop is limited to 2.5% of the supply per rail with 2 mW in each SRAM. The
+drops of the two levels add, and the limit is shared as below. The chip's own drop to the straps
+comes on top of it.
 
-A fabric reset (``ahb_hresetn``) returns the registers to their reset values and leaves the datapath
-and the block output running with the configuration it had. To make the datapath match the
-registers again, software writes ``CONTROL``, ``GAIN`` and ``FLOOR``. Any one of these writes sends
-all of them, including those still at their reset values.
+.. list-table:: Static drop at the workload, TT
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Part
+     - Share
+     - Reached
+     - Run
+   * - lane, from its M6 straps
+     - 0.5%
+     - 0.29%
+     - svr_lane-final-1
+   * - top, from the M8 and M9 straps to the lane straps and its own cells
+     - 2.0%
+     - 1.66%
+     - svr_top-signoff-5 (refresh)
+   * - block
+     - 2.5%
+     - 1.95%
+     -
+
+The block draws 89.5 mW on the workload test at TT (run svr_top-signoff-5, refresh). That counts
+each lane at the 6.12 mW of its own run (svr_lane-final-1) and each SRAM at 2 mW, which leaves
+about 33 mW for the top's own cells.
+
+
+Routing over the block
+======================
+
+The block routes signals on M1 to M7, and M8 and M9 carry only the supply straps. One M7 track in
+three is kept free of the block's metal over the whole die, and the chip may use these tracks for
+its routes between wavelengths. Where such a track passes beside an M7 supply strap, the strap and
+its spacing block it. The LEF opens every reserved track that runs the full height of the die, by
+the track's width and M7 spacing on either side, and obstructs the rest of M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Value
+     - Run
+   * - M7 tracks over the die
+     - 3,563
+     - svr_top-signoff-5 (refresh)
+   * - reserved tracks, one in three
+     - 1,188
+     - svr_top-route-1 (refresh)
+   * - signal wires on a reserved track
+     - 0
+     - svr_top-signoff-5 (refresh)
+   * - reserved tracks open over the full height in the LEF
+     - 1,027 of 1,200
+     - hand-off views (refresh)
+
+
+Not checked
+===========
+
+* The Liberty is written and compared for func mode alone, at SS and FF. No TT view, no shift-mode
+  view and no power model are written. The check compares port arcs only, not the minimum periods,
+  pulse widths, clock tree arcs, pin capacitances or limits.
+* The reserved M7 tracks of the LEF are counted, not checked against the GDS by a DRC run.
+* Crosstalk is not analysed at either level, and current density is not judged.
+* The open items of the top's sign-off (port buffers on the Stokes inputs, hold into the top's own
+  flops in flat timing, and path skew just over 100 ps at the SRAM clock pins) stand as recorded in
+  run svr_top-signoff-5 (refresh).

@@ -15,11 +15,8 @@ foreach lib [concat [kit_libs $corner] [list $sram_lib $lane_views/svr_lane_$tag
 }
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_constraints $root/constraints/svr_top.views.sdc
-} else {
-  read_constraints $root/constraints/svr_top.$mode.sdc
-}
+set ::views_mode $mode
+read_constraints $root/constraints/svr_top.views.sdc
 read_spef $build_dir/final/$design.spef
 
 # constraints with the reference registers of the port budgets written out
@@ -33,7 +30,10 @@ set model_file $view_dir/${design}_$tag.model.lib
 write_timing_model -library_name ${design}_$tag $model_file
 
 # the model gives blk_clk no arc, because a clock reaches it, so the arc from clk_sample is measured here over
-# the clock pin's slew and the port's load; as in the model, the early group is the one with an sdf_cond
+# the clock pin's slew and the port's load; as in the model, its delays carry no derate and the early group is the
+# one with an sdf_cond
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 set clock_slews {0 40 80 160 320}
 set blk_clk_loads {0.72 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32}
 set half_fall [expr {[get_property [get_clocks clk_half] period] / 2.0}]
@@ -70,7 +70,7 @@ proc table_rows {pairs slews} {
 
 set groups {}
 foreach side {min max} {
-  lappend groups "      timing() {" "        related_pin : \"clk_sample\";" "        timing_type : rising_edge;"
+  lappend groups "      timing() \{" "        related_pin : \"clk_sample\";" "        timing_type : rising_edge;"
   if {$side eq "min"} {
     lappend groups "        sdf_cond : \"1'b1\";"
   }
@@ -79,13 +79,20 @@ foreach side {min max} {
   }
   lappend groups "      \}"
 }
+set stream [open $model_file]
+set text [read $stream]
+close $stream
+
+# the model's load index counts from the pin's own capacitance, as a timer does that adds the driving pin
+if {![regexp {pin\("blk_clk"\) \{[^\}]*?\n\s+capacitance : ([0-9.]+);} $text -> pin_capacitance]} {
+  error "handoff: no capacitance of blk_clk in the timing model"
+}
+set total_loads [lmap load $blk_clk_loads {format %.4f [expr {$load + $pin_capacitance}]}]
 set template [list "  lu_table_template(blk_clk_arc) \{" "    variable_1 : input_net_transition;" \
   "    variable_2 : total_output_net_capacitance;" "    index_1(\"[join $clock_slews ,]\");" \
-  "    index_2(\"[join $blk_clk_loads ,]\");" "  \}"]
+  "    index_2(\"[join $total_loads ,]\");" "  \}"]
 
-set stream [open $model_file]
-set lines [split [read $stream] \n]
-close $stream
+set lines [split $text \n]
 set output {}
 set in_blk_clk 0
 set added 0
