@@ -41,6 +41,9 @@ worst setup and hold slack of the whole design.
    * - Crossing
      - Lane pins
      - Launch and capture
+   * - stokes
+     - ``stokes_data``, ``stokes_valid``
+     - die inputs on ``clk_sample`` to lane ``clk_sample``
    * - coefficients
      - ``coef_data``
      - top ``clk_quarter`` to lane ``clk_sample``
@@ -58,7 +61,11 @@ worst setup and hold slack of the whole design.
      - ``clk_scan`` in shift
 
 Every slack must be at least 0 in both modes and at both corners. A budgeted crossing without a
-timed path in ``func`` fails. The count of drivers without parasitics is printed. Unused input ports
+timed path in ``func`` fails.
+
+For each lane the check also gives the delay from the Stokes port to the first pin inside the lane
+(the top's port buffer and its wires) at the worst bit, at SS and FF. It must not exceed the lane's
+maximum Stokes input delay less the die's, both read from the functional constraints (70 ps). The count of drivers without parasitics is printed. Unused input ports
 of the top are among them.
 
 
@@ -169,6 +176,17 @@ bits of every chain, so a chain one flop longer or shorter than traced fails. Th
 chain with its length, polarity and mismatches.
 
 
+Liberty comparison
+==================
+
+``make liberty-check`` times the top's hand-off Liberty at SS and FF as the chip will, in a wrapper
+netlist with the 5% derates, and compares every port arc (Stokes inputs, block outputs and
+``blk_clk``, AHB-Lite inputs and outputs) with flat timing of the hand-off netlists and parasitics,
+with the same data slew, clock edge and load on both sides. It fails where an arc differs by more
+than the tolerance that *Opaleye-SVR integration notes* derives (5 ps), and where a session or a
+report line cannot be read.
+
+
 Planted faults
 ==============
 
@@ -205,6 +223,9 @@ is a patch of the RTL.
    * - ``make fourstate``
      - the tracker's rotation state without its reset
      - ``u_tracker rotation unknown``
+   * - ``make liberty-check``
+     - the hand-off views read the lane's slow Liberty at both corners
+     - ``FF stokes inputs setup: ...``
 
 The copies hold no layout databases, and ``make flat-timing`` and ``make clock-targets`` list the
 flow's layout outputs among their inputs, so in a copy they would start to rebuild both levels. The two

@@ -119,3 +119,11 @@ name = "unreset_rotation"
 patch = "tests/faults/unreset_rotation.patch"
 command = "make fourstate"
 says = "u_tracker rotation unknown"
+
+[[fault]]
+name = "lane_slow_view_at_ff"
+patch = "tests/faults/handoff_lane_slow_view.patch"
+command = "make liberty-check"
+says = "FF stokes inputs setup"
+needs = ["build/svr_top/final/svr_top.odb", "build/svr_top/final/svr_top.spef", "build/svr_top/final/svr_top.v",
+         "build/svr_top/final/svr_top.gds", "build/svr_lane/final/svr_lane.v", "build/svr_lane/final/svr_lane.spef"]
