@@ -31,3 +31,50 @@ fourstate:
 	  echo "fourstate $$bench $$result ($$(( $$(date +%s) - start )) s, $$log)"; \
 	done; \
 	exit $$status
+
+# dividers in phase, on the RTL and on the final netlists of both levels
+
+DIVIDERS_DIR ?= build/dividers
+DIVIDERS_TIMEOUT := 900
+DIVIDERS_LANE_NETLIST ?= build/svr_lane/final/svr_lane.v
+DIVIDERS_TOP_NETLIST ?= build/svr_top/final/svr_top.v
+DIVIDERS_BENCH := tests/fourstate/svr_fourstate_harness.sv tests/dividers/svr_dividers_tb.sv
+DIVIDERS_OPTIONS := --timescale 1ns/1ps -nospecify --seed 1 --threads 2 --build-threads 2
+# the kit models its RVT cells only, and the netlists also use LVT and SLVT cells of the same function, so
+# copies of the models under those names are made in the run's folder
+DIVIDERS_MODELS := $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*.v) $(STDCELL_MODELS)/empty.v
+DIVIDERS_RTL := $(filter-out $(DIVIDERS_BENCH),$(FOURSTATE_SOURCES)) $(DIVIDERS_BENCH)
+DIVIDERS_GATES := $(DIVIDERS_LANE_NETLIST) $(DIVIDERS_TOP_NETLIST) tb/models/fakeregfile_64x64.sv \
+	$(DIVIDERS_MODELS) $(DIVIDERS_DIR)/cells/*.v $(DIVIDERS_BENCH)
+
+.PHONY: dividers
+dividers:
+	@mkdir -p $(DIVIDERS_DIR)/cells
+	@status=0; \
+	for view in rtl netlist; do \
+	  log=$(DIVIDERS_DIR)/$$view.log; \
+	  start=$$(date +%s); \
+	  rm -f $$log; \
+	  if [ $$view = rtl ]; then \
+	    timeout $(DIVIDERS_TIMEOUT) $(SIMULATOR) sim $(DIVIDERS_OPTIONS) $(DIVIDERS_RTL) --top svr_dividers_tb > $$log 2>&1; \
+	  elif [ ! -s $(DIVIDERS_LANE_NETLIST) ] || [ ! -s $(DIVIDERS_TOP_NETLIST) ]; then \
+	    echo "missing netlist: $(DIVIDERS_LANE_NETLIST) or $(DIVIDERS_TOP_NETLIST)" > $$log; \
+	  else \
+	    rm -f $(DIVIDERS_DIR)/cells/*.v; \
+	    for model in $(DIVIDERS_MODELS); do \
+	      for vt in L SL; do \
+	        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$model > $(DIVIDERS_DIR)/cells/$$(basename $$model .v)_$$vt.v; \
+	      done; \
+	    done; \
+	    timeout $(DIVIDERS_TIMEOUT) $(SIMULATOR) sim $(DIVIDERS_OPTIONS) -DNETLIST $(DIVIDERS_GATES) --top svr_dividers_tb > $$log 2>&1; \
+	  fi; \
+	  if [ $$? -eq 0 ] && grep -qx 'dividers PASS' $$log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	    status=1; \
+	    grep -m 10 -i -e error -e missing -e time-out $$log; \
+	  fi; \
+	  echo "dividers $$view $$result ($$(( $$(date +%s) - start )) s, $$log)"; \
+	done; \
+	exit $$status
