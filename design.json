@@ -22,7 +22,7 @@
   "clocks": [
     {"port": "clk_sample", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_sample_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
@@ -42,6 +42,8 @@
       "+test=realign",
       "+test=cmdreset",
       "+test=ahb",
+      "+test=shortreset",
+      "+test=testmode +scan_ns=10",
       "+test=random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

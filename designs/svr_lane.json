@@ -14,38 +14,18 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "svr_top_tb",
-    "instance": "dut.u_lane0",
-    "files": [
-      "rtl/svr_clock_buffer.sv",
-      "rtl/svr_clock_gate.sv",
-      "rtl/svr_sync.sv",
-      "rtl/svr_reset_sync.sv",
-      "tb/models/fakeregfile_64x64.sv",
-      "rtl/svr_sram_64x64.sv",
-      "rtl/svr_clocks.sv",
-      "rtl/svr_regbank.sv",
-      "rtl/svr_tracker.sv",
-      "rtl/svr_framer.sv",
-      "rtl/svr_top.sv",
-      "tb/svr_tb_pkg.sv",
-      "tb/svr_ahb_master.sv",
-      "tb/svr_top_tb.sv"
-    ],
+    "top": "svr_lane_tb",
+    "files": ["tb/svr_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=loop",
-      "+test=valid",
-      "+test=resets",
-      "+test=divreset",
-      "+test=realign",
-      "+test=cmdreset",
-      "+test=ahb",
-      "+test=random +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=traffic",
+      "+test=divider",
+      "+test=mixed +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=testmode +scan_ns=10"
     ]
   },
   "spec": "doc/specification.rst",

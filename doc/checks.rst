@@ -226,6 +226,9 @@ is a patch of the RTL.
    * - ``make liberty-check``
      - the hand-off views read the lane's slow Liberty at both corners
      - ``FF stokes inputs setup: ...``
+   * - ``make dividers``
+     - the lane's divider ignores its divider reset, so its count stays unknown
+     - ``dividers rtl FAIL``
 
 The copies hold no layout databases, and ``make flat-timing`` and ``make clock-targets`` list the
 flow's layout outputs among their inputs, so in a copy they would start to rebuild both levels. The two

@@ -4,7 +4,8 @@ Opaleye-SVR design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Rows 1 to 12 are the first review of the plan. Rows 13 to 16 are a second review of the
-changed plan. Rows 17 to 22 are changes made during design, each with the case that required it.
+changed plan. Rows 17 to 22 are changes made during design, and rows 23 to 28 changes made during
+layout closure, each with the case that required it.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
 
@@ -195,15 +196,64 @@ and one marked planned has not been done yet.
        after nine cycles of it, so every divided domain takes its reset on a running clock. The
        minimum ``rst_sample_n`` low time becomes 12 sample cycles.
      - four-state reset simulation, bench runs resets, divreset and cmdreset (run)
+   * - 23
+     - The lanes stood on the core's south edge with no row under them, so the 269 Stokes ports met
+       the lanes' pins with no buffer of the top's own.
+     - medium
+     - A band of eight rows lies between the core's edge and the lanes (four beyond the lanes'
+       halo), and each Stokes port has its buffer there under its own lane. The outline is derived
+       with the band, 230.256 x 115.020 um.
+     - sign-off electrical check of the top, port buffers (run svr_top-signoff-7)
+   * - 24
+     - The SRAM clock pins came about 95 ps before the registers that drive them, for the SRAMs'
+       50 ps hold, and the paths into the SRAMs reached 100.8 ps (``clk_sample``) and 102.1 ps
+       (``clk_half``) of skew against the limit of 100.
+     - medium
+     - The SRAM clock pins meet the registers' mean arrival, and the SRAMs' hold is met by delay
+       cells on the address, data and control nets beside their pins.
+     - own check clock-targets, skew within each clock (run svr_top-signoff-7)
+   * - 25
+     - The lanes' registers led the top's by 60 ps, so that the Stokes hold in shift needed no delay
+       cell. Flat timing then measured the top's port budgets from a mean arrival 60 ps early, and
+       hold into the top's own flops failed by up to 37 ps, while the coefficient path's
+       sample-to-divided skew came to -91 ps at SS.
+     - medium
+     - The lanes' registers meet the top's registers at both corners, and hold repair in the band
+       under the lanes covers the Stokes inputs.
+     - own checks flat-timing and clock-targets (run svr_top-signoff-7)
+   * - 26
+     - The Stokes hold in shift (0 ns minimum delay) needs a delay cell as the port buffer of some
+       bits, which takes up to 59 ps at SS, against the 0.05 ns that the lane's budget left for the
+       wire from the die pin.
+     - low
+     - The lane's Stokes budget is 0.47 ns, the die's 0.40 ns plus 0.07 ns for the port buffer and its
+       wires. Flat timing reports the worst bit of each lane against it.
+     - own check flat-timing, Stokes port to lane pin (run svr_top-signoff-7)
+   * - 27
+     - A hold cell that the repair put on a long write-data net of three SRAMs broke the slew limit
+       (440 ps against 320 at SS), which the repair of the global route had met.
+     - low
+     - Electrical repair runs again after every hold repair, at global route and on the routed wires.
+     - sign-off electrical check of the top, slew (run svr_top-signoff-7)
+   * - 28
+     - The GDS writer put the time into the library and cell records, so a rebuilt lane GDS differed
+       from the one that its sign-off run had judged, and the top's levels check depended on the
+       order of rebuilds.
+     - low
+     - The GDS is written without time stamps. The same DEF gives the same bytes, shown by streaming
+       the lane and the top twice each.
+     - sign-off levels check of the top (run svr_top-signoff-7)
 
 
 Bench results
 =============
 
-All nine runs of the top-level testbench (workload, loop, valid, resets, divreset, realign,
-cmdreset, ahb and random) pass in the sign-off bench check, with ``block_cycles`` 12 and
-``loop_cycles`` 25. Line and branch coverage are 90%, and the mutant check of the top passes. The
-mutants that survive are listed below.
+All eleven runs of the top-level testbench (workload, loop, valid, resets, divreset, realign,
+cmdreset, ahb, shortreset, testmode and random) pass in the sign-off bench check, with
+``block_cycles`` 12 and ``loop_cycles`` 25. The lane's own testbench has five runs (workload,
+traffic, divider, mixed and testmode) and catches every control mutant of the lane by itself. The
+mutants of the top that survive are listed below, each with the reason that no test at the ports
+can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +261,8 @@ mutants that survive are listed below.
 
    * - Mutant
      - Reason it survives
-   * - SRAM write-mask tie stuck at its own value
-     - the circuit is unchanged
-   * - test-mode select of a clock mux stuck at 0
-     - no bench run uses the ``shift`` mode
-   * - reset of a product register inverted
-     - the products of a zero input register are zero anyway
-   * - request guard after a datapath reset
-     - it acts only when the ``DP_RESET`` synchronizer resolves late, which zero-delay simulation
-       cannot produce (row 20)
-   * - holding-register load inverted for ``GAIN``
-     - it shows only if the sample side captures within one fabric cycle of a fabric reset (row 16)
+   * - SRAM write-mask tie stuck at 1
+     - the tie cell already drives 1, so the circuit is unchanged
+   * - reset of one product register of one lane sample lost
+     - the stale product reaches only the field of a port cycle that is never accepted, and the
+       framer writes nothing before the first accepted cycle; the lane's own testbench catches it

@@ -862,8 +862,9 @@ Minimum lengths
 synchronizer then sees it low on at least 11 edges, even if one edge resolves late. The
 divider-reset request needs nine of them before it rises, so ``phase_align`` is high at the dividers
 for at least three cycles: one handled as a realignment and two that force the counts. A shorter
-pulse still resets the datapath but may leave the dividers running, which is harmless because all
-six stay in phase. At release the datapath reset outlasts the divider reset by 8 sample cycles,
+pulse is outside the specification. Pulses of 4 and 5 cycles were seen to reset the datapath with
+the dividers in phase, but pulses of 1 to 3 cycles can leave the framer, the configuration
+handshake or the dividers in a wrong state (see `Verification`_). At release the datapath reset outlasts the divider reset by 8 sample cycles,
 which gives the quarter-rate registers two edges and the half-rate registers four in reset. The
 top's datapath reset (``sample_rst_n``, the source of ``DP_RESET``) is low for at least 19 sample
 cycles, more than seven fabric cycles, so the fabric side sees ``DP_RESET``.
@@ -1034,7 +1035,7 @@ command. These runs fail.
    * - ``+short=1``
      - The framer's assertion that the reader is at most one block behind the writer fails.
    * - ``+short=2``
-     - ``BUSY`` stays 1 in three trials. The fabric side misses ``DP_RESET`` and keeps ``req``
+     - ``BUSY`` stays 1 in some trials. The fabric side misses ``DP_RESET`` and keeps ``req``
        high, and the sample side, reset, waits to see ``req`` low.
    * - ``+short=2``, ``+short=3 +early``
      - When the request arrives just after the reset, the dividers realign although

@@ -21,7 +21,7 @@ FLAT_INPUTS := $(wildcard build/svr_lane/place/svr_lane.v build/svr_top/place/sv
 # every check runs, and the goal fails if one of them does
 own-checks:
 	@status=0; \
-	for check in flat-timing clock-targets targets scan-shift liberty-check; do \
+	for check in flat-timing clock-targets targets scan-shift liberty-check dividers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -79,8 +79,8 @@ reason = "scan flops are swapped in and stitched during layout, and the rtl ties
 [power]
 workload = "test=workload"
 
-# the lane alone, with short resets and phase pulses that the top cannot apply
+# the top's bench, with the lanes in place behind the top's clocks, resets and register bank
 [[extra_bench]]
-top = "svr_lane_tb"
-files = ["rtl/svr_pkg.sv", "rtl/svr_clock_mux.sv", "rtl/svr_lane_clocks.sv", "rtl/svr_lane_rotate.sv", "rtl/svr_lane_sums.sv", "rtl/svr_lane.sv", "tb/svr_lane_tb.sv"]
-plusargs = ["+test=traffic", "+test=divider", "+test=mixed +verilator+rand+reset+2 +verilator+seed+11"]
+top = "svr_top_tb"
+files = ["rtl/svr_pkg.sv", "rtl/svr_clock_buffer.sv", "rtl/svr_clock_gate.sv", "rtl/svr_clock_mux.sv", "rtl/svr_sync.sv", "rtl/svr_reset_sync.sv", "tb/models/fakeregfile_64x64.sv", "rtl/svr_sram_64x64.sv", "rtl/svr_lane_clocks.sv", "rtl/svr_lane_rotate.sv", "rtl/svr_lane_sums.sv", "rtl/svr_lane.sv", "rtl/svr_clocks.sv", "rtl/svr_regbank.sv", "rtl/svr_tracker.sv", "rtl/svr_framer.sv", "rtl/svr_top.sv", "tb/svr_tb_pkg.sv", "tb/svr_ahb_master.sv", "tb/svr_top_tb.sv"]
+plusargs = ["+test=workload", "+test=loop", "+test=valid", "+test=resets", "+test=divreset", "+test=realign", "+test=cmdreset", "+test=ahb", "+test=shortreset", "+test=testmode +scan_ns=10", "+test=random +verilator+rand+reset+2 +verilator+seed+7"]

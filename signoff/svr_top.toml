@@ -127,3 +127,10 @@ command = "make liberty-check"
 says = "FF stokes inputs setup"
 needs = ["build/svr_top/final/svr_top.odb", "build/svr_top/final/svr_top.spef", "build/svr_top/final/svr_top.v",
          "build/svr_top/final/svr_top.gds", "build/svr_lane/final/svr_lane.v", "build/svr_lane/final/svr_lane.spef"]
+
+[[fault]]
+name = "lane_divider_unforced"
+patch = "tests/faults/lane_divider_unforced.patch"
+command = "make dividers"
+says = "dividers rtl FAIL"
+needs = ["build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.v"]
