@@ -1209,9 +1209,45 @@ pins, at the centre of each lane's north edge, over equal wire lengths. Each lan
 quarter-rate clock beside its clock pin. Insertion delay from the pin is at most 600 ps for the
 sample clock and 700 ps for the divided clocks. Skew is at most 100 ps within a clock, across the
 five quarter-rate trees, and between the sample and divided clocks on every cross-ratio path of each
-lane. The SRAM clock pins, behind their clock gates, are fed about 60 ps ahead of the framer
-registers that drive them, so their 50 ps hold is met without buffer chains. At every port register
-the clock arrives within 5% of its period of that clock's mean arrival.
+lane. The lanes' registers and the SRAM clock pins, behind their clock gates, are balanced with the
+top's registers, and the SRAMs' 50 ps hold is met by delay cells on their address, data and control
+nets. At every port register the clock arrives within 5% of its period of that clock's mean arrival.
+
+The sample-to-divided skew of each lane, measured by the clock-targets check in flat timing on the
+signed-off layouts (runs svr_lane-signoff-4 and svr_top-signoff-8), is given below as the range
+over all paths, in ps, against the limit of 100 ps. Sample to divided paths are launched by
+``clk_sample`` and captured by the lane's quarter-rate clock. Divided to sample paths are the
+coefficient broadcast, launched by the top's ``clk_quarter`` and captured by the lane's
+``clk_sample``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Sample to divided, SS
+     - Divided to sample, SS
+     - Sample to divided, FF
+     - Divided to sample, FF
+   * - ``u_lane0``
+     - 14.8 to 18.1
+     - -34.7 to -28.9
+     - 6.9 to 10.2
+     - -1.1 to 3.4
+   * - ``u_lane1``
+     - 14.7 to 18.1
+     - -35.3 to -29.5
+     - 6.9 to 10.2
+     - -1.7 to 2.8
+   * - ``u_lane2``
+     - 14.8 to 18.1
+     - -37.1 to -31.2
+     - 6.9 to 10.2
+     - -3.2 to 1.4
+   * - ``u_lane3``
+     - 14.8 to 18.1
+     - -37.8 to -32.0
+     - 6.9 to 10.2
+     - -3.9 to 0.6
 
 Power and routing
 -----------------
