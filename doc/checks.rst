@@ -212,7 +212,7 @@ is a patch of the RTL.
      - ``clk_sample insertion delay ... ps at SS, over 600``
    * - ``make targets``
      - a signal wire on M7 across the whole width of the routed top
-     - ``M7 tracks free ... 0 of 3597 free``
+     - ``M7 tracks free ... 0 of 3598 free``
    * - ``make scan-shift``
      - the clock pin of one lane scan flop (``coef[0]``) tied low, so that its chain carries only
        unknowns
@@ -238,6 +238,6 @@ check`` and ``make ci-floorplan`` depend on the placement goals. A copy holds th
 netlist of each level but not the sign-off exports, so the flat sessions in a copy take the routed
 levels with their own extraction.
 
-The targets check reads the log of the bench's loop run, so its clean copy passes only where a sign-off
-run of the top has left that log in the build. The line of the targets fault holds the count of M7
+The targets check reads the log of the bench's loop run, which a copy does not hold, so the targets
+fault reads the committed excerpt of that log from run svr_top-signoff-8 instead. The line of the targets fault holds the count of M7
 tracks across the top's die, and it has to follow a change of the die's width.

@@ -14,16 +14,16 @@ svr_lane,timed_endpoints,5996
 svr_lane,wire_length_um,44255.8
 svr_top,bench_block_cycles,12
 svr_top,bench_loop_cycles,25
-svr_top,cell_area_um2,3365.68
-svr_top,core_area_um2,24524.4
-svr_top,die_area_um2,25983.1
+svr_top,cell_area_um2,3333.76
+svr_top,core_area_um2,25011.1
+svr_top,die_area_um2,26484
 svr_top,excepted_endpoints,68
 svr_top,exceptions,10
-svr_top,hold_slack_ns,0.007068
+svr_top,hold_slack_ns,0.009364
 svr_top,max_delays_ns,3.5
 svr_top,period_ns,1
-svr_top,power_mw,89.4825
-svr_top,setup_slack_ns,0.014431
+svr_top,power_mw,89.8417
+svr_top,setup_slack_ns,0.05758
 svr_top,synth_cells,20799
 svr_top,timed_endpoints,14261
-svr_top,wire_length_um,217640
+svr_top,wire_length_um,209036

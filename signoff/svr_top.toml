@@ -87,12 +87,13 @@ command = "make -B clock-targets FLAT_INPUTS="
 says = "clk_sample insertion delay"
 needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v"]
 
-# 3597 is the count of M7 tracks across the top's die
+# 3598 is the count of M7 tracks across the top's die; a copy holds no sign-off bench log, so the loop
+# figure comes from the committed excerpt of the loop run of svr_top-signoff-8
 [[fault]]
 name = "wire_on_reserved_layer"
 build = "python3 tests/faults/layout_def.py wire M7"
-command = "make targets"
-says = "0 of 3597 free"
+command = "make targets LOOP_LOG=runs/excerpts/bench-loop.txt"
+says = "0 of 3598 free"
 needs = [
   "build/svr_lane/place/svr_lane.def", "build/svr_lane/final/svr_lane.def",
   "build/svr_top/place/svr_top.def", "build/svr_top/final/svr_top.def",
