@@ -62,14 +62,16 @@ and one marked planned has not been done yet.
      - medium
      - ``wclk`` is gated to each SRAM's write cycle and ``rclk`` to the read beats, about 2.1 mW per
        SRAM.
-     - sign-off power on the sustained workload, per-SRAM power (planned)
+     - sign-off power on the sustained workload, per-SRAM power (run, svr_top-signoff-8, 1.68 mW
+       each, below the 2 mW of the IR-drop target)
    * - 7
      - The 1 ns crossings had shares of 0.60 + 0.25 ns. With 30 ps uncertainty, 100 ps skew and
        about 37 ps of OCV, slack is -17 ps.
      - high
      - Shares add to at most 0.80 ns. A multicycle capture of the coefficient was not taken,
        because the requirements fix one sample period for it.
-     - flat timing across the hierarchy at SS, per crossing and per lane (planned)
+     - flat timing across the hierarchy at SS and FF, per crossing and per lane (run, svr_top-signoff-8,
+       coefficients +171 ps setup at SS at the worst lane)
    * - 8
      - The loop was counted from the window's last sample (22 cycles, 6 spare), and the
        accumulator step was not exact.
@@ -91,14 +93,14 @@ and one marked planned has not been done yet.
      - The crossing ends on one register at ``rst_n`` and one at ``phase_align``, fanned out in the
        next cycle. Shares are top 0.50 ns and lane 0.25 ns.
      - lane timing with its port budgets at placement (run, +44 ps) and at the lane's sign-off
-       (run, +38 ps), flat timing across the hierarchy (planned)
+       (run, +38 ps), flat timing across the hierarchy (run, svr_top-signoff-8)
    * - 11
      - A 0.20 ns lane share for the fields leaves 170 ps against about 155 ps of clock-to-QN, port
        buffer and wire, with 50 ps of allowed register lateness.
      - high
      - Lane share 0.30 ns and top share 0.45 ns.
      - lane timing with its port budgets at placement (run, +44 ps) and at the lane's sign-off
-       (run, +38 ps), flat timing across the hierarchy (planned)
+       (run, +38 ps), flat timing across the hierarchy (run, svr_top-signoff-8)
    * - 12
      - With each lane's SRAM group above it, the centre of the strip is about 52 x 38 um, and the
        tracker needs about 3,250 um2.
@@ -127,7 +129,7 @@ and one marked planned has not been done yet.
        two-flop synchronizer the capture comes at least 2.5 + 1 + 1 = 4.5 ns after the load, so the
        2.5 ns bound on the payload leaves 2.0 ns.
      - set_max_delay on every crossing in the constraints, 1.0 ns into the sample domain and 2.5
-       ns into the fabric domain, crossings check of sign-off (planned)
+       ns into the fabric domain, crossings check of sign-off (run, svr_top-signoff-8)
    * - 16
      - A fabric reset during a transfer could leave a corrupt configuration in the datapath.
      - medium
@@ -146,7 +148,7 @@ and one marked planned has not been done yet.
        placed in the 33 um centre gap and the 17.9 um band between the lanes and the SRAMs.
      - placement of both levels (run, lanes at 57.7%, top free area at 51.9%, positive slack on
        every clock), routing and sign-off of the lane (run), routing of the top (run), sign-off of
-       the top (planned)
+       the top (run, svr_top-signoff-8)
    * - 18
      - With at least two idle half-rate cycles between blocks the reader is exactly as fast as the
        writer. Every realignment that lengthens a half-rate cycle then adds one sample cycle of lag
@@ -167,7 +169,7 @@ and one marked planned has not been done yet.
        lanes' window copy, the divided-domain resets, the framer's published block count and the
        sample-side configuration.
      - four-state reset and phase simulations, gate-level simulation of the lane's routed netlist
-       (run), of the top's netlist (planned)
+       (run), of the top's netlist (run, svr_top-signoff-8)
    * - 20
      - The fabric side drops ``req`` only once its ``DP_RESET`` synchronizer has resolved. When it
        resolves late, ``req`` is still high as the sample side leaves a short datapath reset, and a
@@ -203,7 +205,7 @@ and one marked planned has not been done yet.
      - A band of eight rows lies between the core's edge and the lanes (four beyond the lanes'
        halo), and each Stokes port has its buffer there under its own lane. The outline is derived
        with the band, 230.256 x 115.020 um.
-     - sign-off electrical check of the top, port buffers (run svr_top-signoff-7)
+     - sign-off electrical check of the top, port buffers (run svr_top-signoff-8)
    * - 24
      - The SRAM clock pins came about 95 ps before the registers that drive them, for the SRAMs'
        50 ps hold, and the paths into the SRAMs reached 100.8 ps (``clk_sample``) and 102.1 ps
@@ -211,7 +213,7 @@ and one marked planned has not been done yet.
      - medium
      - The SRAM clock pins meet the registers' mean arrival, and the SRAMs' hold is met by delay
        cells on the address, data and control nets beside their pins.
-     - own check clock-targets, skew within each clock (run svr_top-signoff-7)
+     - own check clock-targets, skew within each clock (run svr_top-signoff-8)
    * - 25
      - The lanes' registers led the top's by 60 ps, so that the Stokes hold in shift needed no delay
        cell. Flat timing then measured the top's port budgets from a mean arrival 60 ps early, and
@@ -220,7 +222,7 @@ and one marked planned has not been done yet.
      - medium
      - The lanes' registers meet the top's registers at both corners, and hold repair in the band
        under the lanes covers the Stokes inputs.
-     - own checks flat-timing and clock-targets (run svr_top-signoff-7)
+     - own checks flat-timing and clock-targets (run svr_top-signoff-8)
    * - 26
      - The Stokes hold in shift (0 ns minimum delay) needs a delay cell as the port buffer of some
        bits, which takes up to 59 ps at SS, against the 0.05 ns that the lane's budget left for the
@@ -228,13 +230,13 @@ and one marked planned has not been done yet.
      - low
      - The lane's Stokes budget is 0.47 ns, the die's 0.40 ns plus 0.07 ns for the port buffer and its
        wires. Flat timing reports the worst bit of each lane against it.
-     - own check flat-timing, Stokes port to lane pin (run svr_top-signoff-7)
+     - own check flat-timing, Stokes port to lane pin (run svr_top-signoff-8)
    * - 27
      - A hold cell that the repair put on a long write-data net of three SRAMs broke the slew limit
        (440 ps against 320 at SS), which the repair of the global route had met.
      - low
      - Electrical repair runs again after every hold repair, at global route and on the routed wires.
-     - sign-off electrical check of the top, slew (run svr_top-signoff-7)
+     - sign-off electrical check of the top, slew (run svr_top-signoff-8)
    * - 28
      - The GDS writer put the time into the library and cell records, so a rebuilt lane GDS differed
        from the one that its sign-off run had judged, and the top's levels check depended on the
@@ -242,7 +244,7 @@ and one marked planned has not been done yet.
      - low
      - The GDS is written without time stamps. The same DEF gives the same bytes, shown by streaming
        the lane and the top twice each.
-     - sign-off levels check of the top (run svr_top-signoff-7)
+     - sign-off levels check of the top (run svr_top-signoff-8)
 
 
 Bench results

@@ -8,10 +8,10 @@ register bank, and shares no signal with the other instances. The four lanes and
 inside the macro. Ports, registers and their behaviour are specified in *Opaleye-SVR interface*, and
 the design in *Opaleye-SVR specification*.
 
-Figures are taken from the runs named beside them, or from the hand-off views. Figures marked
-(refresh) come from layouts ahead of the final run, some of them from before the band of rows
-under the lanes, which enlarged the die. They must be taken again from the final run. The LEF of
-the final run is the reference for size and pin positions.
+All figures come from the signed-off layouts of release 1.0, the lane of run svr_lane-signoff-4 and
+the top of run svr_top-signoff-8 (signed off at release in run svr_top-signoff-9, on the same
+layout), or from the hand-off views written from them. The run or view is named beside each figure.
+The LEF of the hand-off views is the reference for size and pin positions.
 
 
 Hand-off views
@@ -55,12 +55,12 @@ minimum periods.
        registers of the port budgets written out and no driving cell on the clock ports. The files
        read without the project's scripts.
 
-The SRAM macro has a typical timing view only, read at every corner with a 10% derate. The port
-arcs of the Liberty do not pass through an SRAM, because ``blk_data`` leaves from registers. The
+The SRAM macro has a typical timing view only, read at every corner with a 10% derate. The port arcs
+of the Liberty do not pass through an SRAM, because ``blk_data`` leaves from registers. The
 following rest on the typical view and are estimates: the minimum periods in the Liberty, the
-sign-off slack of the paths into and out of the SRAMs, the power figure, which counts 2 mW per
-SRAM, and the static drop computed at that power. The GDS has no SRAM layout, so the SRAMs are not
-covered by the block's DRC and LVS.
+sign-off slack of the paths into and out of the SRAMs, the power figure, which counts each SRAM at
+its view's power plus 2 mW, and the static drop computed at that power. The GDS has no SRAM layout,
+so the SRAMs are not covered by the block's DRC and LVS.
 
 
 Pins
@@ -106,8 +106,8 @@ Pins
      - ``scan_in`` and ``scan_out`` bits [31:16] and [39:36]
      - the chains of lanes 2 and 3, and the other four of the top's own
 
-The pins are placed by the floorplan step of the layout flow. The macro is 230.256 x 115.020 um
-(hand-off views, refresh).
+The pins are placed by the floorplan step of the layout flow. The macro is 230.256 x 115.020 um,
+26,484 um2 (hand-off views of svr_top-signoff-8).
 
 
 Clocks
@@ -117,7 +117,7 @@ Clocks
 strip above the lanes, where the half-rate and quarter-rate dividers stand. A balanced trunk feeds
 the four lane clock pins. Each lane divides its own quarter-rate clock beside its clock pin.
 
-.. list-table:: Clock arrival at the registers from the pin, flat, run svr_top-signoff-5 (refresh)
+.. list-table:: Clock arrival at the registers from the pin, flat, run svr_top-signoff-8
    :header-rows: 1
    :widths: 26 20 20 34
 
@@ -126,32 +126,32 @@ the four lane clock pins. Each lane divides its own quarter-rate clock beside it
      - FF (ps)
      - Limit (ps)
    * - ``clk_sample``
-     - 383 to 464
-     - 211 to 259
+     - 330 to 360
+     - 183 to 202
      - 600
    * - ``clk_half``
-     - 363 to 467
-     - 201 to 259
+     - 350 to 355
+     - 191 to 198
      - 700
    * - ``clk_quarter``, top
-     - 468 to 476
-     - 245 to 250
+     - 361 to 369
+     - 185 to 191
      - 700
    * - ``clk_quarter``, lanes
-     - 401 to 404
-     - 221 to 225
+     - 348 to 352
+     - 193 to 198
      - 700
    * - ``clk_fabric``
-     - 91 to 93
+     - 92 to 93
      - 50 to 52
      -
 
 ``blk_clk`` is the half-rate root after its mux, driven out through BUFx4_ASAP7_75t_R. It rises on
 every second rising edge of ``clk_sample`` and falls on the others. ``blk_data``, ``blk_valid`` and
 ``blk_start`` change after its rising edge and are captured by the receiver at the next one. In the
-Liberty, ``blk_clk`` has a ``rising_edge`` arc from ``clk_sample``, 399 to 467 ps at SS and 221 to
-258 ps at FF into 4 fF (hand-off views, refresh). The chip creates the forwarded clock on the
-instance's pin, for example::
+Liberty, ``blk_clk`` has a ``rising_edge`` arc from ``clk_sample``, 398 to 467 ps at SS and 221 to
+258 ps at FF into 4 fF, with the 5% derates (hand-off views of svr_top-signoff-8). The chip creates
+the forwarded clock on the instance's pin, for example::
 
    create_generated_clock -name blk_clk_0 -source [get_pins u_svr0/clk_sample] -divide_by 2 \
      [get_pins u_svr0/blk_clk]
@@ -159,9 +159,9 @@ instance's pin, for example::
 The clock paths of ``blk_data`` and ``blk_clk`` share the tree from ``clk_sample`` to the half-rate
 root inside the block. Sign-off removes the early-late spread of that shared path, and the Liberty
 cannot. Timed through the Liberty, the earliest change of ``blk_data`` comes 32 ps before the latest
-``blk_clk`` edge at SS (hand-off views, refresh), inside the 0.05 ns that the output budget allows
-but with less margin than sign-off finds. The interface is guaranteed at the block's pins, and the
-chip matches the routes from the pins to the receiver.
+``blk_clk`` edge at SS (hand-off views of svr_top-signoff-8), inside the 0.05 ns that the output
+budget allows but with less margin than sign-off finds. The interface is guaranteed at the block's
+pins, and the chip matches the routes from the pins to the receiver.
 
 
 Port budgets
@@ -211,9 +211,9 @@ The Liberty describes ``svr_top`` as one cell. Its delay arcs (clock to output a
 carry no derate, and the chip applies its own on-chip variation to them as to any cell, at least the
 5% of the block's constraints. Its setup and hold arcs already hold the block's 5%. An output's
 delay table counts the load from the pin's own capacitance (the pin's ``capacitance`` attribute, 2.7
-fF at ``blk_valid`` and up to 7.7 fF at ``scan_out``), as a timer does that adds the driving pin to
-its net. A timer that leaves it out reads ``blk_valid`` 19 ps early at SS (hand-off views, refresh).
-The 34 AHB-Lite pins that the design leaves unread or constant have no arc.
+fF at ``blk_valid`` and up to 6.1 fF at ``scan_out``), as a timer does that adds the driving pin to
+its net. A timer that leaves it out reads ``blk_valid`` 19 ps early at SS (hand-off views of
+svr_top-signoff-8). The 34 AHB-Lite pins that the design leaves unread or constant have no arc.
 
 ``make liberty-check`` times the Liberty as the chip will, inside a wrapper with the 5% derates, and
 compares every arc of the Stokes inputs, the block outputs against ``blk_clk``, and the AHB-Lite
@@ -222,16 +222,16 @@ at the data inputs, a step at the clock pins and 4 fF at the outputs. The block 
 compared as the receiver uses them, the latest data against the earliest ``blk_clk`` and the reverse.
 
 An arc may differ from flat timing by at most 5 ps. The model's tables are linear between their
-points, and the output tables have four to seven loads from the pin's own capacitance up to 46 or
-92 fF. From the tables' own second differences, interpolation at 4 fF can be off by up to 3.6 ps.
-The model also lumps the net behind each pin into one capacitance, and for the Stokes inputs the
-lane's own model stands behind the top's. These two were below 1 ps together (hand-off views,
-refresh). The tolerance is their sum, rounded up. It is below the 8 ps hold uncertainty of every
-functional clock, so an arc within it cannot by itself use up the hold margin at these ports. The
-faults that the check is to find are far larger. With the lane's slow view read at FF, the Stokes
-setup arcs moved by more than 60 ps.
+points, and the output tables of the compared pins have four to seven loads from the pin's own
+capacitance up to 23, 46 or 92 fF. From the tables' own second differences, interpolation at 4 fF
+can be off by up to 3.6 ps. The model also lumps the net behind each pin into one capacitance, and
+for the Stokes inputs the lane's own model stands behind the top's. These two came to at most 0.9 ps
+together (hand-off views of svr_top-signoff-8). The tolerance is their sum, rounded up. It is below
+the 8 ps hold uncertainty of every functional clock, so an arc within it cannot by itself use up the
+hold margin at these ports. The faults that the check is to find are far larger. With the lane's
+slow view read at FF, the Stokes setup arcs moved by more than 60 ps.
 
-.. list-table:: Largest difference of any arc, Liberty less flat, hand-off views (refresh)
+.. list-table:: Largest difference of any arc, Liberty less flat, hand-off views of svr_top-signoff-8
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -256,12 +256,12 @@ setup arcs moved by more than 60 ps.
      - +0.5
      - -0.3
    * - AHB-Lite inputs (60 arcs)
-     - +0.1
+     - +0.2
      - 0.0
      - -0.1
      - 0.0
    * - AHB-Lite outputs (46 arcs)
-     - +0.5
+     - +0.6
      - -0.2
      - +0.2
      - -0.1
@@ -356,20 +356,52 @@ comes on top of it.
      - Run
    * - lane, from its M6 straps
      - 0.5%
-     - 0.29%
-     - svr_lane-final-1
+     - 0.24%
+     - svr_lane-signoff-4
    * - top, from the M8 and M9 straps to the lane straps and its own cells
      - 2.0%
-     - 1.66%
-     - svr_top-signoff-5 (refresh)
+     - 1.76%
+     - svr_top-signoff-8
    * - block
      - 2.5%
-     - 1.95%
+     - 2.00%
      -
 
-The block draws 89.5 mW on the workload test at TT (run svr_top-signoff-5, refresh). That counts
-each lane at the 6.12 mW of its own run (svr_lane-final-1) and each SRAM at 2 mW, which leaves
-about 33 mW for the top's own cells.
+The block draws 89.8 mW on the workload test at TT (run svr_top-signoff-8). The four lanes count
+at the 6.196 mW of their own run (svr_lane-signoff-4), 24.8 mW together, the 16 SRAMs at 58.9 mW,
+and the top's own cells draw the remaining 6.2 mW. The static drop of 1.76% was computed at this
+measured power, each instance drawing its share of it.
+
+.. list-table:: SRAM power on the workload test, TT, run svr_top-signoff-8
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Each SRAM (mW)
+     - 16 SRAMs (mW)
+   * - internal power of the typical view at the workload's activity
+     - 1.547 to 1.548
+     - 24.77
+   * - leakage
+     - 0.129
+     - 2.06
+   * - switching of the output nets
+     - 0.003 to 0.004
+     - 0.05
+   * - own power, per instance
+     - 1.679 to 1.681
+     - 26.88
+   * - allowance of the top's sign-off limits
+     - 2.0
+     - 32.0
+   * - counted in the total and the static drop
+     - 3.679 to 3.681
+     - 58.88
+
+By its own view an SRAM draws 1.68 mW on the workload, below the 2 mW on which the drop limit
+rests. Sign-off adds the 2 mW allowance of the limits to that, so the drop was computed with 3.68 mW
+in each SRAM, 1.68 mW more than the limit assumes. Both SRAM figures rest on the macro's typical
+view and are estimates.
 
 
 Routing over the block
@@ -389,17 +421,17 @@ the track's width and M7 spacing on either side, and obstructs the rest of M7.
      - Value
      - Run
    * - M7 tracks over the die
-     - 3,563
-     - svr_top-signoff-5 (refresh)
+     - 3,598
+     - svr_top-signoff-8
    * - reserved tracks, one in three
-     - 1,188
-     - svr_top-route-1 (refresh)
+     - 1,200
+     - svr_top-signoff-8
    * - signal wires on a reserved track
-     - 0
-     - svr_top-signoff-5 (refresh)
+     - 0 (of 899 M7 wires)
+     - svr_top-signoff-8
    * - reserved tracks open over the full height in the LEF
      - 1,027 of 1,200
-     - hand-off views (refresh)
+     - hand-off views of svr_top-signoff-8
 
 
 Not checked
@@ -410,6 +442,5 @@ Not checked
   pulse widths, clock tree arcs, pin capacitances or limits.
 * The reserved M7 tracks of the LEF are counted, not checked against the GDS by a DRC run.
 * Crosstalk is not analysed at either level, and current density is not judged.
-* The open items of the top's sign-off (port buffers on the Stokes inputs, hold into the top's own
-  flops in flat timing, and path skew just over 100 ps at the SRAM clock pins) stand as recorded in
-  run svr_top-signoff-5 (refresh).
+* The open items of run svr_top-signoff-5 (Stokes port buffers, flat hold into the top's own flops,
+  path skew at the SRAM clock pins) are closed in run svr_top-signoff-8.

@@ -44,7 +44,8 @@ RTL run failed from edge 3. With the D input of the lane's ``phase_align`` pin r
 a copy of the lane netlist, the netlist run failed in the same way while the RTL run passed. A
 missing netlist gives a FAIL line of its own.
 
-The netlists come from a layout that will be rebuilt, and the target runs again on each rebuild.
+The netlists are those of the signed-off layouts (runs svr_lane-signoff-4 and svr_top-signoff-9),
+and the target runs again with the own checks on every rebuild.
 The simulation has no delays, so it says nothing about timing. On the netlists the hold of each
 realignment is taken from the divider outputs, since the internal pulse has no fixed
 name there. The hold rule itself is checked against the internal pulse on the RTL only, by the

@@ -10,74 +10,71 @@ AHB-Lite register bank.
 
 ![Routed top level](doc/images/svr_top.png)
 
-The picture is the routed top of run svr_top-signoff-5, with the four lanes along the south edge and
-the two groups of eight SRAMs at the ends of the north strip.
+The picture is the routed top of runs svr_top-signoff-8 and 9, drawn by `flow/common/image.tcl`: the four
+lanes along the south edge above the band of port-buffer rows, and the two groups of eight SRAMs at
+the ends of the north strip.
 
-## Targets and results
+## Release 1.0
 
-All figures come from the lane layout of commit 37c097c (run svr_lane-signoff-2) and the top layout
-of the commit that adds this table (run svr_top-signoff-5); the records are in [runs/](runs/). Slack is from the
-sign-off command at SS (setup) and FF (hold) with extracted parasitics and 5% OCV; the clock, flat
-timing and target rows are the project's own checks on the same layouts.
+Release 1.0 is signed off at both levels. Both give SIGNOFF PASS in whole runs of the sign-off
+command with the release bars (svr_lane-signoff-4, and svr_top-signoff-9 at the release), every own
+check passes, and the pending list is empty. The layouts were built from commit 4196db6, and no later
+commit changes a layout. The figures below come from the whole runs svr_lane-signoff-4 and
+svr_top-signoff-8, whose figures are recorded in [runs/signoff.csv](runs/signoff.csv), and from the
+own checks on the same layouts; the records are in [runs/](runs/).
 
-| Target | Specification | Measured | Met |
-|---|---|---|---|
-| sample clock | 1.000 GHz | lane setup +37.9 ps, top setup +14.4 ps | yes |
-| hold at SS and FF | 8 ps uncertainty | lane +9.9 ps, top +7.1 ps | yes |
-| boundary crossings, flat | one sample period | every crossing of every lane met at SS and FF | yes |
-| flat timing, all paths | no negative slack | hold -37 ps (shift SS), -12 ps (func SS), into the top's own flops | no |
-| block rate | one block every 12 cycles | 12.0 (bench workload) | yes |
-| rotation loop | at most 28 cycles | 25 (bench loop) | yes |
-| insertion delay | 600 ps sample, 700 ps divided | 464 ps sample, 476 ps divided (SS) | yes |
-| skew within a clock | 100 ps | clk_sample 100.8 ps, clk_half 102.1 ps (SS) | no |
-| skew across the five quarter-rate trees | 100 ps | 75 ps (SS) | yes |
-| sample-to-divided skew per lane | 100 ps | at most 91 ps (SS) | yes |
-| outline | 2:1 rectangle | 228.042 x 113.940 um (25,983 um2), lanes 49.302 x 56.160 um | yes |
-| lane utilization | 58 % (routed within 2 points) | 57.7 % placed, 59.2 % routed | yes |
-| top utilization | 52 % (routed within 2 points) | 52.0 % placed, 53.9 % routed | yes |
-| channels | at most 12 um | 6.4 to 6.9 um | yes |
-| layers | lanes to M6, top to M7 with one M7 track in three kept | lanes M6; top M7, no signal track in the kept class | yes |
-| SLVT share | at most 25 % | lane 9.7 %, top 16.8 % | yes |
-| static IR drop | 0.5 % lane, 2.0 % top | 0.29 %, 1.66 % | yes |
-| scan chains | at most 400 flops | 177 to 242, 40 chains, shift simulation passes | yes |
-| port buffers | a buffer at every port | 269 Stokes ports meet the lanes' pins directly | no |
-| planned cells | 9,300 a lane (at most 18,000), 20,800 top own | 9,303 a lane, 20,754 top own | yes |
-| DRC, LVS, routing | clean | 0 violations, LVS clean at both levels | yes |
+| Target | Specification | Measured | Run | Met |
+|---|---|---|---|---|
+| sample clock, setup at SS | 1.000 GHz | lane +36.6 ps, top +57.6 ps | svr_lane-signoff-4, svr_top-signoff-8 | yes |
+| hold at SS and FF | 8 ps uncertainty | lane +10.5 ps, top +9.4 ps | same | yes |
+| flat timing, every path and crossing | no negative slack | worst setup +29 ps, worst hold +10 ps | own check on svr_top-signoff-8 | yes |
+| Stokes port to lane pin | 70 ps (lane's 0.47 ns less the die's 0.40 ns) | at most 59.2 ps (SS) | same | yes |
+| block rate | one block every 12 cycles | 12.0 (bench workload) | svr_top-signoff-8 | yes |
+| rotation loop | at most 28 cycles | 25 (bench loop) | svr_top-signoff-8 | yes |
+| insertion delay | 600 ps sample, 700 ps divided | 360 ps sample, 369 ps divided (SS) | own check on svr_top-signoff-8 | yes |
+| skew within a clock | 100 ps | clk_sample 27.5 ps, clk_half 4.2 ps (SS) | same | yes |
+| skew across the five quarter-rate trees | 100 ps | 21.4 ps (SS) | same | yes |
+| sample-to-divided skew per lane | 100 ps | at most 37.8 ps (SS), 10.2 ps (FF) | same | yes |
+| outline | 2:1, at most 26,600 um2 (top), 2,830 um2 (lane) | 230.256 x 115.020 um (26,484 um2); lane 49.302 x 56.160 um (2,769 um2) | svr_top-signoff-8 | yes |
+| lane utilization | 58 % (routed within 2 points) | 57.7 % placed, 59.1 % routed | own check targets | yes |
+| top utilization | 52 % of the free area (routed within 2 points) | 50.2 % placed, 51.8 % routed | own check targets | yes |
+| channels | at most 12 um | 6.86 to 7.29 um | own check targets | yes |
+| layers | lanes to M6, top to M7 with one M7 track in three kept | lanes M6; top M7, 3,005 of 3,598 M7 tracks free, none in the kept class | own check targets | yes |
+| SLVT share | at most 25 % | lane 10.6 %, top 10.3 % | own check targets | yes |
+| static IR drop | 0.5 % lane, 2.0 % top | 0.24 %, 1.76 % | svr_lane-signoff-4, svr_top-signoff-8 | yes |
+| power at the workload | reported | lane 6.2 mW, top 89.8 mW with the lanes | same | - |
+| scan chains | at most 400 flops | 177 to 242, 40 chains, shift simulation passes | own checks | yes |
+| port buffers | a buffer at every port | every port, the Stokes ports in the band under their lane | svr_top-signoff-8 | yes |
+| planned cells | 9,300 a lane (at most 18,000), 20,800 top own | 9,312 a lane, 20,754 top own (synthesis) | same | yes |
+| DRC, LVS, routing | clean | 0 violations, LVS clean at both levels | same | yes |
+| dividers in phase | after reset and realignment | all six, RTL and final netlists | own check dividers | yes |
+| top Liberty against flat timing | within 5 ps | at most 0.9 ps, SS and FF | own check liberty-check | yes |
 
-The SRAM timing and power rest on the macro's typical-only view with 10% derate, so the figures that
-involve the SRAMs (framer paths, IR drop, power) are estimates.
+The SRAM has a typical-only view, read at every corner with a 10% derate, so the figures that
+involve the SRAMs (framer paths, IR drop, power) are estimates. Each SRAM draws 1.68 mW at the
+workload, below the 2 mW on which the IR limit rests. Sign-off adds the 2 mW allowance to each SRAM's
+own power, so the static drop of 1.76 % is taken at 3.68 mW an SRAM.
 
 ## Status
 
-`svr_lane` is signed off: its whole sign-off run gives SIGNOFF PASS. `svr_top` is not signed off:
-its whole run gives SIGNOFF OPEN with one open check, the port buffers of the Stokes inputs, and two
-of the project's own checks are open. Each open item stands in [signoff/pending](signoff/pending) with
-its figure.
+Closed: function (model, eleven top bench runs and five lane bench runs, coverage, mutants at both
+levels by each level's own bench, gate-level simulation, equivalence of the final netlists), the
+four-state simulations, the layout of both levels, every sign-off check of both levels, the own
+checks (flat timing, clock targets, targets, scan shift, Liberty comparison, dividers in phase),
+each seen to fail on a planted fault, and the hand-off views.
 
-Closed:
-- function: model, nine bench runs of the top and three of the lane, coverage 98.7% of lines and 97.5%
-  of branches at the top (100% at the lane), mutants at both levels, gate-level simulation, equivalence
-  of the final netlists with the synthesized ones and with the RTL;
-- the four-state simulations: every control output known after the minimum resets, and all six
-  dividers in phase after reset and after realignments written over AHB-Lite;
-- layout of both levels: placement, grid, routing, DRC, LVS, IR drop, power, crossings, constraints,
-  every slack figure of the sign-off command.
+Open, as listed weaknesses rather than unmet targets:
+- STATUS.PHASE_MISMATCH cannot be provoked from the top's ports, so no test sets it;
+- two mutants of the top survive because no port-level stimulus can tell them apart (the SRAM
+  mask tie already drives 1; a lost reset of one lane product register reaches only a cycle that
+  is never accepted, and the lane's own bench catches it);
+- a test-mode select of the top's quarter-rate mux stuck at 0 on both pins is not caught;
+- datapath resets shorter than the specified 12 cycles can leave the framer, the handshake or the
+  dividers in a wrong state (outside the specification, shown by the bench run shortreset);
+- the timing and power of the SRAMs rest on a typical-only view.
 
-Open:
-- `svr_top:electrical`, port buffers: the lanes stand on the core's south edge with no row under
-  them; the planned fix is two rows under each lane and a die 2.2 um taller;
-- flat timing: hold into the top's own flops from its scan and AHB inputs, -37 ps at most;
-- clock targets: path skew within clk_sample (100.8 ps) and clk_half (102.1 ps) at SS, on paths that
-  end at the SRAM clock pins, which the tree feeds about 95 ps early for their hold;
-- at a release only a level's own bench counts, and the lane's own bench is the top's bench, whose
-  mutants alone catch 65% of the lane's control mutants (70% needed);
-- surviving mutants with no test that can reach them from the ports: a mask tie stuck at its own
-  value, test-mode selects stuck at 0, the request guard after a datapath reset (it needs a
-  synchronizer that resolves late), and the GAIN holding register's load inverted;
-- STATUS.PHASE_MISMATCH cannot be provoked from the top's ports, so no test sets it.
-
-RTL freeze: the RTL is frozen from commit 5abebe9 on, with the die outline 228.042 x 113.940 um
-(25,983 um2). Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen from commit 5abebe9 on. The outline of the top grew after the freeze
+by a band of eight rows under the lanes, within the die-area goal.
 
 ## Building
 
@@ -85,15 +82,21 @@ The flow needs the installed sign-off command `signoff`, the synthesis, layout, 
 equivalence tools named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD and
 KLayout for pictures and the GDS merge, and the ASAP7 platform under `$FLOW_HOME`. `build/` is a
 link to a folder outside the checkout, made by hand (`ln -s /var/cache/opaleye/build build`), or a
-plain folder.
+plain folder. The layout tools run at four threads, which every stage's input hash includes, since
+their results repeat exactly only at the same count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulations, the bench with coverage and mutants, the lane through placement with its equivalence check, early sign-off of both levels and the lane's floorplan targets |
+| `make ci` | the test command: model tests, four-state simulations, the bench with coverage and mutants, the lane through placement with its equivalence check, early sign-off of both levels, and the floorplan and scan targets of both placed levels (the top placed against the lane's floorplan abstract) |
 | `make` | both levels through placement, and the lane's views |
 | `make svr_lane-final svr_top-final` | both levels to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `svr_lane` then `svr_top`, and the project's own checks (`make own-checks`) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `svr_lane` then `svr_top`, and the own checks (`make own-checks`) |
+| `make handoff` | the hand-off views of both levels into `build/handoff` |
+
+CI leaves out the routing of both levels and the whole sign-off runs, which take about an hour
+together; `make signoff` runs them.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review table is
-[doc/design_review.rst](doc/design_review.rst), and the runs are recorded in [runs/](runs/).
+[doc/interface.rst](doc/interface.rst), the chip team's notes in
+[doc/integration.rst](doc/integration.rst), the own checks in [doc/checks.rst](doc/checks.rst), the
+review table in [doc/design_review.rst](doc/design_review.rst), and the runs in [runs/](runs/).
