@@ -10,3 +10,10 @@ svr_lane-final-1,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"hold cells as input po
 svr_lane-signoff-2,svr_lane,sign-off,37.9,0,9.9,0,0,1491.7,"lane bench added: mutants 20 of 20 control, SIGNOFF PASS"
 svr_top-signoff-1,svr_top,sign-off,80.9,0,9.2,0,0,25983,"SIGNOFF OPEN on electrical port buffers; own checks: path skew 109/118 ps, flat scan hold -44 ps, utilization 55.6%"
 svr_top-signoff-5,svr_top,sign-off,14.4,0,7.1,0,0,25983,"reserved M7 tracks keep their phase, SRAM M5 straps: 53.9% routed, SIGNOFF OPEN on 269 port buffers; path skew 100.8/102.1 ps, flat hold -37 ps"
+svr_lane-signoff-3,svr_lane,sign-off,36.3,0,11.7,0,0,1500.9,"routed hold margin 10 ps for the flat loss: SIGNOFF PASS"
+svr_lane-signoff-4,svr_lane,sign-off,36.6,0,10.5,0,0,1490.2,"Stokes budget 0.47 ns, lane testbench as the lane's own bench: SIGNOFF PASS, also at a release"
+svr_top-signoff-6,svr_top,sign-off,81.4,0,8.8,0,0,26484,"band of rows under the lanes, trees without leads: every port buffered; one slew miss (440 ps) on an SRAM write net after hold repair"
+svr_top-signoff-7,svr_top,sign-off,57.6,0,9.4,0,0,26484,"repair after hold repair, AHB/scan/reset inputs repaired against -20 ps: layout and timing checks pass; flat hold +10 ps, skew 27.5 ps"
+svr_top-signoff-8,svr_top,sign-off,57.6,0,9.4,0,0,26484,"whole run with the extended bench: every check passes but one fault (targets clean copy without the loop log); figures recorded"
+svr_top-signoff-9,svr_top,sign-off,57.6,0,9.4,0,0,26484,"whole run at --release on the layout of run 8: SIGNOFF PASS, faults 8 of 8, record 17 of 17"
+svr_lane-signoff-5,svr_lane,sign-off,36.6,0,10.5,0,0,1490.2,"whole run at --release on the layout of run 4: SIGNOFF PASS"

@@ -78,5 +78,9 @@ routed repair had put on a write-data net shared by three SRAMs (``hold39109``, 
      - every check run passed but for the stale pending row of electrical (function checks, goals
        and faults left out)
 
-Run 7 left the function checks out while the testbench was being extended. Run 8 is the whole run
-on the same layout, with the record written.
+Run 7 left the function checks out while the testbench was being extended. Run 8, the whole run on
+the same layout with the record written, passed every check but one planted fault: the targets
+check of the fault's clean copy found no log of the bench's loop run, which a copy does not hold,
+and the fault's line named the old track count. The fault now reads a committed excerpt of that log
+and the count of 3,598 tracks. Run 9, a whole run at the release bars on the same layout, gave
+SIGNOFF PASS with 31 checks passed, faults 8 of 8 and the record 17 of 17.

@@ -17,8 +17,9 @@ the ends of the north strip.
 ## Release 1.0
 
 Release 1.0 is signed off at both levels. Both give SIGNOFF PASS in whole runs of the sign-off
-command with the release bars (svr_lane-signoff-4, and svr_top-signoff-9 at the release), every own
-check passes, and the pending list is empty. The layouts were built from commit 4196db6, and no later
+command with the release bars (svr_lane-signoff-5 and svr_top-signoff-9), every own check passes,
+and the pending list is empty. `make signoff` from a clean checkout repeated every figure and both
+GDS files byte for byte ([runs/release-1.0.rst](runs/release-1.0.rst)). The layouts were built from commit 4196db6, and no later
 commit changes a layout. The figures below come from the whole runs svr_lane-signoff-4 and
 svr_top-signoff-8, whose figures are recorded in [runs/signoff.csv](runs/signoff.csv), and from the
 own checks on the same layouts; the records are in [runs/](runs/).
@@ -34,7 +35,7 @@ own checks on the same layouts; the records are in [runs/](runs/).
 | insertion delay | 600 ps sample, 700 ps divided | 360 ps sample, 369 ps divided (SS) | own check on svr_top-signoff-8 | yes |
 | skew within a clock | 100 ps | clk_sample 27.5 ps, clk_half 4.2 ps (SS) | same | yes |
 | skew across the five quarter-rate trees | 100 ps | 21.4 ps (SS) | same | yes |
-| sample-to-divided skew per lane | 100 ps | at most 37.8 ps (SS), 10.2 ps (FF) | same | yes |
+| sample-to-divided skew per lane | 100 ps | at most 37.8 ps (SS), 10.2 ps (FF), table below | same | yes |
 | outline | 2:1, at most 26,600 um2 (top), 2,830 um2 (lane) | 230.256 x 115.020 um (26,484 um2); lane 49.302 x 56.160 um (2,769 um2) | svr_top-signoff-8 | yes |
 | lane utilization | 58 % (routed within 2 points) | 57.7 % placed, 59.1 % routed | own check targets | yes |
 | top utilization | 52 % of the free area (routed within 2 points) | 50.2 % placed, 51.8 % routed | own check targets | yes |
@@ -49,6 +50,16 @@ own checks on the same layouts; the records are in [runs/](runs/).
 | DRC, LVS, routing | clean | 0 violations, LVS clean at both levels | same | yes |
 | dividers in phase | after reset and realignment | all six, RTL and final netlists | own check dividers | yes |
 | top Liberty against flat timing | within 5 ps | at most 0.9 ps, SS and FF | own check liberty-check | yes |
+
+Sample-to-divided skew of each lane, in ps over all paths, from the clock-targets check on the
+layouts of svr_lane-signoff-4 and svr_top-signoff-8 (limit 100 ps):
+
+| Lane | sample to divided, SS | divided to sample, SS | sample to divided, FF | divided to sample, FF |
+|---|---|---|---|---|
+| u_lane0 | 14.8 to 18.1 | -34.7 to -28.9 | 6.9 to 10.2 | -1.1 to 3.4 |
+| u_lane1 | 14.7 to 18.1 | -35.3 to -29.5 | 6.9 to 10.2 | -1.7 to 2.8 |
+| u_lane2 | 14.8 to 18.1 | -37.1 to -31.2 | 6.9 to 10.2 | -3.2 to 1.4 |
+| u_lane3 | 14.8 to 18.1 | -37.8 to -32.0 | 6.9 to 10.2 | -3.9 to 0.6 |
 
 The SRAM has a typical-only view, read at every corner with a 10% derate, so the figures that
 involve the SRAMs (framer paths, IR drop, power) are estimates. Each SRAM draws 1.68 mW at the
