@@ -286,6 +286,10 @@ Resets
      - deasserted synchronously to ``clk_fabric``, as AHB-Lite requires, and timed like the other
        AHB-Lite inputs, with ``clk_fabric`` running during it
 
+A ``rst_sample_n`` pulse shorter than 12 cycles is outside the specification. Pulses of 1 to 3
+cycles were seen in simulation to leave the framer, the configuration handshake or the dividers in a
+wrong state, so the chip must never produce one, glitches included.
+
 The two resets can be asserted and released in any order. After ``rst_sample_n`` rises, ``blk_clk``
 runs from the fifth sample edge, and the first samples are accepted twelve sample cycles after the
 synchronizer sees the reset released. At reset entry the receiver takes at least three beats with
