@@ -4,7 +4,7 @@ Opaleye-SVR design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Rows 1 to 12 are the first review of the plan. Rows 13 to 16 are a second review of the
-changed plan. Rows 17 to 22 are changes made during design, and rows 23 to 28 changes made during
+changed plan. Rows 17 to 22 are changes made during design, and rows 23 to 29 changes made during
 layout closure, each with the case that required it.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
@@ -245,6 +245,16 @@ and one marked planned has not been done yet.
      - The GDS is written without time stamps. The same DEF gives the same bytes, shown by streaming
        the lane and the top twice each.
      - sign-off levels check of the top (run svr_top-signoff-8)
+   * - 29
+     - Hold paths lose 4 to 6 ps in flat timing against a level alone, and the inputs' 0 ns minimum
+       delay in shift counts in flat timing from a lane register whose early latency comes about
+       17 ps before the top's own, so the top's AHB input hold missed by 1.1 ps flat while the top
+       alone met it by 14 ps.
+     - medium
+     - The routed hold margin is 10 ps at both levels and the top's setup margin 10 ps. The top
+       repairs its AHB, scan and reset inputs in shift against a minimum delay of -20 ps, and the AHB
+       inputs take a delay cell as port buffer.
+     - own check flat-timing, worst hold +10 ps (run svr_top-signoff-8)
 
 
 Bench results
