@@ -197,8 +197,8 @@ on the west edge.
    * - ``rst_sample_n``
      - in
      - 1
-     - asynchronous, low at least 12 sample cycles with ``clk_sample`` running, path to the
-       synchronizer bounded to 2.5 ns
+     - asynchronous, any length with ``clk_sample`` running (the first after power-up at least 12
+       sample cycles), path to the synchronizer bounded to 2.5 ns
 
 Test
 ----
@@ -481,8 +481,10 @@ Resets at the ports
    * - Reset
      - Seen at the ports
    * - ``rst_sample_n``
-     - At least 12 sample cycles low. Port cycle 12 is the first whose samples are accepted, with
-       edge 0 as in the specification (Resets). ``blk_valid`` and ``blk_start`` fall to 0 before
+     - Any pulse that the synchronizer samples low gives a complete datapath reset, and a pulse
+       that it never samples low has no effect. The first reset after power-up must be at least 12
+       sample cycles low. Port cycle 12 is the
+       first whose samples are accepted, with edge 0 as in the specification (Resets, Release). ``blk_valid`` and ``blk_start`` fall to 0 before
        ``blk_clk`` stops low, and stay 0 until the first block. ``blk_clk`` first rises at edge 5.
        ``STATUS.DP_RESET`` is 1 while the datapath is in reset. The register values are kept and
        resent to the datapath.

@@ -721,17 +721,21 @@ Resets
      - Kind
      - Resets
    * - ``rst_sample_n``
-     - asynchronous assertion, synchronized on both edges by ``svr_reset_sync``
+     - asynchronous at the pin, sampled by the two flops of ``svr_reset_sync``, which have no
+       asynchronous clear, so the reset asserts and releases on sample edges
      - the datapath: every sample, half-rate and quarter-rate register at both levels, and the six
        dividers through their own divider reset
    * - ``ahb_hresetn``
      - synchronous to ``clk_fabric``, used without a synchronizer
      - the fabric registers: register bank and fabric side of the handshake
 
-A sequencer in ``svr_clocks`` turns the synchronized reset into a datapath-reset request and a
-divider-reset request. At entry the datapath request follows the synchronized reset at once, and the
-divider request rises only after nine cycles of it, so every divided domain takes its reset on a
-running clock. At release the divider request falls first and the datapath request 8 cycles later.
+A sequencer in ``svr_clocks`` turns the synchronized reset into a held reset, a datapath-reset
+request and a divider-reset request. The held reset is the synchronized reset extended to at least
+12 cycles from its last assertion, so every pulse that the synchronizer samples low gives the same
+complete entry and release as a reset of 12 cycles (see `Short pulses`_). At entry the datapath
+request follows the held reset at once, and the divider request rises only after nine consecutive
+cycles of it, so every divided domain takes its reset on a running clock. At release the divider
+request falls first and the datapath request 8 cycles later.
 
 Datapath registers use synchronous reset, because the ASAP7 scan flop has no asynchronous reset. The
 lanes take their resets already synchronous to the sample clock on ports ``rst_n`` and
@@ -765,7 +769,9 @@ Release
 -------
 
 Edge 0 is the first ``clk_sample`` edge at which the first flop of ``svr_reset_sync`` samples
-``rst_sample_n`` high.
+``rst_sample_n`` high, or edge a+12 of the last assertion (see `Entry`_) if that is later. For a
+reset of 12 cycles or more, edge 0 is thus the first high sample. For a shorter pulse it is the end
+of the extension.
 
 .. list-table::
    :header-rows: 1
@@ -774,9 +780,9 @@ Edge 0 is the first ``clk_sample`` edge at which the first flop of ``svr_reset_s
    * - After edge
      - Event
    * - 0
-     - synchronizer stage 1 high
+     - synchronizer stage 1 high, or the last cycle of the extension
    * - 1
-     - synchronizer stage 2 high, synchronized reset released
+     - synchronizer stage 2 high and the extension ended, held reset released
    * - 2
      - sequencer divider-reset request low
    * - 3
@@ -808,7 +814,9 @@ datapath leaves reset. The first full window is port cycles 12 to 15 (j = 3).
 Entry
 -----
 
-Edge a is the first edge at which synchronizer stage 1 samples ``rst_sample_n`` low.
+Edge a is the first edge at which synchronizer stage 1 samples ``rst_sample_n`` low after a high
+sample. The table holds for every such assertion that follows an idle datapath or the release
+sequence (edges 1 to 15 of `Release`_) of an earlier reset.
 
 .. list-table::
    :header-rows: 1
@@ -819,9 +827,9 @@ Edge a is the first edge at which synchronizer stage 1 samples ``rst_sample_n`` 
    * - a
      - synchronizer stage 1 low
    * - a+1
-     - synchronizer stage 2 low, synchronized reset asserted
+     - synchronizer stage 2 low, synchronized reset and held reset asserted
    * - a+2
-     - sequencer datapath-reset request high
+     - sequencer datapath-reset request high, extension loaded
    * - a+3
      - top output registers ``rst_n`` low, top datapath-reset stage 1 low
    * - a+4
@@ -849,25 +857,80 @@ Edge a is the first edge at which synchronizer stage 1 samples ``rst_sample_n`` 
    * - a+14
      - dividers forced (/4 count 3, /2 count 0), ``blk_clk`` low
 
-While the synchronized reset is asserted, ``rst_n`` is low from a+3 and ``phase_align`` is high from
-a+11. Every half-rate and quarter-rate register therefore takes its reset while the dividers still
+While the held reset is asserted, ``rst_n`` is low from a+3 and ``phase_align`` is high from a+11.
+The held reset lasts to edge a+12 at least, so ``phase_align`` is high for at least four cycles
+(a+11 to a+14 at the top's output register).
+
+A realignment pulse that the sample side generated before its own reset at a+5 can still reach the
+dividers during the entry. It holds them as in `Realignment`_, which moves the divider edges of the
+table by up to three cycles. The dividers stay in phase, and every divided-domain register still
+takes its reset. No pulse is generated during the release sequence, because the sample side of the
+handshake is in reset until edge 13. Every half-rate and quarter-rate register therefore takes its reset while the dividers still
 run. The last rise of ``blk_clk`` is at edge a+12 or a+13. The receiver takes at least three beats
 with ``blk_valid`` = ``blk_start`` = 0 before ``blk_clk`` stops, the first at a+7 or a+8, so a block
 in progress at entry may end after fewer than four beats.
 
+Short pulses
+------------
+
+The held reset follows the synchronized reset, and an extension register holds it asserted for 12
+cycles from each assertion. Edge a+2 loads an 11-bit shift register with ones, and it shifts in a 0
+at every later edge, so its last bit holds the reset through edge a+12. The register loads whenever
+stage 2 is low after a high cycle, which is every new assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - ``rst_sample_n``
+     - Result
+   * - low between two edges, never sampled low by stage 1
+     - no effect
+   * - low at one or more edges of stage 1, for any length
+     - a complete datapath reset: `Entry`_ from the first low sample a, then `Release`_ with edge 0
+       at a+12 or at the first high sample, whichever is later
+   * - rising or falling within the setup or hold window of stage 1
+     - stage 1 resolves within the cycle, so the pulse either has no effect or gives a complete
+       datapath reset, and the edge's sample counts as low or as high
+   * - a new assertion b during the extension (a+2 to a+12)
+     - the extension restarts, so edge 0 is at b+12 at the earliest. The datapath and the dividers
+       stay in reset.
+   * - a new assertion b during the release sequence (edges 1 to 15)
+     - `Entry`_ starts again with a = b. The divider history starts again from zero, so the divider
+       request rises at b+10 as for a first assertion. For b from 1 to 8 the datapath request never
+       falls. For b from 9 to 15 the datapath leaves reset for b-8 cycles before it enters again.
+
+``reset_released_previous`` is the synchronized reset one edge earlier (stage 2's output delayed by
+one flop). It, the extension, the divider history and the release counter have no reset and power up
+unknown. The first reset after power-up must therefore hold ``rst_sample_n`` low for at least 12
+sample edges with ``clk_sample`` running, counted from the first edge, like the minimum reset of
+release 1.0. That fills the history, raises the divider request, clears the release counter and
+shifts the unknown state out of the extension, since the shift register takes a 0 at every edge that
+does not load it. A shorter first pulse may find stage 2 already low and not load the extension.
+
+In release 1.0 there is no extension, and the held reset is the synchronized reset itself.
+``rst_sample_n`` must then be low for at least 12 sample cycles, and pulses of 1 to 3 cycles can
+leave the framer, the configuration handshake or the dividers in a wrong state (see
+`Verification`_). The divider request of release 1.0 compares the synchronized reset with its value
+eight cycles earlier, so an assertion less than eight cycles after a release raises it at a+2.
+
 Minimum lengths
 ---------------
 
-``rst_sample_n`` must be low for at least 12 sample cycles with ``clk_sample`` running. The
-synchronizer then sees it low on at least 11 edges, even if one edge resolves late. The
-divider-reset request needs nine of them before it rises, so ``phase_align`` is high at the dividers
-for at least three cycles: one handled as a realignment and two that force the counts. A shorter
-pulse is outside the specification. Pulses of 4 and 5 cycles were seen to reset the datapath with
-the dividers in phase, but pulses of 1 to 3 cycles can leave the framer, the configuration
-handshake or the dividers in a wrong state (see `Verification`_). At release the datapath reset outlasts the divider reset by 8 sample cycles,
-which gives the quarter-rate registers two edges and the half-rate registers four in reset. The
-top's datapath reset (``sample_rst_n``, the source of ``DP_RESET``) is low for at least 19 sample
-cycles, more than seven fabric cycles, so the fabric side sees ``DP_RESET``.
+After the first reset from power-up, ``rst_sample_n`` has no minimum length. Every pulse that stage 1
+samples low gives a held reset of at least 12 cycles, so the divider-reset request rises after nine
+of them and ``phase_align`` is high at the dividers for at least four cycles: one handled as a
+realignment and three that force the counts. At release the datapath reset outlasts the divider reset by 8 sample cycles, which gives the
+quarter-rate registers two edges and the half-rate registers four in reset. The top's datapath
+reset (``sample_rst_n``, the source of ``DP_RESET``) is low for at least 20 sample cycles (a+4 to
+a+23), eight fabric cycles, so the fabric side sees ``DP_RESET``.
+
+Every fabric cycle in which the fabric side sees ``DP_RESET`` makes the configuration resend pending
+again and clears a transfer in progress, so the resend follows the last release that it sees. A
+datapath that leaves reset for a few cycles between two assertions (a new assertion at release edge
+9 to 15) can show ``DP_RESET`` = 0 to the fabric side for up to three fabric cycles. A resend
+started then is cleared by the next assertion and started again after the final release. The
+resend never carries REALIGN, so it never sets ``REFUSED``.
 
 ``ahb_hresetn`` must be low for at least 4 fabric cycles (10 ns). The fabric registers need one
 edge. ``req`` falls on the first edge of the reset. Under the 2.5 ns crossing bound the sample side
