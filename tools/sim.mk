@@ -1,13 +1,16 @@
 # four-state simulations of svr_top from an unknown start
 
 SIMULATOR ?= poppy
-FOURSTATE_DIR := build/fourstate
+FOURSTATE_DIR ?= build/fourstate
 FOURSTATE_TIMEOUT := 600
 
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOURSTATE_CELLS := $(addprefix $(STDCELL_MODELS)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
-FOURSTATE_SOURCES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	tb/models/fakeregfile_64x64.sv $(FOURSTATE_CELLS) tests/fourstate/svr_fourstate_harness.sv
+# an ECO runs these on its patched copy of the rtl and the benches
+RTL_SOURCE_DIR ?= rtl
+TESTS_SOURCE_DIR ?= tests
+FOURSTATE_SOURCES := $(sort $(wildcard $(RTL_SOURCE_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_SOURCE_DIR)/*.sv))) \
+	tb/models/fakeregfile_64x64.sv $(FOURSTATE_CELLS) $(TESTS_SOURCE_DIR)/fourstate/svr_fourstate_harness.sv
 
 # registers start unknown; the kit's cell models run without their timing checks
 FOURSTATE_OPTIONS := --timescale 1ns/1ps -nospecify --seed 1 --threads 2 --build-threads 2
@@ -20,7 +23,7 @@ fourstate:
 	  log=$(FOURSTATE_DIR)/$$bench.log; \
 	  start=$$(date +%s); \
 	  if timeout $(FOURSTATE_TIMEOUT) $(SIMULATOR) sim $(FOURSTATE_OPTIONS) $(FOURSTATE_SOURCES) \
-	       tests/fourstate/svr_fourstate_$${bench}_tb.sv --top svr_fourstate_$${bench}_tb > $$log 2>&1 \
+	       $(TESTS_SOURCE_DIR)/fourstate/svr_fourstate_$${bench}_tb.sv --top svr_fourstate_$${bench}_tb > $$log 2>&1 \
 	     && grep -qx 'fourstate PASS' $$log; then \
 	    result=PASS; \
 	  else \
@@ -38,7 +41,7 @@ DIVIDERS_DIR ?= build/dividers
 DIVIDERS_TIMEOUT := 900
 DIVIDERS_LANE_NETLIST ?= build/svr_lane/final/svr_lane.v
 DIVIDERS_TOP_NETLIST ?= build/svr_top/final/svr_top.v
-DIVIDERS_BENCH := tests/fourstate/svr_fourstate_harness.sv tests/dividers/svr_dividers_tb.sv
+DIVIDERS_BENCH := $(TESTS_SOURCE_DIR)/fourstate/svr_fourstate_harness.sv $(TESTS_SOURCE_DIR)/dividers/svr_dividers_tb.sv
 DIVIDERS_OPTIONS := --timescale 1ns/1ps -nospecify --seed 1 --threads 2 --build-threads 2
 # the kit models its RVT cells only, and the netlists also use LVT and SLVT cells of the same function, so
 # copies of the models under those names are made in the run's folder
