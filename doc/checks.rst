@@ -65,8 +65,50 @@ timed path in ``func`` fails.
 
 For each lane the check also gives the delay from the Stokes port to the first pin inside the lane
 (the top's port buffer and its wires) at the worst bit, at SS and FF. It must not exceed the lane's
-maximum Stokes input delay less the die's, both read from the functional constraints (70 ps). The count of drivers without parasitics is printed. Unused input ports
-of the top are among them.
+maximum Stokes input delay less the die's, both read from the functional constraints (70 ps).
+
+Each session lists the drivers (cell output pins and input ports) whose net has no parasitics once
+both levels' parasitics are read, as ``report_parasitic_annotation -report_unannotated`` gives them.
+The loads of each net are found across the hierarchy with ``sta::net_load_pins``. A load is timed
+when the session gives it a finite arrival or required time (the pin properties ``arrival_max_rise``
+to ``required_min_fall``), so endpoints, pins on a timed path and the clock pins of registers are
+timed, and pins held by a constant are not. The check fails on every driver without parasitics whose
+net has a timed load. Drivers whose parasitics reach only part of their net are judged by the same
+rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Class
+     - Net of the driver
+     - Result
+   * - unused input port
+     - an input port without loads
+     - listed
+   * - cell output without load
+     - a cell output without loads
+     - listed
+   * - constant net
+     - loads, none of them timed, held at a logic constant (tie cell or case analysis)
+     - listed
+   * - loads without timing
+     - loads, none of them timed, and no constant
+     - listed
+   * - clock net
+     - a timed clock pin among the loads
+     - fails
+   * - net with timed loads
+     - a timed load and no clock pin
+     - fails
+
+The table gives the count of each class in each session and up to eight drivers of each.
+``build/checks/flat/unannotated.txt`` lists all of them, with the net, its number of loads and of
+timed loads, and the first timed load. With the sign-off extraction of both levels, 50 drivers have
+no parasitics in every session: the 23 unused AHB-Lite inputs of the top (``ahb_haddr[1:0]``,
+``ahb_hsize``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:15]``) and the unused carry outputs (``CON``)
+of 27 full adders, 19 in the top and two in each lane. The check's own extraction also covers the
+unused inputs, which leaves the 27 carry outputs.
 
 
 Clock targets
@@ -207,6 +249,10 @@ is a patch of the RTL.
      - eight ``HB4xp67`` cells in series between the lane's ``coef_data[0]`` pin and its capture
        register, in the lane netlist that the flat sessions read
      - ``u_lane0 coefficients setup func SS: ...``
+   * - ``make flat-timing``
+     - the lane's net ``_09642_``, which feeds the ``coef[0]`` register, removed from the parasitics
+       that the flat sessions read
+     - ``u_lane0/_17625_/Y has no parasitics on timed net u_lane0/_09642_ ...``
    * - ``make clock-targets``
      - sixteen ``BUFx4`` cells between the lane's ``clk_sample`` pin and its clock tree
      - ``clk_sample insertion delay ... ps at SS, over 600``
@@ -233,7 +279,8 @@ is a patch of the RTL.
 The copies hold no layout databases, and ``make flat-timing`` and ``make clock-targets`` list the
 flow's layout outputs among their inputs, so in a copy they would start to rebuild both levels. The two
 faults therefore run as ``make -B flat-timing FLAT_INPUTS=`` and ``make -B clock-targets FLAT_INPUTS=``,
-which rerun the sessions. The floorplan check is run as a script for the same reason, because ``make
+which rerun the sessions. A copy has the check's own extraction of the lane only after a run, so the
+parasitics fault runs the check once before it removes the net. The floorplan check is run as a script for the same reason, because ``make
 check`` and ``make ci-floorplan`` depend on the placement goals. A copy holds the routed layout and
 netlist of each level but not the sign-off exports, so the flat sessions in a copy take the routed
 levels with their own extraction.

@@ -2,7 +2,7 @@
 """Usage: flat_timing.py run --timer COMMAND | timing | clocks
 
 run    times svr_top flat, with the lanes' netlists and parasitics, in every mode at SS and FF
-timing reports the boundary crossings of each lane and the worst paths
+timing reports the boundary crossings of each lane, the worst paths and the drivers without parasitics
 clocks reports insertion delay, skew and the port registers' clock arrival
 
 The exit code is 0 only if the step ran and, for timing and clocks, every figure is within its limit.
@@ -28,6 +28,19 @@ LANES = tuple(f"u_lane{lane}" for lane in range(4))
 GROUPS = ("stokes", "coefficients", "fields", "reset_phase", "sums", "scan")
 BUDGETED = GROUPS[:5]
 SESSION_TIMEOUT = 1800
+
+# drivers without parasitics, by the loads of their net
+DRIVER_CLASSES = {
+    "unused_input": "unused input port",
+    "unloaded_output": "cell output without load",
+    "constant": "constant net",
+    "untimed": "loads without timing",
+    "clock": "clock net",
+    "timed": "net with timed loads",
+}
+FAILING_CLASSES = ("clock", "timed")
+COVERAGES = ("none", "part")
+NAMES_SHOWN = 8
 
 # limits of the specification, in ps
 SAMPLE_INSERTION = 600.0
@@ -142,7 +155,7 @@ def read_session(mode, corner):
     if not path.exists():
         raise CheckError(f"{path} is missing: the {mode} {corner} session did not finish")
     session = {"crossing": {}, "worst": {}, "clock": {}, "sink": {}, "port_register": set(), "path": [], "stokes": {},
-               "unannotated": None, "port": None}
+               "annotation": {}, "unannotated": [], "port": None}
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise CheckError(f"{path} ends before its last line")
@@ -152,8 +165,16 @@ def read_session(mode, corner):
         try:
             if kind in ("session", "end"):
                 continue
-            if kind == "unannotated":
-                session["unannotated"] = words[1]
+            if kind == "annotation":
+                if words[1] not in COVERAGES:
+                    raise ValueError(words[1])
+                session["annotation"][words[1]] = int(words[2])
+            elif kind == "unannotated":
+                if words[1] not in COVERAGES or words[2] not in DRIVER_CLASSES:
+                    raise ValueError(words[2])
+                session["unannotated"].append({"coverage": words[1], "class": words[2], "driver": words[3],
+                                               "net": words[4], "loads": int(words[5]), "timed": int(words[6]),
+                                               "load": words[7]})
             elif kind == "crossing":
                 key = (words[1], words[2], words[3])
                 session["crossing"][key] = None if words[4] == "none" else (float(words[4]), words[5:])
@@ -177,6 +198,11 @@ def read_session(mode, corner):
                 raise ValueError(kind)
         except (IndexError, ValueError):
             raise CheckError(f"{path}:{number}: unreadable line: {line[:120]}")
+    for coverage in COVERAGES:
+        listed = sum(1 for driver in session["unannotated"] if driver["coverage"] == coverage)
+        if session["annotation"].get(coverage) != listed:
+            raise CheckError(f"{path}: {listed} drivers listed as {coverage}, "
+                             f"against a count of {session['annotation'].get(coverage, 'nothing')}")
     return session
 
 
@@ -238,8 +264,7 @@ def timing(_arguments):
             if value[0] > allowance:
                 problems.append(f"{lane} stokes {corner}: {value[0]:.1f} ps from {value[1]} to the lane, over {allowance:.0f}")
         print(row)
-    unannotated = sorted({session["unannotated"] for session in sessions.values()})
-    print(f"drivers without parasitics: {', '.join(unannotated)}")
+    problems += report_unannotated(sessions, columns)
     if not clock_tree:
         print("note: clocks are ideal because a level is not routed yet")
     for problem in problems[:20]:
@@ -248,6 +273,48 @@ def timing(_arguments):
         print(f"  and {len(problems) - 20} more")
     print(f"flat-timing {'FAIL' if problems else 'PASS'}")
     return 1 if problems else 0
+
+
+def report_unannotated(sessions, columns):
+    """Prints the drivers without parasitics by class, writes all of them to a file and returns the failures."""
+    listing = OUT / "unannotated.txt"
+    counts = {}
+    names = {}
+    failing = {}
+    fields = ("coverage", "class", "driver", "net", "loads", "timed", "load")
+    with open(listing, "w") as stream:
+        stream.write("mode corner coverage class driver net loads timed_loads first_timed_load\n")
+        for mode, corner in columns:
+            for driver in sessions[mode, corner]["unannotated"]:
+                key = (driver["coverage"], driver["class"])
+                counts[key + (mode, corner)] = counts.get(key + (mode, corner), 0) + 1
+                names.setdefault(key, set()).add(driver["driver"])
+                stream.write(" ".join([mode, corner] + [str(driver[field]) for field in fields]) + "\n")
+                if driver["class"] in FAILING_CLASSES:
+                    failing.setdefault((driver["coverage"], driver["driver"], driver["net"], driver["load"]), []) \
+                        .append(f"{mode} {corner}")
+
+    def row(label, coverage, classes):
+        return f"  {label:44}" + "".join(
+            f" {sum(counts.get((coverage, name, mode, corner), 0) for name in classes):>9}" for mode, corner in columns)
+
+    print(f"{'drivers without parasitics':46}" + "".join(f" {mode + ' ' + corner:>9}" for mode, corner in columns))
+    for name, label in DRIVER_CLASSES.items():
+        print(row(label + (" (fails)" if name in FAILING_CLASSES else ""), "none", [name]))
+    print(row("with parasitics on part of the net", "part", list(DRIVER_CLASSES)))
+    order = {key: (COVERAGES.index(key[0]), list(DRIVER_CLASSES).index(key[1])) for key in names}
+    for (coverage, name), drivers in sorted(names.items(), key=lambda item: order[item[0]]):
+        shown = sorted(drivers)
+        more = f" and {len(shown) - NAMES_SHOWN} more" if len(shown) > NAMES_SHOWN else ""
+        label = DRIVER_CLASSES[name] + (", part of the net" if coverage == "part" else "")
+        print(f"  {label}: {' '.join(shown[:NAMES_SHOWN])}{more}")
+    print(f"  all drivers listed in {listing}")
+
+    problems = []
+    for (coverage, driver, net, load), where in sorted(failing.items()):
+        extent = "parasitics on part of" if coverage == "part" else "no parasitics on"
+        problems.append(f"{driver} has {extent} timed net {net}, load {load}, in {', '.join(where)}")
+    return problems
 
 
 def stokes_allowance():

@@ -77,12 +77,75 @@ proc worst_path {delay arguments} {
   return $worst
 }
 
-# parasitics
-with_output_to_variable annotation {report_parasitic_annotation}
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-  puts $report "unannotated $count"
-} else {
-  puts $report "unannotated unknown"
+# an untimed pin reads INF or -INF in every arrival and required time
+proc is_timed {pin} {
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                    required_max_rise required_max_fall required_min_rise required_min_fall} {
+    if {[get_property $pin $property] ni {INF -INF}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# one line per driver without parasitics: coverage, class, driver, net, loads, timed loads, first timed load
+proc put_unannotated {coverage name} {
+  global report
+  set driver [get_pins -quiet $name]
+  set port 0
+  if {[llength $driver] == 0} {
+    set driver [get_ports -quiet $name]
+    set port 1
+  }
+  if {[llength $driver] != 1} {
+    error "flat timing: driver $name of report_parasitic_annotation not found"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads {}
+  if {$net ne ""} {
+    set loads [sta::net_load_pins $net]
+  }
+  set timed {}
+  set clock 0
+  foreach load $loads {
+    if {[is_timed $load]} {
+      lappend timed $load
+      if {[get_property $load is_clock]} {
+        set clock 1
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    set class [expr {$port ? "unused_input" : "unloaded_output"}]
+  } elseif {$clock} {
+    set class clock
+  } elseif {[llength $timed] > 0} {
+    set class timed
+  } elseif {[sta::pin_sim_logic_value [lindex $loads 0]] in {0 1}} {
+    set class constant
+  } else {
+    set class untimed
+  }
+  set first [expr {[llength $timed] > 0 ? [get_full_name [lindex $timed 0]] : "-"}]
+  puts $report [format "unannotated %s %s %s %s %d %d %s" $coverage $class [get_full_name $driver] \
+    [expr {$net eq "" ? "-" : [get_full_name $net]}] [llength $loads] [llength $timed] $first]
+}
+
+# drivers without parasitics, then those with parasitics on part of their net
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set coverage ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set coverage none
+    puts $report "annotation none $count"
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set coverage part
+    puts $report "annotation part $count"
+  } elseif {$coverage ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    put_unannotated $coverage $name
+  } elseif {[string trim $line] ne ""} {
+    error "flat timing: unreadable line of report_parasitic_annotation: $line"
+  }
 }
 
 # boundary crossings of each lane
