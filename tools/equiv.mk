@@ -17,3 +17,31 @@ equiv-lane: build/svr_lane/place/svr_lane.v
 	$(PYTHON) scripts/equiv_job.py svr_lane clk_sample $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS)
 	cd $(EQUIV_DIR) && timeout 1800 $(CHECKER) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; exit $$status
+
+# equivalence of the eco1 top netlist with the patched RTL, lanes and SRAMs compared at their pins
+
+EQUIV_ECO1_DIR = $(realpath build)/equiv/svr_top_eco1
+EQUIV_ECO1_NETLIST ?= build/eco1/synth/svr_top.v
+EQUIV_ECO1_STAGES = build/eco1/src/build/svr_top/synth/stages
+EQUIV_ECO1_RTL = build/eco1/src/rtl/svr_pkg.sv $(filter-out %/svr_pkg.sv,$(sort $(wildcard build/eco1/src/rtl/*.sv)))
+EQUIV_ECO1_LIBS = $(EQUIV_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+EQUIV_ECO1_CLOCKS = clk_sample,clk_fabric,clk_scan
+
+# The stages of the synthesis run guide the search. Without them the tracker's coefficient registers
+# were still undecided after 13 minutes. The checker believes nothing in them, so a changed netlist still
+# fails. scan_out stays on both sides because the netlist has no chains yet and ties the top's own chain
+# outputs low, as the RTL does.
+.PHONY: equiv-eco1
+equiv-eco1: build/eco1/synth/svr_top.v $(EQUIV_ECO1_NETLIST)
+	@rm -rf $(EQUIV_ECO1_DIR) && mkdir -p $(EQUIV_ECO1_DIR)/in $(EQUIV_ECO1_DIR)/out
+	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(EQUIV_ECO1_LIBS)) --blackbox svr_lane --threads 4 \
+	  -o $(EQUIV_ECO1_DIR)/in/ref.v --findings $(EQUIV_ECO1_DIR)/in/findings.txt $(EQUIV_ECO1_RTL) \
+	  > $(EQUIV_ECO1_DIR)/ref.log 2>&1 || { tail -5 $(EQUIV_ECO1_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_ECO1_NETLIST) $(EQUIV_ECO1_DIR)/in/net.v
+	cp -r $(EQUIV_ECO1_STAGES) $(EQUIV_ECO1_DIR)/in/stages
+	$(PYTHON) scripts/equiv_job.py --hints in/stages --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) \
+	  $(EQUIV_ECO1_DIR)/job.yaml $(EQUIV_ECO1_LIBS)
+	cd $(EQUIV_ECO1_DIR) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
+	  if [ $$status -eq 0 ]; then echo "equiv-eco1: pass"; else echo "equiv-eco1: fail (exit $$status)"; fi; \
+	  exit $$status
