@@ -14,7 +14,7 @@ equiv-lane: build/svr_lane/place/svr_lane.v
 	$(REFERENCE) ref --top svr_lane $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	$(PYTHON) scripts/drop_scan_outputs.py svr_lane $< $(EQUIV_DIR)/in/net.v
-	$(PYTHON) scripts/equiv_job.py svr_lane clk_sample $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS)
+	$(PYTHON) tools/equiv_job.py svr_lane clk_sample $(EQUIV_DIR)/job.yaml $(EQUIV_LIBS)
 	cd $(EQUIV_DIR) && timeout 1800 $(CHECKER) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; exit $$status
 
@@ -39,7 +39,7 @@ equiv-eco1: build/eco1/synth/svr_top.v $(EQUIV_ECO1_NETLIST)
 	  > $(EQUIV_ECO1_DIR)/ref.log 2>&1 || { tail -5 $(EQUIV_ECO1_DIR)/ref.log; exit 1; }
 	cp $(EQUIV_ECO1_NETLIST) $(EQUIV_ECO1_DIR)/in/net.v
 	cp -r $(EQUIV_ECO1_STAGES) $(EQUIV_ECO1_DIR)/in/stages
-	$(PYTHON) scripts/equiv_job.py --hints in/stages --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) \
+	$(PYTHON) tools/equiv_job.py --hints in/stages --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) \
 	  $(EQUIV_ECO1_DIR)/job.yaml $(EQUIV_ECO1_LIBS)
 	cd $(EQUIV_ECO1_DIR) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
