@@ -8,6 +8,7 @@ OPENROAD ?= openroad
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/eco.mk
 include scripts/checks.mk
 
 LANE := build/svr_lane
@@ -22,6 +23,7 @@ LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib $(LANE)/v
 include flow/svr_lane/backend.mk
 include flow/svr_top/backend.mk
 include flow/handoff.mk
+include eco/eco1/eco.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views
@@ -109,14 +111,14 @@ clean:
 FORCE:
 
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
-# of both levels and the floorplan targets of both placed levels
+# of both levels, the floorplan targets of both placed levels, and eco1's patched function and synthesis
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan ci-eco1
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan; do \
+	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
@@ -131,6 +133,11 @@ ci-model:
 
 ci-function:
 	signoff run signoff/svr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top-function -j 8
+
+# the ECO's layout stage needs the routed top of release 1.0, which CI does not build
+ci-eco1: eco1-src
+	$(MAKE) --no-print-directory eco1-fourstate
+	signoff run signoff/svr_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco1-function -j 8
 
 ci-lane: svr_lane-place
 	LEVEL=svr_lane $(OPENROAD) -exit scripts/check_placed.tcl
@@ -152,12 +159,14 @@ ci-floorplan: svr_lane-place svr_top-synth
 	$(PYTHON) scripts/check_floorplan.py svr_top $(CI_TOP)/place/svr_top.def $(CI_LANE_ABSTRACT)/svr_lane.lef
 
 
-# every level from a clean build to GDS, the sign-off command on the lane and then the top, and the
-# project's own checks; all three run, and the target fails if any of them did
+# every level from a clean build to GDS, the sign-off command on the lane, the top of release 1.0 and the
+# top with eco1, and the project's own checks on both tops; all run, and the target fails if any of them did
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory svr_lane-signoff || status=1; \
 	$(MAKE) --no-print-directory svr_top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory svr_top_eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 # hand-off views of the signed-off levels, and the comparison of the top's Liberty with flat timing
 
-HANDOFF := build/handoff
+# release 1.0's views; make handoff writes those of release 1.1, from the ECO's database, in a folder of their own
+HANDOFF ?= build/handoff/1.0
 CHECK_TIMER ?= $(LAYOUT) -exit
 CHECK_TIMEOUT ?= 1800
 
@@ -18,11 +19,11 @@ LIBERTY_CHECK_INPUTS := $(filter %.lib %.v %.spef,$(HANDOFF_COPIES) $(HANDOFF_TI
 # $(call handoff_session,CORNER,MODE)
 handoff_session = $(call lay_out,CORNER=$(1) MODE=$(2) VIEW_DIR=$(HANDOFF),flow/svr_top/handoff.tcl,$(HANDOFF)/logs/$(2)_$(1).log)
 
-.PHONY: handoff handoff-views liberty-check
+.PHONY: handoff-1.0 handoff-views liberty-check
 
 # the levels are finished first; the views then hash what the levels left, so that a view is rewritten, and the
 # check rerun, without remaking the levels
-handoff: svr_top-final svr_lane-views
+handoff-1.0: svr_top-final svr_lane-views
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(HANDOFF_COPIES) $(HANDOFF_TIMING)
@@ -53,8 +54,8 @@ $(HANDOFF)/check/inputs.sha256: $(filter $(HANDOFF)/%,$(LIBERTY_CHECK_INPUTS)) F
 	$(call hash_inputs,$(LIBERTY_CHECK_INPUTS))
 $(HANDOFF)/check/sessions.done: $(HANDOFF)/check/inputs.sha256
 	@rm -f $@
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/compare_liberty.py run --timer "$(CHECK_TIMER)" --threads $(THREADS)
+	@HANDOFF_DIR=$(HANDOFF) timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/compare_liberty.py run --timer "$(CHECK_TIMER)" --threads $(THREADS)
 	@touch $@
 
 liberty-check: $(HANDOFF)/check/sessions.done
-	@$(PYTHON) scripts/compare_liberty.py compare
+	@HANDOFF_DIR=$(HANDOFF) $(PYTHON) scripts/compare_liberty.py compare

@@ -18,7 +18,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-VIEWS = Path(os.environ.get("HANDOFF_DIR", ROOT / "build" / "handoff"))
+VIEWS = Path(os.environ.get("HANDOFF_DIR", ROOT / "build" / "handoff" / "1.0"))
 OUT = VIEWS / "check"
 CORNERS = ("SS", "FF")
 SESSION_TIMEOUT = 1800

@@ -3,6 +3,10 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $root/flow/svr_top/settings.tcl
+# an ECO's views come from its own finished database
+if {[info exists ::env(LEVEL_DIR)]} {
+  set build_dir [file normalize $::env(LEVEL_DIR)]
+}
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
