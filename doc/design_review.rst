@@ -5,7 +5,9 @@ Opaleye-SVR design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Rows 1 to 12 are the first review of the plan. Rows 13 to 16 are a second review of the
 changed plan. Rows 17 to 22 are changes made during design, and rows 23 to 29 changes made during
-layout closure, each with the case that required it.
+layout closure, each with the case that required it. Rows 30 to 37 are the review of eco1, the
+change that makes every datapath reset pulse a complete reset, against the requirements, the plan
+and the changed sections of the specification before the patch was written.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
 
@@ -256,6 +258,65 @@ and one marked planned has not been done yet.
        inputs take a delay cell as port buffer.
      - own check flat-timing, worst hold +10 ps (run svr_top-signoff-8)
 
+   * - 30
+     - The Resets table called ``rst_sample_n`` an asynchronous assertion. With an asynchronous
+       clear on the synchronizer a pulse between two edges would reset the datapath, and a runt
+       pulse could leave stage 2 undecided for one edge while the extension does not load, which
+       is the one-cycle partial reset of release 1.0.
+     - high
+     - None in the design: both flops of ``svr_reset_sync`` have no asynchronous clear, so the reset
+       asserts and releases on sample edges. The specification now says so.
+     - bench run shortreset, sub-cycle pulses between edges and at the sampling edge (run)
+   * - 31
+     - "No minimum length" fails at power-up. With stage 2 and ``reset_released_previous`` powering
+       up low, a first pulse of 1 to 8 samples does not load the extension, so the divider request
+       never rises and the dividers keep their power-up counts.
+     - high
+     - The first reset after power-up must be at least 12 sample cycles low, in the specification
+       and the interface. Later resets have no minimum.
+     - four-state reset simulation of the patched copy (run)
+   * - 32
+     - The specification named only the extension as powering up unknown, and did not define
+       ``reset_released_previous``.
+     - medium
+     - It defines the flop and names the divider history and release counter too.
+     - four-state reset simulation of the patched copy (run)
+   * - 33
+     - A new assertion at release edge 9 to 15 lets the datapath out of reset for b-8 cycles, and
+       the fabric side can see ``DP_RESET`` low for up to three fabric cycles, which the
+       specification did not cover.
+     - medium
+     - None in the design: every fabric cycle that sees ``DP_RESET`` makes the resend pending again
+       and clears a transfer in flight, so the resend follows the last release. The resend carries
+       no REALIGN and never sets ``REFUSED``. The specification now states this.
+     - bench run shortreset, a second pulse in each cycle of the release sequence (run)
+   * - 34
+     - ``phase_align`` is high for four cycles, not three, and ``DP_RESET`` low for at least 20
+       sample cycles, not 19, once every reset is held for 12 cycles.
+     - medium
+     - Both figures corrected in the specification.
+     - bench run shortreset, ``DP_RESET`` seen by the fabric side after every pulse (run)
+   * - 35
+     - A realignment pulse that the sample side generated just before its own reset reaches the
+       dividers during the entry and moves the divider edges of the Entry table.
+     - medium
+     - None in the design: the dividers stay in phase and every divided register is still reset.
+       The specification now says that such a pulse moves the edges by up to three cycles.
+     - bench runs cmdreset and shortreset, pulses in each cycle of a realignment's crossing (run)
+   * - 36
+     - The plan names a synchronizer in each top domain, the specification one shared
+       synchronizer, and separate ones could reset one domain alone.
+     - medium
+     - None: the top has one ``svr_reset_sync``, and the half-rate and quarter-rate resets are
+       registers after it (specification, Resets).
+     - sign-off crossings check of ``svr_top_eco1`` (run)
+   * - 37
+     - When ``ack`` meets a datapath reset, ``BUSY`` and ``REFUSED`` can end either way.
+     - low
+     - None: a realignment in flight when the reset is seen is refused and never replayed, and one
+       whose pulse left just before the reset may also set ``REFUSED`` (specification,
+       Register bank). Both outcomes are allowed.
+     - bench runs cmdreset and shortreset, configuration transfers (run)
 
 Bench results
 =============
@@ -278,3 +339,14 @@ can catch it.
    * - reset of one product register of one lane sample lost
      - the stale product reaches only the field of a port cycle that is never accepted, and the
        framer writes nothing before the first accepted cycle; the lane's own testbench catches it
+   * - reset value of ``request_cleared`` stuck at 1 (release 1.1 only)
+     - with eco1 every datapath reset outlasts the fabric side's drop of ``req``, so no stale
+       request is in view at the release; the bench of release 1.0 catches it with resets of 4
+       and 5 cycles
+
+With eco1 applied, all eleven runs of the patched testbench pass on the patched RTL, and the
+shortreset run alone catches 37 of the 52 mutants drawn. The patched bench catches 28 of 30 mutants
+over all modules and 19 of 20 in control logic, with line coverage 98.7 % and branch coverage
+97.6 %. The patched shortreset run fails on the RTL of release 1.0 in its first case (``blk_clk``
+rises while the dividers should be held in reset, then the framer's reader-behind-writer
+assertion), and the patched dividers simulation fails there with 551 out-of-phase edges.

@@ -1022,8 +1022,14 @@ runs each bench in a two-state simulator, and the same runs pass in the four-sta
        after a fabric reset
    * -
      - shortreset
-     - datapath resets of 4 and 5 cycles, shorter than the minimum, while a realignment is in
-       flight. Every realignment is refused and none is replayed.
+     - pulses from half a cycle to 11 cycles at each /4 count, pulses with an edge on a sampling
+       edge, a pulse in each sample cycle of a realignment's crossing and of a ``GAIN`` transfer,
+       a second assertion at a+2 to a+28, pulses with a fabric reset, and random cases. After
+       each, blocks match the lane arithmetic, ``blk_clk`` keeps its phase to a+13 and first
+       rises at edge 5 of the release, and ``STATUS`` reads ``DP_RESET`` = 1 during the reset and
+       returns to 0. A realignment caught by the reset may set ``REFUSED`` and is never
+       replayed. In release 1.0 the run drives resets of 4 and 5 cycles while a realignment is
+       in flight.
    * -
      - testmode
      - test mode on ``clk_scan`` at 10 ns with ``clk_sample`` and ``clk_fabric`` stopped
@@ -1052,7 +1058,12 @@ control output and divided-domain register is known after the minimum resets. Th
 simulation follows the internal realignment pulse on the RTL. ``make dividers`` watches the six
 divider outputs at the clock mux cells, on the RTL and on the final netlists of both levels, and
 fails on an unknown or out-of-phase output after the minimum reset, after realignments written at
-each /4 count and after resets entered at each /4 count.
+each /4 count, after resets entered at each /4 count, and, from release 1.1 on, after pulses of half
+a cycle and of 1 to 11 cycles, for which edge 0 is a+12.
+
+The testbench and the dividers simulation of release 1.1 are the committed ones with the patch of
+``eco1`` applied. Both fail on the RTL of release 1.0, which does not hold a short pulse to 12
+cycles.
 
 In test mode every clock root carries ``clk_scan``, so a register of a divided domain can read a
 sample-domain register that changes at its own edge. Its simulated value then differs from
@@ -1084,10 +1095,17 @@ No stimulus at the top's ports reaches the following, and the benches check what
    * - test-mode select of the top's quarter-rate mux stuck at 0 on both pins
      - The tracker is then clocked by the /4 of ``clk_scan``, and the coefficients still leave the
        unity rows. A select stuck at 0 on the test pin alone stops the clock and is caught.
+   * - reset value of ``request_cleared`` stuck at 1 (release 1.1)
+     - The guard keeps the sample side from taking a request that was raised before a datapath
+       reset. From release 1.1 every datapath reset lasts at least 20 sample cycles, and the
+       fabric side drops ``req`` within about 12 ns of seeing ``DP_RESET``, so no stale request
+       is in view at the release. The bench of release 1.0 catches it with resets of 4 and 5
+       cycles.
 
-Resets shorter than 4 cycles are not part of the sign-off runs. The shortreset run takes its reset
-length from ``+short=N`` and, with ``+early``, asserts the reset up to 1.25 ns earlier against the
-command. These runs fail.
+In release 1.0 a reset shorter than 12 cycles is outside the specification, and resets shorter
+than 4 cycles are not part of its sign-off runs. Its shortreset run takes a reset length from
+``+short=N`` and, with ``+early``, asserts the reset up to 1.25 ns earlier against the command.
+These runs fail on release 1.0.
 
 .. list-table::
    :header-rows: 1
