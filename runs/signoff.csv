@@ -27,3 +27,18 @@ svr_top,setup_slack_ns,0.05758
 svr_top,synth_cells,20799
 svr_top,timed_endpoints,14261
 svr_top,wire_length_um,209036
+svr_top_eco1,bench_block_cycles,12
+svr_top_eco1,bench_loop_cycles,25
+svr_top_eco1,cell_area_um2,3340.03
+svr_top_eco1,core_area_um2,25011.1
+svr_top_eco1,die_area_um2,26484
+svr_top_eco1,excepted_endpoints,68
+svr_top_eco1,exceptions,10
+svr_top_eco1,hold_slack_ns,0.009381
+svr_top_eco1,max_delays_ns,3.5
+svr_top_eco1,period_ns,1
+svr_top_eco1,power_mw,89.8615
+svr_top_eco1,setup_slack_ns,0.057445
+svr_top_eco1,synth_cells,20899
+svr_top_eco1,timed_endpoints,14309
+svr_top_eco1,wire_length_um,209255

@@ -74,8 +74,39 @@ foreach iterm [$released getITerms] {
     lappend released_loads $iterm
   }
 }
-if {[llength $released_loads] != 3} {
-  error "eco1: the synchronized reset has [llength $released_loads] loads, 3 expected"
+# each of them must reach the D pin of one of the sequencer's three registers, directly or through an
+# inverter
+proc fed_register {inst registers depth} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      set next [$sink getInst]
+      if {$next in $registers && [[$sink getMTerm] getName] eq "D"} {
+        return $next
+      }
+      if {$depth > 0 && [string match INV* [[$next getMaster] getName]]} {
+        set found [fed_register $next $registers [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set expected_registers [list [lindex $history 0] $divider_request $datapath_request]
+foreach iterm $released_loads {
+  set register [fed_register [$iterm getInst] $expected_registers 1]
+  if {$register eq ""} {
+    error "eco1: [[$iterm getInst] getName] does not feed one of the sequencer's three registers"
+  }
+  set expected_registers [lsearch -all -inline -not -exact $expected_registers $register]
+}
+if {[llength $released_loads] != 3 || [llength $expected_registers] != 0} {
+  error "eco1: the synchronized reset has [llength $released_loads] loads, one gate for each of three registers expected"
 }
 
 # new cells and nets
