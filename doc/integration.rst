@@ -278,7 +278,8 @@ Resets
      - Minimum low
      - Requirement
    * - ``rst_sample_n``
-     - 12 cycles of ``clk_sample``
+     - none from release 1.1 on, except 12 cycles of ``clk_sample`` for the first reset after
+       power-up (release 1.0: 12 cycles for every reset)
      - asynchronous, asserted at any time, with ``clk_sample`` running during and after it. The
        path from the pin to the synchronizer is bounded to one sample period in the constraints.
    * - ``ahb_hresetn``
@@ -286,13 +287,18 @@ Resets
      - deasserted synchronously to ``clk_fabric``, as AHB-Lite requires, and timed like the other
        AHB-Lite inputs, with ``clk_fabric`` running during it
 
-A ``rst_sample_n`` pulse shorter than 12 cycles is outside the specification. Pulses of 1 to 3
-cycles were seen in simulation to leave the framer, the configuration handshake or the dividers in a
-wrong state, so the chip must never produce one, glitches included.
+From release 1.1 on, every ``rst_sample_n`` pulse that the synchronizer samples low, glitches
+included, gives a complete datapath reset of at least 12 sample cycles, and a pulse that it never
+samples low has no effect. The first reset after power-up must still be 12 cycles low, because the
+extension that holds a short pulse starts unknown. In release 1.0 a pulse shorter than 12 cycles is
+outside the specification. Pulses of 1 to 3 cycles were seen in simulation to leave the framer, the
+configuration handshake or the dividers in a wrong state, so with release 1.0 the chip must never
+produce one.
 
 The two resets can be asserted and released in any order. After ``rst_sample_n`` rises, ``blk_clk``
 runs from the fifth sample edge, and the first samples are accepted twelve sample cycles after the
-synchronizer sees the reset released. At reset entry the receiver takes at least three beats with
+synchronizer sees the reset released. After a pulse shorter than 12 cycles, these counts start 12
+cycles after the pulse's first low sample. At reset entry the receiver takes at least three beats with
 ``blk_valid`` = 0 before ``blk_clk`` stops low, and a block in progress may end after fewer than four
 beats. Such a block must be discarded.
 
