@@ -8,16 +8,24 @@ register bank, and shares no signal with the other instances. The four lanes and
 inside the macro. Ports, registers and their behaviour are specified in *Opaleye-SVR interface*, and
 the design in *Opaleye-SVR specification*.
 
-All figures come from the signed-off layouts of release 1.0, the lane of run svr_lane-signoff-4 and
+Release 1.1 is release 1.0 with ``eco1``, which changes only the datapath reset's sequencer (see
+Resets below). Its top is the routed top of release 1.0 with 33 cells added and none moved, so its
+outline, pins, LEF and clock tree are those of release 1.0. Unless a figure is marked as release
+1.1's, it comes from the signed-off layouts of release 1.0, the lane of run svr_lane-signoff-4 and
 the top of run svr_top-signoff-8 (signed off at release in run svr_top-signoff-9, on the same
-layout), or from the hand-off views written from them. The run or view is named beside each figure.
-The LEF of the hand-off views is the reference for size and pin positions.
+layout), or from the hand-off views written from them. The ECO layout (run svr_top_eco1-signoff-1)
+gives setup +57.4 ps, hold +9.4 ps and 89.86 mW, and its Liberty agrees with flat timing within
+0.9 ps, as that of release 1.0 does.
+The run or view is named beside each figure. The LEF of the hand-off views is the reference for
+size and pin positions.
 
 
 Hand-off views
 ==============
 
-``make handoff`` finishes both levels and writes the views below into ``build/handoff``. Each view
+``make handoff`` finishes both levels and the ECO and writes the views of release 1.1 below into
+``build/handoff/1.1``, and ``make handoff-1.0`` writes those of release 1.0 into
+``build/handoff/1.0``. Each view
 is written from the routed database of its level, and each stage runs again only when the content
 of its inputs changes. The Liberty files are written in one session per corner, with only that
 corner's libraries loaded, because with both corners loaded the fast view took the slow corner's
