@@ -10,7 +10,7 @@ the design in *Opaleye-SVR specification*.
 
 Release 1.1 is release 1.0 with ``eco1``, which changes only the datapath reset's sequencer (see
 Resets below). Its top is the routed top of release 1.0 with 33 cells added and none moved, so its
-outline, pins, LEF and clock tree are those of release 1.0. Unless a figure is marked as release
+outline, pins and LEF are those of release 1.0, and its clock tree has 12 more sinks. Unless a figure is marked as release
 1.1's, it comes from the signed-off layouts of release 1.0, the lane of run svr_lane-signoff-4 and
 the top of run svr_top-signoff-8 (signed off at release in run svr_top-signoff-9, on the same
 layout), or from the hand-off views written from them. The ECO layout (run svr_top_eco1-signoff-1)
