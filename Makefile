@@ -160,7 +160,8 @@ ci-floorplan: svr_lane-place svr_top-synth
 
 
 # every level from a clean build to GDS, the sign-off command on the lane, the top of release 1.0 and the
-# top with eco1, and the project's own checks on both tops; all run, and the target fails if any of them did
+# top with eco1, the project's own checks on both tops, and eco1's new tests on release 1.0, where they
+# must fail; all run, and the target fails if any of them did
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -169,4 +170,5 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory svr_top_eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-on-release-1.0 || status=1; \
 	exit $$status

@@ -6,8 +6,12 @@ from pathlib import Path
 
 
 def main():
-    design = json.loads(Path(sys.argv[1]).read_text())
-    copy = Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    # --bench-only keeps the frozen rtl and takes only the bench from the copy
+    bench_only = "--bench-only" in arguments
+    arguments = [argument for argument in arguments if argument != "--bench-only"]
+    design = json.loads(Path(arguments[0]).read_text())
+    copy = Path(arguments[1])
 
     def moved(name):
         path = copy / name
@@ -15,7 +19,8 @@ def main():
             raise SystemExit(f"eco_design: {path} is missing from the patched copy")
         return str(path)
 
-    design["files"] = [moved(name) for name in design["files"]]
+    if not bench_only:
+        design["files"] = [moved(name) for name in design["files"]]
     design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
     print(json.dumps(design, indent=2))
 

@@ -111,7 +111,7 @@ their results repeat exactly only at the same count.
 | `make` | both levels through placement, and the lane's views |
 | `make svr_lane-final svr_top-final` | both levels of release 1.0 to GDS |
 | `make eco1` | the patched copy, its synthesis and the ECO stage on the routed top of release 1.0, to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `svr_lane`, `svr_top` and `svr_top_eco1`, and the own checks on both tops (`make own-checks`, `make eco1-own-checks`) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `svr_lane`, `svr_top` and `svr_top_eco1`, the own checks on both tops (`make own-checks`, `make eco1-own-checks`), and eco1's shortreset run and dividers simulation on the RTL of release 1.0, where they must fail (`make eco1-on-release-1.0`) |
 | `make handoff` | the hand-off views of release 1.1 into `build/handoff/1.1` |
 | `make handoff-1.0` | the hand-off views of release 1.0 into `build/handoff/1.0` |
 
