@@ -19,3 +19,4 @@ svr_top-signoff-9,svr_top,sign-off,57.6,0,9.4,0,0,26484,"whole run at --release 
 svr_lane-signoff-5,svr_lane,sign-off,36.6,0,10.5,0,0,1490.2,"whole run at --release on the layout of run 4: SIGNOFF PASS"
 svr_top_eco1-route-1,svr_top,eco1,42.2,0,10.7,0,0,26484,"33 cells added by hand on the routed top of release 1.0, new flops named with plain brackets: sign-off parasitics failed on 25 nets"
 svr_top_eco1-signoff-1,svr_top,sign-off,57.4,0,9.4,0,0,26484,"eco1 with escaped register names: SIGNOFF PASS, 33 cells added, 0 moved or removed, 53 nets rerouted, figures recorded"
+release-1.1,svr_top,sign-off,57.4,0,9.4,0,0,26484,"make signoff --release from a clean checkout: SIGNOFF PASS at svr_lane, svr_top and svr_top_eco1, own checks pass on both tops, GDS files identical"

@@ -100,6 +100,8 @@ rebuilt, faults and record not applicable::
 The own checks on the ECO layout (``make eco1-own-checks``) all pass. Flat timing gives worst setup
 +26 ps and hold +9 ps, against +29 and +10 ps in release 1.0, with the lane's own extraction
 standing in for its sign-off export, which was older than the lane's rebuilt layout in this run.
+The clean run of release 1.1 (runs/release-1.1.rst), which reads both levels' sign-off exports,
+gives +29 and +10 ps, as in release 1.0.
 Chain 38 holds the 12 new flops (254 flops) and shifts clean.
 
 The repair round of the stage (every start cell and net marked dont_touch) did not run, so it is

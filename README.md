@@ -26,9 +26,12 @@ release 1.0 that adds 33 cells, moves and removes none, and reroutes 53 nets
 ([runs/svr_top_eco1-1.rst](runs/svr_top_eco1-1.rst)). The lane is that of release 1.0.
 
 Release 1.1 is signed off. `svr_top_eco1` gives SIGNOFF PASS in a whole run (svr_top_eco1-signoff-1,
-figures recorded in [runs/signoff.csv](runs/signoff.csv)), every own check passes on its layout,
-and the pending list is empty. The ECO layout was built from commit 18f089f, and no later commit
-changes it (a later check in the stage rebuilt the same DEF, GDS and netlist byte for byte).
+figures recorded in [runs/signoff.csv](runs/signoff.csv)), and `make signoff` from a clean checkout
+of commit dc702ef with the release bars gave SIGNOFF PASS at `svr_lane`, `svr_top` and
+`svr_top_eco1`, every own check passed on both tops, and all three GDS files came out byte for byte
+as in this README's runs ([runs/release-1.1.rst](runs/release-1.1.rst)). The pending list is empty.
+The ECO layout was built from commit 18f089f, and no later commit changes it. The own-check figures
+below come from that clean run, whose flat sessions read the sign-off exports of both levels.
 
 | Target | Specification | Release 1.1 | Run | Met |
 |---|---|---|---|---|
@@ -38,14 +41,14 @@ changes it (a later check in the stage rebuilt the same DEF, GDS and netlist byt
 | short resets | a complete reset for any sampled pulse | bench run shortreset passes on the patched RTL and the ECO netlist, fails on release 1.0 | same | yes |
 | sample clock, setup at SS | 1.000 GHz | lane +36.6 ps, top +57.4 ps | svr_lane-signoff-4, svr_top_eco1-signoff-1 | yes |
 | hold at SS and FF | 8 ps uncertainty | lane +10.5 ps, top +9.4 ps | same | yes |
-| flat timing, every path and crossing | no negative slack | worst setup +26 ps, worst hold +9 ps | own check on svr_top_eco1-signoff-1 | yes |
-| Stokes port to lane pin | 70 ps | at most 59.6 ps (SS) | same | yes |
+| flat timing, every path and crossing | no negative slack | worst setup +29 ps, worst hold +10 ps | own check, clean run of release 1.1 | yes |
+| Stokes port to lane pin | 70 ps | at most 59.2 ps (SS) | same | yes |
 | block rate | one block every 12 cycles | 12.0 (bench workload) | svr_top_eco1-signoff-1 | yes |
 | rotation loop | at most 28 cycles | 25 (bench loop) | same | yes |
-| insertion delay | 600 ps sample, 700 ps divided | 368 ps sample, 369 ps divided (SS) | own check on svr_top_eco1-signoff-1 | yes |
-| skew within a clock | 100 ps | clk_sample 30.8 ps, clk_half 4.2 ps (SS) | same | yes |
-| skew across the five quarter-rate trees | 100 ps | 20.5 ps (SS) | same | yes |
-| sample-to-divided skew per lane | 100 ps | at most 35.6 ps (SS), 9.6 ps (FF) | same | yes |
+| insertion delay | 600 ps sample, 700 ps divided | 368 ps sample, 369 ps divided (SS) | own check, clean run of release 1.1 | yes |
+| skew within a clock | 100 ps | clk_sample 33.5 ps (27.5 in release 1.0, the new flops on one leaf), clk_half 4.2 ps (SS) | same | yes |
+| skew across the five quarter-rate trees | 100 ps | 21.4 ps (SS) | same | yes |
+| sample-to-divided skew per lane | 100 ps | at most 37.8 ps (SS), 10.2 ps (FF), as release 1.0 | same | yes |
 | outline | 2:1, at most 26,600 um2 | 230.256 x 115.020 um (26,484 um2), as release 1.0 | svr_top_eco1-signoff-1 | yes |
 | top utilization | 52 % of the free area (routed within 2 points) | 51.85 % routed | own check targets | yes |
 | layers | top to M7 with one M7 track in three kept | 3,002 of 3,598 M7 tracks free, none in the kept class | own check targets | yes |
