@@ -5,6 +5,8 @@ create_clock -name clk_sample -period 1000 [get_ports clk_sample]
 create_generated_clock -name clk_quarter -source [get_ports clk_sample] -divide_by 4 [get_pins u_clocks.u_quarter_mux.u_cell/Y]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk_sample clk_quarter}]
+# setup uncertainty is 3% of the capture period within a clock, and 3% of the sample period across ratios
+set_clock_uncertainty -setup 120 -from [get_clocks clk_quarter] -to [get_clocks clk_quarter]
 set_clock_uncertainty -hold 8 [get_clocks {clk_sample clk_quarter}]
 
 # the test controls are held low in functional mode so that the root mux passes the divided clock

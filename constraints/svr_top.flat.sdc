@@ -7,3 +7,6 @@ foreach lane {0 1 2 3} {
   set_clock_uncertainty -setup 30 [get_clocks clk_quarter_lane$lane]
   set_clock_uncertainty -hold 8 [get_clocks clk_quarter_lane$lane]
 }
+# the lanes' quarter-rate clocks are in phase with the top's, so their sums take the same-clock 3%
+set lane_quarters [get_clocks clk_quarter_lane*]
+set_clock_uncertainty -setup 120 -from $lane_quarters -to [concat $lane_quarters [get_clocks clk_quarter]]

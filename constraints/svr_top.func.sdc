@@ -10,6 +10,9 @@ create_generated_clock -name clk_half_out -source [get_pins u_clocks.u_half_mux.
 
 set sample_family [get_clocks {clk_sample clk_half clk_quarter clk_half_out}]
 set_clock_uncertainty -setup 30 $sample_family
+# setup uncertainty is 3% of the capture period within a clock, and 3% of the sample period across ratios
+set_clock_uncertainty -setup 60 -from [get_clocks clk_half] -to [get_clocks {clk_half clk_half_out}]
+set_clock_uncertainty -setup 120 -from [get_clocks clk_quarter] -to [get_clocks clk_quarter]
 set_clock_uncertainty -hold 8 $sample_family
 
 # fabric clock
