@@ -6,7 +6,7 @@ source $root/flow/svr_lane/settings.tcl
 
 read_libraries
 read_db $build_dir/floorplan/$design.odb
-read_constraints $root/constraints/svr_lane.views.sdc
+read_constraints $views_sdc
 
 set abstract_dir $::env(LANE_ABSTRACT)
 file mkdir $abstract_dir

@@ -31,6 +31,9 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set rows [expr {int(round(sqrt($core_area * $aspect_ratio) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+if {[info exists frozen_core]} {
+  lassign $frozen_core rows sites
+}
 puts [format "floorplan: cells %.1f um2, core %.1f um2, %d rows of %d sites" $cell_area $core_area $rows $sites]
 set core_x1 [expr {$core_margin + $sites * $site_width}]
 set core_y1 [expr {$core_margin + $rows * $row_height}]

@@ -1,7 +1,9 @@
 set design svr_lane
 set build_dir $root/build/svr_lane
+set rtl_dir $root/rtl
 set sdc_file $root/constraints/svr_lane.func.sdc
 set other_modes [dict create shift $root/constraints/svr_lane.shift.sdc]
+set views_sdc $root/constraints/svr_lane.views.sdc
 set extra_lefs {}
 set extra_libs {}
 set partition_masters {}
@@ -19,6 +21,8 @@ set target_utilization 0.58
 # four lanes of this shape, channels of about 8 um and the top's strip fill a 2:1 die
 set aspect_ratio 1.15
 set core_margin 1.08
+# rows and sites of the released outline, which the 1.0 GHz grade keeps
+set frozen_core {200 873}
 set pin_layer M5
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
@@ -75,3 +79,9 @@ set global_route_hold_limit 5
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# another speed grade (GRADE in the environment) builds its own rtl copy against its own constraints, in a
+# folder of its own
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $root/flow/svr_lane/grade_$::env(GRADE).tcl
+}

@@ -9,7 +9,7 @@ foreach lib [kit_libs $corner] {
 }
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
-read_constraints $root/constraints/svr_lane.views.sdc
+read_constraints $views_sdc
 read_spef $build_dir/final/$design.spef
 
 set view_dir $build_dir/views

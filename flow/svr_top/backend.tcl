@@ -6,7 +6,7 @@ set corners {ss ff}
 set corner_tags {ss SS ff FF}
 set lane_libs [dict create ss $lane_views/svr_lane_ss.lib ff $lane_views/svr_lane_ff.lib]
 # the lane's mean register latency behind its clock pin, by corner, from the lane's own final report
-set lane_summary $root/build/svr_lane/final/reports/summary.txt
+set lane_summary $lane_build_dir/final/reports/summary.txt
 
 # the shared reader would give the top the lane's slow view at both corners
 proc read_top_libraries {} {

@@ -64,6 +64,9 @@ set c [expr {2.0 * $m * (2.0 * $m + $band) - $core_area}]
 set height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set rows [expr {int(round(($height - 2 * $m) / $row_height))}]
 set sites [expr {int(round(($a * $height - 2 * $m) / $site_width))}]
+if {[info exists frozen_core]} {
+  lassign $frozen_core rows sites
+}
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, free %.1f um2, core %.1f um2, %d rows of %d sites" \
   $cell_area $sram_area $free_area $core_area $rows $sites]
 set core_x1 [expr {$core_margin + $sites * $site_width}]

@@ -20,7 +20,7 @@ foreach lib [concat [kit_libs $corner] [list $sram_lib $lane_views/svr_lane_$tag
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
 set ::views_mode $mode
-read_constraints $root/constraints/svr_top.views.sdc
+read_constraints $views_sdc
 read_spef $build_dir/final/$design.spef
 
 # constraints with the reference registers of the port budgets written out

@@ -1,7 +1,10 @@
 set design svr_top
 set build_dir $root/build/svr_top
+set rtl_dir $root/rtl
 set sdc_file $root/constraints/svr_top.func.sdc
-set lane_views $root/build/svr_lane/views
+set views_sdc $root/constraints/svr_top.views.sdc
+set lane_build_dir $root/build/svr_lane
+set lane_views $lane_build_dir/views
 # continuous integration places the top against the lane's floorplan abstract, in a folder of its own
 if {[info exists ::env(LANE_ABSTRACT)]} {
   set build_dir $root/build/ci/svr_top
@@ -24,6 +27,8 @@ set placement_growth 1.10
 set target_utilization 0.52
 set die_aspect 2.0
 set core_margin 2.16
+# rows and sites of the released outline, which the 1.0 GHz grade keeps
+set frozen_core {410 4184}
 set max_lane_channel 12.0
 set lane_halo 1.08
 # eight rows between the core's south edge and the lanes, of which the four beyond the halo take the Stokes
@@ -67,3 +72,9 @@ set max_chain_length 400
 
 # placement
 set placement_density 0.60
+
+# another speed grade (GRADE in the environment) builds its own rtl copy against its own constraints, in a
+# folder of its own
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $root/flow/svr_top/grade_$::env(GRADE).tcl
+}
