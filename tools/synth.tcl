@@ -18,8 +18,8 @@ foreach lef $cell_lefs {
 }
 set_thread_count $::env(THREADS)
 
-set sources [glob -nocomplain $root/rtl/*_pkg.sv]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+set sources [glob -nocomplain $rtl_dir/*_pkg.sv]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
