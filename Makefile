@@ -11,12 +11,20 @@ include tools/equiv.mk
 include tools/eco.mk
 include scripts/checks.mk
 
-LANE := build/svr_lane
-TOP := build/svr_top
-RTL := $(sort $(wildcard rtl/*.sv))
+# the speed grade: empty for 1.0 GHz, or 1g2 for the 1.2 GHz grade, which builds a patched copy of the rtl
+# against its own constraints under build/1g2
+GRADE ?=
+export GRADE
+GRADE_NAME := $(if $(GRADE),_$(GRADE))
+GRADE_BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)
+
+LANE := $(GRADE_BUILD)/svr_lane
+TOP := $(GRADE_BUILD)/svr_top
+RTL := $(sort $(wildcard $(if $(GRADE),build/$(GRADE)/src/rtl,rtl)/*.sv))
 COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl
-LANE_SETTINGS := flow/svr_lane/settings.tcl constraints/svr_lane.func.sdc
-TOP_SETTINGS := flow/svr_top/settings.tcl constraints/svr_top.func.sdc
+LANE_SETTINGS := flow/svr_lane/settings.tcl constraints/svr_lane$(GRADE_NAME).func.sdc $(call GRADE_SETTINGS,svr_lane)
+TOP_SETTINGS := flow/svr_top/settings.tcl constraints/svr_top$(GRADE_NAME).func.sdc $(call GRADE_SETTINGS,svr_top)
 LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib $(LANE)/views/svr_lane_tt.lib $(LANE)/views/svr_lane_ff.lib
 
 # the later stages of each level use the variables above
@@ -24,6 +32,7 @@ include flow/svr_lane/backend.mk
 include flow/svr_top/backend.mk
 include flow/handoff.mk
 include eco/eco1/eco.mk
+include grade/1g2/grade.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views

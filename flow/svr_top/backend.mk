@@ -14,7 +14,7 @@ svr_top-cts: $(TOP)/cts/svr_top.odb
 svr_top-route: $(TOP)/route/svr_top.odb
 svr_top-final: $(TOP)/final/svr_top.gds $(TOP)/final/svr_top.png
 svr_top-signoff: $(TOP)/final/svr_top.gds
-	$(SIGNOFF) run signoff/svr_top.toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF) run signoff/svr_top$(GRADE_NAME).toml $(SIGNOFF_OPTIONS)
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/svr_top.odb $(LANE_VIEWS) FORCE
 	$(call hash_inputs,$(TOP)/place/svr_top.odb $(LANE_VIEWS) $(LANE_INSERTION) flow/svr_top/cts.tcl flow/svr_top/tree.tcl $(TOP_BACKEND))
