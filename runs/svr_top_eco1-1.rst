@@ -107,3 +107,84 @@ Chain 38 holds the 12 new flops (254 flops) and shifts clean.
 The repair round of the stage (every start cell and net marked dont_touch) did not run, so it is
 untested on this design. The equivalence check of the patched synthesis in CI (``make equiv-eco1``)
 covers the patch's logic before layout, and sign-off's equivalence covers the ECO netlist.
+
+Rerouted nets
+-------------
+
+The 53 rerouted nets of the frozen check are the 33 new nets, the 11 nets whose wires the stage
+destroys, and 9 nets whose pins did not change. Seven of the 9 ran over three of the new flops, and
+the detailed router moved them in its first repair pass to clear shorts and spacing violations
+against the flops' M2 pins and blockages. The other two made way for a new net,
+``eco1_extension_next_0``, while it was being repaired. Incremental global routing, the fill and the
+finish stage moved no wire, since the routed and final databases hold the same wires and all 9 still
+had their 1.0 wires after the initial pass.
+
+The nets were found by comparing the wires of every net in the DEF of the 1.0 top and of the ECO,
+read as the frozen check reads them, which gives the same 53 nets. The stage was then run again
+outside the build tree with a snapshot of the layout after each detailed-routing pass, and each
+snapshot was put through the router's rule check. After pass 0 exactly the 44 nets of the change had
+new wires, and the check shows the old wires of the 9 against the new cells, for example::
+
+    violation type: Short
+        srcs: net:_01852_ net:eco1_extension_next_5
+        bbox = (20.9120, 62.5140) - (21.0640, 62.5320) on Layer M2
+    violation type: Short
+        srcs: net:_03014_ inst:u_clocks.reset_released_previous$_DFF_P_
+        bbox = (41.0560, 61.9380) - (41.9400, 61.9560) on Layer M2
+
+Pass 1 moved the first seven nets of the table and ``clknet_leaf_2_clk_quarter_tap_net``, and pass 2
+moved ``net37044``. Every marker lies on a pin or blockage shape of the new flop named in the table,
+at the place that the route database gives the flop. Coordinates are in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Net
+     - Change
+     - Cause
+   * - ``_01852_`` (``reset_history[7]`` QN to ``_43341_`` and the scan input of
+       ``u_framer.input_data[53]``)
+     - the M2 wire at y 62.523 is bridged on M4 over x 20.709 to 21.285 and 22.149 to 22.617,
+       +0.13 um of wire and 8 more vias
+     - four shorts with the M2 D and SI pins of ``reset_extension[5]`` and ``reset_extension[9]``
+   * - ``_03014_`` (lane 0 ``sum_s3[1]``)
+     - the M2 wire at y 61.947 drops to y 61.515 from x 40.869 to 41.697, +0.86 um
+     - shorts with the M2 blockages of ``reset_released_previous``
+   * - ``_03018_`` (lane 0 ``sum_s3[5]``)
+     - the M2 link at y 62.019 moves to y 61.443 with a step on M4, +1.15 um
+     - short with an M2 blockage of ``reset_released_previous``
+   * - ``net36580`` (``max_length36580`` to ``hold38768``)
+     - the M2 wire at y 61.911 drops to y 61.479 from x 40.833 to 41.841, +0.86 um
+     - short with an M2 blockage of ``reset_released_previous``
+   * - ``_03038_`` (lane 0 ``sum_s2[1]``)
+     - the M2 end and its via stack to M4 move 0.5 um west, to x 41.085, same length
+     - short with the SE pin of ``reset_released_previous`` (``net36563``)
+   * - ``clknet_leaf_4_clk_sample_tap_net`` (leaf of the reset synchronizer and register bank)
+     - the M2 stub at y 62.055 ends at x 42.381 and is reached by a new M3 jog from y 62.325, same
+       length, one via more
+     - short with the same SE pin
+   * - ``_24459_`` (``_43241_`` to ``reset_history[0]`` D)
+     - an 18 nm M2 patch beside its via at (23.445, 63.639)
+     - end-of-line and corner spacing to the SE pin of ``reset_extension[3]``, 8 nm away
+   * - ``clknet_leaf_2_clk_quarter_tap_net`` (leaf to ``scan_lockup_2``)
+     - the M3 jog and its vias move 72 nm east, to x 41.121, same length
+     - no violation of its own. In pass 1 ``eco1_extension_next_0`` was routed again for an
+       end-of-line violation with ``_24159_`` and took its M3 track
+   * - ``net37044`` (``load_slew37044`` to ``load_slew37045``)
+     - the M2 end at y 62.757 moves to y 62.559 from x 40.833 to 41.157, +0.19 um of wire and 2 more
+       vias
+     - no violation of its own. In pass 2 ``eco1_extension_next_0`` took this M2 track to clear its
+       short with ``net39154`` left by pass 1
+
+The repeat of the stage is not identical to the recorded run. It gives the same pass counts (15, 3, 1
+and 0 violations) and exactly the same wires for the 9 nets, but 5 of the 44 nets of the change differ
+in detail, so the order of the passes above is that of the repeat. The recorded run keeps no report of
+each pass. The rule check of the pass-0 snapshot lists 18 markers (10 shorts and 8 spacing) where the
+router counted 15 (4 shorts and 11 spacing), and that difference was not traced. Why the router moved
+``clknet_leaf_2_clk_quarter_tap_net`` and ``net37044`` rather than ``eco1_extension_next_0`` is a matter
+of its costs, which no report shows. ``net37044`` is also named in one of the 3 markers of the stage's
+congestion report, but the router logs that these are left from an earlier global route, and that marker
+lies at x 62, 21 um from the part that moved. The two clock leaves keep their loads and length, and the
+frozen check compares the clock tree by its connections and cell places, so only sign-off timing covers
+their new wires.
