@@ -33,6 +33,7 @@ include flow/svr_top/backend.mk
 include flow/handoff.mk
 include eco/eco1/eco.mk
 include grade/1g2/grade.mk
+include grade/1g2/checks.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views

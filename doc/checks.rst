@@ -10,12 +10,25 @@ also a make goal of its own. Every check prints a table and ends with a line ``N
 FAIL``, and its goal fails with it. A check that cannot read an input, whose tool fails or times out
 (30 minutes), or that finds a line it cannot parse, fails.
 
-The checks work on the newest layout of each level. The routed netlist and parasitics written by the
-sign-off command (``build/signoff/LEVEL/layout/final.v`` and ``parasitics/SS.spef`` and
-``FF.spef``) come first. Without them the flow's routed netlist (``build/LEVEL/final``) is used with
-an extraction of its own, and before routing the placed netlist with parasitics estimated from the
-placement. Each table names the inputs it used. Figures from a placed level are estimates, and clocks
-are ideal until both levels are routed.
+The checks read the routed layout of each level (``build/LEVEL/final/LEVEL.def``). The routed netlist
+and parasitics written by the sign-off command (``build/signoff/LEVEL/layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef``) are used only if that run read exactly this layout. The
+run's export script names the DEF it read, and its ``report.json`` records the SHA-256 of that file
+among its inputs. The hash must equal the hash of the layout under check. Where the run records no
+hash, the DEF that the run wrote must be identical to the layout. A sign-off export that cannot be
+shown to belong to the layout, or that lacks one of its three files, fails the check. File dates are
+never compared.
+
+Without a sign-off export the flow's routed netlist (``build/LEVEL/final``) is used with an
+extraction of the check's own, and before routing the placed netlist with parasitics estimated from
+the placement. An extraction is reused only while the hashes of its inputs (the layout, the
+extraction script, the settings and, for the top, the lane's abstract) are the ones stored beside
+it. The flat sessions run again when the hash of any netlist, layout, export, script or constraint
+they read changes. Each table names the source of each level and why it was chosen. Figures from a
+placed level are estimates, and clocks are ideal until both levels are routed.
+
+The checks read ``build`` unless ``CHECKS_BUILD`` names another folder of the same layout, and write
+their results to ``CHECKS`` (``CHECKS_BUILD/checks`` by default).
 
 The limits below are the specification's, from "Statement of work: Opaleye-SVR" (section 4,
 Targets) and from *Opaleye-SVR specification* (Boundary budgets, Clock structure, Scan and test).
@@ -185,16 +198,51 @@ Targets
      - flops from each ``scan_in`` to its ``scan_out`` of the level's own chains
      - 400 flops
    * - M7 reservation
-     - M7 tracks with signal wires or vias in the routed top, in three classes of every third track
-     - one class entirely free
+     - signal wires and vias on the reserved M7 tracks of the routed top
+     - none
+   * - kept M7 tracks
+     - supply and signal metal on or within spacing of a kept track
+     - none
+   * - open M7 tracks
+     - kept tracks without metal over the full height of the die
+     - at least 1,027
    * - rotation loop
      - ``FIGURE loop_cycles`` in the log of the bench's ``loop`` run
      - 28 sample cycles
 
 Fillers and decaps are left out of the utilization. The chain lengths are traced with the floorplan
-check's own code. The M7 reservation counts only signal nets, so power straps on M7 do not count
-against it. The loop log is ``build/signoff/svr_top/bench/run.test=loop.log`` unless ``LOOP_LOG``
-names another one. A target that has no input yet (a level not routed, or no loop log) fails.
+check's own code. The loop log is ``build/signoff/svr_top/bench/run.test=loop.log`` of the build
+under check unless ``LOOP_LOG`` names another one. A target that has no input yet (a level not
+routed, or no loop log) fails.
+
+The reserved tracks are every third M7 track from the first, as ``reserved_layer`` and
+``reserved_track_period`` in the top's settings give them (1,200 of 3,598 in release 1.1). A
+reserved track is kept where the floorplan's M7 obstructions cover its wire from die edge to die
+edge. Beside a supply strap the obstruction stops short, so such a track is not kept. The check
+takes every M7 shape of the special nets (straps, and the vias from M6 and to M8) and of the signal
+nets, with the width of its wire or via. A shape lies on a track where it overlaps the track's
+wire, and beside it where it comes closer than the M7 spacing for its width (32 nm, and 72 nm above
+32 nm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Measured
+   * - ``M7 tracks free``
+     - M7 tracks of the die without signal metal on their centre line, and reserved tracks with
+       signal metal (M7 reservation)
+   * - ``M7 supply metal``
+     - reserved tracks under supply metal and beside it, counted and not judged
+   * - ``M7 kept tracks clear``
+     - kept tracks with supply or signal metal on or beside them (kept M7 tracks)
+   * - ``M7 tracks open``
+     - kept tracks without metal on or beside them over the full height (open M7 tracks)
+
+The hand-off abstract opens the open tracks to the chip. The limit is the count that release 1.1
+left open, and no later layout may leave fewer (*Opaleye-SVR integration notes*, Routing over the
+block).
 
 
 Scan shift
@@ -227,6 +275,50 @@ netlist with the 5% derates, and compares every port arc (Stokes inputs, block o
 with the same data slew, clock edge and load on both sides. It fails where an arc differs by more
 than the tolerance that *Opaleye-SVR integration notes* derives (5 ps), and where a session or a
 report line cannot be read.
+
+
+Speed grades
+============
+
+``make 1g2-own-checks`` runs every own check on the 1.2 GHz grade, and fails if one of them does.
+``make 1g2-view`` first makes ``build/1g2/view``, a folder of relative links in which the grade's
+levels (``build/1g2/svr_lane`` and ``build/1g2/svr_top``) and sign-off runs
+(``build/signoff/svr_lane_1g2`` and ``build/signoff/svr_top_1g2``) stand in place of the 1.0 GHz
+ones. The checks read that folder, with ``GRADE=1g2`` in the environment, and write their results
+to ``build/1g2/view/checks``. Every figure that depends on the grade is read from the grade's own
+files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Source for the grade ``1g2``
+   * - flat constraints, func mode
+     - ``constraints/svr_top_1g2.flat.sdc``
+   * - flat constraints, shift mode
+     - ``constraints/svr_top.shift.sdc``, the same in every grade
+   * - clock periods and the 5% of the period for port registers
+     - the clocks of the flat func sessions
+   * - Stokes allowance
+     - ``constraints/svr_lane_1g2.func.sdc`` and ``constraints/svr_top_1g2.func.sdc``
+   * - own extraction
+     - the settings with ``flow/LEVEL/grade_1g2.tcl``
+   * - reserved M7 tracks
+     - the top's settings and ``flow/svr_top/grade_1g2.tcl``
+   * - loop log
+     - ``build/signoff/svr_top_1g2/bench/run.test=loop.log``
+   * - scan shift
+     - the SRAM model of ``build/1g2/src/tb``, and ``tests/scan/svr_scan_tb.sv``
+   * - Liberty comparison
+     - the views in ``build/handoff/1.2/1g2``, with ``constraints/svr_top_1g2.func.sdc`` and its
+       clock periods
+   * - dividers in phase
+     - the rtl and benches of ``build/1g2/src``, and the netlists of ``build/1g2/svr_lane/final``
+       and ``build/1g2/svr_top/final``
+
+The Liberty comparison reads the hand-off views and does not write them. Its results go to
+``build/1g2/view/checks/liberty``, and the dividers' logs to ``build/1g2/view/checks/dividers``.
 
 
 Planted faults
@@ -276,14 +368,15 @@ is a patch of the RTL.
      - the lane's divider ignores its divider reset, so its count stays unknown
      - ``dividers rtl FAIL``
 
-The copies hold no layout databases, and ``make flat-timing`` and ``make clock-targets`` list the
-flow's layout outputs among their inputs, so in a copy they would start to rebuild both levels. The two
-faults therefore run as ``make -B flat-timing FLAT_INPUTS=`` and ``make -B clock-targets FLAT_INPUTS=``,
-which rerun the sessions. A copy has the check's own extraction of the lane only after a run, so the
-parasitics fault runs the check once before it removes the net. The floorplan check is run as a script for the same reason, because ``make
-check`` and ``make ci-floorplan`` depend on the placement goals. A copy holds the routed layout and
-netlist of each level but not the sign-off exports, so the flat sessions in a copy take the routed
-levels with their own extraction.
+The copies hold no layout databases. The flat sessions hash the levels' layouts rather than depend
+on them, so they start no rebuild in a copy. The two flat faults run as ``make -B flat-timing
+FLAT_INPUTS=`` and ``make -B clock-targets FLAT_INPUTS=``, which rerun the sessions, and
+``FLAT_INPUTS=`` leaves the layouts out of the hash. A copy has the check's own extraction of the
+lane only after a run, so the parasitics fault runs the check once before it removes the net. The
+extraction is then reused, because its inputs are unchanged. The floorplan check is run as a script,
+because ``make check`` and ``make ci-floorplan`` depend on the placement goals, which would rebuild
+the levels in a copy. A copy holds the routed layout and netlist of each level but not the sign-off
+exports, so the flat sessions in a copy take the routed levels with their own extraction.
 
 The targets check reads the log of the bench's loop run, which a copy does not hold, so the targets
 fault reads the committed excerpt of that log from run svr_top-signoff-8 instead. The line of the targets fault holds the count of M7

@@ -6,6 +6,7 @@ loop targets. The exit code is 0 only if every target was measured and met.
 """
 
 import argparse
+import bisect
 import contextlib
 import io
 import os
@@ -17,8 +18,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
 
 ROOT = floorplan.ROOT
-BUILD = Path(os.environ.get("CHECKS_BUILD", ROOT / "build"))
-OUT = BUILD / "checks" / "targets"
+GRADE = os.environ.get("GRADE", "")
+BUILD = ROOT / os.environ.get("CHECKS_BUILD", f"build/{GRADE}/view" if GRADE else "build")
+CHECKS = ROOT / os.environ.get("CHECKS", BUILD / "checks")
+OUT = CHECKS / "targets"
 LOOP_LOG = BUILD / "signoff" / "svr_top" / "bench" / "run.test=loop.log"
 
 # limits of the specification
@@ -27,9 +30,11 @@ UTILIZATION_TOLERANCE = 2.0
 MAX_CHANNEL = 12.0
 MAX_SLVT_PCT = 25.0
 MAX_CHAIN = 400
-RESERVED_PERIOD = 3
-RESERVED_LAYER = "M7"
 MAX_LOOP_CYCLES = 28
+
+# reserved tracks open over the full height in the hand-off abstract of release 1.1 (Opaleye-SVR integration
+# notes, Routing over the block); no later layout may leave fewer
+MIN_OPEN_TRACKS = 1027
 
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 rows = []
@@ -121,64 +126,306 @@ def chain_lengths(design, level):
     return lengths, problems
 
 
-def via_layers(text):
-    """Names of the vias with a shape on the reserved layer, from the technology LEF and the DEF."""
-    names = set()
+def reserved_settings():
+    """The reserved layer and its period, from the top's settings and the grade's own, which may override them."""
+    values = floorplan.settings("svr_top")
+    if GRADE:
+        grade = ROOT / "flow" / "svr_top" / f"grade_{GRADE}.tcl"
+        if not grade.exists():
+            raise FileNotFoundError(grade)
+        for line in grade.read_text().splitlines():
+            match = re.match(r"\s*set\s+(reserved_\w+)\s+(\S+)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    for name in ("reserved_layer", "reserved_track_period"):
+        if name not in values:
+            raise ValueError(f"flow/svr_top/settings.tcl sets no {name}")
+    return values["reserved_layer"], int(values["reserved_track_period"])
+
+
+def layer_rules(layer, dbu):
+    """Default width and the spacing table (width, spacing) of a routing layer, from the technology LEF."""
+    lef = (floorplan.PLATFORM / "lef" / "asap7_tech_1x_201209.lef").read_text()
+    body = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", lef, re.S | re.M)
+    if not body:
+        raise ValueError(f"the technology LEF has no layer {layer}")
+    width = re.search(r"^\s*WIDTH ([\d.]+) ;", body.group(1), re.M)
+    spacing = re.search(r"^\s*SPACING ([\d.]+) ;", body.group(1), re.M)
+    if not width or not spacing:
+        raise ValueError(f"{layer} has no width or spacing in the technology LEF")
+    table = [(0, round(float(spacing.group(1)) * dbu))]
+    rows = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+[\d.]+\s+(.*?);", body.group(1), re.S)
+    if rows:
+        for low, value in re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", rows.group(1)):
+            table.append((round(float(low) * dbu), round(float(value) * dbu)))
+    return round(float(width.group(1)) * dbu), sorted(table)
+
+
+def via_shapes(text, layer, dbu):
+    """Rectangles of each via on the layer, relative to the via's origin, from the technology LEF and the DEF; a via
+    without a shape there has an empty list."""
+    shapes = {}
     lef = (floorplan.PLATFORM / "lef" / "asap7_tech_1x_201209.lef").read_text()
     for name, body in re.findall(r"^VIA (\S+).*?$(.*?)^END \1", lef, re.S | re.M):
-        if re.search(rf"LAYER {RESERVED_LAYER} ;", body):
-            names.add(name)
+        shapes[name] = []
+        current = None
+        for line in body.splitlines():
+            match = re.match(r"\s*LAYER (\S+) ;", line)
+            if match:
+                current = match.group(1)
+            match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+            if match and current == layer:
+                shapes.setdefault(name, []).append(tuple(round(float(value) * dbu) for value in match.groups()))
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
-    if section:
-        for statement in section.group(1).split(";"):
-            match = re.search(r"-\s+(\S+)", statement)
-            if match and re.search(rf"\b{RESERVED_LAYER}\b", statement):
-                names.add(match.group(1))
-    return names
+    for statement in section.group(1).split(";") if section else []:
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name:
+            continue
+        shapes[name.group(1)] = []
+        rects = re.findall(rf"\+\s*RECT\s+{layer}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if rects:
+            shapes[name.group(1)] = [tuple(int(value) for value in rect) for rect in rects]
+        if "VIARULE" not in statement:
+            continue
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        if not layers or layer not in layers.groups():
+            continue
+
+        def numbers(keyword, count, default):
+            match = re.search(rf"\+\s*{keyword}" + r"\s+(-?\d+)" * count, statement)
+            return [int(value) for value in match.groups()] if match else default
+
+        cut_x, cut_y = numbers("CUTSIZE", 2, None)
+        space_x, space_y = numbers("CUTSPACING", 2, None)
+        enclosure = numbers("ENCLOSURE", 4, None)
+        rows, columns = numbers("ROWCOL", 2, [1, 1])
+        origin = numbers("ORIGIN", 2, [0, 0])
+        offset = numbers("OFFSET", 4, [0, 0, 0, 0])
+        top = layers.group(2) == layer
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2 + enclosure[2 if top else 0]
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + enclosure[3 if top else 1]
+        centre_x = origin[0] + offset[2 if top else 0]
+        centre_y = origin[1] + offset[3 if top else 1]
+        shapes[name.group(1)] = [(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y)]
+    return shapes
 
 
-def reserved_tracks(text):
-    """Tracks of the reserved layer with signal metal, and the best of the one-in-three classes."""
-    match = re.search(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {RESERVED_LAYER} ;", text, re.M)
-    if not match:
-        raise ValueError(f"no vertical {RESERVED_LAYER} tracks in the routed top")
-    start, count, step = (int(value) for value in match.groups())
-    half_width = step // 4
-    vias = via_layers(text)
-    used = set()
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD")
+TOKEN = re.compile(r"\(|\)|;|[^\s();]+")
 
-    def cover(x_low, x_high):
-        first = max(0, -(-(x_low - half_width - start) // step))
-        last = min(count - 1, (x_high + half_width - start) // step)
-        used.update(range(first, last + 1))
 
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-    if not section:
-        raise ValueError("the routed top has no NETS section")
+def layer_shapes(text, layer, dbu, width):
+    """Every rectangle on the layer in the special and the regular nets, (supply, net, x0, y0, x1, y1), and the
+    count of signal wires on it.
+
+    Special wires end at their points unless a point carries an extension, and regular wires run half their width
+    beyond them, as DEF defines."""
+    vias = via_shapes(text, layer, dbu)
+    rules = {}
+    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    for statement in section.group(1).split(";") if section else []:
+        name = re.search(r"-\s+(\S+)", statement)
+        rule = re.search(rf"\+\s*LAYER\s+{layer}\s+WIDTH\s+(\d+)", statement)
+        if name and rule:
+            rules[name.group(1)] = int(rule.group(1))
+    shapes = []
     wires = 0
-    for statement in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)((?:\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\))+)"
-                                 r"(?:\s+(?:RECT\s+\(\s*(-?\d+)\s+-?\d+\s+(-?\d+)\s+-?\d+\s*\)|(?!NEW\b)([A-Za-z_]\S*)))?",
-                                 section.group(1)):
-        layer, points, rect_low, rect_high, via = statement.groups()
-        coordinates = []
-        x = y = None
-        for point in re.finditer(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
-            x = x if point.group(1) == "*" else int(point.group(1))
-            y = y if point.group(2) == "*" else int(point.group(2))
-            coordinates.append((x, y))
-        if layer == RESERVED_LAYER:
-            wires += 1
-            xs = [point[0] for point in coordinates]
-            if rect_low is not None:
-                cover(xs[-1] + int(rect_low), xs[-1] + int(rect_high))
-            else:
-                cover(min(xs), max(xs))
-        if via and via in vias:
-            cover(coordinates[-1][0], coordinates[-1][0])
-    classes = [sum(1 for track in range(phase, count, RESERVED_PERIOD) if track in used)
-               for phase in range(RESERVED_PERIOD)]
-    phase = min(range(RESERVED_PERIOD), key=lambda index: classes[index])
-    return count, len(used), phase, classes[phase], wires
+    for supply, heading in ((True, "SPECIALNETS"), (False, "NETS")):
+        section = re.search(rf"^{heading} \d+ ;(.*?)^END {heading}", text, re.S | re.M)
+        if not section:
+            if supply:
+                continue
+            raise ValueError("the routed top has no NETS section")
+        words = TOKEN.findall(section.group(1))
+        index = 0
+        while index < len(words):
+            if words[index] != "-":
+                raise ValueError(f"{heading}: unexpected {words[index]!r} where a net begins")
+            end = words.index(";", index)
+            net = words[index + 1]
+            statement = words[index + 2:end]
+            index = end + 1
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", " ".join(statement))
+            net_width = rules.get(rule.group(1), width) if rule and not supply else width
+            position = 0
+            while position < len(statement):
+                if statement[position] == "+" and position + 1 < len(statement) and statement[position + 1] in WIRING:
+                    position += 3 if statement[position + 1] == "SHIELD" else 2
+                elif statement[position] == "NEW":
+                    position += 1
+                else:
+                    if statement[position] == "+" and statement[position + 1] in ("RECT", "POLYGON") and supply:
+                        wire_layer = statement[position + 2]
+                        points = []
+                        position += 3
+                        while position < len(statement) and statement[position] == "(":
+                            points.append((int(statement[position + 1]), int(statement[position + 2])))
+                            position += 4
+                        if wire_layer == layer:
+                            xs, ys = [point[0] for point in points], [point[1] for point in points]
+                            shapes.append((supply, net, min(xs), min(ys), max(xs), max(ys)))
+                        continue
+                    position += 1
+                    continue
+                wire_layer = statement[position]
+                position += 1
+                wires += wire_layer == layer and not supply
+                wire_width = net_width
+                if supply:
+                    wire_width = int(statement[position])
+                    position += 1
+                while position < len(statement):
+                    if statement[position] == "TAPER":
+                        wire_width = width
+                        position += 1
+                    elif statement[position] == "TAPERRULE":
+                        wire_width = rules.get(statement[position + 1], width)
+                        position += 2
+                    elif statement[position] == "STYLE":
+                        position += 2
+                    elif statement[position] == "+" and statement[position + 1] in ("SHAPE", "STYLE", "MASK"):
+                        position += 3
+                    else:
+                        break
+                x = y = None
+                previous = None
+                while position < len(statement) and statement[position] not in ("NEW", "+", ";"):
+                    word = statement[position]
+                    if word == "(":
+                        close = statement.index(")", position)
+                        values = statement[position + 1:close]
+                        position = close + 1
+                        x = x if values[0] == "*" else int(values[0])
+                        y = y if values[1] == "*" else int(values[1])
+                        extension = int(values[2]) if len(values) > 2 else (0 if supply else wire_width // 2)
+                        if previous is not None and wire_layer == layer:
+                            (x_a, y_a, ext_a), half = previous, wire_width / 2
+                            if x_a == x:
+                                shapes.append((supply, net, x - half, min(y_a, y) - (ext_a if y_a < y else extension),
+                                               x + half, max(y_a, y) + (extension if y_a < y else ext_a)))
+                            else:
+                                shapes.append((supply, net, min(x_a, x) - (ext_a if x_a < x else extension), y - half,
+                                               max(x_a, x) + (extension if x_a < x else ext_a), y + half))
+                        previous = (x, y, extension)
+                    elif word == "RECT":
+                        low_x, low_y, high_x, high_y = (int(value) for value in statement[position + 2:position + 6])
+                        position += 7
+                        if wire_layer == layer:
+                            shapes.append((supply, net, x + low_x, y + low_y, x + high_x, y + high_y))
+                    elif word == "VIRTUAL":
+                        x, y = int(statement[position + 2]), int(statement[position + 3])
+                        previous = (x, y, 0 if supply else wire_width // 2)
+                        position += 5
+                    elif word == "MASK":
+                        position += 2
+                    else:
+                        position += 1
+                        orientation = "N"
+                        if position < len(statement) and statement[position] in ORIENTATIONS:
+                            orientation = statement[position]
+                            position += 1
+                        columns, rows, step_x, step_y = 1, 1, 0, 0
+                        if position < len(statement) and statement[position] == "DO":
+                            columns, rows = int(statement[position + 1]), int(statement[position + 3])
+                            step_x, step_y = int(statement[position + 5]), int(statement[position + 6])
+                            position += 7
+                        if x is None:
+                            raise ValueError(f"{heading} {net}: via {word} before any point")
+                        if word not in vias:
+                            raise ValueError(f"{heading} {net}: {word!r} is neither a via of the LEF or the DEF "
+                                             f"nor a word of DEF wiring")
+                        for rect in vias[word]:
+                            corners = [ORIENTATIONS[orientation](*corner) for corner in
+                                       ((rect[0], rect[1]), (rect[2], rect[3]))]
+                            for column in range(columns):
+                                for row in range(rows):
+                                    origin_x, origin_y = x + column * step_x, y + row * step_y
+                                    shapes.append((supply, net,
+                                                   origin_x + min(corner[0] for corner in corners),
+                                                   origin_y + min(corner[1] for corner in corners),
+                                                   origin_x + max(corner[0] for corner in corners),
+                                                   origin_y + max(corner[1] for corner in corners)))
+                        previous = (x, y, 0 if supply else wire_width // 2)
+    return shapes, wires
+
+
+def reserved_tracks(text, design, layer, period):
+    """Tracks of the reserved layer and the metal on or beside each of them.
+
+    A reserved track is every period-th track of the layer from the first, as the floorplan keeps them. A track is
+    kept where the floorplan's obstructions cover it from die edge to die edge, and open where it is kept and no
+    metal lies within the layer's spacing of a wire on it."""
+    dbu = design["dbu"]
+    xs = set()
+    for start, count, step in re.findall(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {layer} ;", text, re.M):
+        xs.update(int(start) + index * int(step) for index in range(int(count)))
+    if not xs:
+        raise ValueError(f"no vertical {layer} tracks in the routed top")
+    tracks = sorted(xs)
+    reserved = tracks[::period]
+    width, spacing_table = layer_rules(layer, dbu)
+    half = width / 2
+    shapes, wires = layer_shapes(text, layer, dbu, width)
+
+    def spacing(shape):
+        narrow = max(width, min(shape[4] - shape[2], shape[5] - shape[3]))
+        return max(value for low, value in spacing_table if low <= narrow)
+
+    def within(positions, low, high):
+        """The tracks whose wire reaches into the open span from low to high."""
+        return positions[bisect.bisect_right(positions, low - half):bisect.bisect_left(positions, high + half)]
+
+    # tracks whose centre line signal metal covers, as the check always counted them
+    signal_tracks = set()
+    found = {x: set() for x in reserved}
+    for shape in shapes:
+        supply, _net, x0, _y0, x1, _y1 = shape
+        kind = "supply" if supply else "signal"
+        if not supply:
+            signal_tracks.update(tracks[bisect.bisect_left(tracks, x0):bisect.bisect_right(tracks, x1)])
+        near = spacing(shape)
+        for x in within(reserved, x0 - near, x1 + near):
+            found[x].add(f"{kind}_{'on' if x + half > x0 and x - half < x1 else 'beside'}")
+
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    blocked = {}
+    for kind, x0, y0, x1, y1 in design["blockages"]:
+        if kind == layer:
+            for x in reserved[bisect.bisect_left(reserved, x0 + half):bisect.bisect_right(reserved, x1 - half)]:
+                blocked.setdefault(x, []).append((y0, y1))
+
+    def kept(x):
+        reach = die_y0
+        for low, high in sorted(blocked.get(x, [])):
+            if low > reach:
+                break
+            reach = max(reach, high)
+        return reach >= die_y1
+
+    counts = {"signal_on": 0, "signal_beside": 0, "supply_on": 0, "supply_beside": 0, "kept": 0,
+              "kept_supply": 0, "kept_signal": 0, "open": 0}
+    examples = []
+    for x in reserved:
+        kinds = found[x]
+        for name in kinds:
+            counts[name] += 1
+        supply = bool(kinds & {"supply_on", "supply_beside"})
+        signal = bool(kinds & {"signal_on", "signal_beside"})
+        is_kept = kept(x)
+        counts["kept"] += is_kept
+        if is_kept and (supply or signal):
+            counts["kept_supply"] += supply
+            counts["kept_signal"] += signal
+            if len(examples) < 3:
+                examples.append(f"{x / dbu:.3f} um")
+        counts["open"] += is_kept and not supply and not signal
+    reserved_signal = sum(1 for x in reserved if x in signal_tracks)
+    return {"count": len(tracks), "used": len(signal_tracks), "reserved": len(reserved),
+            "reserved_signal": reserved_signal, "wires": wires, "examples": examples, **counts}
 
 
 def loop_cycles(path):
@@ -263,15 +510,28 @@ def main():
 
     if ("svr_top", "final") in designs:
         def measure_tracks():
-            count, used, phase, hit, wires = reserved_tracks(texts["svr_top", "final"])
-            free = count - used
-            record(f"{RESERVED_LAYER} tracks free", "svr_top", "final",
-                   f"{free} of {count} free, {hit} signal tracks in the class {phase} mod {RESERVED_PERIOD} "
-                   f"({wires} wires)", f"1 in {RESERVED_PERIOD} free", hit == 0 and free * RESERVED_PERIOD >= count)
+            layer, period = reserved_settings()
+            tracks = reserved_tracks(texts["svr_top", "final"], designs["svr_top", "final"], layer, period)
+            free = tracks["count"] - tracks["used"]
+            record(f"{layer} tracks free", "svr_top", "final",
+                   f"{free} of {tracks['count']} free, {tracks['reserved_signal']} of {tracks['reserved']} reserved "
+                   f"tracks (1 in {period}) with signal wires or vias ({tracks['wires']} wires)",
+                   "0 reserved with signal metal", tracks["reserved_signal"] == 0)
+            record(f"{layer} supply metal", "svr_top", "final",
+                   f"{tracks['supply_on']} reserved tracks under supply metal, {tracks['supply_beside']} more within "
+                   f"its spacing", "counted", True)
+            kept_metal = tracks["kept_supply"] + tracks["kept_signal"]
+            where = f", at x = {', '.join(tracks['examples'])}" if tracks["examples"] else ""
+            record(f"{layer} kept tracks clear", "svr_top", "final",
+                   f"{tracks['kept']} kept from die edge to die edge, {tracks['kept_supply']} with supply and "
+                   f"{tracks['kept_signal']} with signal metal{where}", "0 with metal", kept_metal == 0)
+            record(f"{layer} tracks open", "svr_top", "final",
+                   f"{tracks['open']} of {tracks['reserved']} reserved tracks open over the full height",
+                   f">= {MIN_OPEN_TRACKS}", tracks["open"] >= MIN_OPEN_TRACKS)
 
-        guarded(f"{RESERVED_LAYER} tracks free", "svr_top", "final", measure_tracks)
+        guarded("reserved tracks", "svr_top", "final", measure_tracks)
     else:
-        not_measured(f"{RESERVED_LAYER} tracks free", "svr_top", "final", "the top is not routed yet")
+        not_measured("reserved tracks", "svr_top", "final", "the top is not routed yet")
 
     def measure_loop():
         cycles = loop_cycles(arguments.loop_log)

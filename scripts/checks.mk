@@ -2,19 +2,26 @@
 
 include tools/checks.mk
 
-CHECKS := build/checks
+# the build under check and the folder of the results; another speed grade (GRADE) reads its own build through the
+# folder of links that its checks make
+CHECKS_BUILD ?= build$(if $(GRADE),/$(GRADE)/view)
+CHECKS ?= $(CHECKS_BUILD)/checks
+export CHECKS_BUILD CHECKS
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
-LOOP_LOG ?= build/signoff/svr_top/bench/run.test=loop.log
+LOOP_LOG ?= $(CHECKS_BUILD)/signoff/svr_top/bench/run.test=loop.log
 
-# the flat sessions run again when a netlist, a layout or parasitics of either level change
-FLAT_INPUTS := $(wildcard build/svr_lane/place/svr_lane.v build/svr_top/place/svr_top.v \
-	build/svr_lane/final/svr_lane.v build/svr_top/final/svr_top.v \
-	build/svr_lane/final/svr_lane.def build/svr_top/final/svr_top.def \
-	build/signoff/svr_lane/layout/final.v build/signoff/svr_top/layout/final.v \
-	build/signoff/svr_lane/parasitics/*.spef build/signoff/svr_top/parasitics/*.spef) \
-	scripts/flat_timing.py scripts/flat_timing.tcl scripts/level_parasitics.tcl \
-	constraints/svr_top.func.sdc constraints/svr_top.flat.sdc constraints/svr_top.shift.sdc
+# the flat sessions run again when the content of a netlist, a layout or parasitics of either level changes, or of
+# the scripts and constraints that they read
+FLAT_INPUTS := $(wildcard $(CHECKS_BUILD)/svr_lane/views/svr_lane.lef \
+	$(foreach level,svr_lane svr_top,$(foreach stage,place final, \
+	  $(CHECKS_BUILD)/$(level)/$(stage)/$(level).v $(CHECKS_BUILD)/$(level)/$(stage)/$(level).def) \
+	  $(addprefix $(CHECKS_BUILD)/signoff/$(level)/,report.json layout/export.tcl layout/final.def layout/final.v \
+	    parasitics/*.spef)))
+FLAT_SCRIPTS = scripts/flat_timing.py scripts/flat_timing.tcl scripts/level_parasitics.tcl flow/common/kit.tcl \
+	$(wildcard $(foreach level,svr_lane svr_top,flow/$(level)/settings.tcl $(if $(GRADE),flow/$(level)/grade_$(GRADE).tcl))) \
+	constraints/svr_lane$(if $(GRADE),_$(GRADE)).func.sdc constraints/svr_top$(if $(GRADE),_$(GRADE)).func.sdc \
+	constraints/svr_top$(if $(GRADE),_$(GRADE)).flat.sdc constraints/svr_top.shift.sdc
 
 .PHONY: own-checks flat-timing clock-targets targets scan-shift
 
@@ -26,7 +33,9 @@ own-checks:
 	done; \
 	exit $$status
 
-$(CHECKS)/flat/sessions.done: $(FLAT_INPUTS)
+$(CHECKS)/flat/inputs.sha256: FORCE
+	$(call hash_inputs,$(FLAT_INPUTS) $(FLAT_SCRIPTS))
+$(CHECKS)/flat/sessions.done: $(CHECKS)/flat/inputs.sha256
 	@rm -f $@
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/flat_timing.py run --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS)
 	@touch $@

@@ -18,8 +18,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-VIEWS = Path(os.environ.get("HANDOFF_DIR", ROOT / "build" / "handoff" / "1.0"))
-OUT = VIEWS / "check"
+GRADE = os.environ.get("GRADE", "")
+VIEWS = ROOT / os.environ.get("HANDOFF_DIR", ROOT / "build" / "handoff" / "1.0")
+OUT = ROOT / os.environ.get("LIBERTY_CHECK_DIR", VIEWS / "check")
+FUNC_SDC = ROOT / "constraints" / f"svr_top{'_' + GRADE if GRADE else ''}.func.sdc"
 CORNERS = ("SS", "FF")
 SESSION_TIMEOUT = 1800
 
@@ -189,8 +191,22 @@ def run_tool(timer, script, environment, log):
     return time.time() - started
 
 
+def clock_periods():
+    """The period of each primary clock of the func constraints, in ps."""
+    if not FUNC_SDC.exists():
+        raise CheckError(f"{FUNC_SDC} is missing")
+    periods = dict(re.findall(r"^create_clock -name (\w+) -period (\d+(?:\.\d+)?) ", FUNC_SDC.read_text(), re.M))
+    for clock in ("clk_sample", "clk_fabric"):
+        if clock not in periods:
+            raise CheckError(f"{FUNC_SDC} creates no clock {clock}")
+    return periods
+
+
 def run(arguments):
     OUT.mkdir(parents=True, exist_ok=True)
+    periods = clock_periods()
+    print(f"views {VIEWS}, constraints {os.path.relpath(FUNC_SDC, ROOT)} (clk_sample {periods['clk_sample']} ps, "
+          f"clk_fabric {periods['clk_fabric']} ps)")
     for corner in CORNERS:
         tag = corner.lower()
         model = VIEWS / f"svr_top_{tag}.lib"
@@ -209,7 +225,9 @@ def run(arguments):
             report.unlink(missing_ok=True)
             environment = {name: str(path) for name, path in inputs.items()}
             environment.update({"VIEW": view, "CORNER": corner, "REPORT": str(report),
-                                "THREADS": str(arguments.threads), "INPUT_SLEW": f"{INPUT_SLEW:g}"})
+                                "THREADS": str(arguments.threads), "INPUT_SLEW": f"{INPUT_SLEW:g}",
+                                "FUNC_SDC": str(FUNC_SDC), "SAMPLE_PERIOD": periods["clk_sample"],
+                                "FABRIC_PERIOD": periods["clk_fabric"]})
             seconds = run_tool(arguments.timer, ROOT / "scripts" / "compare_liberty.tcl", environment,
                                OUT / f"{view}_{corner}.log")
             print(f"{view} port timing {corner} in {seconds:.0f} s")

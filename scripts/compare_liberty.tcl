@@ -1,4 +1,5 @@
-# VIEW (flat or model), CORNER, REPORT, INPUT_SLEW and the files to read come from scripts/compare_liberty.py
+# VIEW (flat or model), CORNER, REPORT, INPUT_SLEW, the func constraints, their clock periods and the files to read
+# come from scripts/compare_liberty.py
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/kit.tcl
@@ -24,7 +25,7 @@ if {$view eq "flat"} {
   set ::clock_tree_built 0
   rename set_driving_cell {}
   proc set_driving_cell {args} {}
-  read_sdc $root/constraints/svr_top.func.sdc
+  read_sdc $::env(FUNC_SDC)
   set half_fall [expr {[get_property [get_clocks clk_half] period] / 2.0}]
 } else {
   read_liberty $::env(MODEL)
@@ -32,8 +33,8 @@ if {$view eq "flat"} {
   link_design svr_top_model
 
   # the model is timed as the chip will time it, with the 5% derates of the func constraints on its delays
-  create_clock -name clk_sample -period 1000 [get_ports clk_sample]
-  create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
+  create_clock -name clk_sample -period $::env(SAMPLE_PERIOD) [get_ports clk_sample]
+  create_clock -name clk_fabric -period $::env(FABRIC_PERIOD) [get_ports clk_fabric]
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   set_load 4 [all_outputs]

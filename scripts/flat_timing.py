@@ -9,6 +9,8 @@ The exit code is 0 only if the step ran and, for timing and clocks, every figure
 """
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -18,9 +20,15 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = Path(os.environ.get("CHECKS_BUILD", ROOT / "build"))
-OUT = BUILD / "checks" / "flat"
-PARASITICS = BUILD / "checks" / "parasitics"
+GRADE = os.environ.get("GRADE", "")
+GRADE_NAME = f"_{GRADE}" if GRADE else ""
+BUILD = ROOT / os.environ.get("CHECKS_BUILD", f"build/{GRADE}/view" if GRADE else "build")
+CHECKS = ROOT / os.environ.get("CHECKS", BUILD / "checks")
+OUT = CHECKS / "flat"
+PARASITICS = CHECKS / "parasitics"
+FUNC_SDC = {level: ROOT / "constraints" / f"{level}{GRADE_NAME}.func.sdc" for level in ("svr_lane", "svr_top")}
+SESSION_SDC = {"func": ROOT / "constraints" / f"svr_top{GRADE_NAME}.flat.sdc",
+               "shift": ROOT / "constraints" / "svr_top.shift.sdc"}
 LEVELS = ("svr_lane", "svr_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -55,30 +63,155 @@ class CheckError(Exception):
     pass
 
 
+class SourceError(CheckError):
+    """A sign-off export that cannot be shown to belong to the layout under check."""
+
+
+def relative(path):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_export(level):
+    """The routed netlist and parasitics that the sign-off run of a level exported, or None where it exported none."""
+    run = BUILD / "signoff" / level
+    files = {"netlist": run / "layout" / "final.v"}
+    files.update({corner: run / "parasitics" / f"{corner}.spef" for corner in CORNERS})
+    present = [path for path in files.values() if path.exists()]
+    if not present:
+        return None
+    missing = [relative(path) for path in files.values() if not path.exists()]
+    if missing:
+        raise SourceError(f"the sign-off export of {level} in {relative(run)} is incomplete: {', '.join(missing)} missing")
+    return run, files
+
+
+def signoff_report(run):
+    """The report of a sign-off run, or an empty one where the run left none."""
+    report = run / "report.json"
+    if not report.exists():
+        return {}
+    try:
+        return json.loads(report.read_text())
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{relative(report)} cannot be read: {error}")
+
+
+def layout_read(run, report):
+    """The layout file that a sign-off run read, as its export script names it, with the name and the hash under
+    which its report records that file, or None for each that the run does not say."""
+    script = run / "layout" / "export.tcl"
+    read = None
+    if script.exists():
+        for kind in ("def", "odb"):
+            match = re.search(rf'^set ::so::{kind} "([^"]*)"$', script.read_text(), re.M)
+            if match and match.group(1):
+                read = match.group(1)
+                break
+    inputs = report.get("inputs")
+    if read is None or not isinstance(inputs, dict):
+        return read, None, None
+    keys = [key for key in inputs if read == key or read.endswith("/" + key)]
+    if not keys:
+        return read, None, None
+    key = max(keys, key=len)
+    return read, key, inputs[key]
+
+
+def export_belongs(level, run, routed):
+    """Whether the sign-off run of a level read exactly the routed layout under check, and why."""
+    report = signoff_report(run)
+    if report.get("top", level) != level:
+        return False, f"the run signed off {report['top']}, not {level}"
+    read, key, recorded = layout_read(run, report)
+    if recorded is not None:
+        checked = routed.with_suffix(Path(key).suffix)
+        if not checked.exists():
+            return False, f"the run read {key}, and {relative(checked)} does not exist"
+        digest = sha256(checked)
+        if digest == recorded:
+            return True, f"the run read {key}, sha256 {recorded[:16]}, the same as {relative(checked)}"
+        return False, (f"the run read {key}, sha256 {recorded[:16]}, and {relative(checked)} has sha256 "
+                       f"{digest[:16]}")
+    exported = run / "layout" / "final.def"
+    if exported.exists():
+        if sha256(exported) == sha256(routed):
+            return True, f"the run records no hash of {read or 'the layout it read'}, and its DEF equals {relative(routed)}"
+        return False, (f"the run records no hash of {read or 'the layout it read'}, and its DEF differs from "
+                       f"{relative(routed)}")
+    return False, "the run records neither the layout it read nor a DEF of its own"
+
+
+def extraction_current(level, source):
+    """Whether the own parasitics of a level were extracted from exactly its present inputs."""
+    spef = source["spef"]["SS"]
+    stamp = spef.with_name(spef.name + ".inputs")
+    return spef.exists() and stamp.exists() and stamp.read_text() == extraction_stamp(level, source)
+
+
 def newer(path, than):
-    return path.exists() and (not than.exists() or path.stat().st_mtime >= than.stat().st_mtime)
+    """Whether the own parasitics at path are current for the layout than, judged by content as
+    extraction_current does; the planted parasitics fault asks this before it damages the file."""
+    for level in LEVELS:
+        source = level_source(level)
+        if source["stage"] != "signoff" and path in source["spef"].values() and than in (source["def"], source["netlist"]):
+            return extraction_current(level, source)
+    return False
 
 
 def level_source(level):
-    """The newest layout of a level: the sign-off export, the routed flow result or the placement."""
-    signoff = BUILD / "signoff" / level
+    """The layout of a level that the sessions read, chosen by content: the sign-off export where it belongs to the
+    routed layout, the routed layout with the check's own extraction where no export exists, and the placement
+    before routing."""
     routed = BUILD / level / "final" / f"{level}.def"
-    netlist = signoff / "layout" / "final.v"
-    if netlist.exists() and all((signoff / "parasitics" / f"{corner}.spef").exists() for corner in CORNERS) \
-            and newer(netlist, routed):
-        return {"stage": "signoff", "netlist": netlist,
-                "spef": {corner: signoff / "parasitics" / f"{corner}.spef" for corner in CORNERS},
-                "text": f"{level} routed, sign-off netlist and extraction"}
+    export = signoff_export(level)
+    if export is not None:
+        run, files = export
+        if not routed.exists():
+            raise SourceError(f"{level}: {relative(run)} holds a sign-off export, and the routed layout "
+                              f"{relative(routed)} it would belong to does not exist")
+        belongs, why = export_belongs(level, run, routed)
+        if not belongs:
+            raise SourceError(f"{level}: the sign-off export in {relative(run)} does not belong to {relative(routed)}: "
+                              f"{why}")
+        return {"stage": "signoff", "netlist": files["netlist"],
+                "spef": {corner: files[corner] for corner in CORNERS},
+                "text": f"{level} routed, sign-off netlist and extraction from {relative(run)}, since {why}"}
     if routed.exists():
         return {"stage": "final", "def": routed, "netlist": BUILD / level / "final" / f"{level}.v",
                 "spef": {corner: PARASITICS / f"{level}.final.spef" for corner in CORNERS},
-                "text": f"{level} routed, own extraction"}
+                "text": f"{level} routed, {relative(routed)} with own extraction, since "
+                        f"{relative(BUILD / 'signoff' / level)} holds no sign-off export"}
     placed = BUILD / level / "place" / f"{level}.def"
     if placed.exists():
         return {"stage": "place", "def": placed, "netlist": BUILD / level / "place" / f"{level}.v",
                 "spef": {corner: PARASITICS / f"{level}.place.spef" for corner in CORNERS},
-                "text": f"{level} placed, parasitics estimated from placement, clocks ideal"}
-    raise CheckError(f"no layout of {level}: neither build/{level}/final nor build/{level}/place exists")
+                "text": f"{level} placed, {relative(placed)} with parasitics estimated from placement, clocks ideal"}
+    raise CheckError(f"no layout of {level}: neither {relative(BUILD / level / 'final')} nor "
+                     f"{relative(BUILD / level / 'place')} exists")
+
+
+def extraction_stamp(level, source):
+    """Hashes of everything that the own extraction of a level reads, without paths, so that a result is reused only
+    for the same content."""
+    inputs = {"layout": source["def"], "script": ROOT / "scripts" / "level_parasitics.tcl",
+              "kit": ROOT / "flow" / "common" / "kit.tcl", "settings": ROOT / "flow" / level / "settings.tcl"}
+    if GRADE:
+        inputs["grade"] = ROOT / "flow" / level / f"grade_{GRADE}.tcl"
+    if level == "svr_top":
+        inputs["lane_abstract"] = BUILD / "svr_lane" / "views" / "svr_lane.lef"
+    for path in inputs.values():
+        if not path.exists():
+            raise CheckError(f"{relative(path)}, an input of the own extraction of {level}, is missing")
+    return "".join(f"{name} {sha256(path)}\n" for name, path in inputs.items()) + f"stage {source['stage']}\n"
 
 
 def run_tool(timer, script, environment, log):
@@ -100,25 +233,37 @@ def run(arguments):
     PARASITICS.mkdir(parents=True, exist_ok=True)
     for stale in OUT.glob("*.txt"):
         stale.unlink()
-    sources = {level: level_source(level) for level in LEVELS}
-    for level, source in sources.items():
+    for sdc in SESSION_SDC.values():
+        if not sdc.exists():
+            raise CheckError(f"{relative(sdc)} is missing")
+    sources = {}
+    for level in LEVELS:
+        source = sources[level] = level_source(level)
+        print(f"source: {source['text']}")
         if not source["netlist"].exists():
             raise CheckError(f"{source['netlist']} is missing")
         if source["stage"] == "signoff":
             continue
         spef = source["spef"]["SS"]
-        if newer(spef, source["def"]) and newer(spef, source["netlist"]):
+        if extraction_current(level, source):
+            print(f"parasitics of {level} ({source['stage']}): {relative(spef)} reused, its inputs are unchanged")
             continue
+        stamp = spef.with_name(spef.name + ".inputs")
+        stamp.unlink(missing_ok=True)
         log = OUT / f"parasitics_{level}.log"
         seconds = run_tool(arguments.timer, ROOT / "scripts" / "level_parasitics.tcl",
                            {"LEVEL": level, "STAGE": source["stage"], "DEF": str(source["def"]),
-                            "SPEF": str(spef), "THREADS": str(arguments.threads)}, log)
-        print(f"parasitics of {level} ({source['stage']}) in {seconds:.0f} s")
+                            "SPEF": str(spef), "THREADS": str(arguments.threads),
+                            "LANE_VIEWS": str(BUILD / "svr_lane" / "views")}, log)
+        stamp.write_text(extraction_stamp(level, source))
+        print(f"parasitics of {level} ({source['stage']}) in {seconds:.0f} s, written to {relative(spef)}")
 
     clock_tree = all(source["stage"] != "place" for source in sources.values())
     with open(OUT / "inputs.txt", "w") as stream:
         for level in LEVELS:
             stream.write(f"{level} {sources[level]['stage']} {sources[level]['text']}\n")
+        for mode in MODES:
+            stream.write(f"constraints {mode} {relative(SESSION_SDC[mode])}\n")
         stream.write(f"clock_tree {int(clock_tree)}\n")
     for mode in MODES:
         for corner in CORNERS:
@@ -128,6 +273,7 @@ def run(arguments):
                 "THREADS": str(arguments.threads),
                 "LANE_NETLIST": str(sources["svr_lane"]["netlist"]), "TOP_NETLIST": str(sources["svr_top"]["netlist"]),
                 "LANE_SPEF": str(sources["svr_lane"]["spef"][corner]), "TOP_SPEF": str(sources["svr_top"]["spef"][corner]),
+                "SDC": str(SESSION_SDC[mode]),
             }
             seconds = run_tool(arguments.timer, ROOT / "scripts" / "flat_timing.tcl", environment,
                                OUT / f"{mode}_{corner}.log")
@@ -140,14 +286,20 @@ def read_inputs():
     if not path.exists():
         raise CheckError(f"{path} is missing: the flat timing sessions have not run")
     stages = {}
+    constraints = {}
     clock_tree = None
     for line in path.read_text().splitlines():
         words = line.split(" ", 2)
         if words[0] == "clock_tree":
             clock_tree = words[1] == "1"
+        elif words[0] == "constraints":
+            constraints[words[1]] = words[2]
         else:
             stages[words[0]] = (words[1], words[2])
-    return stages, clock_tree
+    missing = [level for level in LEVELS if level not in stages] + [mode for mode in MODES if mode not in constraints]
+    if missing or clock_tree is None:
+        raise CheckError(f"{path} names no {', '.join(missing) or 'clock tree'}: run the sessions again")
+    return (stages, constraints), clock_tree
 
 
 def read_session(mode, corner):
@@ -206,16 +358,18 @@ def read_session(mode, corner):
     return session
 
 
-def print_header(stages):
+def print_header(inputs):
+    stages, constraints = inputs
     for level in LEVELS:
         print(f"  {stages[level][1]}")
+    print("  constraints " + ", ".join(f"{constraints[mode]} ({mode})" for mode in MODES))
 
 
 def timing(_arguments):
-    stages, clock_tree = read_inputs()
+    inputs, clock_tree = read_inputs()
     sessions = {(mode, corner): read_session(mode, corner) for mode in MODES for corner in CORNERS}
     print("flat timing of svr_top with four lane netlists, slack in ps (setup / hold)")
-    print_header(stages)
+    print_header(inputs)
     columns = [(mode, corner) for mode in MODES for corner in CORNERS]
     print(f"{'lane':8} {'crossing':13}" + "".join(f" {mode + ' ' + corner:>17}" for mode, corner in columns))
     problems = []
@@ -320,11 +474,13 @@ def report_unannotated(sessions, columns):
 def stokes_allowance():
     """The lane's maximum Stokes input delay less the die's, from the two functional constraints."""
     delays = []
-    for name in ("svr_lane.func.sdc", "svr_top.func.sdc"):
-        text = (ROOT / "constraints" / name).read_text()
-        match = re.search(r"^set_input_delay \S+ -max (\d+) \$stokes_inputs$", text, re.M)
+    for level in ("svr_lane", "svr_top"):
+        path = FUNC_SDC[level]
+        if not path.exists():
+            raise CheckError(f"{relative(path)} is missing")
+        match = re.search(r"^set_input_delay \S+ -max (\d+(?:\.\d+)?) \$stokes_inputs$", path.read_text(), re.M)
         if not match:
-            raise CheckError(f"{name} has no maximum input delay on $stokes_inputs")
+            raise CheckError(f"{relative(path)} has no maximum input delay on $stokes_inputs")
         delays.append(float(match.group(1)))
     return delays[0] - delays[1]
 
@@ -350,9 +506,9 @@ def path_skews(session, keep):
 
 
 def clocks(_arguments):
-    stages, clock_tree = read_inputs()
+    inputs, clock_tree = read_inputs()
     print("clock targets of the flat svr_top, ps from the clk_sample pin")
-    print_header(stages)
+    print_header(inputs)
     if not clock_tree:
         print("the clock trees are not built at both levels, so nothing can be measured")
         print("clock-targets FAIL")
@@ -469,6 +625,10 @@ if __name__ == "__main__":
     label = {"timing": "flat-timing", "clocks": "clock-targets"}.get(name, "flat timing sessions")
     try:
         sys.exit(main())
+    except SourceError as error:
+        print(f"FAIL {error}")
+        print(f"{label} FAIL")
+        sys.exit(1)
     except CheckError as error:
         print(f"cannot run: {error}")
         print(f"{label} FAIL")

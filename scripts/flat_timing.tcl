@@ -1,4 +1,4 @@
-# MODE, CORNER, the netlists and parasitics of both levels, CLOCK_TREE and REPORT come from scripts/flat_timing.py
+# MODE, CORNER, the netlists and parasitics of both levels, SDC, CLOCK_TREE and REPORT come from scripts/flat_timing.py
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/kit.tcl
@@ -25,11 +25,7 @@ read_spef $::env(TOP_SPEF)
 
 # the port budgets count from the mean arrival of the built trees
 set ::clock_tree_built $::env(CLOCK_TREE)
-if {$::env(MODE) eq "func"} {
-  read_sdc $root/constraints/svr_top.flat.sdc
-} else {
-  read_sdc $root/constraints/svr_top.shift.sdc
-}
+read_sdc $::env(SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

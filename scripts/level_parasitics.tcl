@@ -1,9 +1,16 @@
-# LEVEL, DEF and SPEF name the level, its layout and the file to write; STAGE is place or final
+# LEVEL, DEF and SPEF name the level, its layout and the file to write; STAGE is place or final; LANE_VIEWS is
+# the folder of the lane's abstract in the build under check
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/kit.tcl
 source $root/flow/$::env(LEVEL)/settings.tcl
 set_thread_count $::env(THREADS)
+
+# the settings name the lane's views of the flow's own build, which need not be the build under check
+if {[info exists lane_views]} {
+  set extra_lefs [string map [list $lane_views $::env(LANE_VIEWS)] $extra_lefs]
+  set extra_libs [string map [list $lane_views $::env(LANE_VIEWS)] $extra_libs]
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $extra_lefs] {

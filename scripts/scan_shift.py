@@ -2,7 +2,7 @@
 """Usage: scan_shift.py prepare | report
 
 prepare traces every scan chain of svr_top, with the lanes' netlists inside it, and writes the cell models, the
-chain table and the file list for the shift simulation under build/checks/scan.
+chain table and the file list for the shift simulation under CHECKS/scan (build/checks/scan unless named).
 report reads the simulation's log and prints each chain with its length, polarity and result.
 
 The exit code is 0 only if every chain was traced and shifted its pattern through unchanged.
@@ -15,8 +15,14 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = Path(os.environ.get("CHECKS_BUILD", ROOT / "build"))
-OUT = BUILD / "checks" / "scan"
+GRADE = os.environ.get("GRADE", "")
+BUILD = ROOT / os.environ.get("CHECKS_BUILD", f"build/{GRADE}/view" if GRADE else "build")
+CHECKS = ROOT / os.environ.get("CHECKS", BUILD / "checks")
+OUT = CHECKS / "scan"
+# a speed grade builds from its own copy of the rtl and the testbench models; shift mode is the same in every grade,
+# so the shift bench is the project's own
+SOURCES = ROOT / "build" / GRADE / "src" if GRADE else ROOT
+SHIFT_BENCH = ROOT / "tests" / "scan" / "svr_scan_tb.sv"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
 TOP_CHAINS = 40
@@ -493,8 +499,11 @@ def prepare():
             stream.write(f"netlist {level} {stage} {os.path.relpath(path, ROOT)}\n")
         for index, length, polarity, flops in traced:
             stream.write(f"chain {index} {length} {polarity} {flops[0] if flops else '-'} {flops[-1] if flops else '-'}\n")
-    files = [OUT / "cells.v", ROOT / "tb" / "models" / "fakeregfile_64x64.sv", netlists["svr_lane"][1],
-             netlists["svr_top"][1], ROOT / "tests" / "scan" / "svr_scan_tb.sv"]
+    files = [OUT / "cells.v", SOURCES / "tb" / "models" / "fakeregfile_64x64.sv", netlists["svr_lane"][1],
+             netlists["svr_top"][1], SHIFT_BENCH]
+    for path in files[1:]:
+        if not path.exists():
+            raise CheckError(f"{path} is missing")
     (OUT / "files.f").write_text("\n".join(str(path) for path in files) + f"\n+chains={OUT / 'chains.hex'}\n")
     print(f"scan shift: {len(traced)} chains traced, {len(used)} cell models written")
     return 0
