@@ -155,7 +155,9 @@ write_summary $report_dir/tree.txt
 
 # setup and hold repair, both modes at both corners
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

@@ -31,7 +31,9 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 global_route -start_incremental
 repair_design {*}$repair_options
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -47,6 +49,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # repairs on extracted wires, where the layout tool's hooks give them
 if {[info procs repair_routed] ne ""} {
+  unset_dont_use $hold_delay_cells
   repair_routed $bottom_layer $top_layer
 }
 

@@ -70,6 +70,9 @@ set clock_dividers {
 set setup_margin 20
 set hold_margin 10
 set routed_hold_margin 10
+# hold repair may use the delay cells, barred elsewhere: with buffers alone, 296 hold buffers took the lane of
+# the 1.0 GHz grade to 60.15% of its outline, and with delay cells it routed at 59.91%
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set global_route_adjustment 0.25
