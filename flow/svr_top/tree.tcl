@@ -170,8 +170,8 @@ proc group_latency {group clock corner} {
 }
 
 
-# delay cells ahead of the groups that come early, until all meet the latest within the tolerance; a point
-# is {pin ITERM}, for a cell ahead of that pin, or {net NET}, for a cell behind the net's driver
+# delay cells ahead of the groups that come early, until all meet the latest of the first round within the
+# tolerance; a point is {pin ITERM}, for a cell ahead of that pin, or {net NET}, for a cell behind the net's driver
 proc balance_groups {groups points} {
   global balance_tolerance delay_cell fine_delay_cell coarse_delay
   set cells {}
@@ -181,7 +181,11 @@ proc balance_groups {groups points} {
       lassign $group pins inside lead clock scene
       dict set means $name [expr {[lindex [group_latency $group $clock $scene] 0] + $lead}]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    # the target stays the latest group of the first round, since a group that a cell takes past the others
+    # would otherwise set a new target for them, round after round
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     puts "balance: round $round [join [lmap {name mean} $means {format "%s %.1f" $name $mean}] {, }]"
     set added 0
     dict for {name mean} $means {
