@@ -1,6 +1,7 @@
 # hand-off views of the signed-off levels, and the comparison of the top's Liberty with flat timing
 
-# release 1.0's views; make handoff writes those of release 1.1, from the ECO's database, in a folder of their own
+# release 1.0's views; make handoff writes those of both grades of release 1.2, the 1.0 GHz grade from the
+# ECO's database, each in a folder of its own
 HANDOFF ?= build/handoff/1.0
 CHECK_TIMER ?= $(LAYOUT) -exit
 CHECK_TIMEOUT ?= 1800
@@ -11,10 +12,10 @@ HANDOFF_TIMING := $(HANDOFF)/svr_top.lef \
 	$(foreach corner,ss ff,$(HANDOFF)/svr_top_$(corner).lib $(foreach mode,func shift,$(HANDOFF)/svr_top_$(mode)_$(corner).sdc))
 HANDOFF_LEVELS := $(TOP)/final/svr_top.gds $(TOP)/final/svr_top.v $(TOP)/final/svr_top.spef \
 	$(LANE)/final/svr_lane.v $(LANE)/final/svr_lane.spef $(LANE)/views/svr_lane.lef
-HANDOFF_SCRIPTS := flow/svr_top/handoff.tcl constraints/svr_top.views.sdc \
+HANDOFF_SCRIPTS := flow/svr_top/handoff.tcl constraints/svr_top$(GRADE_NAME).views.sdc \
 	constraints/svr_top.shift.sdc $(COMMON) $(TOP_SETTINGS)
 LIBERTY_CHECK_INPUTS := $(filter %.lib %.v %.spef,$(HANDOFF_COPIES) $(HANDOFF_TIMING)) \
-	scripts/compare_liberty.py scripts/compare_liberty.tcl constraints/svr_top.func.sdc flow/common/kit.tcl
+	scripts/compare_liberty.py scripts/compare_liberty.tcl constraints/svr_top$(GRADE_NAME).func.sdc flow/common/kit.tcl
 
 # $(call handoff_session,CORNER,MODE)
 handoff_session = $(call lay_out,CORNER=$(1) MODE=$(2) VIEW_DIR=$(HANDOFF),flow/svr_top/handoff.tcl,$(HANDOFF)/logs/$(2)_$(1).log)

@@ -108,9 +108,10 @@ eco1-own-checks: eco1-view
 	$(MAKE) --no-print-directory eco1-dividers || status=1; \
 	exit $$status
 
-# hand-off views of release 1.1: the ECO's top with the lane of release 1.0
-ECO1_HANDOFF := TOP=$(ECO1_VIEW)/svr_top LEVEL_DIR=$(ECO1) HANDOFF=build/handoff/1.1
-handoff: eco1-final svr_lane-views eco1-view
+# hand-off views of release 1.2: the 1.0 GHz grade is the ECO's top with its lane, and the 1.2 GHz grade is
+# written by the grade's make include
+ECO1_HANDOFF := TOP=$(ECO1_VIEW)/svr_top LEVEL_DIR=$(ECO1) HANDOFF=build/handoff/1.2/1g0
+handoff: eco1-final svr_lane-views eco1-view handoff-1g2
 	@$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF)
 
 # the patched shortreset run and dividers simulation on the rtl of release 1.0, which both must fail
