@@ -121,14 +121,15 @@ clean:
 FORCE:
 
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
-# of both levels, the floorplan targets of both placed levels, and eco1's patched function and synthesis
+# of both levels, the floorplan targets of both placed levels, eco1's patched function and synthesis, and the
+# 1.2 GHz grade's synthesis and placement of both levels with their early sign-off
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan ci-eco1
+.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan ci-eco1 ci-1g2
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1; do \
+	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1 ci-1g2; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
@@ -168,10 +169,22 @@ ci-floorplan: svr_lane-place svr_top-synth
 	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT) LEVEL=svr_top,flow/common/place.tcl,$(CI_OUT)/logs/top_place.log)
 	$(PYTHON) scripts/check_floorplan.py svr_top $(CI_TOP)/place/svr_top.def $(CI_LANE_ABSTRACT)/svr_lane.lef
 
+# the grade's top is placed against its lane's floorplan abstract, as above
+CI_1G2_LANE_ABSTRACT := build/ci/1g2/svr_lane
+ci-1g2: 1g2-src
+	$(MAKE) --no-print-directory svr_lane_1g2-place svr_top_1g2-synth
+	signoff run signoff/svr_lane_1g2.toml --early build/1g2/svr_lane/place/svr_lane.def --out $(CI_OUT)/svr_lane_1g2-early
+	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT),flow/svr_lane/abstract.tcl,$(CI_OUT)/logs/lane_1g2_abstract.log)
+	mkdir -p build/ci/1g2/svr_top/synth && cp build/1g2/svr_top/synth/svr_top.v build/ci/1g2/svr_top/synth/
+	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT),flow/svr_top/floorplan.tcl,$(CI_OUT)/logs/top_1g2_floorplan.log)
+	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT) LEVEL=svr_top,flow/common/place.tcl,$(CI_OUT)/logs/top_1g2_place.log)
+	signoff run signoff/svr_top_1g2.toml --early build/ci/1g2/svr_top/place/svr_top.def --out $(CI_OUT)/svr_top_1g2-early
 
-# every level from a clean build to GDS, the sign-off command on the lane, the top of release 1.0 and the
-# top with eco1, the project's own checks on both tops, and eco1's new tests on release 1.0, where they
-# must fail; all run, and the target fails if any of them did
+
+# every level of both grades from a clean build to GDS, the sign-off command on the 1.0 GHz lane and top,
+# the top with eco1 and both levels of the 1.2 GHz grade, the project's own checks on the tops of both
+# grades, and eco1's new tests on release 1.0, where they must fail; all run, and the target fails if any of
+# them did
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -181,4 +194,8 @@ signoff:
 	$(MAKE) --no-print-directory svr_top_eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-on-release-1.0 || status=1; \
+	$(MAKE) --no-print-directory svr_lane_1g2-signoff || status=1; \
+	$(MAKE) --no-print-directory svr_top_1g2-signoff || status=1; \
+	$(MAKE) --no-print-directory handoff-1g2 || status=1; \
+	$(MAKE) --no-print-directory 1g2-own-checks || status=1; \
 	exit $$status

@@ -107,6 +107,10 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 # detailed routing starts only from a global route with no overflow and timing this near
 set global_setup_limit 20
 set global_hold_limit 5
+# a speed grade may set its own limits in its settings
+if {[info exists grade_global_setup_limit]} {
+  set global_setup_limit $grade_global_setup_limit
+}
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -230,6 +230,35 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts [format "forwarded clock: %.1f ps after the half-rate registers in shift" $late]
 
+# divider loads
+# a divider flop is clocked ahead of the tree, so the registers that read it see its value one tree early;
+# where a setting asks, delay cells behind its load buffer hand the value on about as late as a register on
+# the tree would, so that hold repair leaves alone the logic that those paths share with others
+if {[info exists divider_load_share]} {
+  set target [expr {$divider_load_share * [lindex [group_latency [dict get $groups clk_sample] clk_sample ss] 0]}]
+  foreach flop $divider_cells {
+    set end [$block findInst "[regsub -all {[^A-Za-z0-9_]} [$flop getName] {}]_load"]
+    if {$end eq "NULL"} {
+      continue
+    }
+    set base [$end getName]
+    for {set round 0} {$round < 8} {incr round} {
+      set late [arrival [$end findITerm Y] clk_sample ss]
+      if {$late eq "" || $late >= $target} {
+        break
+      }
+      set net [[$end findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      lassign [$end getOrigin] x y
+      set master [expr {$target - $late > $coarse_delay ? $delay_cell : $fine_delay_cell}]
+      set end [lindex [add_buffer ${base}_delay_$round $master [um $x] [um [expr {$y + 270 * ($round + 1)}]] $net $loads] 0]
+      lappend delay_cells $end
+      estimate_parasitics -placement
+    }
+    puts [format "divider loads: %s at %.1f ps, against %.1f ps" [$flop getName] $late $target]
+  }
+}
+
 # port budgets follow the finished tree
 set ::clock_tree_built 1
 read_top_modes
