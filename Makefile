@@ -58,8 +58,8 @@ svr_top-report: $(TOP)/place/reports/summary.txt $(TOP)/place/svr_top.png
 # input hashes, which is rewritten only when a hash differs.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS) threads $(THREADS)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(TOOL_VERSIONS) threads $(THREADS)'; sha256sum $(1); } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # lane partition
@@ -183,10 +183,21 @@ ci-1g2: 1g2-src
 
 # every level of both grades from a clean build to GDS, the sign-off command on the 1.0 GHz lane and top,
 # the top with eco1 and both levels of the 1.2 GHz grade, the project's own checks on the tops of both
-# grades, and eco1's new tests on release 1.0, where they must fail; all run, and the target fails if any of
-# them did
-.PHONY: signoff
+# grades, and eco1's new tests on release 1.0, where they must fail. The two grades run side by side, each
+# into a log of its own; every step runs, and the target fails if any of them did.
+.PHONY: signoff signoff-1g0 signoff-1g2
 signoff:
+	@$(MAKE) --no-print-directory 1g2-src
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1g0 > build/signoff-1g0.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-1g2 > build/signoff-1g2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	grep -h "^SIGNOFF\|PASS$$\|FAIL\|^make.*Error" build/signoff-1g0.log build/signoff-1g2.log; \
+	exit $$status
+
+signoff-1g0:
 	@status=0; \
 	$(MAKE) --no-print-directory svr_lane-signoff || status=1; \
 	$(MAKE) --no-print-directory svr_top-signoff || status=1; \
@@ -194,6 +205,10 @@ signoff:
 	$(MAKE) --no-print-directory svr_top_eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-on-release-1.0 || status=1; \
+	exit $$status
+
+signoff-1g2:
+	@status=0; \
 	$(MAKE) --no-print-directory svr_lane_1g2-signoff || status=1; \
 	$(MAKE) --no-print-directory svr_top_1g2-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff-1g2 || status=1; \

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--period", type=float, required=True, help="sample period of the grade, ns")
     parser.add_argument("--bench-period", type=float, required=True, help="sample period that the bench runs at, ns")
+    parser.add_argument("--grade", required=True, help="suffix of the grade's constraint files, such as 1g2")
     arguments = parser.parse_args()
     design = json.loads(Path(arguments.design).read_text())
     copy = Path(arguments.copy)
@@ -28,6 +29,7 @@ def main():
         if clock["port"] == "clk_sample":
             clock["period_ns"] = arguments.period
             clock["target_ns"] = arguments.period
+    design["flow"]["sdc"] = [name.replace(".func.sdc", f"_{arguments.grade}.func.sdc") for name in design["flow"]["sdc"]]
     # the bench's time precision is 1 ps, so it runs at a period with a whole number of picoseconds in each half
     design["bench"]["plusargs"] = [f"{plusarg} +period_ns={arguments.bench_period}" for plusarg in design["bench"]["plusargs"]]
     print(json.dumps(design, indent=2))

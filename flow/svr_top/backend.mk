@@ -29,8 +29,15 @@ $(TOP)/route/svr_top.odb: $(TOP)/route/inputs.sha256
 	$(call lay_out,$(TOP_HOOKS),flow/svr_top/route.tcl,$(TOP)/logs/route.log)
 
 # the GDS holds the lane's layout, and the SRAM, which has none, stays an empty cell
-$(TOP)/final/inputs.sha256: $(TOP)/route/svr_top.odb $(LANE)/final/svr_lane.gds FORCE
-	$(call hash_inputs,$(TOP)/route/svr_top.odb $(LANE)/final/svr_lane.gds flow/svr_top/finish.tcl flow/common/stream.py $(TOP_BACKEND))
+# a grade closes its last misses in a stage of its own on the routed database
+ROUTED := $(if $(GRADE),$(TOP)/close/svr_top.odb,$(TOP)/route/svr_top.odb)
+$(TOP)/close/inputs.sha256: $(TOP)/route/svr_top.odb FORCE
+	$(call hash_inputs,$(TOP)/route/svr_top.odb flow/svr_top/close.tcl $(TOP_BACKEND))
+$(TOP)/close/svr_top.odb: $(TOP)/close/inputs.sha256
+	$(call lay_out,$(TOP_HOOKS),flow/svr_top/close.tcl,$(TOP)/logs/close.log)
+
+$(TOP)/final/inputs.sha256: $(ROUTED) $(LANE)/final/svr_lane.gds FORCE
+	$(call hash_inputs,$(ROUTED) $(LANE)/final/svr_lane.gds flow/svr_top/finish.tcl flow/common/stream.py $(TOP_BACKEND))
 $(TOP)/final/svr_top.odb $(TOP)/final/svr_top.def $(TOP)/final/svr_top.gds &: $(TOP)/final/inputs.sha256
 	$(call lay_out,$(TOP_HOOKS),flow/svr_top/finish.tcl,$(TOP)/logs/finish.log)
 	$(KLAYOUT_PYTHON) flow/common/stream.py --def $(TOP)/final/svr_top.def --top svr_top \

@@ -111,6 +111,16 @@ set global_hold_limit 5
 if {[info exists grade_global_setup_limit]} {
   set global_setup_limit $grade_global_setup_limit
 }
+if {[info exists grade_global_hold_limit]} {
+  set global_hold_limit $grade_global_hold_limit
+}
+
+# closing stage on the routed database, where a grade uses one
+set close_setup_margin 10
+set close_hold_margin 8
+if {![info exists routed_stage]} {
+  set routed_stage route
+}
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

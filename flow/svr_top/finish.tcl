@@ -3,7 +3,7 @@ source $root/flow/svr_top/backend.tcl
 source $root/flow/svr_top/reports.tcl
 
 read_top_libraries
-read_db $build_dir/route/$design.odb
+read_db $build_dir/$routed_stage/$design.odb
 set ::clock_tree_built 1
 read_top_modes
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -13,10 +13,9 @@ set extra_lefs [list $sram_lef $lane_views/svr_lane.lef]
 set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
 
 # floorplan
-# the outline follows the grade's own area; the first pass routed the strip's cells at 1.25 times their
-# synthesized area, where 1.10 had been allowed, and reached 55.3% of the free area
+# the outline follows the grade's own area at the 1.0 GHz grade's allowance for placement; 1.25 had been taken
+# from a first pass whose clock-tree balancing ran away (32,195 cells), and routed the strip at 48.65%
 unset frozen_core
-set placement_growth 1.25
 
 # clock tree
 # the divider flops' other loads receive their value 70% of a tree late, so that hold repair pads mostly the
@@ -30,3 +29,9 @@ set divider_load_share 0.7
 # the first pass of the grade met setup 16 ps better after detailed routing than at global route, and the last
 # misses are closed on the routed database
 set grade_global_setup_limit 40
+# own_quarter_phase keeps a hold miss of about 8 ps at global route, between the early divider flop and the
+# register bank's transfer, which the routed repair and the closing stage take up
+set grade_global_hold_limit 10
+
+# the last misses are closed on the routed database
+set routed_stage close

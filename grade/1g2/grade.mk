@@ -18,9 +18,9 @@ $(GRADE_1G2)/design.json: $(GRADE_1G2_SRC)/inputs.sha256
 	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(GRADE_1G2_SRC)/
 	for patch in $(GRADE_1G2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_1G2_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/grade_design.py designs/svr_lane.json $(GRADE_1G2_SRC) --period $(GRADE_1G2_PERIOD) \
-	  --bench-period $(GRADE_1G2_BENCH_PERIOD) > $(GRADE_1G2)/svr_lane.json
+	  --bench-period $(GRADE_1G2_BENCH_PERIOD) --grade 1g2 > $(GRADE_1G2)/svr_lane.json
 	$(PYTHON) scripts/grade_design.py design.json $(GRADE_1G2_SRC) --period $(GRADE_1G2_PERIOD) \
-	  --bench-period $(GRADE_1G2_BENCH_PERIOD) > $@
+	  --bench-period $(GRADE_1G2_BENCH_PERIOD) --grade 1g2 > $@
 
 # every stage of both levels, as svr_lane_1g2-STAGE and svr_top_1g2-STAGE
 svr_lane_1g2-%: $(GRADE_1G2)/design.json
