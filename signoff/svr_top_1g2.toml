@@ -69,4 +69,9 @@ from = ["u_regbank.hold_*"]
 reason = "the holding register is frozen while the request is high, and the sample side loads it only after u_request_sync has seen the request"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.832"
+
+# outline of the grade, fixed at its first full pass: 2:1, the lanes in a row on the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 27698.0
