@@ -12,6 +12,19 @@ svr_lane,setup_slack_ns,0.036625
 svr_lane,synth_cells,9312
 svr_lane,timed_endpoints,5996
 svr_lane,wire_length_um,44255.8
+svr_lane_1g2,bench_cycles,2620
+svr_lane_1g2,cell_area_um2,1559.55
+svr_lane_1g2,core_area_um2,2713.24
+svr_lane_1g2,die_area_um2,2943.48
+svr_lane_1g2,excepted_endpoints,0
+svr_lane_1g2,exceptions,4
+svr_lane_1g2,hold_slack_ns,0.010211
+svr_lane_1g2,period_ns,0.8333
+svr_lane_1g2,power_mw,7.75279
+svr_lane_1g2,setup_slack_ns,0.013368
+svr_lane_1g2,synth_cells,9879
+svr_lane_1g2,timed_endpoints,5996
+svr_lane_1g2,wire_length_um,46691.5
 svr_top,bench_block_cycles,12
 svr_top,bench_loop_cycles,25
 svr_top,cell_area_um2,3333.76

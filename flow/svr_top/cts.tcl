@@ -63,13 +63,14 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers: $buffered inserted"
 
-# the wire from each stokes port buffer to its lane pin is left to the router alone, because the lane's input
-# budget gives the top 70 ps from die pin to lane pin; hold repair had put a second delay cell there (140 ps)
-# for a hold that the port buffer meets alone
+# the wires from each stokes port through its buffer to the lane pin are left to the router alone, because the
+# lane's input budget gives the top 70 ps from die pin to lane pin; hold repair had put a second delay cell
+# there (140 ps) for a hold that the port buffer meets alone
 foreach port [$block getBTerms] {
   if {![string match stokes_* [$port getName]] || [$port getNet] eq "NULL"} {
     continue
   }
+  [$port getNet] setDoNotTouch 1
   foreach iterm [[$port getNet] getITerms] {
     set output [[$iterm getInst] findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
