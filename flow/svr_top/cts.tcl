@@ -63,15 +63,17 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers: $buffered inserted"
 
-# the wires from each stokes port through its buffer to the lane pin are left to the router alone, because the
-# lane's input budget gives the top 70 ps from die pin to lane pin; hold repair had put a second delay cell
-# there (140 ps) for a hold that the port buffer meets alone
+# each stokes port's buffer and its wires to the lane pin are left as placed, because the lane's input budget
+# gives the top 70 ps from die pin to lane pin, and the port buffer alone meets the shift mode's hold there;
+# hold repair had put a second delay cell there (140 ps), and setup repair had sized some buffers down to
+# HB1xp67, 11 ps short of that hold
 foreach port [$block getBTerms] {
   if {![string match stokes_* [$port getName]] || [$port getNet] eq "NULL"} {
     continue
   }
   [$port getNet] setDoNotTouch 1
   foreach iterm [[$port getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
     set output [[$iterm getInst] findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       [$output getNet] setDoNotTouch 1
