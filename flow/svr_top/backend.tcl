@@ -50,6 +50,7 @@ proc read_top_modes {} {
 
 # ports
 set port_buffer BUFx2_ASAP7_75t_R
+set stokes_port_cell HB1xp67_ASAP7_75t_R
 # the AHB inputs' 0 ns minimum delay in shift counts from the mean register arrival, which flat timing takes
 # over the lanes' registers too; OCV on the lanes' clock branch puts that about 17 ps before the top's own
 # mean, so these inputs take a delay cell as their port buffer

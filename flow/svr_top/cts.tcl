@@ -63,23 +63,33 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers: $buffered inserted"
 
-# each stokes port's buffer and its wires to the lane pin are left as placed, because the lane's input budget
-# gives the top 70 ps from die pin to lane pin, and the port buffer alone meets the shift mode's hold there;
-# hold repair had put a second delay cell there (140 ps), and setup repair had sized some buffers down to
-# HB1xp67, 11 ps short of that hold
+# stokes ports
+# each stokes port reaches its lane pin through two HB1xp67 delay cells, left as placed: the lane's input
+# budget gives the top 70 ps from die pin to lane pin at SS, and the shift mode's hold at the lane pins needs
+# about 40 ps at SS. Repairs had either put a second delay cell on the path (140 ps) or sized the buffer down
+# to HB1xp67 alone (27 ps, 11 ps short of that hold).
+set stokes_buffers 0
 foreach port [$block getBTerms] {
   if {![string match stokes_* [$port getName]] || [$port getNet] eq "NULL"} {
     continue
   }
-  [$port getNet] setDoNotTouch 1
   foreach iterm [[$port getNet] getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-    set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      [$output getNet] setDoNotTouch 1
+    set first [$iterm getInst]
+    set output [$first findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
     }
+    $first swapMaster [$db findMaster $stokes_port_cell]
+    set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    lassign [$first getOrigin] x y
+    set second [add_buffer stokes_delay_$stokes_buffers $stokes_port_cell [um $x] [um $y] [$output getNet] $loads]
+    foreach object [list $first [lindex $second 0] [$port getNet] [$output getNet] [lindex $second 1]] {
+      $object setDoNotTouch 1
+    }
+    incr stokes_buffers
   }
 }
+puts "stokes ports: $stokes_buffers delay cells added"
 
 # divider at the centre
 # the divider flops whose outputs are the divided clocks, the muxes of the clock roots and the gates between
