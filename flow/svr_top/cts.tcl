@@ -261,7 +261,8 @@ puts [format "forwarded clock: %.1f ps after the half-rate registers in shift" $
 # divider loads
 # a divider flop is clocked ahead of the tree, so the registers that read it see its value one tree early;
 # where a setting asks, delay cells behind its load buffer hand the value on about as late as a register on
-# the tree would, so that hold repair leaves alone the logic that those paths share with others
+# the tree would, so that hold repair leaves alone the logic that those paths share with others; the cells
+# keep their size, and their nets stay open to hold repair for the loads that need more
 if {[info exists divider_load_share]} {
   set target [expr {$divider_load_share * [lindex [group_latency [dict get $groups clk_sample] clk_sample ss] 0]}]
   foreach flop $divider_cells {
@@ -280,7 +281,7 @@ if {[info exists divider_load_share]} {
       lassign [$end getOrigin] x y
       set master [expr {$target - $late > $coarse_delay ? $delay_cell : $fine_delay_cell}]
       set end [lindex [add_buffer ${base}_delay_$round $master [um $x] [um [expr {$y + 270 * ($round + 1)}]] $net $loads] 0]
-      lappend delay_cells $end
+      $end setDoNotTouch 1
       estimate_parasitics -placement
     }
     puts [format "divider loads: %s at %.1f ps, against %.1f ps" [$flop getName] $late $target]
