@@ -75,8 +75,10 @@ set lane_driver_rise 1.35
 set sram_clock_lead 0
 set lane_clock_lead 0
 # in shift, blk_clk leaves as data against the scan clock's mean register, along 600 ps of tree that it
-# shares with none of them, so it comes that much after them to cover the derates
-set forward_clock_delay 100
+# shares with none of them, so it comes that much after them to cover the derates; flat timing, whose mean
+# register counts the lanes' flops, found 100 ps short by 2.7 ps at SS once the tree's balancing target
+# was fixed
+set forward_clock_delay 120
 set sram_gate ICGx4_ASAP7_75t_L
 # groups are balanced at the slow corner with the kit's delay cells, barred elsewhere, for the coarse steps
 # (the sample registers wait about 250 ps for the divided roots) and buffers for the last ones
