@@ -85,7 +85,7 @@ needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v",
 name = "lane_net_without_parasitics"
 build = "make -B flat-timing FLAT_INPUTS= && python3 tests/faults/drop_parasitic_net.py svr_lane _09642_"
 command = "make -B flat-timing FLAT_INPUTS="
-says = "u_lane0/_17625_/Y has no parasitics on timed net u_lane0/_09642_"
+says = "u_lane0/_17614_/Y has no parasitics on timed net u_lane0/_09642_"
 needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v"]
 
 [[fault]]

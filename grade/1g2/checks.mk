@@ -7,6 +7,8 @@ GRADE_1G2_CHECKS_BUILD ?= $(GRADE_1G2_VIEW)
 GRADE_1G2_CHECKS ?= $(GRADE_1G2_CHECKS_BUILD)/checks
 GRADE_1G2_HANDOFF ?= build/handoff/1.2/1g2
 GRADE_1G2_LIBERTY ?= $(GRADE_1G2_CHECKS)/liberty
+# the grade's bench runs carry the period in their names
+GRADE_1G2_LOOP_LOG ?= $(GRADE_1G2_CHECKS_BUILD)/signoff/svr_top/bench/run.test=loop,period_ns=0.832.log
 GRADE_1G2_CHECK_VARIABLES = GRADE=1g2 CHECKS_BUILD=$(GRADE_1G2_CHECKS_BUILD) CHECKS=$(GRADE_1G2_CHECKS)
 
 .PHONY: 1g2-view 1g2-own-checks 1g2-liberty-check 1g2-dividers
@@ -24,7 +26,7 @@ GRADE_1G2_CHECK_VARIABLES = GRADE=1g2 CHECKS_BUILD=$(GRADE_1G2_CHECKS_BUILD) CHE
 1g2-own-checks: 1g2-view
 	@status=0; \
 	for check in flat-timing clock-targets targets scan-shift; do \
-	  $(MAKE) --no-print-directory $$check $(GRADE_1G2_CHECK_VARIABLES) || status=1; \
+	  $(MAKE) --no-print-directory $$check $(GRADE_1G2_CHECK_VARIABLES) LOOP_LOG=$(GRADE_1G2_LOOP_LOG) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory 1g2-liberty-check || status=1; \
 	$(MAKE) --no-print-directory 1g2-dividers || status=1; \
