@@ -7,7 +7,8 @@ through it. Rows 1 to 12 are the first review of the plan. Rows 13 to 16 are a s
 changed plan. Rows 17 to 22 are changes made during design, and rows 23 to 29 changes made during
 layout closure, each with the case that required it. Rows 30 to 37 are the review of eco1, the
 change that makes every datapath reset pulse a complete reset, against the requirements, the plan
-and the changed sections of the specification before the patch was written.
+and the changed sections of the specification before the patch was written. Rows 38 to 42 are the
+review of speed grade 1G2, the RTL of release 1.1 at a 1.200 GHz sample clock.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
 
@@ -317,6 +318,55 @@ and one marked planned has not been done yet.
        whose pulse left just before the reset may also set ``REFUSED`` (specification,
        Register bank). Both outcomes are allowed.
      - bench runs cmdreset and shortreset, configuration transfers (run)
+   * - 38
+     - The tracker's stage-2 recurrence (``rotation_*`` back to ``rotation_*``) meets
+       ``clk_quarter`` by +217.7 ps at 4 ns with 30 ps of uncertainty. Scaled to 3.333 ns it misses
+       by about 444 ps with 25 ps of uncertainty and 519 ps with 100 ps, and a fourth tracker stage
+       would make the loop 29 sample cycles against the limit of 28.
+     - high
+     - The top is synthesized and placed at the grade's period first. The RTL changes only if a
+       report shows that implementation cannot close the path, and then bit exact inside stage 2.
+       Implementation closed it, so the RTL is unchanged and the loop stays at 25 cycles.
+     - the grade's synthesis and first full pass (*Closure of the 1.2 GHz grade*, +125.1 ps within
+       ``clk_quarter`` with 100 ps of uncertainty after the clock tree, +130.8 ps in the last run),
+       ``loop_cycles`` 25 from the testbench in the sign-off of ``svr_top_1g2``
+   * - 39
+     - With 1 ps time precision a bench clock of 0.8333 ns runs at 0.834 ns, and the bench's edge
+       index slips near the 1,189th edge.
+     - high
+     - The grade's bench runs at ``+period_ns=0.832`` (416 ps halves). The simulations carry no
+       delays, so the period changes nothing that they check, and the constraints keep 0.8333 ns.
+     - sign-off bench and gate-level simulation of ``svr_top_1g2`` and ``svr_lane_1g2`` with the
+       unchanged testbench
+   * - 40
+     - Release 1.1's lane routes at 59.11% in its outline, and 3% more cell area in the same
+       outline gives about 60.9%, outside 58 +- 2%, so the grade cannot keep release 1.1's
+       outlines.
+     - medium
+     - An earlier release's outlines are kept only while routed utilization, judged from cell area,
+       stays within the bands, and new ones are derived otherwise. In release 1.1's outline the
+       grade's lane reached 61.1%, so the lane and the die were derived anew.
+     - targets check on the grade's placed and routed levels (lane 58.04% and top
+       53.39% routed)
+   * - 41
+     - A grid strengthened on M7 for the grade takes tracks that the chip keeps, and the targets
+       check counted only signal wires on kept tracks.
+     - medium
+     - The drop is measured at the grade's workload first. A stronger grid uses only vias, M5 and
+       M6, or wider M8 and M9 straps at the same pitch. Supply metal stays off the kept M7 tracks,
+       and at least as many kept tracks stay open as in release 1.1 (1,027 of 1,200). The targets
+       check now counts supply metal on kept tracks as well.
+     - sign-off IR check of ``svr_top_1g2`` (1.92%), targets check (1,054 of
+       1,226 kept tracks open)
+   * - 42
+     - Release 1.1's constraints gave paths within ``clk_half`` and within ``clk_quarter`` 30 ps of
+       setup uncertainty, where the rule gives 60 and 120 ps at 1.0 GHz and 50 and 100 ps in the
+       grade.
+     - medium
+     - The constraints of both grades follow the rule (specification, Clocks and modes). Release
+       1.1's layouts pass every timing check under the rule, so the release is unchanged.
+     - *Release 1.1 under the uncertainty rule*, every timing check of release 1.1's layouts passes
+       under the rule, rotation recurrence +119.5 ps, sign-off of both grades
 
 Bench results
 =============

@@ -19,6 +19,13 @@ gives setup +57.4 ps, hold +9.4 ps and 89.86 mW, and its Liberty agrees with fla
 The run or view is named beside each figure. The LEF of the hand-off views is the reference for
 size and pin positions.
 
+Release 1.2 carries two speed grades. Its 1.0 GHz grade is release 1.1 rebuilt under the setup
+uncertainty rule of the specification (3% of the capture period within a clock, 3% of the sample
+period across ratios) in release 1.1's outlines, with ``eco1`` applied to the rebuilt top, so its
+outline, pins and pin order are those of release 1.1 and its figures differ from release 1.1's by a
+few ps. Its 1.2 GHz grade is described in `Speed grade 1G2`_ below. ``make handoff`` writes the views
+of both grades into ``build/handoff/1.2/1g0`` and ``build/handoff/1.2/1g2``, with the same file names.
+
 
 Hand-off views
 ==============
@@ -450,6 +457,68 @@ the track's width and M7 spacing on either side, and obstructs the rest of M7.
    * - reserved tracks open over the full height in the LEF
      - 1,027 of 1,200
      - hand-off views of svr_top-signoff-8
+
+
+Speed grade 1G2
+===============
+
+The 1.2 GHz grade is the same block at a 0.8333 ns sample clock (clocks and budgets in the
+specification, Speed grade 1G2). Its ports, pin edges and pin orders are those of release 1.1, and
+its die is larger, so pin positions differ: take them from the grade's LEF. Its figures come from the
+clean run of release 1.2 (commit 4278b3e), or from the grade's hand-off views where so marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - sample clock, period
+     - 1.000 ns
+     - 0.8333 ns
+   * - setup slack at SS, top (sign-off)
+     - +67.8 ps
+     - +61.3 ps
+   * - hold slack at SS and FF, top (sign-off)
+     - +10.0 ps
+     - +8.4 ps
+   * - flat timing, worst setup and hold
+     - +35 ps, +4 ps
+     - +30 ps, +8 ps
+   * - clock arrival at SS, ``clk_sample``
+     - 390 to 400 ps
+     - 374 to 386 ps
+   * - sample-to-divided skew per lane, worst
+     - 20.1 ps
+     - 47.4 ps
+   * - power at the workload, TT
+     - 90.29 mW
+     - 103.59 mW
+   * - each SRAM by its view, at the workload
+     - 1.68 mW
+     - 1.99 mW
+   * - static drop, top
+     - 1.76%
+     - 1.92%
+   * - die
+     - 230.256 x 115.020 um
+     - 235.278 x 117.720 um
+   * - lane outline
+     - 49.302 x 56.160 um
+     - 50.706 x 58.050 um
+   * - kept M7 tracks open over the die
+     - 1,027 of 1,200
+     - 1,054 of 1,226
+   * - Stokes port to lane pin, worst at SS
+     - 66.8 ps
+     - 66.7 ps
+
+The chip's interface delays are unchanged in the grade: Stokes inputs 0.05 to 0.40 ns, block outputs
+0.05 to 0.90 ns from the ``blk_clk`` pin, AHB-Lite 1.2 ns. Test ports in ``func`` take 40% of the
+sample period, 0.333 ns. The supply straps stand on M8 and M9 at the same width and pitch as in the
+1.0 GHz grade, from the grade's own die edge, and the grid needed no strengthening at the grade's
+workload.
 
 
 Not checked

@@ -7,9 +7,10 @@ self-coherent optical receiver DSP. A carrier rides one polarization and the com
 the other. The block takes 16 Stokes samples in each cycle of a 1.000 GHz sample clock, rotates
 every sample into an 8-bit I and Q field with a tracked 2x3 matrix, and writes the fields into a
 ring of 4,096 fields held in 16 SRAMs. Blocks of 256 samples, overlapping by 64, leave on the north
-edge as four half-rate beats of 64 samples, one block every 12 sample cycles. The kit is ASAP7. The
-requirements are those of "Statement of work: Opaleye-SVR". Ports and registers are specified in
-*Opaleye-SVR interface*.
+edge as four half-rate beats of 64 samples, one block every 12 sample cycles. A second speed grade
+runs the same design at 1.200 GHz (see `Speed grade 1G2`_). The kit is ASAP7. The requirements are
+those of "Statement of work: Opaleye-SVR". Ports and registers are specified in *Opaleye-SVR
+interface*.
 
 Four lane partitions each take four samples per cycle. A lane registers its samples at its south
 edge, multiplies S1 to S3 by six coefficients, rounds the results to fields and registers them at
@@ -499,6 +500,36 @@ Clocks and modes
      - port ``clk_scan`` at the top, the lane's ``clk_sample`` port in the lane
      - 10.000 ns
      - shift mode only
+
+The periods are those of the 1.0 GHz grade. The 1.2 GHz grade's are given in `Speed grade 1G2`_.
+
+Setup uncertainty is 3% of the capture clock's period on a path within one clock, and 3% of the
+sample period on a path between clocks of different ratios. ``clk_half_out`` counts as
+``clk_half``, and the lanes' quarter-rate clocks are in phase with the top's, so a path from a
+lane's to the top's counts as within ``clk_quarter``. Hold uncertainty is 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - 1.0 GHz, ps
+     - 1.2 GHz, ps
+   * - within ``clk_sample``, and between clocks of different ratios
+     - 30
+     - 25
+   * - within ``clk_half``, and ``clk_half`` to ``clk_half_out``
+     - 60
+     - 50
+   * - within ``clk_quarter``, and lane to top quarter-rate clock
+     - 120
+     - 100
+   * - within ``clk_fabric``
+     - 75
+     - 75
+   * - within ``clk_scan``
+     - 300
+     - 300
 
 Both levels have two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are
 1, and every clock root is switched to ``clk_scan`` by ``svr_clock_mux``, bypassing the dividers.
@@ -1230,7 +1261,8 @@ at most 0.80 ns. The remaining 0.20 ns covers:
 
    * - Item
      - ps
-   * - setup uncertainty, 3% of the 1 ns capture period
+   * - setup uncertainty, 3% of the sample period, because each 1 ns crossing is within
+       ``clk_sample`` or between ratios
      - 30
    * - skew allowed between the sample and divided clocks, and between trees
      - 100
@@ -1270,6 +1302,9 @@ at most 0.80 ns. The remaining 0.20 ns covers:
      - 4.000 ns
      - 2.5 ns
      - 0.30 ns
+
+The sums keep 1.2 ns of their window beyond the two shares, which covers the 120 ps of a path within
+``clk_quarter``.
 
 The lanes' Stokes inputs take the die's input budget plus 0.07 ns for the top's port buffer, which
 stands in the band of rows under the lane, and its wires from the die pin to the lane pin. Where the
@@ -1343,3 +1378,236 @@ so the limit is shared out as 0.5% inside a lane, measured from its M6 straps, a
 top's M8 and M9 straps to the lane straps and the top's own cells. The top takes the larger share
 because its grid carries the current of all four lanes and the SRAMs from the chip's straps, while a
 lane's grid carries only the lane's own current over at most 56 um.
+
+
+Speed grade 1G2
+===============
+
+Speed grade 1G2 runs the block with a 1.200 GHz sample clock. It builds the RTL and testbench of
+release 1.1 (release 1.0 with the functional change eco1) unchanged, so function, ports, pin orders,
+clock names, the modes ``func`` and ``shift`` and the testbench's ``FIGURE`` lines are those of
+release 1.1. The sections above hold for the grade except where this section says otherwise.
+Sign-off names the levels ``svr_lane_1g2`` and ``svr_top_1g2``, and the modules remain ``svr_lane``
+and ``svr_top``. The 1.0 GHz grade is kept and signed off as well, and release 1.2 carries both
+grades.
+
+At the grade's period synthesis gives the lane 9,879 cells and the top 22,687 of its own, against
+9,312 and 20,749 at 1.0 GHz, with about 18% SLVT cells at each level. The tracker's stage-2
+recurrence, from the ``rotation_*`` registers back to themselves, closes within the 3.333 ns quarter
+cycle with 125 ps of slack under 100 ps of uncertainty after the clock tree. The RTL therefore needs
+no change, and the rotation loop stays at 25 sample cycles.
+
+Clocks of the grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Clock
+     - Period
+   * - ``clk_sample``
+     - 0.8333 ns
+   * - ``clk_half``, ``clk_half_out``
+     - 1.6667 ns
+   * - ``clk_quarter``, top and lanes
+     - 3.3333 ns
+   * - ``clk_fabric``
+     - 2.500 ns
+   * - ``clk_scan``, shift mode only
+     - 10.000 ns
+
+Setup uncertainty follows the rule of `Clocks and modes`_. The crossings from ``clk_fabric`` into the
+sample domain, ``rst_sample_n`` included, are bounded to one sample period (0.833 ns).
+
+Interface delays
+----------------
+
+The die's interface delays are absolute and do not scale with the clock. Only the test ports in
+``func`` follow the sample period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Ports
+     - Clock
+     - Delay
+   * - ``stokes_data``, ``stokes_valid``
+     - ``clk_sample``
+     - input 0.05 to 0.40 ns
+   * - ``blk_data``, ``blk_valid``, ``blk_start``
+     - ``clk_half_out``
+     - output 0.05 to 0.90 ns against the ``blk_clk`` pin
+   * - AHB-Lite
+     - ``clk_fabric``
+     - input and output 0 to 1.2 ns
+   * - test ports in ``func``
+     - ``clk_sample``
+     - 0 to 0.333 ns, 40% of the sample period
+   * - every port in ``shift``
+     - ``clk_scan``
+     - 0 to 4.0 ns
+
+Boundary budgets at 833 ps
+--------------------------
+
+A crossing between the top and a lane has one sample period, 833 ps. The top share and the lane
+share add to at most 0.635 ns, and the remaining 195 ps covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - setup uncertainty, 3% of the sample period
+     - 25
+   * - skew allowed between the sample and divided clocks, and between trees
+     - 100
+   * - OCV on the unshared launch and capture branches, as in `Boundary budgets`_
+     - about 40
+   * - margin
+     - about 30
+   * - total
+     - 195
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 10 20 20
+
+   * - Path
+     - Launch, capture
+     - Window
+     - Top share
+     - Lane share
+   * - coefficient broadcast
+     - top ``clk_quarter``, lane ``clk_sample``
+     - 0.833 ns
+     - 0.435 ns, register to lane pin
+     - 0.20 ns, pin to register with setup
+   * - fields to framer, ``quarter_phase``
+     - lane ``clk_sample``, top ``clk_sample``
+     - 0.833 ns
+     - 0.385 ns
+     - 0.25 ns, register to pin
+   * - reset and phase pulse
+     - top ``clk_sample``, lane ``clk_sample``
+     - 0.833 ns
+     - 0.435 ns
+     - 0.20 ns, to one register at the pin
+   * - sums to tracker
+     - lane ``clk_quarter``, top ``clk_quarter``
+     - 3.333 ns
+     - 2.5 ns
+     - 0.30 ns
+
+The sums keep 0.533 ns of their window beyond the two shares, which covers the 100 ps of a path
+within ``clk_quarter``. Flat timing across the hierarchy remains the reference for all four paths.
+
+Lane port budgets
+-----------------
+
+The lane's constraints give each crossing port its window less the lane's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Ports
+     - Clock
+     - Delay
+   * - ``coef_data``
+     - ``clk_sample``
+     - input 0 to 0.633 ns
+   * - ``rst_n``, ``phase_align``
+     - ``clk_sample``
+     - input 0 to 0.633 ns
+   * - ``field_data``, ``field_valid``, ``quarter_phase``
+     - ``clk_sample``
+     - output 0 to 0.583 ns
+   * - ``sum_s0`` to ``sum_s3``, ``sum_full``
+     - lane ``clk_quarter``
+     - output 0 to 3.033 ns
+   * - ``stokes_data``, ``stokes_valid``
+     - ``clk_sample``
+     - input 0.05 to 0.47 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - ``clk_sample``
+     - 0 to 0.375 ns
+
+The Stokes budget is the die's 0.40 ns plus 0.07 ns for the top's port buffer and its wires, as at
+1.0 GHz. The test ports in ``func`` take 45% of the sample period, which is the top's 40% and the
+route from the top's port to the lane. In ``shift`` the lane keeps the constraints of the 1.0 GHz
+grade.
+
+Testbench period
+----------------
+
+The testbench's time precision is 1 ps, which cannot represent the 416.65 ps half period of
+0.8333 ns. The grade's bench therefore runs with ``+period_ns=0.832``, with halves of 416 ps. The
+simulations carry no delays, so the shorter period changes nothing that they check. The constraints
+keep 0.8333 ns.
+
+Outlines of the grade
+---------------------
+
+The outlines are derived as in `Outline`_ from the grade's own synthesized area, at 58% in the lanes
+and 52% in the top's core less the lane outlines. The die stays 2:1 with the four lanes in a row on
+the south edge, channels are at most 12 um, and the pin edges and orders are those of release 1.1.
+
+A grade keeps an earlier release's outlines only while its routed utilization, judged from its cell
+area, stays within two points of the targets. In release 1.1's outline the grade's lane reached 61.1%
+(1,555.6 um2 of cells in 2,545.7 um2), so the lane takes a new outline, and the die with it. The 1.0 GHz grade keeps the outlines of release 1.1. The grade's own outlines
+and routed utilization are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - lane outline
+     - 50.706 x 58.050 um (2,943.5 um2)
+   * - die
+     - 235.278 x 117.720 um (27,696.9 um2)
+   * - lane channels
+     - 7.03 um
+   * - routed utilization of the lanes
+     - 58.04%
+   * - routed utilization of the top's core less the lane outlines
+     - 53.39%
+
+Targets and power
+-----------------
+
+Every other target is that of the 1.0 GHz grade: the insertion delays and skew of `Clock
+structure`_, the loop limit of `Rotation loop latency`_, the block rate, the SLVT share and chain
+length of `Scan and test`_, and the routing layers, the kept M7 tracks and the IR-drop shares of
+`Power and routing`_, with 2 mW in each SRAM.
+
+Supply metal may not take a kept M7 track, and at least as many kept tracks stay open over the die
+as in release 1.1, which has 1,027 of 1,200 open. If the drop at the grade's workload needs a
+stronger grid, the grid is strengthened only with vias, M5 and M6, or with wider M8 and M9 straps at
+the same pitch.
+
+Power and static drop at the grade's workload are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - lane power, workload run of ``svr_lane_tb``
+     - 7.75 mW
+   * - top power at the workload, with the four lanes and 2 mW added to each SRAM
+     - 103.59 mW
+   * - power of each SRAM
+     - 1.99 mW
+   * - static drop in a lane, from its M6 straps
+     - 0.29%
+   * - static drop at the top, from its M8 and M9 straps
+     - 1.92%
+   * - kept M7 tracks open over the die
+     - 1,054 of 1,226

@@ -20,3 +20,14 @@ svr_lane-signoff-5,svr_lane,sign-off,36.6,0,10.5,0,0,1490.2,"whole run at --rele
 svr_top_eco1-route-1,svr_top,eco1,42.2,0,10.7,0,0,26484,"33 cells added by hand on the routed top of release 1.0, new flops named with plain brackets: sign-off parasitics failed on 25 nets"
 svr_top_eco1-signoff-1,svr_top,sign-off,57.4,0,9.4,0,0,26484,"eco1 with escaped register names: SIGNOFF PASS, 33 cells added, 0 moved or removed, 53 nets rerouted, figures recorded"
 release-1.1,svr_top,sign-off,57.4,0,9.4,0,0,26484,"make signoff --release from a clean checkout: SIGNOFF PASS at svr_lane, svr_top and svr_top_eco1, own checks pass on both tops, GDS files identical"
+release-1.1-uncertainty,svr_top,sign-off timing,56.1,0,9.4,0,0,26484,"release 1.1's layouts timed under the uncertainty rule without a rebuild: every timing check passes, clk_quarter to clk_quarter +119.5 ps (was +209.5)"
+svr_lane_1g2-1,svr_lane,final,18.7,0,11.4,0,0,1555.6,"1.2 GHz grade, first pass: the routed cells fill 61.1% of release 1.1's lane outline; outline derived at 1.06"
+svr_top_1g2-1,svr_top,final,32.9,0,4.8,0,0,7961.5,"1.2 GHz grade, first pass at an allowance of 1.10: 55.3% of the free area; tracker recurrence +125.1 ps after the tree"
+svr_top_1g2-2,svr_top,global route,-156.2,,-198.7,0,,,"allowance 1.25: the tree's balancing ran away to 649 ps of insertion at SS"
+svr_top_1g2-3,svr_top,global route,-30.8,,15.0,0,,,"fixed balancing target: hold repair on logic shared by the divider flop and align_stage2's transfer"
+svr_top_1g2-4,svr_top,global route,-48.7,,7.3,0,,,"divider loads 80% of a tree late: the register bank's reads of the quarter count too late"
+svr_top_1g2-5,svr_top,global route,-11.4,,-17.1,0,,,"divider loads at 60%: own_quarter_phase keeps a hold miss"
+svr_top_1g2-6,svr_top,final,4.3,0,-0.5,0,0,7450.4,"divider loads at 70%, allowance 1.25: 48.65% of the free area; Stokes ports at 140 ps to the lane pin"
+svr_top_1g2-7,svr_top,final,49.1,0,10.9,0,0,7699.6,"allowance 1.10, Stokes delay cells, closing stage: 53.41% of the free area, recorded as svr_top_1g2"
+svr_lane_1g2-signoff-2,svr_lane,sign-off,13.4,0,10.2,0,0,1559.5,"1.2 GHz lane: SIGNOFF PASS, 7.75 mW, IR 0.29%, 58.04%, figures recorded"
+svr_top-signoff-10,svr_top,sign-off,74.0,0,9.3,0,0,26484,"1.0 GHz top under the rule with the Stokes delay cells: faults failed, flat hold at blk_clk in shift -2.7 ps at SS; forwarded clock delay raised to 120 ps"
