@@ -1,68 +1,105 @@
 # Opaleye-SVR
 
 Opaleye-SVR is the Stokes vector receiver and overlap-save framer of one wavelength in a
-self-coherent optical receiver DSP, implemented in ASAP7 at a 1.000 GHz sample clock. It takes 16
-Stokes samples per cycle, rotates them into 8-bit I and Q fields with a tracked 2x3 matrix, and
-sends blocks of 256 samples, overlapping by 64, as four half-rate beats of 64 samples every 12
-sample cycles. The design has two levels: the lane partition `svr_lane`, hardened once and placed
-four times, and the top `svr_top` with the tracker, the framer with 16 SRAMs, the dividers and an
-AHB-Lite register bank.
+self-coherent optical receiver DSP, implemented in ASAP7. It takes 16 Stokes samples per cycle of
+its sample clock, rotates them into 8-bit I and Q fields with a tracked 2x3 matrix, and sends blocks
+of 256 samples, overlapping by 64, as four half-rate beats of 64 samples every 12 sample cycles. The
+design has two levels: the lane partition `svr_lane`, hardened once and placed four times, and the
+top `svr_top` with the tracker, the framer with 16 SRAMs, the dividers and an AHB-Lite register
+bank. Release 1.2 carries two speed grades of the same function, at 1.000 GHz and at 1.200 GHz.
 
-![Routed top level, release 1.1](doc/images/svr_top_eco1.png)
+![Routed top level of the 1.2 GHz grade](doc/images/svr_top_1g2.png)
 
-The picture is the routed top of release 1.1 (run svr_top_eco1-signoff-1), drawn by
-`eco/eco1/image.tcl`: the four lanes along the south edge above the band of port-buffer rows, and
-the two groups of eight SRAMs at the ends of the north strip. The 33 cells that eco1 added stand in
-the strip above the west lane ([doc/images/svr_top_eco1_cells.png](doc/images/svr_top_eco1_cells.png)).
+The picture is the routed top of the 1.2 GHz grade from the clean run of release 1.2 (commit 4278b3e,
+[runs/release-1.2.rst](runs/release-1.2.rst)), drawn by `flow/common/image.tcl`: the four lanes along the south edge above the
+band of port-buffer rows, and the two groups of eight SRAMs at the ends of the north strip.
+
+## Release 1.2
+
+Both grades have the function, ports, pin orders, clock names, modes and testbench of release 1.1
+(release 1.0 with `eco1`). Their constraints follow the specification's setup uncertainty rule, 3%
+of the capture period within a clock and 3% of the sample period across ratios, which release 1.1's
+constraints met only across ratios. Release 1.1's signed-off layouts were timed once under the rule
+without a rebuild and pass every timing check
+([runs/release-1.1-uncertainty.rst](runs/release-1.1-uncertainty.rst)); release 1.1 stays at its
+tag.
+
+- The 1.0 GHz grade is release 1.1 rebuilt under the rule: `svr_lane` and `svr_top` in release 1.1's
+  outlines, and `eco1` applied to the new routed top (`svr_top_eco1`).
+- The 1.2 GHz grade (`svr_lane_1g2`, `svr_top_1g2`) builds release 1.1's RTL unchanged at a
+  0.8333 ns sample clock, in outlines derived from its own area, with a closing stage on the routed
+  top ([runs/svr_1g2-closure.rst](runs/svr_1g2-closure.rst)). The tracker's rotation recurrence,
+  expected to miss by about 440 ps, met its quarter cycle by implementation, so the rotation loop
+  stays at 25 cycles.
+
+State at commit 4278b3e, from one `make signoff SIGNOFF_OPTIONS="--release -j 5"` in a clean
+checkout with an empty build folder ([runs/release-1.2.rst](runs/release-1.2.rst)):
+
+- **Signed off:** `svr_lane`, `svr_lane_1g2` and `svr_top_1g2` gave SIGNOFF PASS with the release
+  bars, and so did `svr_top_eco1`, the 1.0 GHz grade's top (eco1 on the rebuilt top: 30 checks,
+  frozen and goals included).
+- **`svr_top` (1.0 GHz):** 29 checks passed and `faults` failed on one planted fault, whose expected
+  message still named a cell of release 1.0's lane. With that text corrected (commit c7b49b7, no
+  design change), sign-off of the same layout was run again with the release bars: SIGNOFF PASS, 30 checks, faults 9 of 9 and record 17 of 17.
+- **Own checks:** flat timing, clock targets, targets, scan shift, Liberty comparison and dividers
+  in phase pass on the 1.0 GHz top, before and after eco1, and eco1's new tests fail on release 1.0
+  as they must. On the 1.2 GHz top all pass except one item of the targets
+  check: the placed top, before the clock tree, has 25.4% SLVT cells against the limit of 25%
+  (22.4% in the routed and signed-off top). It stands in `signoff/pending`. The same run first
+  missed the loop figure of the grade's targets check, whose log name carries the bench period;
+  with that fixed (commit c7b49b7) the loop reads 25 cycles.
+
+
+| Target | Specification | 1.0 GHz grade | 1.2 GHz grade |
+|---|---|---|---|
+| sample clock | 1.000 GHz / 1.200 GHz | 1.000 GHz | 1.200 GHz |
+| setup at SS, lane / top | uncertainty by the rule | +37.3 ps / +67.8 ps | +13.4 ps / +61.3 ps |
+| hold at SS and FF, lane / top | 8 ps uncertainty | +10.3 ps / +10.0 ps | +10.2 ps / +8.4 ps |
+| flat timing, every path and crossing | no negative slack | worst setup +35 ps, hold +4 ps | worst setup +30 ps, hold +8 ps |
+| Stokes port to lane pin | 70 ps at SS | at most 66.8 ps | at most 66.7 ps |
+| block rate | one block every 12 cycles | 12.0 | 12.0 |
+| rotation loop | at most 28 cycles | 25 | 25 |
+| insertion delay, clk_sample at SS | 600 ps (700 divided) | 390 to 400 ps | 374 to 386 ps |
+| skew within a clock at SS | 100 ps | at most 26.7 ps | at most 26.5 ps |
+| skew across the five quarter-rate trees at SS | 100 ps | 11.7 ps | 43.6 ps |
+| sample-to-divided skew per lane | 100 ps | at most 20.1 ps | at most 47.4 ps |
+| outline, top | 2:1, lanes in a row on the south edge | 230.256 x 115.020 um (26,484 um2), as release 1.1 | 235.278 x 117.720 um (27,697 um2) |
+| outline, lane | 58% routed (within 2 points) | 49.302 x 56.160 um, 59.91% | 50.706 x 58.050 um, 58.04% |
+| top utilization | 52% of the free area (within 2 points) | 52.12% | 53.39% |
+| channels | at most 12 um | 6.86 to 7.29 um | 6.75 to 7.18 um |
+| layers and kept M7 tracks | lanes to M6, top to M7, one M7 track in three kept | 1,027 of 1,200 kept tracks open, none with metal | 1,054 of 1,226 kept tracks open, none with metal |
+| SLVT share, top | at most 25% | 13.6% | 22.4% routed, 25.4% placed (open) |
+| static IR drop, lane / top | 0.5% / 2.0% | 0.25% / 1.76% | 0.29% / 1.92% |
+| scan chains | at most 400 flops | 177 to 180 (lane), 238 to 242 (top) | 177 to 180 (lane), 243 (top) |
+| DRC, LVS, routing | clean | clean | clean |
+| dividers in phase | after reset, realignment and short pulses | pass, RTL and netlists | pass, RTL and netlists |
+| top Liberty against flat timing | within 5 ps | pass | pass |
+| eco1 on the routed top | at most 53 cells added, none moved or removed | 33 added, 0 moved, 0 removed, 78 nets rerouted; setup +67.5 ps, hold +10.0 ps, 90.31 mW, IR 1.76% | - |
+
+The 1.0 GHz column gives the rebuilt top before eco1, as its own sign-off run measured it; the
+release's 1.0 GHz top is that top with eco1, whose own figures are in the last row.
+
+| Power at the workload, TT | 1.0 GHz grade | 1.2 GHz grade |
+|---|---|---|
+| lane, its own workload run | 6.29 mW | 7.75 mW |
+| top with the four lanes and 2 mW added to each SRAM | 90.29 mW | 103.59 mW |
+| each SRAM by its view | 1.68 mW | 1.99 mW |
+
+Power rises by 15% from 1.0 to 1.2 GHz, less than the clock, because the 2 mW SRAM allowance and the
+leakage do not scale.
+
+The SRAM has a typical-only view, read at every corner with a 10% derate, so the figures that
+involve the SRAMs (framer paths, IR drop, power) are estimates.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with the functional ECO `eco1`: every assertion of `rst_sample_n` that
-the synchronizer samples low is a complete datapath reset, whatever its length, and a pulse that it
-never samples low has no effect. Only the first reset after power-up must still be 12 sample cycles
-long (specification, Resets, Short pulses). The change is a patch of the reset sequencer in
-`eco/eco1/`, applied by make to a copy of the sources, and a scripted stage on the routed top of
-release 1.0 that adds 33 cells, moves and removes none, and reroutes 53 nets
-([runs/svr_top_eco1-1.rst](runs/svr_top_eco1-1.rst)). The lane is that of release 1.0.
-
-Release 1.1 is signed off. `svr_top_eco1` gives SIGNOFF PASS in a whole run (svr_top_eco1-signoff-1,
-figures recorded in [runs/signoff.csv](runs/signoff.csv)), and `make signoff` from a clean checkout
-of commit dc702ef with the release bars gave SIGNOFF PASS at `svr_lane`, `svr_top` and
-`svr_top_eco1`, every own check passed on both tops, and all three GDS files came out byte for byte
-as in this README's runs ([runs/release-1.1.rst](runs/release-1.1.rst)). The pending list is empty.
-The ECO layout was built from commit 18f089f, and no later commit changes it. The own-check figures
-below come from that clean run, whose flat sessions read the sign-off exports of both levels.
-
-| Target | Specification | Release 1.1 | Run | Met |
-|---|---|---|---|---|
-| frozen start | ports, pins, pin order, outline, placement and clock tree of release 1.0 | unchanged; 12 new flops on the clock tree, as listed | svr_top_eco1-signoff-1 | yes |
-| ECO size | at most 53 cells added (the patch's 35 synthesized cells and half again), none moved or removed | 33 added, 0 moved, 0 removed, 53 nets rerouted | same | yes |
-| equivalence | ECO netlist equal to the synthesized patched RTL | 1,980 registers and 1,061 outputs proved | same | yes |
-| short resets | a complete reset for any sampled pulse | bench run shortreset passes on the patched RTL and the ECO netlist, fails on release 1.0 | same | yes |
-| sample clock, setup at SS | 1.000 GHz | lane +36.6 ps, top +57.4 ps | svr_lane-signoff-4, svr_top_eco1-signoff-1 | yes |
-| hold at SS and FF | 8 ps uncertainty | lane +10.5 ps, top +9.4 ps | same | yes |
-| flat timing, every path and crossing | no negative slack | worst setup +29 ps, worst hold +10 ps | own check, clean run of release 1.1 | yes |
-| Stokes port to lane pin | 70 ps | at most 59.2 ps (SS) | same | yes |
-| block rate | one block every 12 cycles | 12.0 (bench workload) | svr_top_eco1-signoff-1 | yes |
-| rotation loop | at most 28 cycles | 25 (bench loop) | same | yes |
-| insertion delay | 600 ps sample, 700 ps divided | 368 ps sample, 369 ps divided (SS) | own check, clean run of release 1.1 | yes |
-| skew within a clock | 100 ps | clk_sample 33.5 ps (27.5 in release 1.0, the new flops on one leaf), clk_half 4.2 ps (SS) | same | yes |
-| skew across the five quarter-rate trees | 100 ps | 21.4 ps (SS) | same | yes |
-| sample-to-divided skew per lane | 100 ps | at most 37.8 ps (SS), 10.2 ps (FF), as release 1.0 | same | yes |
-| outline | 2:1, at most 26,600 um2 | 230.256 x 115.020 um (26,484 um2), as release 1.0 | svr_top_eco1-signoff-1 | yes |
-| top utilization | 52 % of the free area (routed within 2 points) | 51.85 % routed | own check targets | yes |
-| layers | top to M7 with one M7 track in three kept | 3,002 of 3,598 M7 tracks free, none in the kept class | own check targets | yes |
-| SLVT share | at most 25 % | top 10.3 % | own check targets | yes |
-| static IR drop | 2.0 % top | 1.76 % | svr_top_eco1-signoff-1 | yes |
-| power at the workload | reported | 89.86 mW with the lanes (89.84 in release 1.0) | same | - |
-| scan chains | at most 400 flops | 238 to 254 in the top, the 12 new flops on chain 38; shift simulation passes | own check scan-shift | yes |
-| DRC, LVS, routing | clean | 0 violations, LVS clean | svr_top_eco1-signoff-1 | yes |
-| dividers in phase | after reset, realignment and short pulses | all six, patched RTL and ECO netlist; fails on release 1.0 | own check dividers | yes |
-| top Liberty against flat timing | within 5 ps | at most 0.9 ps, SS and FF | own check liberty-check | yes |
-
-The SRAM has a typical-only view, read at every corner with a 10% derate, so the figures that
-involve the SRAMs (framer paths, IR drop, power) are estimates. Each SRAM draws 1.68 mW at the
-workload, below the 2 mW on which the IR limit rests.
+Release 1.1 (tag v1.1) is release 1.0 with the functional ECO `eco1`: every assertion of
+`rst_sample_n` that the synchronizer samples low is a complete datapath reset, whatever its length.
+Only the first reset after power-up must still be 12 sample cycles long (specification, Resets,
+Short pulses). The change is a patch of the reset sequencer in `eco/eco1/`, applied by make to a
+copy of the sources, and a scripted stage on the routed top that adds 33 cells, moves and removes
+none ([runs/svr_top_eco1-1.rst](runs/svr_top_eco1-1.rst)). It was signed off from a clean checkout
+with the release bars ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
 ## Release 1.0
 
@@ -77,27 +114,40 @@ the handshake or the dividers in a wrong state.
 
 Closed: function (model, eleven top bench runs and five lane bench runs, coverage, mutants at both
 levels, gate-level simulation, equivalence of the final netlists), the four-state simulations, the
-layout of both levels and of the ECO, every sign-off check of `svr_lane`, `svr_top` and
-`svr_top_eco1`, the own checks (flat timing, clock targets, targets, scan shift, Liberty comparison,
-dividers in phase) on both tops, each seen to fail on a planted fault, and the hand-off views of
-both releases.
+layout of every level of both grades and of the ECO, every sign-off check of `svr_lane`,
+`svr_lane_1g2` and `svr_top_1g2` with the release bars, the own checks on the 1.0 GHz top, and on the
+1.2 GHz top all but one item of the targets check. Each own check was seen to fail on a planted fault
+or a bad input.
 
-Open, as listed weaknesses rather than unmet targets:
+Open:
+- the SLVT share of the 1.2 GHz grade's placed top, 25.4% against 25% (`signoff/pending`); the
+  routed top has 22.4%;
+- `make signoff` from one clean checkout has not yet given every level and own check at once:
+  the run of commit 4278b3e exited 2 on the planted fault's text and the grade's targets check
+  (both corrected in commit c7b49b7 and rerun on the same build), and no later clean run was made.
+
+Listed weaknesses rather than unmet targets:
 - STATUS.PHASE_MISMATCH cannot be provoked from the top's ports, so no test sets it;
 - mutants of the top that no port-level stimulus can tell apart survive: the SRAM mask tie (already
   1), a lost reset of one lane product register (reaches only a cycle that is never accepted; the
-  lane's own bench catches it), and in release 1.1 the reset value of the request guard
-  `request_cleared` (every datapath reset now outlasts the fabric side's drop of `req`);
+  lane's own bench catches it), and from release 1.1 on the reset value of the request guard
+  `request_cleared` (every datapath reset outlasts the fabric side's drop of `req`);
 - a test-mode select of the top's quarter-rate mux stuck at 0 on both pins is not caught;
 - the first datapath reset after power-up must still be 12 cycles long, because the extension
   registers start unknown;
-- in the shortreset run the simulator always resolved a pulse edge on a sampling edge one way, so
-  the other outcome of such a pulse is covered by reasoning and gate-level simulation, not by a
-  case of its own;
-- the timing and power of the SRAMs rest on a typical-only view.
+- in the shortreset run the simulator always resolved a pulse edge on a sampling edge one way;
+- the timing and power of the SRAMs rest on a typical-only view;
+- in both grades the sign-off comparison of the final netlists with the RTL rests 431 or 432 of the
+  lane's 4,426 points (multiplier products) and 164 of the top's (the tracker's carrier power) on
+  random cycles rather than a proof; the comparison with the synthesized netlists is a full proof;
+- the 1.0 GHz lane routes at 59.91% of release 1.1's outline, at the edge of its band;
+- the delay cells behind the divider flops are used in the 1.2 GHz grade only, where the divider's
+  neighbours needed them;
+- CI now also synthesizes and places the 1.2 GHz grade, which takes it past 20 minutes, and its
+  floorplan script reads the 1.0 GHz grade's settings only.
 
-RTL freeze: the RTL is frozen from commit 5abebe9 on, and release 1.1 changes it only through the
-patch in `eco/eco1/`.
+RTL freeze: the RTL is frozen from commit 5abebe9 on; release 1.1 changes it only through the patch in
+`eco/eco1/`, and the 1.2 GHz grade not at all.
 
 ## Building
 
@@ -110,17 +160,21 @@ their results repeat exactly only at the same count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulations, the bench with coverage and mutants, the lane through placement with its equivalence check, early sign-off of both levels, the floorplan and scan targets of both placed levels (the top placed against the lane's floorplan abstract), and eco1's patched function (four-state simulations, bench, coverage, mutants) and the equivalence of its patched synthesis |
-| `make` | both levels through placement, and the lane's views |
-| `make svr_lane-final svr_top-final` | both levels of release 1.0 to GDS |
-| `make eco1` | the patched copy, its synthesis and the ECO stage on the routed top of release 1.0, to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `svr_lane`, `svr_top` and `svr_top_eco1`, the own checks on both tops (`make own-checks`, `make eco1-own-checks`), and eco1's shortreset run and dividers simulation on the RTL of release 1.0, where they must fail (`make eco1-on-release-1.0`) |
-| `make handoff` | the hand-off views of release 1.1 into `build/handoff/1.1` |
+| `make ci` | the test command: model tests, four-state simulations, the bench with coverage and mutants, the lane through placement with its equivalence check, early sign-off of both levels, the floorplan and scan targets of both placed levels (the top placed against the lane's floorplan abstract), eco1's patched function (four-state simulations, bench, coverage, mutants) and the equivalence of its patched synthesis, and the 1.2 GHz grade's synthesis with both its levels placed and their early sign-off |
+| `make` | both levels of the 1.0 GHz grade through placement, and the lane's views |
+| `make svr_lane-final svr_top-final` | both levels of the 1.0 GHz grade to GDS |
+| `make eco1` | the patched copy, its synthesis and the ECO stage on the routed top of the 1.0 GHz grade, to GDS |
+| `make svr_lane_1g2-final svr_top_1g2-final` | both levels of the 1.2 GHz grade to GDS (any stage as `svr_lane_1g2-STAGE`) |
+| `make signoff` | every level of both grades from a clean checkout to GDS, the sign-off command on `svr_lane`, `svr_top`, `svr_top_eco1`, `svr_lane_1g2` and `svr_top_1g2`, the own checks on the tops of both grades (`make own-checks`, `make eco1-own-checks`, `make 1g2-own-checks`), and eco1's shortreset run and dividers simulation on the RTL of release 1.0, where they must fail; the two grades run side by side into `build/signoff-1g0.log` and `build/signoff-1g2.log` |
+| `make handoff` | the hand-off views of both grades of release 1.2 into `build/handoff/1.2/1g0` and `build/handoff/1.2/1g2` |
 | `make handoff-1.0` | the hand-off views of release 1.0 into `build/handoff/1.0` |
 
-CI leaves out the routing of both levels, the ECO stage and the whole sign-off runs, which take
-over an hour together; `make signoff` runs them. The ECO stage needs the routed top of release
-1.0, which CI does not build, so CI checks eco1 only on its patched sources and their synthesis.
+CI leaves out the routing of every level, the ECO stage, the grade's closing stage and the whole
+sign-off runs and own checks, which take about an hour and a half together; `make signoff` runs them.
+The ECO stage needs the routed top of the 1.0 GHz grade, which CI does not build, so CI checks eco1
+only on its patched sources and their synthesis. The floorplan and scan targets script of CI reads
+the 1.0 GHz grade's settings only, so the grade's placed levels are held to those targets by the own
+targets check of `make signoff`, not in CI.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's notes in
