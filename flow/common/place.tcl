@@ -34,10 +34,15 @@ if {[info exists ::env(REPAIR_DESIGN_OPTIONS)]} {
 repair_design {*}$repair_options
 detailed_placement
 
-# setup repair only where the spread placement left a path late
+# setup repair only where the spread placement left a path late; a level's settings may narrow its moves
+# (place_repair_options)
 estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
-  repair_timing -setup
+  set place_options {}
+  if {[info exists place_repair_options]} {
+    set place_options $place_repair_options
+  }
+  repair_timing -setup {*}$place_options
   detailed_placement
 }
 check_placement

@@ -17,6 +17,12 @@ set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
 # from a first pass whose clock-tree balancing ran away (32,195 cells), and routed the strip at 48.65%
 unset frozen_core
 
+# placement
+# setup repair at 0.833 ns swapped cells to SLVT until the placed top held 25.4% of them (6,239 of 24,561)
+# against the limit of 25%; placement now sizes within each cell's threshold voltage, and the repairs after
+# the clock tree, which see the tree's real latencies, make the remaining swaps
+set place_repair_options {-skip_vt_swap}
+
 # clock tree
 # the divider flops' other loads receive their value 70% of a tree late, so that hold repair pads mostly the
 # divider's own branch; the first pass padded logic shared with the register bank's transfer from
