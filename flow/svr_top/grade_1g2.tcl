@@ -17,6 +17,16 @@ set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
 # from a first pass whose clock-tree balancing ran away (32,195 cells), and routed the strip at 48.65%
 unset frozen_core
 
+# power grid
+# at the grade's workload the signed-off drop read 2.05% on VDD against the limit of 2.0%, all over the SRAM rows.
+# With the 1.0 GHz grade's offset the M8 straps fitted six times for VSS and five times for VDD in the grade's
+# core, so that VDD's nearest M8 strap lay 20 um below the north edge and M7 carried the SRAMs' current down to
+# it. The M8 straps now start 3.3 um lower, at the same pitch, so that each supply has six, and M8 and M9 are as
+# wide as the layers allow (2.0 um, from 1.6); the signal routes, which end on M7, are the same
+dict set strap_m8 offset 0.9
+dict set strap_m8 width 2.0
+dict set strap_m9 width 2.0
+
 # placement
 # setup repair at 0.833 ns swapped cells to SLVT until the placed top held 25.4% of them (6,239 of 24,561)
 # against the limit of 25%; placement now sizes within each cell's threshold voltage, and the repairs after
