@@ -42,19 +42,19 @@ svr_top,timed_endpoints,14261
 svr_top,wire_length_um,209036
 svr_top_1g2,bench_block_cycles,12
 svr_top_1g2,bench_loop_cycles,25
-svr_top_1g2,cell_area_um2,3811.55
+svr_top_1g2,cell_area_um2,3844.72
 svr_top_1g2,core_area_um2,26190.6
 svr_top_1g2,die_area_um2,27696.9
 svr_top_1g2,excepted_endpoints,68
 svr_top_1g2,exceptions,10
-svr_top_1g2,hold_slack_ns,0.00939
+svr_top_1g2,hold_slack_ns,0.009333
 svr_top_1g2,max_delays_ns,3.3333
 svr_top_1g2,period_ns,0.8333
-svr_top_1g2,power_mw,103.593
-svr_top_1g2,setup_slack_ns,0.058132
+svr_top_1g2,power_mw,103.462
+svr_top_1g2,setup_slack_ns,0.028
 svr_top_1g2,synth_cells,22667
 svr_top_1g2,timed_endpoints,14309
-svr_top_1g2,wire_length_um,218155
+svr_top_1g2,wire_length_um,218518
 svr_top_eco1,bench_block_cycles,12
 svr_top_eco1,bench_loop_cycles,25
 svr_top_eco1,cell_area_um2,3340.03
