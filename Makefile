@@ -1,6 +1,9 @@
 # the layout tools give the same result only at the same thread count
 override THREADS := 4
 PYTHON ?= python3
+# the kit's folder, as the layout scripts and the checks default it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 OPENROAD ?= openroad
 
 .DEFAULT_GOAL := all

@@ -114,7 +114,9 @@ ECO1_HANDOFF := TOP=$(ECO1_VIEW)/svr_top LEVEL_DIR=$(ECO1) HANDOFF=build/handoff
 handoff: eco1-final svr_lane-views eco1-view handoff-1g2
 	@$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF)
 
-# the patched shortreset run and dividers simulation on the rtl of release 1.0, which both must fail
+# the patched shortreset run and dividers simulation on the rtl of release 1.0, which both must fail: the
+# shortreset run as the only failing bench item, and the dividers bench by its own verdict after running to its
+# end, so that a run that could not start does not count as the expected failure
 ECO1_OLD := $(ECO1)/release-1.0
 .PHONY: eco1-on-release-1.0
 eco1-on-release-1.0: $(ECO1)/design.json
@@ -123,16 +125,16 @@ eco1-on-release-1.0: $(ECO1)/design.json
 	@sed 's|^design = .*|design = "$(ECO1_OLD)/design.json"|' signoff/svr_top_eco1.toml > $(ECO1_OLD)/svr_top_eco1.toml
 	@status=0; \
 	$(SIGNOFF) run $(ECO1_OLD)/svr_top_eco1.toml --only design,bench --out $(ECO1_OLD)/bench > $(ECO1_OLD)/bench.log 2>&1; \
-	if grep -q "fail run.test=shortreset" $(ECO1_OLD)/bench.log; then \
+	if grep -q "fail run.test=shortreset" $(ECO1_OLD)/bench.log && [ "$$(grep -c '^ *fail ' $(ECO1_OLD)/bench.log)" = 1 ]; then \
 	  echo "shortreset on release 1.0: FAIL, as expected"; \
 	else \
-	  echo "shortreset on release 1.0 did not fail, see $(ECO1_OLD)/bench.log"; status=1; \
+	  echo "shortreset on release 1.0 did not fail as the only bench item, see $(ECO1_OLD)/bench.log"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory dividers RTL_SOURCE_DIR=rtl TESTS_SOURCE_DIR=$(ECO1_SRC)/tests \
 	  DIVIDERS_DIR=$(ECO1_OLD)/dividers DIVIDERS_TOP_NETLIST=$(TOP)/final/svr_top.v > $(ECO1_OLD)/dividers.log 2>&1; \
-	if grep -q "dividers rtl FAIL" $(ECO1_OLD)/dividers.log; then \
+	if grep -q "dividers rtl FAIL" $(ECO1_OLD)/dividers.log && grep -qx "dividers FAIL" $(ECO1_OLD)/dividers/rtl.log; then \
 	  echo "dividers on release 1.0: FAIL, as expected"; \
 	else \
-	  echo "dividers on release 1.0 did not fail, see $(ECO1_OLD)/dividers.log"; status=1; \
+	  echo "dividers on release 1.0 did not end in the bench's FAIL verdict, see $(ECO1_OLD)/dividers.log"; status=1; \
 	fi; \
 	exit $$status
