@@ -347,7 +347,7 @@ and one marked planned has not been done yet.
        stays within the bands, and new ones are derived otherwise. In release 1.1's outline the
        grade's lane reached 61.1%, so the lane and the die were derived anew.
      - targets check on the grade's placed and routed levels (lane 58.04% and top
-       53.39% routed)
+       53.64% routed)
    * - 41
      - A grid strengthened on M7 for the grade takes tracks that the chip keeps, and the targets
        check counted only signal wires on kept tracks.
@@ -355,9 +355,12 @@ and one marked planned has not been done yet.
      - The drop is measured at the grade's workload first. A stronger grid uses only vias, M5 and
        M6, or wider M8 and M9 straps at the same pitch. Supply metal stays off the kept M7 tracks,
        and at least as many kept tracks stay open as in release 1.1 (1,027 of 1,200). The targets
-       check now counts supply metal on kept tracks as well.
-     - sign-off IR check of ``svr_top_1g2`` (1.92%), targets check (1,054 of
-       1,226 kept tracks open)
+       check now counts supply metal on kept tracks as well. At the grade's workload the drop
+       reached 2.05%, because VDD had one M8 strap fewer than VSS in the grade's core; the M8
+       straps start 3.3 um lower at the same pitch, and M8 and M9 are 2.0 um wide, with M7 and the
+       kept tracks unchanged (*Closure of the 1.2 GHz grade*, After the first clean run).
+     - sign-off IR check of ``svr_top_1g2`` (1.75% on VDD, 1.44% on VSS), targets check (1,054
+       of 1,226 kept tracks open, none with supply metal)
    * - 42
      - Release 1.1's constraints gave paths within ``clk_half`` and within ``clk_quarter`` 30 ps of
        setup uncertainty, where the rule gives 60 and 120 ps at 1.0 GHz and 50 and 100 ps in the

@@ -365,8 +365,8 @@ block lag, counted in ``blk_clk`` edges, is unchanged.
 Supply
 ======
 
-The supply pins are the VDD and VSS straps of the top on M8 and M9, 1.6 um wide at a pitch of
-21.6 um on each layer, which the chip's grid meets. The M9 straps run vertically and the M8 straps
+The supply pins are the VDD and VSS straps of the top on M8 and M9, 1.6 um wide (2.0 um in the
+1.2 GHz grade) at a pitch of 21.6 um on each layer, which the chip's grid meets. The M9 straps run vertically and the M8 straps
 horizontally. Static drop is limited to 2.5% of the supply per rail with 2 mW in each SRAM. The
 drops of the two levels add, and the limit is shared as below. The chip's own drop to the straps
 comes on top of it.
@@ -465,7 +465,7 @@ Speed grade 1G2
 The 1.2 GHz grade is the same block at a 0.8333 ns sample clock (clocks and budgets in the
 specification, Speed grade 1G2). Its ports, pin edges and pin orders are those of release 1.1, and
 its die is larger, so pin positions differ: take them from the grade's LEF. Its figures come from the
-clean run of release 1.2 (commit 4278b3e), or from the grade's hand-off views where so marked.
+clean run of release 1.2 (commit 3ac08df), or from the grade's hand-off views where so marked.
 
 .. list-table::
    :header-rows: 1
@@ -479,28 +479,28 @@ clean run of release 1.2 (commit 4278b3e), or from the grade's hand-off views wh
      - 0.8333 ns
    * - setup slack at SS, top (sign-off)
      - +67.8 ps
-     - +61.3 ps
+     - +28.0 ps
    * - hold slack at SS and FF, top (sign-off)
      - +10.0 ps
-     - +8.4 ps
+     - +9.3 ps
    * - flat timing, worst setup and hold
      - +35 ps, +4 ps
-     - +30 ps, +8 ps
+     - +21 ps, +3 ps
    * - clock arrival at SS, ``clk_sample``
      - 390 to 400 ps
-     - 374 to 386 ps
+     - 378 to 387 ps
    * - sample-to-divided skew per lane, worst
      - 20.1 ps
      - 47.4 ps
    * - power at the workload, TT
      - 90.29 mW
-     - 103.59 mW
+     - 103.46 mW
    * - each SRAM by its view, at the workload
      - 1.68 mW
      - 1.99 mW
    * - static drop, top
      - 1.76%
-     - 1.92%
+     - 1.75%
    * - die
      - 230.256 x 115.020 um
      - 235.278 x 117.720 um
@@ -516,9 +516,11 @@ clean run of release 1.2 (commit 4278b3e), or from the grade's hand-off views wh
 
 The chip's interface delays are unchanged in the grade: Stokes inputs 0.05 to 0.40 ns, block outputs
 0.05 to 0.90 ns from the ``blk_clk`` pin, AHB-Lite 1.2 ns. Test ports in ``func`` take 40% of the
-sample period, 0.333 ns. The supply straps stand on M8 and M9 at the same width and pitch as in the
-1.0 GHz grade, from the grade's own die edge, and the grid needed no strengthening at the grade's
-workload.
+sample period, 0.333 ns. The supply straps stand on M8 and M9 at the pitch of the 1.0 GHz grade, from
+the grade's own die edge, but 2.0 um wide, and the grade's first M8 strap lies 2.06 um above the die's
+south edge, so that its core holds six M8 straps of each supply: with the 1.0 GHz grade's straps the
+grade's top dropped 2.05% at its workload (*Closure of the 1.2 GHz grade*, After the first clean
+run).
 
 
 Not checked

@@ -1576,7 +1576,7 @@ and routed utilization are given below.
    * - routed utilization of the lanes
      - 58.04%
    * - routed utilization of the top's core less the lane outlines
-     - 53.39%
+     - 53.64%
 
 Targets and power
 -----------------
@@ -1589,7 +1589,9 @@ length of `Scan and test`_, and the routing layers, the kept M7 tracks and the I
 Supply metal may not take a kept M7 track, and at least as many kept tracks stay open over the die
 as in release 1.1, which has 1,027 of 1,200 open. If the drop at the grade's workload needs a
 stronger grid, the grid is strengthened only with vias, M5 and M6, or with wider M8 and M9 straps at
-the same pitch.
+the same pitch. The grade's top has its M8 and M9 straps 2.0 um wide (1.6 um in the 1.0 GHz grade) at
+the same pitch of 21.6 um, and its first M8 strap lies 2.06 um above the die's south edge, so that
+the grade's core holds six M8 straps of each supply; with the 1.0 GHz grade's offset VDD had five.
 
 Power and static drop at the grade's workload are given below.
 
@@ -1602,12 +1604,12 @@ Power and static drop at the grade's workload are given below.
    * - lane power, workload run of ``svr_lane_tb``
      - 7.75 mW
    * - top power at the workload, with the four lanes and 2 mW added to each SRAM
-     - 103.59 mW
+     - 103.46 mW
    * - power of each SRAM
      - 1.99 mW
    * - static drop in a lane, from its M6 straps
      - 0.29%
    * - static drop at the top, from its M8 and M9 straps
-     - 1.92%
+     - 1.75%
    * - kept M7 tracks open over the die
      - 1,054 of 1,226

@@ -31,3 +31,5 @@ svr_top_1g2-6,svr_top,final,4.3,0,-0.5,0,0,7450.4,"divider loads at 70%, allowan
 svr_top_1g2-7,svr_top,final,49.1,0,10.9,0,0,7699.6,"allowance 1.10, Stokes delay cells, closing stage: 53.41% of the free area, recorded as svr_top_1g2"
 svr_lane_1g2-signoff-2,svr_lane,sign-off,13.4,0,10.2,0,0,1559.5,"1.2 GHz lane: SIGNOFF PASS, 7.75 mW, IR 0.29%, 58.04%, figures recorded"
 svr_top-signoff-10,svr_top,sign-off,74.0,0,9.3,0,0,26484,"1.0 GHz top under the rule with the Stokes delay cells: faults failed, flat hold at blk_clk in shift -2.7 ps at SS; forwarded clock delay raised to 120 ps"
+svr_top_1g2-8,svr_top,sign-off,27.7,0,9.3,0,0,27697,"1.2 GHz top, placement's repair sizes within each threshold voltage: SLVT 18.5% placed, 16.5% routed; ir failed, 2.05% on VDD"
+svr_top_1g2-9,svr_top,sign-off,28.0,0,9.3,0,0,27697,"M8 straps 3.3 um lower so that VDD has six, M8 and M9 2.0 um wide: SIGNOFF PASS, IR 1.75%, figures recorded"

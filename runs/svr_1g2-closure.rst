@@ -80,3 +80,75 @@ Top
 
 The two HB1xp67 cells of each Stokes port came out at 67 ps from die pin to lane pin at SS in the
 1.0 GHz top, inside the 70 ps that the lane's budget allows.
+
+After the first clean run
+-------------------------
+
+The clean run of release 1.2 at commit 4278b3e signed off ``svr_top_1g2``, but its targets check
+found 25.4% SLVT cells (6,239 of 24,561) in the placed top, against the limit of 25% at every stage.
+Two runs followed, each on a fresh build of the grade's top (runs svr_top_1g2-8 and -9); the 1.0 GHz
+grade and the grade's lane were rebuilt alongside and came out as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Run
+     - Result
+     - Cause and the fix that followed
+   * - clean run of 4278b3e
+     - SIGNOFF PASS, setup +61.3 ps, hold +8.4 ps, IR drop 1.92%; SLVT 25.4% placed, 22.4% routed
+     - placement's setup repair at 0.833 ns met its one failing end (-44.8 ps) by swapping
+       threshold voltages across the whole netlist, and the clock tree's and routing's cells diluted
+       the share afterwards. Placement's repair of the grade's top now sizes cells within their
+       threshold voltage (grade setting ``place_repair_options``); the repairs after the clock
+       tree, which see the real latencies, keep every move
+   * - svr_top_1g2-8, sizing only at placement
+     - placement's repair reached +87.9 ps by sizing 5,733 cells, none to another threshold; SLVT
+       18.5% placed (4,532 of 24,561) and 16.5% routed (4,610 of 27,923); sign-off setup +27.7 ps,
+       hold +9.3 ps, and ``ir`` failed: 2.05% on VDD (1.66% on VSS) against 2.0%, worst at a clock
+       leaf buffer in the channel between two SRAMs
+     - see below; the grade's M8 straps moved 3.3 um down at the same pitch and M8 and M9 widened
+       to 2.0 um
+   * - svr_top_1g2-9, grid
+     - SIGNOFF PASS, setup +28.0 ps, hold +9.3 ps, 103.46 mW, IR drop 1.75% (VDD) and 1.44% (VSS),
+       53.64% of the free area; every own check passes; figures recorded
+     - none
+
+The drop of svr_top_1g2-8 lay between 1.5% and 2.05% over the whole SRAM strip and under 1% over the
+lanes. The first run placed the same SRAMs and grid, and read 1.92%, so the strip had had little
+margin before; the new placement only moved the worst cell. A static analysis in a scratch session,
+with the layout tool's own solver, the instance powers of the sign-off run and sources along the M9
+pins (2.12% where sign-off read 2.05%), took each layer's resistance out in turn: M7 carried 0.84
+points of the drop, M8 0.56, M5 0.47, M6 0.27, M1 and M2 0.10, and each via layer under 0.05. The
+cause was in the M8 straps: with the 1.0 GHz grade's offset they fitted six times for VSS but only
+five times for VDD in the grade's core, so VDD's last strap stood at y = 94.4 um, 21 um below the
+north edge, and the top rows of the SRAMs drew their current down M7 from it.
+
+The scratch analysis compared three changes within the specification's allowance (vias, M5 and M6,
+or wider M8 and M9 at the same pitch), each built through routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Grid of the grade's top
+     - VDD, scratch
+     - Global route
+   * - as built (svr_top_1g2-8)
+     - 2.12%
+     - 9 overflows
+   * - M8 straps 2.6 um lower, so that each supply has six
+     - 1.93%
+     - unchanged
+   * - M8 and M9 at 2.0 um, the widest the rules allow, M8 3.3 um lower to fit
+     - 1.80%
+     - unchanged
+   * - and the SRAMs' own M5 straps at 0.216 um
+     - 1.70%
+     - 355 overflows
+
+Since M8 and M9 carry no signal, the first two changes left the placement and every route as they
+were, while wider M5 straps over the SRAMs took tracks from the framer's routes. The grade took the
+offset and the widths (svr_top_1g2-9), and sign-off read 1.75%. The scratch script and its inputs
+were not kept in the project; only the sign-off figures are recorded.

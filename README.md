@@ -10,7 +10,7 @@ bank. Release 1.2 carries two speed grades of the same function, at 1.000 GHz an
 
 ![Routed top level of the 1.2 GHz grade](doc/images/svr_top_1g2.png)
 
-The picture is the routed top of the 1.2 GHz grade from the clean run of release 1.2 (commit 4278b3e,
+The picture is the routed top of the 1.2 GHz grade from the clean run of release 1.2 (commit 3ac08df,
 [runs/release-1.2.rst](runs/release-1.2.rst)), drawn by `flow/common/image.tcl`: the four lanes along the south edge above the
 band of port-buffer rows, and the two groups of eight SRAMs at the ends of the north strip.
 
@@ -32,44 +32,45 @@ tag.
   expected to miss by about 440 ps, met its quarter cycle by implementation, so the rotation loop
   stays at 25 cycles.
 
-State at commit 4278b3e, from one `make signoff SIGNOFF_OPTIONS="--release -j 5"` in a clean
-checkout with an empty build folder ([runs/release-1.2.rst](runs/release-1.2.rst)):
+State at commit 3ac08df, from one `make signoff SIGNOFF_OPTIONS="--release -j 5"` in a clean
+checkout with an empty build folder, an empty home and an otherwise empty environment (43 minutes,
+exit 0; [runs/release-1.2.rst](runs/release-1.2.rst), check lines in
+[runs/excerpts/release-1.2.txt](runs/excerpts/release-1.2.txt)):
 
-- **Signed off:** `svr_lane`, `svr_lane_1g2` and `svr_top_1g2` gave SIGNOFF PASS with the release
-  bars, and so did `svr_top_eco1`, the 1.0 GHz grade's top (eco1 on the rebuilt top: 30 checks,
-  frozen and goals included).
-- **`svr_top` (1.0 GHz):** 29 checks passed and `faults` failed on one planted fault, whose expected
-  message still named a cell of release 1.0's lane. With that text corrected (commit c7b49b7, no
-  design change), sign-off of the same layout was run again with the release bars: SIGNOFF PASS, 30 checks, faults 9 of 9 and record 17 of 17.
+- **Signed off:** `svr_lane`, `svr_top`, `svr_top_eco1` (the 1.0 GHz grade's top: eco1 on the
+  rebuilt top, frozen and goals included), `svr_lane_1g2` and `svr_top_1g2` gave SIGNOFF PASS with
+  the release bars. `signoff/pending` is empty.
 - **Own checks:** flat timing, clock targets, targets, scan shift, Liberty comparison and dividers
-  in phase pass on the 1.0 GHz top, before and after eco1, and eco1's new tests fail on release 1.0
-  as they must. On the 1.2 GHz top all pass except one item of the targets
-  check: the placed top, before the clock tree, has 25.4% SLVT cells against the limit of 25%
-  (22.4% in the routed and signed-off top). It stands in `signoff/pending`. The same run first
-  missed the loop figure of the grade's targets check, whose log name carries the bench period;
-  with that fixed (commit c7b49b7) the loop reads 25 cycles.
+  in phase pass on the 1.0 GHz top before and after eco1 and on the 1.2 GHz top, and eco1's new
+  tests fail on release 1.0 as they must.
+- **Changed since the first clean run of release 1.2:** placement's setup repair of the 1.2 GHz top
+  now sizes cells within their threshold voltage, which took the placed top from 25.4% to 18.5% SLVT;
+  the new placement raised the grade's static drop to 2.05%, and the grade's M8 straps now start
+  lower, at the same pitch, so that each supply has six, with M8 and M9 2.0 um wide: 1.75%
+  ([runs/svr_1g2-closure.rst](runs/svr_1g2-closure.rst)). The grade's top gave up 33 ps of setup
+  slack to the sizing-only placement repair (+61.3 to +28.0 ps).
 
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
 | sample clock | 1.000 GHz / 1.200 GHz | 1.000 GHz | 1.200 GHz |
-| setup at SS, lane / top | uncertainty by the rule | +37.3 ps / +67.8 ps | +13.4 ps / +61.3 ps |
-| hold at SS and FF, lane / top | 8 ps uncertainty | +10.3 ps / +10.0 ps | +10.2 ps / +8.4 ps |
-| flat timing, every path and crossing | no negative slack | worst setup +35 ps, hold +4 ps | worst setup +30 ps, hold +8 ps |
+| setup at SS, lane / top | uncertainty by the rule | +37.3 ps / +67.8 ps | +13.4 ps / +28.0 ps |
+| hold at SS and FF, lane / top | 8 ps uncertainty | +10.3 ps / +10.0 ps | +10.2 ps / +9.3 ps |
+| flat timing, every path and crossing | no negative slack | worst setup +35 ps, hold +4 ps | worst setup +21 ps, hold +3 ps |
 | Stokes port to lane pin | 70 ps at SS | at most 66.8 ps | at most 66.7 ps |
 | block rate | one block every 12 cycles | 12.0 | 12.0 |
 | rotation loop | at most 28 cycles | 25 | 25 |
-| insertion delay, clk_sample at SS | 600 ps (700 divided) | 390 to 400 ps | 374 to 386 ps |
-| skew within a clock at SS | 100 ps | at most 26.7 ps | at most 26.5 ps |
-| skew across the five quarter-rate trees at SS | 100 ps | 11.7 ps | 43.6 ps |
+| insertion delay, clk_sample at SS | 600 ps (700 divided) | 390 to 400 ps | 378 to 387 ps |
+| skew within a clock at SS | 100 ps | at most 26.7 ps | at most 13.1 ps |
+| skew across the five quarter-rate trees at SS | 100 ps | 11.7 ps | 45.1 ps |
 | sample-to-divided skew per lane | 100 ps | at most 20.1 ps | at most 47.4 ps |
 | outline, top | 2:1, lanes in a row on the south edge | 230.256 x 115.020 um (26,484 um2), as release 1.1 | 235.278 x 117.720 um (27,697 um2) |
 | outline, lane | 58% routed (within 2 points) | 49.302 x 56.160 um, 59.91% | 50.706 x 58.050 um, 58.04% |
-| top utilization | 52% of the free area (within 2 points) | 52.12% | 53.39% |
+| top utilization | 52% of the free area (within 2 points) | 52.12% | 53.64% |
 | channels | at most 12 um | 6.86 to 7.29 um | 6.75 to 7.18 um |
 | layers and kept M7 tracks | lanes to M6, top to M7, one M7 track in three kept | 1,027 of 1,200 kept tracks open, none with metal | 1,054 of 1,226 kept tracks open, none with metal |
-| SLVT share, top | at most 25% | 13.6% | 22.4% routed, 25.4% placed (open) |
-| static IR drop, lane / top | 0.5% / 2.0% | 0.25% / 1.76% | 0.29% / 1.92% |
+| SLVT share, top | at most 25% at each stage | 13.6% routed, 15.4% placed | 16.5% routed, 18.5% placed |
+| static IR drop, lane / top | 0.5% / 2.0% | 0.25% / 1.76% | 0.29% / 1.75% |
 | scan chains | at most 400 flops | 177 to 180 (lane), 238 to 242 (top) | 177 to 180 (lane), 243 (top) |
 | DRC, LVS, routing | clean | clean | clean |
 | dividers in phase | after reset, realignment and short pulses | pass, RTL and netlists | pass, RTL and netlists |
@@ -82,7 +83,7 @@ release's 1.0 GHz top is that top with eco1, whose own figures are in the last r
 | Power at the workload, TT | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|
 | lane, its own workload run | 6.29 mW | 7.75 mW |
-| top with the four lanes and 2 mW added to each SRAM | 90.29 mW | 103.59 mW |
+| top with the four lanes and 2 mW added to each SRAM | 90.29 mW | 103.46 mW |
 | each SRAM by its view | 1.68 mW | 1.99 mW |
 
 Power rises by 15% from 1.0 to 1.2 GHz, less than the clock, because the 2 mW SRAM allowance and the
@@ -114,17 +115,12 @@ the handshake or the dividers in a wrong state.
 
 Closed: function (model, eleven top bench runs and five lane bench runs, coverage, mutants at both
 levels, gate-level simulation, equivalence of the final netlists), the four-state simulations, the
-layout of every level of both grades and of the ECO, every sign-off check of `svr_lane`,
-`svr_lane_1g2` and `svr_top_1g2` with the release bars, the own checks on the 1.0 GHz top, and on the
-1.2 GHz top all but one item of the targets check. Each own check was seen to fail on a planted fault
-or a bad input.
+layout of every level of both grades and of the ECO, every sign-off check of `svr_lane`, `svr_top`,
+`svr_top_eco1`, `svr_lane_1g2` and `svr_top_1g2` with the release bars, and the own checks on the
+tops of both grades, all from one clean run of commit 3ac08df. Each own check was seen to fail on a
+planted fault or a bad input.
 
-Open:
-- the SLVT share of the 1.2 GHz grade's placed top, 25.4% against 25% (`signoff/pending`); the
-  routed top has 22.4%;
-- `make signoff` from one clean checkout has not yet given every level and own check at once:
-  the run of commit 4278b3e exited 2 on the planted fault's text and the grade's targets check
-  (both corrected in commit c7b49b7 and rerun on the same build), and no later clean run was made.
+Open: nothing in `signoff/pending`.
 
 Listed weaknesses rather than unmet targets:
 - STATUS.PHASE_MISMATCH cannot be provoked from the top's ports, so no test sets it;
@@ -143,8 +139,8 @@ Listed weaknesses rather than unmet targets:
 - the 1.0 GHz lane routes at 59.91% of release 1.1's outline, at the edge of its band;
 - the delay cells behind the divider flops are used in the 1.2 GHz grade only, where the divider's
   neighbours needed them;
-- CI now also synthesizes and places the 1.2 GHz grade, which takes it past 20 minutes, and its
-  floorplan script reads the 1.0 GHz grade's settings only.
+- CI also synthesizes and places the 1.2 GHz grade (the whole test command took 572 s in a clean
+  checkout of commit 3ac08df), and its floorplan script reads the 1.0 GHz grade's settings only.
 
 RTL freeze: the RTL is frozen from commit 5abebe9 on; release 1.1 changes it only through the patch in
 `eco/eco1/`, and the 1.2 GHz grade not at all.
@@ -170,7 +166,8 @@ their results repeat exactly only at the same count.
 | `make handoff-1.0` | the hand-off views of release 1.0 into `build/handoff/1.0` |
 
 CI leaves out the routing of every level, the ECO stage, the grade's closing stage and the whole
-sign-off runs and own checks, which take about an hour and a half together; `make signoff` runs them.
+sign-off runs and own checks, which took 43 minutes together in the clean run of release 1.2;
+`make signoff` runs them.
 The ECO stage needs the routed top of the 1.0 GHz grade, which CI does not build, so CI checks eco1
 only on its patched sources and their synthesis. The floorplan and scan targets script of CI reads
 the 1.0 GHz grade's settings only, so the grade's placed levels are held to those targets by the own
