@@ -13,6 +13,7 @@
     "rtl/svr_lane_sums.sv",
     "rtl/svr_lane.sv",
     "rtl/svr_clocks.sv",
+    "rtl/svr_revision.sv",
     "rtl/svr_regbank.sv",
     "rtl/svr_tracker.sv",
     "rtl/svr_framer.sv",

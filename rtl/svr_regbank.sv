@@ -28,7 +28,7 @@ module svr_regbank (
   localparam logic [9:0] ADDRESS_FLOOR = 10'h003;
   localparam logic [9:0] ADDRESS_COMMAND = 10'h004;
   localparam logic [9:0] ADDRESS_STATUS = 10'h005;
-  localparam logic [31:0] ID_VALUE = 32'h5356_5201;
+  localparam logic [23:0] ID_DESIGN = 24'h53_5652;
 
   logic        transfer;
   logic        data_write;
@@ -66,6 +66,7 @@ module svr_regbank (
   logic        acknowledge;
   logic        request_cleared;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   // address phase
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -196,11 +197,16 @@ module svr_regbank (
     end
   end
 
+  // metal revision
+  svr_revision u_revision (
+    .revision(revision)
+  );
+
   // read data
   always_comb begin
     read_value = 32'd0;
     case (data_address)
-      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_ID: read_value = {ID_DESIGN, revision};
       ADDRESS_CONTROL: read_value = {25'd0, fabric_step, 3'd0, fabric_track_enable};
       ADDRESS_GAIN: read_value = {24'd0, fabric_gain};
       ADDRESS_FLOOR: read_value = {17'd0, fabric_floor};
