@@ -72,7 +72,7 @@ $(LANE)/synth/svr_lane.v: $(LANE)/synth/inputs.sha256
 	$(call synthesize,svr_lane,$(LANE)/logs/synth.log)
 
 $(LANE)/floorplan/inputs.sha256: $(LANE)/synth/svr_lane.v FORCE
-	$(call hash_inputs,$(LANE)/synth/svr_lane.v flow/svr_lane/floorplan.tcl flow/common/scan_swap.tcl $(COMMON) $(LANE_SETTINGS))
+	$(call hash_inputs,$(LANE)/synth/svr_lane.v flow/svr_lane/floorplan.tcl flow/common/scan_swap.tcl flow/common/spares.tcl $(COMMON) $(LANE_SETTINGS))
 $(LANE)/floorplan/svr_lane.odb: $(LANE)/floorplan/inputs.sha256
 	$(call lay_out,,flow/svr_lane/floorplan.tcl,$(LANE)/logs/floorplan.log)
 
@@ -96,7 +96,7 @@ $(TOP)/synth/svr_top.v: $(TOP)/synth/inputs.sha256
 	$(call synthesize,svr_top,$(TOP)/logs/synth.log)
 
 $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/svr_top.v $(LANE_VIEWS) FORCE
-	$(call hash_inputs,$(TOP)/synth/svr_top.v $(LANE_VIEWS) flow/svr_top/floorplan.tcl flow/common/scan_swap.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$(TOP)/synth/svr_top.v $(LANE_VIEWS) flow/svr_top/floorplan.tcl flow/common/scan_swap.tcl flow/common/spares.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/floorplan/svr_top.odb: $(TOP)/floorplan/inputs.sha256
 	$(call lay_out,,flow/svr_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
 

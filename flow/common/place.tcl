@@ -11,8 +11,12 @@ set_dont_use $layout_dont_use
 # each SRAM's write masks stay on their one tie cell
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[string match TIEHI* [[$inst getMaster] getName]]} {
-    [[$inst findITerm H] getNet] setDoNotTouch 1
+  if {![string match TIEHI* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm H] getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
   }
 }
 

@@ -11,6 +11,19 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+
+  # a spare flop stays off the chains while its clock pin is tied
+  if {[string match spare_* $name]} {
+    set tied 0
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+  }
   set clocks {}
   foreach clock [get_property [sta::find_pin "$name/CLK"] clocks] {
     lappend clocks [get_name $clock]

@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set core_area [expr {$cell_area * $placement_growth / $target_utilization}]
 
+# the spare clusters count as cells, about one for each square of the grid's pitch
+set spare_area [expr {$spare_cluster_area * ceil($core_area / ($spare_pitch * $spare_pitch))}]
+set core_area [expr {($cell_area * $placement_growth + $spare_area) / $target_utilization}]
+
 set site_master [$plain_master getSite]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
@@ -34,7 +38,7 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 if {[info exists frozen_core]} {
   lassign $frozen_core rows sites
 }
-puts [format "floorplan: cells %.1f um2, core %.1f um2, %d rows of %d sites" $cell_area $core_area $rows $sites]
+puts [format "floorplan: cells %.1f um2, spares %.1f um2, core %.1f um2, %d rows of %d sites" $cell_area $spare_area $core_area $rows $sites]
 set core_x1 [expr {$core_margin + $sites * $site_width}]
 set core_y1 [expr {$core_margin + $rows * $row_height}]
 initialize_floorplan -site $site \
@@ -45,6 +49,9 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# spare cells
+source $root/flow/common/spares.tcl
 
 # power grid, whose M6 straps are the supply pins of the lane
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -5,7 +5,5 @@ set sdc_file $root/constraints/svr_lane_1g2.func.sdc
 set views_sdc $root/constraints/svr_lane_1g2.views.sdc
 
 # floorplan
-# the outline follows the grade's own area; routing and repair added 13% to the synthesized area of the
-# first pass, where 3% had been allowed
-unset frozen_core
-set placement_growth 1.06
+# rows and sites of release 1.2's outline, which routes within the band with the spares in
+set frozen_core {207 899}

@@ -15,17 +15,24 @@ set synthesis_libs {}
 set synthesis_blackboxes {}
 
 # floorplan
-# taps and repairs added 3% to the synthesized area at the first placement
-set placement_growth 1.03
+# taps and repairs added 3% to the synthesized area at placement, and routing and hold repair another 4%;
+# the outline is taken between the two, so that the lane places at about 56.5% and routes at about 59%
+set placement_growth 1.044
 set target_utilization 0.58
 # four lanes of this shape, channels of about 8 um and the top's strip fill a 2:1 die
 set aspect_ratio 1.15
 set core_margin 1.08
-# rows and sites of the released outline, which the 1.0 GHz grade keeps
-set frozen_core {200 873}
+# rows and sites of release 1.3's outline, derived with the spares in
+set frozen_core {203 882}
 set pin_layer M5
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
+
+# spare cells, a cluster of 13 cells (1.152 um2) about every 15 um
+set spare_pitch 15.0
+set spare_reach 15.0
+set spare_macro_margin 0.0
+set spare_cluster_area 1.152
 
 # power grid
 set rail_width 0.018

@@ -56,6 +56,10 @@ set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
 set band [expr {$lane_band_rows * $row_height}]
 set free_area [expr {($cell_area * $placement_growth + $sram_area) / $target_utilization}]
+
+# the spare clusters count as cells, about one for each square of the grid's pitch outside the SRAMs
+set spare_area [expr {$spare_cluster_area * ceil(($free_area - $sram_area) / ($spare_pitch * $spare_pitch))}]
+set free_area [expr {($cell_area * $placement_growth + $spare_area + $sram_area) / $target_utilization}]
 set core_area [expr {[llength $lanes] * $lane_width * $lane_height + $free_area}]
 set a $die_aspect
 set m $core_margin
@@ -67,8 +71,8 @@ set sites [expr {int(round(($a * $height - 2 * $m) / $site_width))}]
 if {[info exists frozen_core]} {
   lassign $frozen_core rows sites
 }
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, free %.1f um2, core %.1f um2, %d rows of %d sites" \
-  $cell_area $sram_area $free_area $core_area $rows $sites]
+puts [format "floorplan: cells %.1f um2, spares %.1f um2, SRAMs %.1f um2, free %.1f um2, core %.1f um2, %d rows of %d sites" \
+  $cell_area $spare_area $sram_area $free_area $core_area $rows $sites]
 set core_x1 [expr {$core_margin + $sites * $site_width}]
 set core_y1 [expr {$core_margin + $rows * $row_height}]
 initialize_floorplan -site $site \
@@ -153,6 +157,9 @@ foreach gap $back_gaps {
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# spare cells
+source $root/flow/common/spares.tcl
 
 # power grid: rails and M5/M6 straps over the cells, M7 joins the lanes' M6 pins, M8 and M9 for the chip
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

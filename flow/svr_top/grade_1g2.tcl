@@ -13,9 +13,8 @@ set extra_lefs [list $sram_lef $lane_views/svr_lane.lef]
 set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
 
 # floorplan
-# the outline follows the grade's own area at the 1.0 GHz grade's allowance for placement; 1.25 had been taken
-# from a first pass whose clock-tree balancing ran away (32,195 cells), and routed the strip at 48.65%
-unset frozen_core
+# rows and sites of release 1.2's outline, which routes within the band with the spares in
+set frozen_core {420 4277}
 
 # power grid
 # at the grade's workload the signed-off drop read 2.05% on VDD against the limit of 2.0%, all over the SRAM rows.

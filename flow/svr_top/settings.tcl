@@ -27,8 +27,8 @@ set placement_growth 1.10
 set target_utilization 0.52
 set die_aspect 2.0
 set core_margin 2.16
-# rows and sites of the released outline, which the 1.0 GHz grade keeps
-set frozen_core {410 4184}
+# rows and sites of release 1.3's outline, derived with the spares in
+set frozen_core {413 4209}
 set max_lane_channel 12.0
 set lane_halo 1.08
 # eight rows between the core's south edge and the lanes, of which the four beyond the halo take the Stokes
@@ -44,6 +44,12 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set reserved_layer M7
 set reserved_track_period 3
+
+# spare cells, a cluster of 13 cells (1.152 um2) about every 20 um, clear of the lanes by their halo
+set spare_pitch 20.0
+set spare_reach 20.0
+set spare_macro_margin $lane_halo
+set spare_cluster_area 1.152
 
 # power grid
 set rail_width 0.018
