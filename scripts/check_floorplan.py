@@ -210,6 +210,28 @@ def check_pins(design, rules):
         passed(message)
 
 
+def tie_nets(design):
+    """Nets driven by a tie cell, and the spare clusters' own low nets."""
+    found = {net for net in design["nets"] if re.fullmatch(r"spare_\w+_low", net)}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            master = design["components"].get(component, ("",))[0]
+            if pin in ("H", "L") and master.startswith(("TIEHI", "TIELO")):
+                found.add(net)
+    return found
+
+
+def idle_spares(design):
+    """Spare flops whose clock pin is on a tie net, which join a chain only once an ECO connects their clock."""
+    idle = set()
+    for net in tie_nets(design):
+        for component, pin in design["nets"][net]:
+            master = design["components"].get(component, ("",))[0]
+            if pin == "CLK" and component.startswith("spare_") and master.startswith("SDFH"):
+                idle.add(component)
+    return idle
+
+
 def check_chains(design, in_ports, out_ports, max_length):
     loads = {}
     drivers = {}
@@ -248,6 +270,7 @@ def check_chains(design, in_ports, out_ports, max_length):
         return found
 
     scan_flops = {name for name, (master, *_rest) in masters.items() if master.startswith("SDFH")}
+    scan_flops -= idle_spares(design)
     seen = set()
     problems = []
     lengths = []

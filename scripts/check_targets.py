@@ -1,16 +1,25 @@
 #!/usr/bin/env python3
-"""Usage: check_targets.py [--loop-log FILE]
+"""Usage: check_targets.py [--loop-log FILE] [--used-spares FILE] [--func-sdc LEVEL=FILE] [--timer COMMAND]
 
-Holds the placed and routed levels to the specification's area, channel, threshold-voltage, scan, M7 and
-loop targets. The exit code is 0 only if every target was measured and met.
+Holds the placed and routed levels to the specification's area, channel, threshold-voltage, scan, M7, spare cell
+and loop targets, and each level's constraints to the setup uncertainty rule. The exit code is 0 only if every
+target was measured and met.
+
+--used-spares names a CSV with a column instance: the top's spares that an ECO took into use, whose inputs are
+no longer tied. --func-sdc times a level with other functional constraints than its own. The timer is CHECK_TIMER
+from the environment or from tools/checks.mk unless given.
 """
 
 import argparse
 import bisect
 import contextlib
+import csv
 import io
+import math
 import os
 import re
+import shlex
+import subprocess
 import sys
 from pathlib import Path
 
@@ -37,6 +46,33 @@ MAX_LOOP_CYCLES = 28
 MIN_OPEN_TRACKS = 1027
 
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+
+# spare clusters, by role, and the reach from a register to the nearest cluster in um
+SPARE_ROLES = {
+    "flop": "SDFHx1_ASAP7_75t_R", "nand2_0": "NAND2xp5_ASAP7_75t_R", "nand2_1": "NAND2xp5_ASAP7_75t_R",
+    "nor2_0": "NOR2xp33_ASAP7_75t_R", "nor2_1": "NOR2xp33_ASAP7_75t_R", "inv_0": "INVx1_ASAP7_75t_R",
+    "inv_1": "INVx1_ASAP7_75t_R", "aoi22": "AOI22xp5_ASAP7_75t_R", "oai22": "OAI22xp33_ASAP7_75t_R",
+    "xor2": "XOR2xp5_ASAP7_75t_R", "buf": "BUFx2_ASAP7_75t_R", "tiehi": "TIEHIx1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+}
+SPARE_REACH = {"svr_lane": 15.0, "svr_top": 20.0}
+SPARE = re.compile(r"spare_(\d+)_(\w+)")
+REGISTERS = ("DFF", "ASYNC_DFF", "SDF", "DHL", "DLL")
+# the floorplan writes the inventory's orientations with the database's names
+ORIENT_NAMES = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+
+# setup uncertainty as a share of the period of each class's clock, where clk_half_out counts as clk_half
+UNCERTAINTY_SHARE = 0.03
+RATIOS = {"clk_sample": "clk_sample", "clk_half": "clk_half", "clk_half_out": "clk_half", "clk_quarter": "clk_quarter"}
+PATH_CLASSES = {
+    ("svr_lane", "func"): ("within clk_sample", "within clk_quarter", "across ratios"),
+    ("svr_lane", "shift"): ("within clk_scan",),
+    ("svr_top", "func"): ("within clk_sample", "within clk_half", "within clk_quarter", "across ratios",
+                          "within clk_fabric"),
+    ("svr_top", "shift"): ("within clk_scan",),
+}
+TIMER_TIMEOUT = 900
+
 rows = []
 notes = []
 
@@ -72,14 +108,27 @@ def unrouted_copy(path):
     return copy, text
 
 
-def lef_sizes():
+def lef_files():
     lefs = list((floorplan.PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs.append(floorplan.PLATFORM / "lef" / "fakeregfile_64x64.lef")
     lane_lef = BUILD / "svr_lane" / "views" / "svr_lane.lef"
     if not lane_lef.exists():
         raise FileNotFoundError(lane_lef)
     lefs.append(lane_lef)
-    return floorplan.lef_sizes(lefs)
+    return lefs
+
+
+def lef_pins(lefs):
+    """The direction of every signal pin of each macro."""
+    pins = {}
+    for path in lefs:
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", Path(path).read_text(), re.S | re.M):
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                if direction and not (use and use.group(1) in ("POWER", "GROUND")):
+                    pins.setdefault(name, {})[pin] = direction.group(1)
+    return pins
 
 
 def utilization(design, sizes):
@@ -438,6 +487,283 @@ def loop_cycles(path):
     return int(found[0])
 
 
+def inventory(level):
+    """The level's spares as the floorplan placed them: instance to (cluster, master, x, y, orientation)."""
+    path = BUILD / level / "floorplan" / "spares.csv"
+    if not path.exists():
+        raise FileNotFoundError(f"no spare inventory at {path}")
+    spares = {}
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        columns = {"cluster", "instance", "master", "x_um", "y_um", "orient"}
+        if not columns <= set(reader.fieldnames or []):
+            raise ValueError(f"{path} lacks the columns {', '.join(sorted(columns - set(reader.fieldnames or [])))}")
+        for row in reader:
+            try:
+                entry = (int(row["cluster"]), row["master"], float(row["x_um"]), float(row["y_um"]),
+                         ORIENT_NAMES.get(row["orient"], row["orient"]))
+            except (TypeError, ValueError):
+                raise ValueError(f"{path} line {reader.line_num} cannot be read") from None
+            if row["instance"] in spares:
+                raise ValueError(f"{path} lists {row['instance']} twice")
+            spares[row["instance"]] = entry
+    if not spares:
+        raise ValueError(f"{path} lists no spare cell")
+    return spares
+
+
+def spare_clusters(spares):
+    """The clusters of an inventory, and what is wrong with those that are not complete."""
+    roles = {}
+    problems = []
+    for name, (cluster, master, *_place) in spares.items():
+        match = SPARE.fullmatch(name)
+        if not match or int(match.group(1)) != cluster:
+            problems.append(f"{name} listed in cluster {cluster}")
+            continue
+        role = match.group(2)
+        if role not in SPARE_ROLES:
+            problems.append(f"{name} has no role of a cluster")
+        elif SPARE_ROLES[role] != master:
+            problems.append(f"{name} is {master}")
+        roles.setdefault(cluster, set()).add(role)
+    for cluster, found in sorted(roles.items()):
+        missing = [role for role in SPARE_ROLES if role not in found]
+        if missing:
+            problems.append(f"cluster {cluster} lacks {' '.join(missing)}")
+    return roles, problems
+
+
+def layout_spares(design):
+    return {name: value for name, value in design["components"].items() if SPARE.fullmatch(name)}
+
+
+def spare_reach(design, sizes):
+    """The register farthest from its nearest spare cluster, from the register's centre to the cluster's
+    outline: (distance, register), the count of registers and of clusters."""
+    dbu = design["dbu"]
+
+    def box(name):
+        master, x, y, orient = design["components"][name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x / dbu, y / dbu, x / dbu + width, y / dbu + height
+
+    clusters = {}
+    for name in layout_spares(design):
+        cluster = int(SPARE.fullmatch(name).group(1))
+        x0, y0, x1, y1 = box(name)
+        low_x, low_y, high_x, high_y = clusters.get(cluster, (x0, y0, x1, y1))
+        clusters[cluster] = (min(low_x, x0), min(low_y, y0), max(high_x, x1), max(high_y, y1))
+    if not clusters:
+        raise ValueError("the layout holds no spare cell")
+    worst = (-1.0, "")
+    registers = 0
+    for name, (master, *_rest) in design["components"].items():
+        if not master.startswith(REGISTERS) or SPARE.fullmatch(name):
+            continue
+        registers += 1
+        x0, y0, x1, y1 = box(name)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        nearest = min(math.hypot(max(0.0, low_x - x, x - high_x), max(0.0, low_y - y, y - high_y))
+                      for low_x, low_y, high_x, high_y in clusters.values())
+        worst = max(worst, (nearest, name))
+    if not registers:
+        raise ValueError("the layout holds no register")
+    return (worst[0], worst[1].replace("\\", "")), registers, len(clusters)
+
+
+def spares_changed(design, spares):
+    """Spares of the inventory that the layout lost, moved or resized, and spares that it added."""
+    dbu = design["dbu"]
+    placed = layout_spares(design)
+    removed = sorted(set(spares) - set(placed))
+    added = sorted(set(placed) - set(spares))
+    moved = []
+    resized = []
+    for name in sorted(set(spares) & set(placed)):
+        _cluster, master, x, y, orient = spares[name]
+        found_master, found_x, found_y, found_orient = placed[name]
+        if found_master != master:
+            resized.append(name)
+        if abs(found_x / dbu - x) > 0.0005 or abs(found_y / dbu - y) > 0.0005 or found_orient != orient:
+            moved.append(name)
+    return removed, added, moved, resized
+
+
+def used_spares(path):
+    if not path.exists():
+        raise FileNotFoundError(f"no list of used spares at {path}")
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        if "instance" not in (reader.fieldnames or []):
+            raise ValueError(f"{path} has no column instance")
+        return {row["instance"].strip() for row in reader if (row["instance"] or "").strip()}
+
+
+def untied_inputs(design, pins, used):
+    """Inputs of the unused spares, and those of them whose net is not driven by a tie cell of their own cluster."""
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            net_of[term] = net
+
+    def drives(component, pin):
+        if component == "PIN":
+            return True
+        master = design["components"].get(component, ("",))[0]
+        return pins.get(master, {}).get(pin) == "OUTPUT"
+
+    inputs = 0
+    untied = []
+    for name, (master, *_rest) in sorted(layout_spares(design).items()):
+        if name in used:
+            continue
+        cluster = SPARE.fullmatch(name).group(1)
+        ties = {f"spare_{cluster}_tiehi", f"spare_{cluster}_tielo"}
+        for pin, direction in sorted(pins.get(master, {}).items()):
+            if direction != "INPUT":
+                continue
+            inputs += 1
+            net = net_of.get((name, pin))
+            if net is None:
+                untied.append(f"{name}/{pin} open")
+                continue
+            drivers = [component for component, pin_name in design["nets"][net] if drives(component, pin_name)]
+            if len(drivers) != 1 or drivers[0] not in ties:
+                untied.append(f"{name}/{pin} on {net} from {' '.join(drivers) or 'nothing'}")
+    return inputs, untied
+
+
+def timer_command(given):
+    if given:
+        return given
+    if os.environ.get("CHECK_TIMER"):
+        return os.environ["CHECK_TIMER"]
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "-f", "tools/checks.mk",
+                             "--eval", "check-timer: ; @echo $(CHECK_TIMER)", "check-timer"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120)
+    if result.returncode != 0 or not result.stdout.strip():
+        raise ValueError(f"no timer, since CHECK_TIMER is not set and tools/checks.mk gave none: "
+                         f"{result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+SESSION = """\
+source $::env(ROOT)/flow/common/kit.tcl
+foreach lib [concat [kit_libs SS] $::env(EXTRA_LIBS)] {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(LEVEL)
+read_sdc $::env(SDC)
+
+foreach clock [all_clocks] {
+  puts "clock [get_name $clock] [get_property $clock period]"
+}
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    puts "pair [get_name $launch] [get_name $capture]"
+    report_checks -path_delay max -from [get_clocks [get_name $launch]] -to [get_clocks [get_name $capture]] \\
+      -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded
+  }
+}
+puts "session end"
+"""
+
+
+def level_constraints(level, func_sdc):
+    grade = f"_{GRADE}" if GRADE else ""
+    constraints = {"func": func_sdc.get(level, ROOT / "constraints" / f"{level}{grade}.func.sdc"),
+                   "shift": ROOT / "constraints" / f"{level}.shift.sdc"}
+    for path in constraints.values():
+        if not path.exists():
+            raise FileNotFoundError(f"no constraints at {path}")
+    return constraints
+
+
+def time_clock_pairs(timer, level, mode, sdc):
+    """Runs the timer on the level's netlist with the constraints, and returns its log."""
+    netlist = next((path for path in (BUILD / level / stage / f"{level}.v" for stage in ("final", "place"))
+                    if path.exists()), None)
+    if netlist is None:
+        raise FileNotFoundError(f"no netlist of {level}: neither {level}/final nor {level}/place has one")
+    libraries = []
+    if level == "svr_top":
+        libraries = [floorplan.PLATFORM / "lib" / "NLDM" / "fakeregfile_64x64.lib",
+                     BUILD / "svr_lane" / "views" / "svr_lane_ss.lib"]
+    for path in libraries:
+        if not path.exists():
+            raise FileNotFoundError(f"no library at {path}")
+    script = OUT / "uncertainty.tcl"
+    script.write_text(SESSION)
+    log = OUT / f"uncertainty.{level}.{mode}.log"
+    environment = {**os.environ, "ROOT": str(ROOT), "LEVEL": level, "NETLIST": str(netlist), "SDC": str(sdc),
+                   "EXTRA_LIBS": " ".join(str(path) for path in libraries)}
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(shlex.split(timer) + [str(script)], cwd=ROOT, env=environment, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=TIMER_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            raise TimeoutError(f"the timer ran past {TIMER_TIMEOUT} s, see {log}") from None
+    if result.returncode != 0:
+        raise RuntimeError(f"the timer stopped with {result.returncode}, see {log}")
+    return log
+
+
+def pair_uncertainty(report):
+    """The least setup uncertainty on the timed paths of one clock pair: None without a path, and "exceptions"
+    where every path is bounded by a path delay exception, which takes no uncertainty."""
+    report = re.sub(r"^\[(INFO|WARNING) [A-Z]+-\d+\].*\n?", "", report, flags=re.M).strip()
+    if report == "No paths found.":
+        return None
+    head, *paths = report.split("Startpoint:")
+    if head.strip() or not paths:
+        raise ValueError(f"unparsed line {(head.strip() or report).splitlines()[0]!r}")
+    values = []
+    for path in paths:
+        if not re.search(r"^\s*-?[\d.]+\s+slack \((MET|VIOLATED)\)\s*$", path, re.M):
+            raise ValueError(f"unparsed path from {path.split()[0]}, without slack")
+        if re.search(r"^Path Group: path delay\s*$", path, re.M) or re.search(r"\smax_delay\s*$", path, re.M):
+            continue
+        lines = re.findall(r"^\s*(-?\d+(?:\.\d+)?)\s+-?\d+(?:\.\d+)?\s+(?:inter-clock |clock )?uncertainty\s*$",
+                           path, re.M)
+        values.append(-sum(float(value) for value in lines))
+    return min(values) if values else "exceptions"
+
+
+def read_clock_pairs(log):
+    """The clock periods and the least uncertainty of each clock pair from a timer's log."""
+    text = log.read_text()
+    end = re.search(r"^session end\s*$", text, re.M)
+    if not end:
+        raise ValueError(f"{log} ends before the last clock pair")
+    periods = {name: float(value) for name, value in re.findall(r"^clock (\S+) (\S+)\s*$", text, re.M)}
+    parts = re.split(r"^pair (\S+) (\S+)\s*$", text[:end.start()], flags=re.M)
+    pairs = {}
+    for launch, capture, report in zip(parts[1::3], parts[2::3], parts[3::3]):
+        try:
+            pairs[launch, capture] = pair_uncertainty(report)
+        except ValueError as error:
+            raise ValueError(f"{launch} to {capture} in {log}: {error}") from None
+    if not periods or len(pairs) != len(periods) ** 2:
+        raise ValueError(f"{log} has {len(periods)} clocks and {len(pairs)} clock pairs")
+    return periods, pairs
+
+
+def path_class(launch, capture):
+    """The class of the paths from one clock to another and the clock whose period sets their uncertainty, or None
+    for a crossing between unrelated clocks, which the constraints bound by exceptions."""
+    if launch in RATIOS and capture in RATIOS:
+        if RATIOS[launch] == RATIOS[capture]:
+            return f"within {RATIOS[capture]}", RATIOS[capture]
+        return "across ratios", "clk_sample"
+    if launch == capture:
+        return f"within {capture}", capture
+    return None
+
+
 def guarded(target, level, stage, measure):
     try:
         measure()
@@ -448,9 +774,20 @@ def guarded(target, level, stage, measure):
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--loop-log", type=Path, default=LOOP_LOG)
+    parser.add_argument("--used-spares", type=Path)
+    parser.add_argument("--func-sdc", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--timer")
     arguments = parser.parse_args()
+    func_sdc = {}
+    for value in arguments.func_sdc:
+        level, _, path = value.partition("=")
+        if level not in ("svr_lane", "svr_top") or not path:
+            parser.error(f"--func-sdc {value}: give svr_lane=FILE or svr_top=FILE")
+        func_sdc[level] = Path(path).resolve()
     OUT.mkdir(parents=True, exist_ok=True)
-    sizes = lef_sizes()
+    lefs = lef_files()
+    sizes = floorplan.lef_sizes(lefs)
+    pins = lef_pins(lefs)
     designs = {}
     texts = {}
     for level in ("svr_lane", "svr_top"):
@@ -499,6 +836,61 @@ def main():
 
         guarded("scan chain length", level, stage, measure_chains)
 
+    inventories = {}
+    for level in ("svr_lane", "svr_top"):
+        def measure_inventory():
+            spares = inventory(level)
+            inventories[level] = spares
+            clusters, problems = spare_clusters(spares)
+            measured = f"{len(clusters)} clusters, {len(spares)} cells"
+            if problems:
+                more = f" and {len(problems) - 3} more" if len(problems) > 3 else ""
+                measured += f": {'; '.join(problems[:3])}{more}"
+            record("spare clusters", level, "floorplan", measured, f"complete, {len(SPARE_ROLES)} cells each",
+                   not problems)
+
+        guarded("spare clusters", level, "floorplan", measure_inventory)
+
+    for (level, stage), design in designs.items():
+        def measure_reach():
+            (distance, register), registers, clusters = spare_reach(design, sizes)
+            limit = SPARE_REACH[level]
+            record("spare reach", level, stage, f"{distance:.2f} um from {register} ({registers} registers, "
+                   f"{clusters} clusters)", f"<= {limit:.0f} um", distance <= limit)
+
+        def measure_in_place():
+            if level not in inventories:
+                raise ValueError("the inventory could not be read")
+            spares = inventories[level]
+            removed, added, moved, resized = spares_changed(design, spares)
+            changed = removed + added + moved + resized
+            measured = f"{len(spares) - len(set(removed + moved + resized))} of {len(spares)} as in the inventory"
+            if changed:
+                measured += f", {len(moved)} moved, {len(resized)} resized, {len(removed)} removed, " \
+                            f"{len(added)} not listed, such as {changed[0]}"
+            record("spares in place", level, stage, measured, "all as listed", not changed)
+
+        def measure_ties():
+            used = set()
+            if arguments.used_spares and level == "svr_top":
+                used = used_spares(arguments.used_spares)
+                unknown = sorted(used - set(inventories.get(level, {})))
+                if unknown:
+                    raise ValueError(f"the inventory lacks {len(unknown)} of the used spares, such as {unknown[0]}")
+            inputs, untied = untied_inputs(design, pins, used)
+            if not inputs:
+                raise ValueError("the layout holds no spare input")
+            measured = f"{inputs - len(untied)} of {inputs} inputs on their cluster's tie cells"
+            if used:
+                measured += f", {len(used)} in use left out"
+            if untied:
+                measured += f", such as {untied[0]}"
+            record("spare inputs tied", level, stage, measured, "every unused spare's input", not untied)
+
+        guarded("spare reach", level, stage, measure_reach)
+        guarded("spares in place", level, stage, measure_in_place)
+        guarded("spare inputs tied", level, stage, measure_ties)
+
     stage = "final" if ("svr_top", "final") in designs else "place"
     if ("svr_top", stage) in designs:
         def measure_channels():
@@ -532,6 +924,46 @@ def main():
         guarded("reserved tracks", "svr_top", "final", measure_tracks)
     else:
         not_measured("reserved tracks", "svr_top", "final", "the top is not routed yet")
+
+    timer = None
+    try:
+        timer = timer_command(arguments.timer)
+    except (OSError, ValueError, subprocess.SubprocessError) as error:
+        not_measured("setup uncertainty", "both", "func", str(error))
+    for level, mode in PATH_CLASSES if timer else ():
+        def measure_uncertainty():
+            sdc = level_constraints(level, func_sdc)[mode]
+            periods, pairs = read_clock_pairs(time_clock_pairs(timer, level, mode, sdc))
+            classes = {}
+            outside = []
+            for (launch, capture), value in sorted(pairs.items()):
+                found = path_class(launch, capture)
+                if value is None:
+                    continue
+                if found is None:
+                    outside.append(f"{launch} to {capture} ({value if value == 'exceptions' else f'{value:.2f} ps'})")
+                elif value != "exceptions":
+                    classes.setdefault(found, []).append((value, launch, capture))
+            names = list(PATH_CLASSES[level, mode])
+            names += sorted({name for name, _clock in classes} - set(names))
+            for name in names:
+                clock = "clk_sample" if name == "across ratios" else name.split()[1]
+                if clock not in periods:
+                    not_measured("setup uncertainty", level, mode, f"{name}: {sdc.name} creates no {clock}")
+                    continue
+                found = classes.get((name, clock))
+                if not found:
+                    not_measured("setup uncertainty", level, mode, f"{name}: no clock check between its clocks")
+                    continue
+                limit = UNCERTAINTY_SHARE * periods[clock]
+                value, launch, capture = min(found)
+                least = f", least of {len(found)} clock pairs" if len(found) > 1 else ""
+                record("setup uncertainty", level, mode, f"{name} {value:.2f} ps, {launch} to {capture}{least}",
+                       f">= {limit:.1f} ps", value >= limit - 0.005)
+            if outside:
+                notes.append(f"setup uncertainty, {level} {mode}: outside the rule, {', '.join(outside)}")
+
+        guarded("setup uncertainty", level, mode, measure_uncertainty)
 
     def measure_loop():
         cycles = loop_cycles(arguments.loop_log)

@@ -446,9 +446,29 @@ def chains(modules, cells):
         seen.update(flops)
         traced.append((index, length, inversions % 2, flops))
 
+    def idle_spares(module_name):
+        """Spare flops whose clock pin is on a tie net, which stay off the chains until an ECO connects their clock."""
+        find, _loads, outputs = graphs[module_name]
+        module = modules[module_name]
+        cell_of = {name: cell for cell, name, _pins in module.instances}
+        ties = {net for (name, pin), net in outputs.items()
+                if pin in ("H", "L") and cell_of[name].startswith(("TIEHI", "TIELO"))}
+        idle = set()
+        for cell, name, pins in module.instances:
+            clock = pins.get("CLK", [])
+            if not (cell.startswith("SDFH") and name.lstrip("\\").startswith("spare_") and len(clock) == 1):
+                continue
+            names = {clock[0].lstrip("\\"), find(clock[0]).lstrip("\\")}
+            if find(clock[0]) in ties or names & {"1'b0", "1'b1"} or \
+                    any(re.fullmatch(r"spare_\w+_low", net) for net in names):
+                idle.add(name)
+        return idle
+
+    lane_idle = idle_spares("svr_lane")
+    top_idle = idle_spares("svr_top")
     all_flops = {f"{lane_name}/{name}" for _cell, lane_name, _pins in top.instances if _cell == "svr_lane"
-                 for cell, name, _pins2 in lane.instances if cell.startswith("SDFH")}
-    all_flops |= {name for cell, name, _pins in top.instances if cell.startswith("SDFH")}
+                 for cell, name, _pins2 in lane.instances if cell.startswith("SDFH") and name not in lane_idle}
+    all_flops |= {name for cell, name, _pins in top.instances if cell.startswith("SDFH") and name not in top_idle}
     missing = all_flops - seen
     if missing:
         raise CheckError(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")

@@ -123,6 +123,36 @@ command = "python3 scripts/check_floorplan.py svr_lane"
 says = "clk_sample at 10.00 um along the north edge"
 needs = ["build/svr_lane/place/svr_lane.def"]
 
+# a cluster of the routed lane goes missing with its tie net
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/spare_cells.py drop svr_lane 5"
+command = "make targets LOOP_LOG=runs/excerpts/bench-loop.txt"
+says = "13 removed"
+needs = [
+  "build/svr_lane/place/svr_lane.def", "build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v",
+  "build/svr_top/place/svr_top.def", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v",
+]
+
+# the top's quarter-rate paths get the cross-ratio uncertainty, 30 ps, where the rule asks for 120 ps
+[[fault]]
+name = "quarter_uncertainty_cross_ratio"
+build = "python3 tests/faults/constraints.py uncertainty constraints/svr_top.func.sdc clk_quarter 30 build/checks/faults/svr_top.func.sdc"
+command = "python3 scripts/check_targets.py --loop-log runs/excerpts/bench-loop.txt --func-sdc svr_top=build/checks/faults/svr_top.func.sdc"
+says = "within clk_quarter 30.00 ps"
+needs = [
+  "build/svr_lane/place/svr_lane.def", "build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v",
+  "build/svr_top/place/svr_top.def", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v",
+]
+
+# a spare flop given a clock but left off the chains
+[[fault]]
+name = "clocked_spare_off_chain"
+build = "python3 tests/faults/spare_cells.py clock svr_top 20"
+command = "make scan-shift"
+says = "1 scan flops on no chain, such as spare_20_flop"
+needs = ["build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.v", "build/svr_top/final/svr_top.def"]
+
 [[fault]]
 name = "unreset_rotation"
 patch = "tests/faults/unreset_rotation.patch"
@@ -143,3 +173,8 @@ patch = "tests/faults/lane_divider_unforced.patch"
 command = "make dividers"
 says = "dividers rtl FAIL"
 needs = ["build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.v"]
+
+# outline of release 1.3 at 52% with the spares in: 2:1, the lanes in a row on the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 27058.9
