@@ -101,6 +101,26 @@ foreach mux {sample half quarter} {
     lappend mux_cells [$block findInst u_clocks.u_${mux}_mux.$part]
   }
 }
+# placement's slew repair can buffer a divider flop's output ahead of its root; those buffers go, so that
+# the flop drives its root directly and its other loads are split off below
+foreach mux {half quarter} {
+  foreach inst [path_to_register [[$block findInst u_clocks.u_${mux}_mux.u_cell] findITerm A1]] {
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      puts "divider: [$inst getName] taken out of [$input getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
 set divider_cells {}
 foreach mux {half quarter} {
   set pin [[$block findInst u_clocks.u_${mux}_mux.u_cell] findITerm A1]

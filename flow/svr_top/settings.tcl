@@ -79,6 +79,13 @@ set max_chain_length 400
 # placement
 set placement_density 0.60
 
+# clock tree
+# the divider flops' other loads receive their value 70% of a tree late, as in the 1.2 GHz grade. In the
+# outline of release 1.3 the stitch put u_clocks.align_stage2 behind u_clocks.quarter_count[1], a divider flop
+# clocked ahead of the tree, and hold repair could not pad the 277 ps that the path missed by at SS on the load
+# net that the register bank's reads of the count share
+set divider_load_share 0.7
+
 # another speed grade (GRADE in the environment) builds its own rtl copy against its own constraints, in a
 # folder of its own
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
