@@ -177,4 +177,4 @@ needs = ["build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.v"]
 # outline of release 1.3 at 52% with the spares in: 2:1, the lanes in a row on the south edge
 [[goal]]
 figure = "die_area_um2"
-max = 27058.9
+max = 26827.0

@@ -71,7 +71,7 @@ reason = "the holding register is frozen while the request is high, and the samp
 [power]
 workload = "+test=workload +period_ns=0.832"
 
-# outline of the grade, fixed at its first full pass: 2:1, the lanes in a row on the south edge
+# outline of the grade, fixed at its first full pass and kept in release 1.3: 2:1, the lanes in a row on the south edge
 [[goal]]
 figure = "die_area_um2"
 max = 27698.0

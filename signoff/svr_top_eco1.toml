@@ -96,3 +96,8 @@ max = 0.0
 [[goal]]
 figure = "cells_added"
 max = 53.0
+
+# outline of release 1.3, as the start's
+[[goal]]
+figure = "die_area_um2"
+max = 26827.0
