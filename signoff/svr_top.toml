@@ -101,7 +101,7 @@ needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v",
 name = "wire_on_reserved_layer"
 build = "python3 tests/faults/layout_def.py wire M7"
 command = "make targets LOOP_LOG=runs/excerpts/bench-loop.txt"
-says = "0 of 3598 free"
+says = "0 of 3619 free"
 needs = [
   "build/svr_lane/place/svr_lane.def", "build/svr_lane/final/svr_lane.def",
   "build/svr_top/place/svr_top.def", "build/svr_top/final/svr_top.def",
@@ -137,8 +137,8 @@ needs = [
 # the top's quarter-rate paths get the cross-ratio uncertainty, 30 ps, where the rule asks for 120 ps
 [[fault]]
 name = "quarter_uncertainty_cross_ratio"
-build = "python3 tests/faults/constraints.py uncertainty constraints/svr_top.func.sdc clk_quarter 30 build/checks/faults/svr_top.func.sdc"
-command = "python3 scripts/check_targets.py --loop-log runs/excerpts/bench-loop.txt --func-sdc svr_top=build/checks/faults/svr_top.func.sdc"
+build = "python3 tests/faults/constraints.py uncertainty constraints/svr_top.func.sdc clk_quarter 30 constraints/svr_top.func.sdc"
+command = "make targets LOOP_LOG=runs/excerpts/bench-loop.txt"
 says = "within clk_quarter 30.00 ps"
 needs = [
   "build/svr_lane/place/svr_lane.def", "build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v",

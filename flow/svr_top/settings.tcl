@@ -59,7 +59,10 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 set strap_sram_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+# in the outline of release 1.3 the last VSS strap on M8 lay 17 um below the core's north edge, and the static
+# drop on VSS read 2.04% at the north-east SRAM; the straps start 6 um higher at the same pitch, so that each
+# supply's first and last straps lie 10 to 14 um inside the core (VSS 1.68%, VDD 1.51%)
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 10.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
