@@ -356,8 +356,8 @@ Addresses are byte addresses of 32-bit words. Bits not listed read 0 and ignore 
      - [31:0]
      -
      - RO
-     - 0x5356_5201
-     - design identifier
+     - 0x5356_5202
+     - design identifier, with the metal revision in bits [7:0]
    * - 0x004
      - ``CONTROL``
      - [0]
@@ -421,9 +421,20 @@ Addresses are byte addresses of 32-bit words. Bits not listed read 0 and ignore 
      - RO
      - 0
      - the datapath is in reset
+   * -
+     -
+     - [4]
+     - ``RESET_SEEN``
+     - W1C, sticky
+     - 0
+     - the fabric side has seen a datapath reset since the bit was cleared
 
 As words the reset values are ``CONTROL`` 0x0000_0031, ``GAIN`` 0x0000_0010, ``FLOOR`` 0x0000_0040
 and ``STATUS`` 0x0000_0000.
+
+``ID[7:0]`` is the metal revision. Each of its bits is a tie cell, so that a change in metal alone can
+move a bit to a spare tie cell of the other value. Release 1.3 reads 0x5356_5202 with eco2 and
+0x5356_5201 without it, as do the earlier releases, which have no ``RESET_SEEN``.
 
 ``BUSY`` is 1 from the write that makes a transfer pending until the fabric side sees the
 acknowledge of the last pending transfer. It is also 1 from the time the fabric side sees
@@ -439,6 +450,13 @@ read shows them two to three fabric cycles late. ``PHASE_MISMATCH`` is sticky in
 and is cleared only by a realignment or a datapath reset. ``DP_RESET`` follows the top's own
 datapath reset, which is asserted from edge a+4 of reset entry to edge 12 of the release in the
 specification's reset tables.
+
+``RESET_SEEN`` is set at the end of every fabric cycle in which ``DP_RESET`` is 1, so it follows
+``DP_RESET`` one cycle late and stays set after the datapath leaves reset. A write of 1 clears it in a
+cycle in which ``DP_RESET`` is 0, and the fabric reset clears it.
+The bit therefore records only the datapath resets that the fabric side sees out of its own reset. A
+datapath reset whose ``DP_RESET`` has fallen again before ``ahb_hresetn`` rises leaves it 0, and so
+does a pulse on ``rst_sample_n`` that the synchronizer never samples low.
 
 
 AHB-Lite behaviour
@@ -486,12 +504,54 @@ Resets at the ports
        sample cycles low. Port cycle 12 is the
        first whose samples are accepted, with edge 0 as in the specification (Resets, Release). ``blk_valid`` and ``blk_start`` fall to 0 before
        ``blk_clk`` stops low, and stay 0 until the first block. ``blk_clk`` first rises at edge 5.
-       ``STATUS.DP_RESET`` is 1 while the datapath is in reset. The register values are kept and
-       resent to the datapath.
+       ``STATUS.DP_RESET`` is 1 while the datapath is in reset, and ``STATUS.RESET_SEEN`` records
+       the reset. The register values are kept and resent to the datapath.
    * - ``ahb_hresetn``
      - At least 4 fabric cycles low, deasserted on ``clk_fabric``. The registers return to their
        reset values and the bus is idle. The datapath keeps its configuration and the block output
        continues.
+
+``STATUS`` reads as follows around the end of each reset, with no realignment refused and
+``PHASE_MISMATCH`` at 0. A read in a named cycle is one whose address phase is that cycle. The fabric
+side sees a datapath reset end when ``DP_RESET`` falls, two to three fabric cycles after edge 12 of
+the release, so ``STATUS`` keeps its value while ``rst_sample_n`` rises. When both resets are
+asserted, at power-up or later, ``RESET_SEEN`` ends at 1 if ``DP_RESET`` is still 1 in the first
+cycle after ``ahb_hresetn`` rises. That holds when the first fabric edge that samples ``ahb_hresetn``
+high comes at most one fabric cycle after edge 12 of the release. When it comes two fabric cycles or
+more after edge 12, the datapath reset has ended first and ``RESET_SEEN`` stays 0. In between, either
+can happen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Resets
+     - Read
+     - ``STATUS``
+   * - ``ahb_hresetn`` alone
+     - first cycle after ``ahb_hresetn`` rises, and later
+     - 0x0000_0000
+   * - ``rst_sample_n`` alone
+     - while ``DP_RESET`` is 1
+     - 0x0000_0019
+   * -
+     - first cycle after ``DP_RESET`` falls
+     - 0x0000_0011
+   * -
+     - once the resend is acknowledged
+     - 0x0000_0010
+   * - both, ``ahb_hresetn`` released first
+     - first cycle after ``ahb_hresetn`` rises
+     - 0x0000_0019
+   * -
+     - first cycle after ``DP_RESET`` falls
+     - 0x0000_0011
+   * -
+     - once the resend is acknowledged
+     - 0x0000_0010
+   * - both, ``DP_RESET`` fallen first
+     - first cycle after ``ahb_hresetn`` rises, and later
+     - 0x0000_0000
 
 
 Requests that meet
@@ -511,6 +571,9 @@ Requests that meet
        a write of different addresses of one SRAM in one cycle are independent.
    * - W1C write of ``REFUSED`` in the cycle in which a datapath reset sets it
      - The set wins and ``REFUSED`` stays 1.
+   * - W1C write of ``RESET_SEEN`` while ``DP_RESET`` is 1
+     - The set wins and ``RESET_SEEN`` stays 1. A write of 1 in the first cycle in which
+       ``DP_RESET`` is 0 again clears it.
    * - Configuration write while a transfer is in flight
      - The register changes at once. The transfer in flight carries the values loaded before it,
        and a new transfer with the newest values follows. A write in the cycle in which the
