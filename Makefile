@@ -35,6 +35,7 @@ include flow/svr_lane/backend.mk
 include flow/svr_top/backend.mk
 include flow/handoff.mk
 include eco/eco1/eco.mk
+include eco/eco2/eco.mk
 include grade/1g2/grade.mk
 include grade/1g2/checks.mk
 
@@ -124,15 +125,17 @@ clean:
 FORCE:
 
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
-# of both levels, the floorplan targets of both placed levels, eco1's patched function and synthesis, and the
-# 1.2 GHz grade's synthesis and placement of both levels with their early sign-off
+# of both levels, the floorplan targets of both placed levels, eco1's and eco2's patched function and synthesis,
+# the metal revision's equivalence with release 1.2's rtl, and the 1.2 GHz grade's synthesis and placement of
+# both levels with their early sign-off and floorplan targets
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan ci-eco1 ci-1g2
+.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan ci-eco1 ci-eco2 ci-1g2
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1 ci-1g2; do \
+	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1 equiv-revision \
+	  ci-eco2 equiv-eco2 ci-1g2; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
@@ -152,6 +155,11 @@ ci-function:
 ci-eco1: eco1-src
 	$(MAKE) --no-print-directory eco1-fourstate
 	signoff run signoff/svr_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco1-function -j 8
+
+# eco2's patched function; its layout stage needs the routed tops, which CI does not build
+ci-eco2: eco2-src
+	$(MAKE) --no-print-directory eco2-fourstate
+	signoff run signoff/svr_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco2-function -j 8
 
 ci-lane: svr_lane-place
 	LEVEL=svr_lane $(OPENROAD) -exit scripts/check_placed.tcl
@@ -182,12 +190,16 @@ ci-1g2: 1g2-src
 	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT),flow/svr_top/floorplan.tcl,$(CI_OUT)/logs/top_1g2_floorplan.log)
 	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT) LEVEL=svr_top,flow/common/place.tcl,$(CI_OUT)/logs/top_1g2_place.log)
 	signoff run signoff/svr_top_1g2.toml --early build/ci/1g2/svr_top/place/svr_top.def --out $(CI_OUT)/svr_top_1g2-early
+	$(PYTHON) scripts/check_floorplan.py svr_lane build/1g2/svr_lane/place/svr_lane.def
+	$(PYTHON) scripts/check_floorplan.py svr_top build/ci/1g2/svr_top/place/svr_top.def $(CI_1G2_LANE_ABSTRACT)/svr_lane.lef
 
 
 # every level of both grades from a clean build to GDS, the sign-off command on the 1.0 GHz lane and top,
-# the top with eco1 and both levels of the 1.2 GHz grade, the project's own checks on the tops of both
-# grades, and eco1's new tests on release 1.0, where they must fail. The two grades run side by side, each
-# into a log of its own; every step runs, and the target fails if any of them did.
+# the top with eco1 and with eco2, both levels of the 1.2 GHz grade and its top with eco2, the project's own
+# checks on the released top of each grade before and after eco2, eco1's new tests on release 1.0 and eco2's on
+# the base of release 1.3, where they must fail, and the metal revision's equivalence with release 1.2's rtl.
+# The two grades run side by side, each into a log of its own; every step runs, and the target fails if any of
+# them did.
 .PHONY: signoff signoff-1g0 signoff-1g2
 signoff:
 	@$(MAKE) --no-print-directory 1g2-src
@@ -208,6 +220,9 @@ signoff-1g0:
 	$(MAKE) --no-print-directory svr_top_eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-on-release-1.0 || status=1; \
+	$(MAKE) --no-print-directory equiv-revision || status=1; \
+	$(MAKE) --no-print-directory svr_top_eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	exit $$status
 
 signoff-1g2:
@@ -216,4 +231,7 @@ signoff-1g2:
 	$(MAKE) --no-print-directory svr_top_1g2-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff-1g2 || status=1; \
 	$(MAKE) --no-print-directory 1g2-own-checks || status=1; \
+	$(MAKE) --no-print-directory svr_top_1g2_eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory 1g2-eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-on-base || status=1; \
 	exit $$status

@@ -10,6 +10,8 @@ export CHECKS_BUILD CHECKS
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
 LOOP_LOG ?= $(CHECKS_BUILD)/signoff/svr_top/bench/run.test=loop.log
+# spares that a metal change took into use, which the targets check holds to no tie
+USED_SPARES ?=
 
 # the flat sessions run again when the content of a netlist, a layout or parasitics of either level changes, or of
 # the scripts and constraints that they read
@@ -47,7 +49,7 @@ clock-targets: $(CHECKS)/flat/sessions.done
 	@$(PYTHON) scripts/flat_timing.py clocks
 
 targets:
-	@$(PYTHON) scripts/check_targets.py --loop-log $(LOOP_LOG)
+	@$(PYTHON) scripts/check_targets.py --loop-log $(LOOP_LOG) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 scan-shift:
 	@$(PYTHON) scripts/scan_shift.py prepare || exit 1; \

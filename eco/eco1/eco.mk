@@ -85,13 +85,14 @@ svr_top_eco1-signoff: $(ECO1)/final/svr_top.gds $(ECO1)/design.json $(ECO1)/synt
 # stand in place of release 1.0's, and write their results there.
 ECO1_VIEW := $(ECO1)/view
 ECO1_CHECKS := CHECKS_BUILD=$(ECO1_VIEW) CHECKS=$(ECO1_VIEW)/checks
-.PHONY: eco1-view eco1-own-checks handoff
+.PHONY: eco1-view eco1-own-checks
 eco1-view:
 	rm -rf $(ECO1_VIEW)
 	mkdir -p $(ECO1_VIEW)/svr_top $(ECO1_VIEW)/signoff
 	ln -s ../../svr_lane $(ECO1_VIEW)/svr_lane
 	ln -s ../../final $(ECO1_VIEW)/svr_top/final
 	ln -s ../../../svr_top/place $(ECO1_VIEW)/svr_top/place
+	ln -s ../../../svr_top/floorplan $(ECO1_VIEW)/svr_top/floorplan
 	ln -s ../../../signoff/svr_top_eco1 $(ECO1_VIEW)/signoff/svr_top
 	ln -s ../../../signoff/svr_lane $(ECO1_VIEW)/signoff/svr_lane
 
@@ -108,11 +109,8 @@ eco1-own-checks: eco1-view
 	$(MAKE) --no-print-directory eco1-dividers || status=1; \
 	exit $$status
 
-# hand-off views of release 1.2: the 1.0 GHz grade is the ECO's top with its lane, and the 1.2 GHz grade is
-# written by the grade's make include
-ECO1_HANDOFF := TOP=$(ECO1_VIEW)/svr_top LEVEL_DIR=$(ECO1) HANDOFF=build/handoff/1.2/1g0
-handoff: eco1-final svr_lane-views eco1-view handoff-1g2
-	@$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF)
+# the top's views for the Liberty comparison, beside the ECO's layout; the release's views are written from eco2
+ECO1_HANDOFF := TOP=$(ECO1_VIEW)/svr_top LEVEL_DIR=$(ECO1) HANDOFF=$(ECO1)/handoff
 
 # the patched shortreset run and dividers simulation on the rtl of release 1.0, which both must fail: the
 # shortreset run as the only failing bench item, and the dividers bench by its own verdict after running to its

@@ -5,7 +5,7 @@
 GRADE_1G2_VIEW := build/1g2/view
 GRADE_1G2_CHECKS_BUILD ?= $(GRADE_1G2_VIEW)
 GRADE_1G2_CHECKS ?= $(GRADE_1G2_CHECKS_BUILD)/checks
-GRADE_1G2_HANDOFF ?= build/handoff/1.2/1g2
+GRADE_1G2_HANDOFF ?= build/1g2/handoff
 GRADE_1G2_LIBERTY ?= $(GRADE_1G2_CHECKS)/liberty
 # the grade's bench runs carry the period in their names
 GRADE_1G2_LOOP_LOG ?= $(GRADE_1G2_CHECKS_BUILD)/signoff/svr_top/bench/run.test=loop,period_ns=0.832.log

@@ -28,7 +28,7 @@ svr_lane_1g2-%: $(GRADE_1G2)/design.json
 svr_top_1g2-%: $(GRADE_1G2)/design.json
 	$(MAKE) --no-print-directory GRADE=1g2 svr_top-$*
 
-# hand-off views of the grade, beside those of the 1.0 GHz grade
+# views of the grade's top before eco2, for its Liberty comparison; the release's views are written from eco2
 .PHONY: handoff-1g2
 handoff-1g2: svr_top_1g2-final svr_lane_1g2-views
-	@$(MAKE) --no-print-directory GRADE=1g2 handoff-views HANDOFF=build/handoff/1.2/1g2
+	@$(MAKE) --no-print-directory GRADE=1g2 handoff-views HANDOFF=build/1g2/handoff
