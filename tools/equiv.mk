@@ -45,3 +45,49 @@ equiv-eco1: build/eco1/synth/svr_top.v $(EQUIV_ECO1_NETLIST)
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv-eco1: pass"; else echo "equiv-eco1: fail (exit $$status)"; fi; \
 	  exit $$status
+
+# equivalence of a synthesized top with the RTL of a copy, lanes and SRAMs compared at their pins, as for eco1
+
+# $(call equiv_top,NAME,COPY,NETLIST,STAGES)
+define equiv_top
+	@rm -rf $(realpath build)/equiv/$(1) && mkdir -p $(realpath build)/equiv/$(1)/in $(realpath build)/equiv/$(1)/out
+	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(EQUIV_ECO1_LIBS)) --blackbox svr_lane --threads 4 \
+	  -o $(realpath build)/equiv/$(1)/in/ref.v --findings $(realpath build)/equiv/$(1)/in/findings.txt \
+	  $(2)/rtl/svr_pkg.sv $(filter-out %/svr_pkg.sv,$(sort $(wildcard $(2)/rtl/*.sv))) \
+	  > $(realpath build)/equiv/$(1)/ref.log 2>&1 || { tail -5 $(realpath build)/equiv/$(1)/ref.log; exit 1; }
+	cp $(3) $(realpath build)/equiv/$(1)/in/net.v
+	cp -r $(4) $(realpath build)/equiv/$(1)/in/stages
+	$(PYTHON) tools/equiv_job.py --hints in/stages --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) \
+	  $(realpath build)/equiv/$(1)/job.yaml $(EQUIV_ECO1_LIBS)
+	cd $(realpath build)/equiv/$(1) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
+	  if [ $$status -eq 0 ]; then echo "$@: pass"; else echo "$@: fail (exit $$status)"; fi; \
+	  exit $$status
+endef
+
+.PHONY: equiv-eco2 equiv-1g2-eco2
+equiv-eco2: build/eco2/synth/svr_top.v
+	$(call equiv_top,svr_top_eco2,build/eco2/src,build/eco2/synth/svr_top.v,build/eco2/src/build/svr_top/synth/stages)
+equiv-1g2-eco2: build/1g2/eco2/synth/svr_top.v
+	$(call equiv_top,svr_top_1g2_eco2,build/1g2/eco2/src,build/1g2/eco2/synth/svr_top.v,build/1g2/eco2/src/build/1g2/svr_top/synth/stages)
+
+# The metal revision against release 1.2's RTL, with eco1's patch and without: the synthesized top of each is
+# proved equal to release 1.2's RTL and to its own, so the two RTLs are equal. Release 1.2's RTL is taken
+# from the repository's history.
+RELEASE_1_2 := 9868c05243caeae96b1bf2be978d9f81677b1489
+RELEASE_1_2_RTL := build/release-1.2
+
+$(RELEASE_1_2_RTL)/eco1/rtl/svr_top.sv:
+	rm -rf $(RELEASE_1_2_RTL) && mkdir -p $(RELEASE_1_2_RTL)/base $(RELEASE_1_2_RTL)/eco1
+	git archive $(RELEASE_1_2) rtl | tar -x -C $(RELEASE_1_2_RTL)/base
+	cp -r $(RELEASE_1_2_RTL)/base/rtl $(RELEASE_1_2_RTL)/eco1/
+	patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_1_2_RTL)/eco1 < eco/eco1/rtl.patch
+
+.PHONY: equiv-revision equiv-revision-base equiv-revision-base-1.2 equiv-revision-eco1-1.2
+equiv-revision: equiv-revision-base equiv-revision-base-1.2 equiv-eco1 equiv-revision-eco1-1.2
+equiv-revision-base: build/svr_top/synth/svr_top.v
+	$(call equiv_top,revision_base,.,build/svr_top/synth/svr_top.v,build/svr_top/synth/stages)
+equiv-revision-base-1.2: build/svr_top/synth/svr_top.v $(RELEASE_1_2_RTL)/eco1/rtl/svr_top.sv
+	$(call equiv_top,revision_base_1.2,$(RELEASE_1_2_RTL)/base,build/svr_top/synth/svr_top.v,build/svr_top/synth/stages)
+equiv-revision-eco1-1.2: build/eco1/synth/svr_top.v $(RELEASE_1_2_RTL)/eco1/rtl/svr_top.sv
+	$(call equiv_top,revision_eco1_1.2,$(RELEASE_1_2_RTL)/eco1,build/eco1/synth/svr_top.v,build/eco1/src/build/svr_top/synth/stages)
