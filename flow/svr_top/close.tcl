@@ -11,6 +11,14 @@ unset_dont_use $hold_delay_cells
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
+# registers whose hold the closing stage keeps further in hand than the constraints ask, in one mode
+# (close_hold_extra: the mode, a pattern of clock pins and the hold uncertainty there)
+if {[info exists close_hold_extra]} {
+  lassign $close_hold_extra mode pattern uncertainty
+  set_mode $mode
+  set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+  set_mode func
+}
 set report_dir $build_dir/close/reports
 file mkdir $report_dir
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

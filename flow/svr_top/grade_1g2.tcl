@@ -50,3 +50,7 @@ set grade_global_hold_limit 30
 
 # the last misses are closed on the routed database
 set routed_stage close
+# in shift at FF, flat timing read the lanes' sums into the tracker's input registers up to 17 ps worse than the
+# top alone, which times each lane by its view (-6 ps at u_tracker.input_s1[12] from u_lane1), so the closing
+# stage keeps 28 ps of hold uncertainty at those registers in shift, 20 ps more than the constraints
+set close_hold_extra {shift {u_tracker.input_*/CLK} 28}
