@@ -4,7 +4,7 @@ design = "build/1g2/eco2/design.json"
 patience = 3
 
 [files]
-synth = "build/1g2/eco2/synth/svr_top.v"
+synth = "build/1g2/eco2/reference/svr_top.v"
 def = "build/1g2/eco2/final/svr_top.def"
 gds = "build/1g2/eco2/final/svr_top.gds"
 

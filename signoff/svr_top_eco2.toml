@@ -4,7 +4,7 @@ design = "build/eco2/design.json"
 patience = 3
 
 [files]
-synth = "build/eco2/synth/svr_top.v"
+synth = "build/eco2/reference/svr_top.v"
 def = "build/eco2/final/svr_top.def"
 gds = "build/eco2/final/svr_top.gds"
 

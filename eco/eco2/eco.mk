@@ -65,6 +65,21 @@ $(ECO2_1G2)/synth/svr_top.v: $(ECO2_1G2)/synth/inputs.sha256
 	$(call synthesize_copy,svr_top,$(ECO2_1G2_SRC),$(ECO2_1G2)/logs/synth.log)
 	mkdir -p $(@D) && cp $(ECO2_1G2_SYNTH_OUT)/svr_top.v $(ECO2_1G2_SYNTH_OUT)/*.rpt $(ECO2_1G2_SYNTH_OUT)/registers.tsv $(@D)/
 
+# The sign-off's equivalence check pairs registers by their names before it proves them, and the start of the
+# 1.0 GHz grade carries release 1.0's synthesis, whose cell suffixes differ from those of a synthesis of the
+# patched copy for 60 registers (u_framer.write_cycle[0]$_DFFE_PP_ against $_SDFFE_PP0P_). With those names the
+# check's default draw paired u_regbank.power_floor[*] with u_tracker.config_floor[*], which hold the same values,
+# and failed 20 registers that eco2 does not touch. The reference netlist of each eco2 sign-off is therefore the
+# synthesized one with every register named as in the start; its logic is unchanged.
+.PHONY: eco2-reference
+eco2-reference: $(ECO2)/reference/svr_top.v $(ECO2_1G2)/reference/svr_top.v
+$(ECO2)/reference/svr_top.v: $(ECO2)/synth/svr_top.v $(ECO1)/final/svr_top.v scripts/start_register_names.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/start_register_names.py $(ECO1)/final/svr_top.v $< $@ > $(@D)/names.txt
+$(ECO2_1G2)/reference/svr_top.v: $(ECO2_1G2)/synth/svr_top.v build/1g2/svr_top/final/svr_top.v scripts/start_register_names.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/start_register_names.py build/1g2/svr_top/final/svr_top.v $< $@ > $(@D)/names.txt
+
 # four-state reset and phase on the patched rtl, which both grades share
 .PHONY: eco2-fourstate
 eco2-fourstate: $(ECO2)/design.json
@@ -112,10 +127,11 @@ include eco/eco2/layout.mk
 
 # sign-off of the two layouts with eco2
 .PHONY: svr_top_eco2-signoff svr_top_1g2_eco2-signoff
-svr_top_eco2-signoff: $(ECO2)/final/svr_top.gds $(ECO2)/design.json $(ECO2)/synth/svr_top.v
+svr_top_eco2-signoff: $(ECO2)/final/svr_top.gds $(ECO2)/design.json $(ECO2)/reference/svr_top.v
 	$(SIGNOFF) run signoff/svr_top_eco2.toml $(SIGNOFF_OPTIONS)
-svr_top_1g2_eco2-signoff: $(ECO2)/design.json $(ECO2_1G2)/synth/svr_top.v
+svr_top_1g2_eco2-signoff: $(ECO2)/design.json
 	$(MAKE) --no-print-directory 1g2-eco2-final
+	$(MAKE) --no-print-directory $(ECO2_1G2)/reference/svr_top.v
 	$(SIGNOFF) run signoff/svr_top_1g2_eco2.toml $(SIGNOFF_OPTIONS)
 
 # The own checks read build/ through a folder of relative links in which eco2's top and its sign-off stand in
