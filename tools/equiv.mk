@@ -71,6 +71,13 @@ equiv-eco2: build/eco2/synth/svr_top.v
 equiv-1g2-eco2: build/1g2/eco2/synth/svr_top.v
 	$(call equiv_top,svr_top_1g2_eco2,build/1g2/eco2/src,build/1g2/eco2/synth/svr_top.v,build/1g2/eco2/src/build/1g2/svr_top/synth/stages)
 
+# the same for the reference netlists that the eco2 sign-offs compare the layouts with, which need the routed starts
+.PHONY: equiv-eco2-reference equiv-1g2-eco2-reference
+equiv-eco2-reference: build/eco2/reference/svr_top.v
+	$(call equiv_top,svr_top_eco2_reference,build/eco2/src,build/eco2/reference/svr_top.v,build/eco2/src/build/svr_top/synth/stages)
+equiv-1g2-eco2-reference: build/1g2/eco2/reference/svr_top.v
+	$(call equiv_top,svr_top_1g2_eco2_reference,build/1g2/eco2/src,build/1g2/eco2/reference/svr_top.v,build/1g2/eco2/src/build/1g2/svr_top/synth/stages)
+
 # The metal revision against release 1.2's RTL, with eco1's patch and without: the synthesized top of each is
 # proved equal to release 1.2's RTL and to its own, so the two RTLs are equal. Release 1.2's RTL is taken
 # from the repository's history.
