@@ -222,7 +222,7 @@ signoff-1g0:
 	$(MAKE) --no-print-directory eco1-on-release-1.0 || status=1; \
 	$(MAKE) --no-print-directory equiv-revision || status=1; \
 	$(MAKE) --no-print-directory svr_top_eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory equiv-eco2-reference || status=1; \
+	$(MAKE) --no-print-directory equiv-eco2 equiv-eco2-reference || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	exit $$status
 
@@ -233,7 +233,7 @@ signoff-1g2:
 	$(MAKE) --no-print-directory handoff-1g2 || status=1; \
 	$(MAKE) --no-print-directory 1g2-own-checks || status=1; \
 	$(MAKE) --no-print-directory svr_top_1g2_eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory equiv-1g2-eco2-reference || status=1; \
+	$(MAKE) --no-print-directory equiv-1g2-eco2 equiv-1g2-eco2-reference || status=1; \
 	$(MAKE) --no-print-directory 1g2-eco2-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-on-base || status=1; \
 	exit $$status

@@ -71,12 +71,31 @@ equiv-eco2: build/eco2/synth/svr_top.v
 equiv-1g2-eco2: build/1g2/eco2/synth/svr_top.v
 	$(call equiv_top,svr_top_1g2_eco2,build/1g2/eco2/src,build/1g2/eco2/synth/svr_top.v,build/1g2/eco2/src/build/1g2/svr_top/synth/stages)
 
-# the same for the reference netlists that the eco2 sign-offs compare the layouts with, which need the routed starts
+# the reference netlists that the eco2 sign-offs compare the layouts with, which need the routed starts, against
+# the synthesized netlists that equiv-eco2 and equiv-1g2-eco2 prove: the synthesized netlist is the golden, with the
+# lane's module header from the copy for its box. The stages do not serve as hints here, since the reference
+# renames registers; the two netlists have the same gates, and the search needs none.
+
+# $(call equiv_netlists,NAME,COPY,GOLDEN,CANDIDATE)
+define equiv_netlists
+	@rm -rf $(realpath build)/equiv/$(1) && mkdir -p $(realpath build)/equiv/$(1)/in $(realpath build)/equiv/$(1)/out
+	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(EQUIV_ECO1_LIBS)) --blackbox svr_lane --threads 4 \
+	  -o $(realpath build)/equiv/$(1)/in/ref.v --findings $(realpath build)/equiv/$(1)/in/findings.txt \
+	  $(2)/rtl/svr_pkg.sv $(2)/rtl/svr_lane.sv $(3) \
+	  > $(realpath build)/equiv/$(1)/ref.log 2>&1 || { tail -5 $(realpath build)/equiv/$(1)/ref.log; exit 1; }
+	cp $(4) $(realpath build)/equiv/$(1)/in/net.v
+	$(PYTHON) tools/equiv_job.py --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) $(realpath build)/equiv/$(1)/job.yaml $(EQUIV_ECO1_LIBS)
+	cd $(realpath build)/equiv/$(1) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
+	  if [ $$status -eq 0 ]; then echo "$@: pass"; else echo "$@: fail (exit $$status)"; fi; \
+	  exit $$status
+endef
+
 .PHONY: equiv-eco2-reference equiv-1g2-eco2-reference
-equiv-eco2-reference: build/eco2/reference/svr_top.v
-	$(call equiv_top,svr_top_eco2_reference,build/eco2/src,build/eco2/reference/svr_top.v,build/eco2/src/build/svr_top/synth/stages)
-equiv-1g2-eco2-reference: build/1g2/eco2/reference/svr_top.v
-	$(call equiv_top,svr_top_1g2_eco2_reference,build/1g2/eco2/src,build/1g2/eco2/reference/svr_top.v,build/1g2/eco2/src/build/1g2/svr_top/synth/stages)
+equiv-eco2-reference: build/eco2/reference/svr_top.v build/eco2/synth/svr_top.v
+	$(call equiv_netlists,svr_top_eco2_reference,build/eco2/src,build/eco2/synth/svr_top.v,build/eco2/reference/svr_top.v)
+equiv-1g2-eco2-reference: build/1g2/eco2/reference/svr_top.v build/1g2/eco2/synth/svr_top.v
+	$(call equiv_netlists,svr_top_1g2_eco2_reference,build/1g2/eco2/src,build/1g2/eco2/synth/svr_top.v,build/1g2/eco2/reference/svr_top.v)
 
 # The metal revision against release 1.2's RTL, with eco1's patch and without: the synthesized top of each is
 # proved equal to release 1.2's RTL and to its own, so the two RTLs are equal. Release 1.2's RTL is taken
