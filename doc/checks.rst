@@ -209,11 +209,34 @@ Targets
    * - rotation loop
      - ``FIGURE loop_cycles`` in the log of the bench's ``loop`` run
      - 28 sample cycles
+   * - spare clusters
+     - the level's spare inventory (``floorplan/spares.csv``): clusters of the 13 cells of the mix
+     - every cluster complete
+   * - spare reach
+     - every register's centre to the nearest cluster's outline, placed and routed
+     - 15 um (lane), 20 um (top)
+   * - spares in place
+     - each spare of the inventory in the layout with its cell and origin, placed and routed
+     - none moved, resized or removed
+   * - spare inputs tied
+     - every input of an unused spare on a tie cell of its own cluster
+     - every input
+   * - setup uncertainty
+     - least setup uncertainty that the timer applies to paths of each class, with the level's
+       constraints of each mode loaded: within each clock, and across the sample family's ratios
+     - 3% of the capture period, 3% of the sample period across ratios
 
 Fillers and decaps are left out of the utilization. The chain lengths are traced with the floorplan
 check's own code. The loop log is ``build/signoff/svr_top/bench/run.test=loop.log`` of the build
 under check unless ``LOOP_LOG`` names another one. A target that has no input yet (a level not
 routed, or no loop log) fails.
+
+A metal change takes spares into use. ``USED_SPARES`` names the list of spares that it used (eco2's
+stage writes ``route/spares_used.csv``), and those spares are left out of the tie rule. The setup
+uncertainty check times up to ten paths of every pair of clocks of the loaded constraints
+(``CHECK_TIMER``) and reads the uncertainty from each path's report. A class without a path, or a line
+of the report that it cannot read, fails. Pairs that the constraints bound by ``set_max_delay`` (the
+fabric crossings) carry no uncertainty and are listed in a note.
 
 The reserved tracks are every third M7 track from the first, as ``reserved_layer`` and
 ``reserved_track_period`` in the top's settings give them (1,200 of 3,598 in release 1.1). A
@@ -350,7 +373,17 @@ is a patch of the RTL.
      - ``clk_sample insertion delay ... ps at SS, over 600``
    * - ``make targets``
      - a signal wire on M7 across the whole width of the routed top
-     - ``M7 tracks free ... 0 of 3598 free``
+     - ``M7 tracks free ... 0 of 3619 free``
+   * - ``make targets``
+     - cluster 5 of the routed lane removed, with its tie net
+     - ``spares in place ... 13 removed``
+   * - ``make targets``
+     - the top's constraints with the cross-ratio figure, 30 ps, as setup uncertainty within
+       ``clk_quarter``
+     - ``setup uncertainty ... within clk_quarter 30.00 ps``
+   * - ``make scan-shift``
+     - the clock pin of the top's spare flop ``spare_20_flop`` joined to a clock net, without a chain
+     - ``1 scan flops on no chain, such as spare_20_flop``
    * - ``make scan-shift``
      - the clock pin of one lane scan flop (``coef[0]``) tied low, so that its chain carries only
        unknowns

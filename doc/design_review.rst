@@ -8,7 +8,9 @@ changed plan. Rows 17 to 22 are changes made during design, and rows 23 to 29 ch
 layout closure, each with the case that required it. Rows 30 to 37 are the review of eco1, the
 change that makes every datapath reset pulse a complete reset, against the requirements, the plan
 and the changed sections of the specification before the patch was written. Rows 38 to 42 are the
-review of speed grade 1G2, the RTL of release 1.1 at a 1.200 GHz sample clock.
+review of speed grade 1G2, the RTL of release 1.1 at a 1.200 GHz sample clock. Rows 43 to 46 are the
+review of the metal-fix readiness of release 1.3 (spare cells, the metal revision and eco2), row 47 a
+finding from the review of release 1.2, and row 48 a change made during the layout of release 1.3.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
 
@@ -370,6 +372,69 @@ and one marked planned has not been done yet.
        1.1's layouts pass every timing check under the rule, so the release is unchanged.
      - *Release 1.1 under the uncertainty rule*, every timing check of release 1.1's layouts passes
        under the rule, rotation recurrence +119.5 ps, sign-off of both grades
+   * - 43
+     - The base places 12 spare SDFHx1 in each lane and 48 at the top with their clocks tied low. The
+       stitch takes every SDFH cell and stops on the first spare, which no clock reaches, and the chain
+       checks (the floorplan and scan targets, the scan shift simulation) report every spare flop as a
+       scan flop on no chain. The plan also let the eco2 flop stay off the chains.
+     - high
+     - The stitch and every chain check skip a ``spare_*`` flop whose clock pin is on a tie net, and
+       count it once its clock is connected. eco2 stitches its flop into the nearest chain by metal.
+     - run: CI's floorplan and scan targets on the base of both grades, the scan shift simulation of
+       both eco2 tops, and the fault ``clocked_spare_off_chain`` (a spare flop given a clock but no
+       chain fails the scan shift check)
+   * - 44
+     - ``rst_sample_n`` is released at 12 ns and the top's datapath reset ends at about 24 ns, while
+       ``ahb_hresetn`` is released at 40 ns. ``RESET_SEEN`` is held at 0 until then, ``DP_RESET`` is
+       already 0, and ``STATUS`` reads 0 after power-up, against the plan's "the first datapath reset
+       after power-up sets it". A datapath reset wholly inside a fabric reset is lost in the same way.
+     - medium
+     - ``RESET_SEEN`` records the datapath resets that the fabric side sees after its own reset ends.
+       The specification gives its value after both resets for each order of their release
+       (*Datapath reset record*).
+     - run: eco2's bench run ``resetseen`` (both release orders, a datapath reset inside a fabric
+       reset, an access in the first cycle after each reset) in both grades; it fails on the base
+       of release 1.3
+   * - 45
+     - The plan took the 370 ps fabric tree as the hold that the new flop's inputs from
+       ``ahb_hwdata[4]`` and ``ahb_hresetn`` need, which would take 13 to 15 spare buffers on each
+       input. The AHB delays are set against the tree's mean arrival, so the tree stands on both sides
+       of the check. The plan also gave setup most of the 2.5 ns period, where each side of the flop
+       has 1.225 ns after the 1.2 ns port budget and 75 ps.
+     - medium
+     - eco2 takes both inputs after their port buffers with no spare delay, uses the clusters nearest
+       the register bank and splices the read OR at the input of the ``ahb_hrdata[4]`` port buffer.
+       Hold is checked in both modes at both corners and in flat timing.
+     - run: sign-off of ``svr_top_eco2`` and ``svr_top_1g2_eco2``, and flat timing of both
+   * - 46
+     - Sign-off coverage holds a module without branches to toggles, and ``svr_revision`` is eight
+       tie cells, so its toggle coverage would be 0% in every configuration.
+     - medium
+     - No exclusion is written. The coverage check counts no point in ``svr_revision``, whose tie
+       cells are chosen by generate branches on its parameter, and an exclusion that matches
+       nothing fails the check (seen on the first run with it).
+     - run: the coverage check of every configuration of release 1.3 passes without an exclusion
+   * - 47
+     - The sign-off ``sdc`` check holds each clock to its locked least setup uncertainty (25 or
+       30 ps), which cannot state the rule's 50 or 60 ps within ``clk_half`` and 100 or 120 ps within
+       ``clk_quarter``, so constraints that gave those paths the cross-ratio figure would pass it.
+     - medium
+     - The targets check loads each grade's constraints in the timer, times paths of every clock
+       pair, and fails where a path class's setup uncertainty is below 3% of its capture period (3%
+       of the sample period across ratios).
+     - run: targets check on both grades, and the fault ``quarter_uncertainty_cross_ratio`` (30 ps
+       within ``clk_quarter`` fails it)
+   * - 48
+     - In the outline of release 1.3, placement's slew repair put two buffers on the output of
+       ``u_clocks.quarter_count[1]``, a divider flop clocked ahead of the tree. The tree step took them
+       for the path to the quarter-rate root, split off none of the divider's other loads, and
+       global routing stopped with 277 ps of hold missed at ``u_clocks.align_stage2``, which the
+       chain had put behind the divider flop.
+     - high
+     - The tree step takes such buffers out before it splits the divider's loads, and the 1.0 GHz
+       grade hands the divider's value to its other loads 70% of a tree late, as the 1.2 GHz grade
+       does (*Base layers of release 1.3*, run record).
+     - run: global route and sign-off hold of ``svr_top`` and ``svr_top_eco1``
 
 Bench results
 =============

@@ -23,8 +23,14 @@ Release 1.2 carries two speed grades. Its 1.0 GHz grade is release 1.1 rebuilt u
 uncertainty rule of the specification (3% of the capture period within a clock, 3% of the sample
 period across ratios) in release 1.1's outlines, with ``eco1`` applied to the rebuilt top, so its
 outline, pins and pin order are those of release 1.1 and its figures differ from release 1.1's by a
-few ps. Its 1.2 GHz grade is described in `Speed grade 1G2`_ below. ``make handoff`` writes the views
-of both grades into ``build/handoff/1.2/1g0`` and ``build/handoff/1.2/1g2``, with the same file names.
+few ps. Its 1.2 GHz grade is described in `Speed grade 1G2`_ below.
+
+Release 1.3 carries both grades on new base layers with spare cells and the metal revision
+(`Spare cells and metal changes`_), and ``eco2`` applied to the routed top of each. The 1.0 GHz grade has
+new outlines (lane 49.788 x 56.970 um, die 231.606 x 115.830 um), so its pin positions differ from
+release 1.2's: take them from its LEF. ``make handoff`` writes the views of both grades with eco2 into
+``build/handoff/1.3/1g0`` and ``build/handoff/1.3/1g2``, with the same file names. Figures below that
+are not marked as release 1.3's come from release 1.2.
 
 
 Hand-off views
@@ -521,6 +527,63 @@ the grade's own die edge, but 2.0 um wide, and the grade's first M8 strap lies 2
 south edge, so that its core holds six M8 straps of each supply: with the 1.0 GHz grade's straps the
 grade's top dropped 2.05% at its workload (*Closure of the 1.2 GHz grade*, After the first clean
 run).
+
+
+Spare cells and metal changes
+=============================
+
+From release 1.3 the base layers of both grades hold spare cells and a metal revision, so that a fix in
+metal and vias alone can follow a tape-out. Each level's floorplan writes its inventory of spares
+(cluster, instance, cell, origin and orientation) as ``floorplan/spares.csv`` in the level's build
+folder, and the targets check holds the routed level to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Grid
+   * - ``svr_lane``, both grades
+     - 12
+     - 156
+     - 15 um, every register within 10.1 um of a cluster
+   * - ``svr_top``, 1.0 GHz
+     - 48
+     - 624
+     - 20 um over the strip, band and channels, every register within 18.5 um
+   * - ``svr_top``, 1.2 GHz
+     - 48
+     - 624
+     - as at 1.0 GHz
+
+A cluster is one SDFHx1, two NAND2xp5, two NOR2xp33, two INVx1, an AOI22xp5, an OAI22xp33, an XOR2xp5,
+a BUFx2, a TIEHIx1 and a TIELOx1, named ``spare_<cluster>_<role>``. Every input of a cluster is on the
+net ``spare_<cluster>_low`` of its TIELO. The spares inside a lane are the lane's own and can only be
+reached by a change to the lane's layout.
+
+``ID[7:0]`` is the metal revision. Each bit is the output of one tie cell of ``svr_revision`` beside the
+register bank. Release 1.3 reads 0x02 with eco2 applied, and its base layers read 0x01.
+
+A metal-only change follows eco2's stage (``eco/eco2/route.tcl``), which is the procedure:
+
+#. Write the change as an RTL patch on the released sources and synthesize the patched copy, so that
+   its equivalence with the RTL can be proved.
+#. On the routed top, find the nets that the change needs by their function, not by name, and take the
+   nearest unused spares from the inventory.
+#. Cut the spares' inputs from their tie net and connect them. A new flop takes a nearby leaf net of
+   its clock's tree and the scan enable of a neighbouring flop, and is stitched into the nearest chain
+   between two flops of its clock.
+#. Move each changed revision bit to a spare of the other value. Sign-off counts a cell with no
+   connected pin as absent, so a bit that goes to 1 takes a spare inverter whose input stays on its
+   tie-low net, rather than the open TIEHI, which would read as an added cell.
+#. Route the touched nets again, add no cell and move none, and sign off against the start with a
+   ``[frozen]`` table that keeps the base layers, ports, pins, pin order and outline.
+
+eco2 used one cluster and two more spare cells at each grade; the spares, nets and wire lengths are
+listed in *Base layers of release 1.3* and written by the stage as ``route/spares_used.csv`` and
+``route/nets.csv``.
 
 
 Not checked

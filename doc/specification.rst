@@ -703,7 +703,8 @@ values and bus behaviour are given in *Opaleye-SVR interface*.
      - realignment request
    * - 0x014
      - ``STATUS``
-     - transfer busy, command refused, phase mismatch, datapath in reset
+     - transfer busy, command refused, phase mismatch, datapath in reset, and with eco2 datapath
+       reset seen
 
 A write to ``CONTROL``, ``GAIN`` or ``FLOOR``, or a write of 1 to ``COMMAND.REALIGN``, makes a
 configuration transfer pending and sets ``BUSY``. A transfer proceeds as follows.
@@ -1613,3 +1614,233 @@ Power and static drop at the grade's workload are given below.
      - 1.75%
    * - kept M7 tracks open over the die
      - 1,054 of 1,226
+
+
+Metal-fix readiness
+===================
+
+Release 1.3 adds spare cells and a metal-programmable revision to the base layers of every level of
+both grades, so that a functional fix can be made in metal and vias alone. The fix eco2 is the first
+such change (`Datapath reset record`_).
+
+Spare cells
+-----------
+
+Spare cells stand in clusters of 13 cells, 1.152 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Role
+     - Cell
+     - Count
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 1
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2xp5_ASAP7_75t_R
+     - 2
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2xp33_ASAP7_75t_R
+     - 2
+   * - ``inv_0``, ``inv_1``
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - ``aoi22``
+     - AOI22xp5_ASAP7_75t_R
+     - 1
+   * - ``oai22``
+     - OAI22xp33_ASAP7_75t_R
+     - 1
+   * - ``xor2``
+     - XOR2xp5_ASAP7_75t_R
+     - 1
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 1
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 2
+
+A cell is named ``spare_<cluster>_<role>``. Every input of a cluster, the flop's clock, data, scan
+input and scan enable included, is on the net ``spare_<cluster>_low`` of the cluster's own TIELO.
+The TIEHI output and every other output are left open. A spare is therefore leakage only.
+
+The clusters are placed by the floorplan after the taps and before global placement, and are
+locked. A grid with a pitch of 15 um in the lane and 20 um at the top is laid over the core, and a
+cluster is placed as near as the rows allow to each grid point that lies on a free row. The free
+rows are the standard-cell rows outside the taps, the macros with the lane halo and the placement
+blockages, so at the top they are the strip, the band under the lanes and the channels. A cluster
+stands in one row (4.27 um) or, where a channel beside a lane is narrower, in three rows (1.51 um).
+A second pass then places a cluster wherever a point of the free rows is more than 14 um (lane) or
+19 um (top) from every cluster, so that every register ends within 15 or 20 um of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Clusters
+     - Spare cells
+   * - ``svr_lane`` (both grades)
+     - 12, all on the grid
+     - 156
+   * - ``svr_top``
+     - 48 (27 on the grid, 11 in three rows)
+     - 624
+   * - ``svr_top`` at 1.2 GHz
+     - 48 (29 on the grid, 11 in three rows)
+     - 624
+
+Every cell but the flop is ``dont_touch``, and so is each cluster's tie net, so no repair sizes,
+buffers or removes them. The flop is left without ``dont_touch``, because the clock tree builder
+stops on a ``dont_touch`` flop, and its locked place and tied clock keep it out of repair and of the
+tree. The scan stitch skips a ``spare_*`` flop whose clock pin is on a tie net, and so do the chain
+checks (the floorplan and scan targets and the scan shift simulation). A spare flop whose clock is
+connected by a metal change is counted and must be on a chain.
+
+The floorplan writes each level's inventory of spares (cluster, instance, cell, place and
+orientation) beside its database. The targets check holds every routed level to it: complete
+clusters, no spare moved, resized or removed, every input of an unused spare on a tie of its own
+cluster, and every register within 15 um (lane) or 20 um (top) of a cluster.
+
+Metal revision
+--------------
+
+``ID[7:0]`` is the metal revision, 0x01 in the base layers. Its bits come from ``svr_revision``,
+a wrapper of one tie cell a bit (``u_regbank.u_revision.g_bit[N].g_high.u_cell`` for a 1 and
+``...g_low.u_cell`` for a 0), which synthesis keeps like every wrapper cell. The constant therefore
+reaches the read logic through the tie nets, and no metal change could reach it if synthesis had
+folded it. A metal change moves the loads of a bit's net to a spare tie cell of the other value and
+leaves the original tie cell unloaded.
+
+The wrapper changes the RTL of release 1.2. The equivalence checker proves the new RTL equal to
+release 1.2's RTL at the register bank's outputs, with and without eco1's patch. The coverage check
+of a configuration counts no point in ``svr_revision``, whose generate branches are selected by its
+parameter, so no configuration needs an exclusion for it, and an exclusion that matches nothing
+fails the check.
+
+Outlines of release 1.3
+-----------------------
+
+Spares count as cells in the utilization bands. An outline of release 1.2 is kept while the routed
+utilization with the spares stays within two points of 58% (lanes) and 52% (top), judged by cell
+area, and is derived anew at 58% and 52% otherwise, with the lanes in a row on the south edge, 2:1,
+channels of at most 12 um and release 1.2's pin edges and orders.
+
+The 1.0 GHz lane routed at 59.91% of its outline in release 1.2, so it takes a new outline, and the
+1.0 GHz top follows it. The band holds at placement as well as after routing, and the lane grows by
+about 4% between the two, so its outline is derived with a growth of 1.044 over the synthesized area,
+between placement's 1.03 and routing's, with the estimated spare area (one cluster for each 15 um
+square) added to the cells. The 1.2 GHz grade keeps its outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.0 GHz
+     - 1.2 GHz
+   * - lane core
+     - 203 rows of 882 sites
+     - 207 rows of 899 sites (release 1.2)
+   * - lane outline
+     - 49.788 x 56.970 um (2,836.4 um2)
+     - 50.706 x 58.050 um (2,943.5 um2)
+   * - top core
+     - 413 rows of 4,209 sites
+     - 420 rows of 4,277 sites (release 1.2)
+   * - die
+     - 231.606 x 115.830 um (26,826.9 um2)
+     - 235.278 x 117.720 um (27,696.9 um2)
+   * - lane channels
+     - 6.80 to 7.24 um
+     - 7.03 um
+   * - lane utilization, placed and routed
+     - 56.41%, 58.69%
+     - 56.61%, 58.40%
+   * - top utilization of the free area, placed and routed
+     - 50.31%, 52.20%
+     - 51.96%, 53.82%
+
+In the 1.0 GHz grade's new die the M8 straps start 10 um above the core's south edge (4 um in release
+1.2), at the same pitch and width, so that each supply's first and last straps lie 10 to 14 um inside
+the core. With release 1.2's offset the last VSS strap lay 17 um below the north edge, and the top's
+static drop on VSS read 2.04% against the share of 2.0%.
+
+The closing stage of the 1.2 GHz top keeps 28 ps of hold uncertainty in shift at the tracker's input
+registers, 20 ps more than the constraints, because flat timing reads the lanes' sums into those
+registers up to 17 ps worse than the top alone, which times each lane by its view.
+
+Datapath reset record
+---------------------
+
+The functional change eco2 adds ``STATUS.RESET_SEEN`` (bit 4) to the register bank, so that software
+can tell that the datapath has been reset since it last cleared the bit, and sets the metal revision in
+``ID[7:0]`` to 0x02, so that ``ID`` reads 0x5356_5202. The revision is held by ``svr_revision``, one
+tie cell a bit, and the register bank sets its parameter ``VALUE``. In the layout the two bits that
+change move to spare tie cells of the other value.
+
+``RESET_SEEN`` is a flop on ``clk_fabric`` with a synchronous reset from ``ahb_hresetn``, like
+``REFUSED``. It reads the synchronized datapath reset (``DP_RESET``, the output of
+``u_datapath_reset_sync``), which is already in the fabric domain, so it adds no crossing. Its next
+value is given by the first condition that holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Condition
+     - Next value
+   * - ``ahb_hresetn`` low
+     - 0
+   * - ``DP_RESET`` is 1
+     - 1
+   * - a write to ``STATUS`` with bit 4 of the data at 1
+     - 0
+   * - otherwise
+     - unchanged
+
+A set therefore wins over a clear, and a write of 1 while ``DP_RESET`` is 1 leaves the bit at 1. The
+bit follows ``DP_RESET`` one fabric cycle late and keeps its value after the datapath leaves reset.
+It records only the datapath resets that the fabric side sees after its own reset has ended, so a
+datapath reset whose ``DP_RESET`` has fallen before ``ahb_hresetn`` rises leaves it at 0.
+
+The value after both resets, at power-up or later, depends on which of them the fabric side sees end
+first. ``DP_RESET`` falls two to three fabric cycles after edge 12 of the release (see `Release`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 18 24
+
+   * - First fabric edge that samples ``ahb_hresetn`` high
+     - ``RESET_SEEN``
+     - ``STATUS`` in the first cycle
+   * - at most one fabric cycle after edge 12 of the release, while ``DP_RESET`` is 1
+     - 1
+     - 0x0000_0019
+   * - two fabric cycles or more after edge 12 of the release, with ``DP_RESET`` at 0
+     - 0
+     - 0x0000_0000
+   * - between the two
+     - 0 or 1
+     -
+
+In the first order ``BUSY`` stays 1 until the resend after the datapath reset is acknowledged, and
+``STATUS`` then reads 0x0000_0010. In the second no resend is pending. The testbench's power-up
+releases ``ahb_hresetn`` after six fabric cycles and ``rst_sample_n`` at edge 24, which is the first
+order.
+
+The testbench run ``resetseen`` checks the bit and the new ``ID`` value. It powers up in the first
+order and reads ``STATUS`` in the first cycle after the fabric reset and again just after
+``rst_sample_n`` rises. It then checks that writes of 0, writes of 1 to the other bits and writes of 1
+to bit 4 at other addresses leave the bit set, that a fabric reset alone clears it, and that a 1-cycle
+pulse during a ``GAIN`` transfer and a half-cycle pulse set it, while a pulse that stage 1 never
+samples does not. Writes of 1 followed by reads in the next cycle, in pairs across the fall of
+``DP_RESET`` after 1-cycle and 12-cycle pulses, show that the set wins and that the first write after
+the fall clears the bit. A datapath reset inside a fabric reset leaves it at 0, and so do both resets
+with the datapath released first, while both resets with the fabric released first set it. Blocks are
+checked against the lane arithmetic throughout. The other runs leave bit 4 out of their ``STATUS``
+comparisons, because every datapath reset sets it. On the RTL without eco2 the run fails on every read
+of bit 4 and of ``ID``, which ``make eco2-on-base`` checks in both grades.

@@ -33,3 +33,12 @@ svr_lane_1g2-signoff-2,svr_lane,sign-off,13.4,0,10.2,0,0,1559.5,"1.2 GHz lane: S
 svr_top-signoff-10,svr_top,sign-off,74.0,0,9.3,0,0,26484,"1.0 GHz top under the rule with the Stokes delay cells: faults failed, flat hold at blk_clk in shift -2.7 ps at SS; forwarded clock delay raised to 120 ps"
 svr_top_1g2-8,svr_top,sign-off,27.7,0,9.3,0,0,27697,"1.2 GHz top, placement's repair sizes within each threshold voltage: SLVT 18.5% placed, 16.5% routed; ir failed, 2.05% on VDD"
 svr_top_1g2-9,svr_top,sign-off,28.0,0,9.3,0,0,27697,"M8 straps 3.3 um lower so that VDD has six, M8 and M9 2.0 um wide: SIGNOFF PASS, IR 1.75%, figures recorded"
+svr_lane-1.3-1,svr_lane,final,28.1,0,12.5,0,0,1518.4,"1.0 GHz lane with spares, outline derived at growth 1.065 (205 x 890 sites): 57.64% routed but 55.37% placed, under the band at placement"
+svr_lane-1.3-2,svr_lane,sign-off,28.6,0,12.0,0,0,1517.4,"outline at growth 1.044 (203 x 882 sites): 56.41% placed, 58.69% routed, SIGNOFF PASS, 6.27 mW, figures recorded"
+svr_lane_1g2-1.3-1,svr_lane,sign-off,11.7,0,10.4,0,0,1569.5,"1.2 GHz lane with spares in release 1.2's outline: 58.40% routed, SIGNOFF PASS, 7.79 mW, figures recorded"
+svr_top-1.3-1,svr_top,global route,-9.7,0,-277.1,,,,"first top in the new outline: quarter_count[1] to align_stage2/SI through two slew buffers that the tree step took for the root path; run stopped"
+svr_top-1.3-2,svr_top,sign-off,88.5,0,8.8,0,0,26827,"buffers taken out before the divider loads are split, load share 0.7: ir failed, VSS 2.04% at u_sram15; two faults needed new lines"
+svr_top-1.3-3,svr_top,sign-off,88.5,0,8.8,0,0,26827,"M8 straps 6 um higher: VSS 1.68%, VDD 1.51%; SIGNOFF PASS, figures recorded; eco1 on it SIGNOFF PASS (+88.5 ps, 90.28 mW)"
+svr_top_1g2-1.3-1,svr_top,sign-off,25.9,0,10.9,0,0,27697,"1.2 GHz top with spares in release 1.2's outline: SIGNOFF PASS, but flat hold in shift at FF -6.1 ps on the lanes' sums into the tracker"
+svr_top_1g2-1.3-2,svr_top,sign-off,25.9,0,10.9,0,0,27697,"closing stage keeps 28 ps of hold uncertainty at the tracker's inputs in shift: flat hold +7 ps; SIGNOFF PASS, figures recorded"
+svr_top_eco2-1,svr_top,sign-off subset,88.5,0,8.8,0,0,26827,"eco2 in metal on eco1's top: equiv failed on 20 untouched registers with the default draw (passed with --seed 2); the reference netlist now takes the start's register names"
