@@ -42,3 +42,4 @@ svr_top-1.3-3,svr_top,sign-off,88.5,0,8.8,0,0,26827,"M8 straps 6 um higher: VSS 
 svr_top_1g2-1.3-1,svr_top,sign-off,25.9,0,10.9,0,0,27697,"1.2 GHz top with spares in release 1.2's outline: SIGNOFF PASS, but flat hold in shift at FF -6.1 ps on the lanes' sums into the tracker"
 svr_top_1g2-1.3-2,svr_top,sign-off,25.9,0,10.9,0,0,27697,"closing stage keeps 28 ps of hold uncertainty at the tracker's inputs in shift: flat hold +7 ps; SIGNOFF PASS, figures recorded"
 svr_top_eco2-1,svr_top,sign-off subset,88.5,0,8.8,0,0,26827,"eco2 in metal on eco1's top: equiv failed on 20 untouched registers with the default draw (passed with --seed 2); the reference netlist now takes the start's register names"
+release-1.3,all,sign-off,,,,,,,"clean checkout of 974735a: SIGNOFF PASS at all seven configurations with the release bars, own checks pass before and after eco2 in both grades, 67 minutes"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Short excerpt of a `make signoff` log: each sign-off run's check lines and verdict, and the summaries of
 the project's own checks (their verdicts, the worst flat slacks, the Stokes port figures, the clock rows and the
-targets table). A line that names a folder outside the checkout (the lock check's, where it is not applicable)
+targets table, with the spare and uncertainty rows), eco2's runs on the base and the equivalence
+verdicts. A line that names a folder outside the checkout (the lock check's, where it is not applicable)
 is left out.
 
 usage: signoff_excerpt.py LOG [LOG ...] > EXCERPT
@@ -14,7 +15,8 @@ KEEP = re.compile(
     r"[a-z-]+ (PASS|FAIL)$|dividers (rtl|netlist) |shortreset on|dividers on|"
     r"worst    any path|u_lane\d  SS  |clk_\w+ +(SS|FF) +\d|five quarter trees|"
     r"target  |utilization  |free utilization|SLVT share|scan chain length|lane channel|M7 |rotation loop|"
-    r"flat timing of|stokes port to lane pin|clock targets of|source: )"
+    r"spare clusters|spare reach|spares in place|spare inputs tied|setup uncertainty|test=\S+ on the rtl|"
+    r"equiv-[\w.-]+: |flat timing of|stokes port to lane pin|clock targets of|source: )"
 )
 
 
