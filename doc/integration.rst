@@ -470,8 +470,8 @@ Speed grade 1G2
 
 The 1.2 GHz grade is the same block at a 0.8333 ns sample clock (clocks and budgets in the
 specification, Speed grade 1G2). Its ports, pin edges and pin orders are those of release 1.1, and
-its die is larger, so pin positions differ: take them from the grade's LEF. Its figures come from the
-clean run of release 1.2 (commit 3ac08df), or from the grade's hand-off views where so marked.
+its die is larger, so pin positions differ: take them from the grade's LEF. The figures below are
+release 1.3's, with eco2 applied to both tops, from the clean run of commit 974735a.
 
 .. list-table::
    :header-rows: 1
@@ -484,41 +484,41 @@ clean run of release 1.2 (commit 3ac08df), or from the grade's hand-off views wh
      - 1.000 ns
      - 0.8333 ns
    * - setup slack at SS, top (sign-off)
-     - +67.8 ps
-     - +28.0 ps
+     - +88.5 ps
+     - +25.9 ps
    * - hold slack at SS and FF, top (sign-off)
-     - +10.0 ps
-     - +9.3 ps
+     - +8.8 ps
+     - +10.9 ps
    * - flat timing, worst setup and hold
-     - +35 ps, +4 ps
-     - +21 ps, +3 ps
+     - +35 ps, +9 ps
+     - +20 ps, +7 ps
    * - clock arrival at SS, ``clk_sample``
-     - 390 to 400 ps
-     - 378 to 387 ps
+     - 364 to 372 ps
+     - 362 to 373 ps
    * - sample-to-divided skew per lane, worst
-     - 20.1 ps
-     - 47.4 ps
+     - 36.6 ps
+     - 46.1 ps
    * - power at the workload, TT
-     - 90.29 mW
-     - 103.46 mW
+     - 90.28 mW
+     - 103.43 mW
    * - each SRAM by its view, at the workload
      - 1.68 mW
      - 1.99 mW
    * - static drop, top
-     - 1.76%
-     - 1.75%
+     - 1.68%
+     - 1.65%
    * - die
-     - 230.256 x 115.020 um
+     - 231.606 x 115.830 um
      - 235.278 x 117.720 um
    * - lane outline
-     - 49.302 x 56.160 um
+     - 49.788 x 56.970 um
      - 50.706 x 58.050 um
    * - kept M7 tracks open over the die
-     - 1,027 of 1,200
+     - 1,031 of 1,207
      - 1,054 of 1,226
    * - Stokes port to lane pin, worst at SS
      - 66.8 ps
-     - 66.7 ps
+     - 66.0 ps
 
 The chip's interface delays are unchanged in the grade: Stokes inputs 0.05 to 0.40 ns, block outputs
 0.05 to 0.90 ns from the ``blk_clk`` pin, AHB-Lite 1.2 ns. Test ports in ``func`` take 40% of the
@@ -526,7 +526,8 @@ sample period, 0.333 ns. The supply straps stand on M8 and M9 at the pitch of th
 the grade's own die edge, but 2.0 um wide, and the grade's first M8 strap lies 2.06 um above the die's
 south edge, so that its core holds six M8 straps of each supply: with the 1.0 GHz grade's straps the
 grade's top dropped 2.05% at its workload (*Closure of the 1.2 GHz grade*, After the first clean
-run).
+run). In release 1.3 the 1.0 GHz grade's first M8 strap lies 10 um above its core's south edge (4 um
+before), for its new die (*Base layers of release 1.3*).
 
 
 Spare cells and metal changes
