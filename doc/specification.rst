@@ -1715,8 +1715,9 @@ reaches the read logic through the tie nets, and no metal change could reach it 
 folded it. A metal change moves the loads of a bit's net to a spare tie cell of the other value and
 leaves the original tie cell unloaded.
 
-The wrapper changes the RTL of release 1.2. The equivalence checker proves the new RTL equal to
-release 1.2's RTL at the register bank's outputs, with and without eco1's patch. The coverage check
+The wrapper changes the RTL of release 1.2. The equivalence checker proves the synthesized top of the
+new RTL equal both to that RTL and to release 1.2's RTL, with eco1's patch and without, so the two RTLs
+are equal; the same proof against eco2's RTL fails, as it must. The coverage check
 of a configuration counts no point in ``svr_revision``, whose generate branches are selected by its
 parameter, so no configuration needs an exclusion for it, and an exclusion that matches nothing
 fails the check.
