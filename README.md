@@ -53,6 +53,8 @@ exit 0; [runs/release-1.3.rst](runs/release-1.3.rst), check lines in
 - CI (`.ci/run`) passed the same commit in a clean clone with an empty home: 13 steps in 862 s, run
   beside the sign-off run.
 
+The commits after 974735a change documents, pictures and the excerpt generator only.
+
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
 | sample clock | 1.000 GHz / 1.200 GHz | 1.000 GHz | 1.200 GHz |
