@@ -31,6 +31,7 @@ TOP_SETTINGS := flow/svr_top/settings.tcl constraints/svr_top$(GRADE_NAME).func.
 LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib $(LANE)/views/svr_lane_tt.lib $(LANE)/views/svr_lane_ff.lib
 
 # the later stages of each level use the variables above
+include tools/workload.mk
 include flow/svr_lane/backend.mk
 include flow/svr_top/backend.mk
 include flow/handoff.mk
@@ -77,10 +78,11 @@ $(LANE)/floorplan/inputs.sha256: $(LANE)/synth/svr_lane.v FORCE
 $(LANE)/floorplan/svr_lane.odb: $(LANE)/floorplan/inputs.sha256
 	$(call lay_out,,flow/svr_lane/floorplan.tcl,$(LANE)/logs/floorplan.log)
 
-$(LANE)/place/inputs.sha256: $(LANE)/floorplan/svr_lane.odb FORCE
-	$(call hash_inputs,$(LANE)/floorplan/svr_lane.odb flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(LANE_SETTINGS))
+$(LANE)/place/inputs.sha256: $(LANE)/floorplan/svr_lane.odb $(LANE_WORKLOAD) FORCE
+	$(call hash_inputs,$(LANE)/floorplan/svr_lane.odb flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(LANE_SETTINGS) \
+	  tools/power_hooks.tcl $(LANE_WORKLOAD))
 $(LANE)/place/svr_lane.odb: $(LANE)/place/inputs.sha256
-	$(call lay_out,LEVEL=svr_lane,flow/common/place.tcl,$(LANE)/logs/place.log)
+	$(call lay_out,LEVEL=svr_lane PLACE_HOOKS=tools/power_hooks.tcl WORKLOAD_VCD=$(LANE_WORKLOAD),flow/common/place.tcl,$(LANE)/logs/place.log)
 
 $(LANE)/place/reports/inputs.sha256: $(LANE)/place/svr_lane.odb FORCE
 	$(call hash_inputs,$(LANE)/place/svr_lane.odb flow/common/report.tcl flow/common/image.tcl $(COMMON) $(LANE_SETTINGS))

@@ -114,7 +114,7 @@ estimate_parasitics -placement
 
 # tree
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis {*}$tree_options
+clock_tree_synthesis -buf_list $clock_tree_buffers -sink_clustering_size $clock_cluster_size {*}$tree_options
 
 # divider registers on the port net, and their paths kept as they are by later repairs
 set root_net [[$block findBTerm $clock_root_port] getNet]

@@ -5,7 +5,7 @@ source $root/flow/$::env(LEVEL)/settings.tcl
 source $root/flow/common/summary.tcl
 
 read_corner_libraries
-read_db $build_dir/route/$design.odb
+read_db $build_dir/recover/$design.odb
 set ::clock_tree_built 1
 read_modes
 if {[info exists ::env(LAYOUT_HOOKS)]} {

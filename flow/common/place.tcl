@@ -7,6 +7,9 @@ read_libraries
 read_db $build_dir/floorplan/$design.odb
 read_constraints $sdc_file
 set_dont_use $layout_dont_use
+if {[info exists ::env(PLACE_HOOKS)]} {
+  source $::env(PLACE_HOOKS)
+}
 
 # each SRAM's write masks stay on their one tie cell
 set block [ord::get_db_block]

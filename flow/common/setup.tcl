@@ -40,9 +40,18 @@ proc read_modes {} {
       define_scene ${mode}_$corner -mode $mode -liberty [concat [kit_libs [string toupper $corner]] $extra_libs]
     }
     read_sdc -mode $mode $sdc
+    if {$mode eq "shift"} {
+      free_scan_enable
+    }
   }
   set_mode func
   source $rc_script
+}
+
+# a clock gate whose test enable is held at 1 passes no rising edge in the timer, which would leave the scan links
+# into gated flops without hold repair, so the flow times shift with scan_en free; sign-off holds it at 1
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
 }
 
 proc scene_names {} {

@@ -4,13 +4,15 @@ SIGNOFF ?= signoff
 KLAYOUT_PYTHON ?= python3
 ASAP7 := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 ASAP7_VTS := R L SL
-LANE_HOOKS := LAYOUT_HOOKS=tools/lane_hooks.tcl
-LANE_BACKEND := $(COMMON) $(LANE_SETTINGS) constraints/svr_lane.shift.sdc flow/common/summary.tcl tools/lane_hooks.tcl
+LANE_HOOKS := LAYOUT_HOOKS=tools/lane_hooks.tcl WORKLOAD_VCD=$(LANE_WORKLOAD)
+LANE_BACKEND := $(COMMON) $(LANE_SETTINGS) constraints/svr_lane.shift.sdc flow/common/summary.tcl tools/lane_hooks.tcl \
+  tools/power_hooks.tcl $(LANE_WORKLOAD)
 
-.PHONY: svr_lane-cts svr_lane-route svr_lane-final svr_lane-signoff
+.PHONY: svr_lane-cts svr_lane-route svr_lane-recover svr_lane-final svr_lane-signoff
 
 svr_lane-cts: $(LANE)/cts/svr_lane.odb
 svr_lane-route: $(LANE)/route/svr_lane.odb
+svr_lane-recover: $(LANE)/recover/svr_lane.odb
 svr_lane-final: $(LANE)/final/svr_lane.gds
 svr_lane-signoff: $(LANE)/final/svr_lane.gds
 	$(SIGNOFF) run signoff/svr_lane$(GRADE_NAME).toml $(SIGNOFF_OPTIONS)
@@ -25,9 +27,15 @@ $(LANE)/route/inputs.sha256: $(LANE)/cts/svr_lane.odb FORCE
 $(LANE)/route/svr_lane.odb: $(LANE)/route/inputs.sha256
 	$(call lay_out,LEVEL=svr_lane $(LANE_HOOKS),flow/common/route.tcl,$(LANE)/logs/route.log)
 
+# sizing recovered on the routed wires
+$(LANE)/recover/inputs.sha256: $(LANE)/route/svr_lane.odb FORCE
+	$(call hash_inputs,$(LANE)/route/svr_lane.odb flow/common/recover.tcl $(LANE_BACKEND))
+$(LANE)/recover/svr_lane.odb: $(LANE)/recover/inputs.sha256
+	$(call lay_out,LEVEL=svr_lane $(LANE_HOOKS),flow/common/recover.tcl,$(LANE)/logs/recover.log)
+
 # the GDS is streamed from the final DEF by KLayout, with the kit's cell layouts
-$(LANE)/final/inputs.sha256: $(LANE)/route/svr_lane.odb FORCE
-	$(call hash_inputs,$(LANE)/route/svr_lane.odb flow/common/finish.tcl flow/common/stream.py $(LANE_BACKEND))
+$(LANE)/final/inputs.sha256: $(LANE)/recover/svr_lane.odb FORCE
+	$(call hash_inputs,$(LANE)/recover/svr_lane.odb flow/common/finish.tcl flow/common/stream.py $(LANE_BACKEND))
 $(LANE)/final/svr_lane.odb $(LANE)/final/svr_lane.def $(LANE)/final/svr_lane.gds &: $(LANE)/final/inputs.sha256
 	$(call lay_out,LEVEL=svr_lane $(LANE_HOOKS),flow/common/finish.tcl,$(LANE)/logs/finish.log)
 	$(KLAYOUT_PYTHON) flow/common/stream.py --def $(LANE)/final/svr_lane.def --top svr_lane \

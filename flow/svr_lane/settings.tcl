@@ -63,6 +63,12 @@ set port_buffer HB3xp67_ASAP7_75t_R
 # clock tree
 set clock_wire_layer M5
 set clock_max_skew 20
+# leaves drive up to 64 registers with edges of at most 55 ps at the slow corner (about 41 ps at the typical
+# corner, against sign-off's 60 ps), from buffers of x12 at most; release 1.3's tree of 54 buffers from x10 to
+# x24 at 37.5 ps took 0.78 of the lane's 6.27 mW, and edges of 70 ps made the flops dearer than the tree saved
+set clock_leaf_slew 55
+set clock_cluster_size 64
+set clock_tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_port clk_sample
 set clock_root_cells {u_clocks.count* u_clocks.hold* u_clocks.u_quarter_mux.*}
 # each divider's clock register is fed from the clock port ahead of the tree, and its path to the root mux is

@@ -39,6 +39,7 @@ proc read_top_modes {} {
     set ::shift_scenes 1
   }
   read_sdc -mode shift $shift_sdc
+  free_scan_enable
   # flat timing counts the inputs' 0 ns minimum delay in shift from a register arrival about 17 ps earlier
   # than the top's own (OCV on the lanes' clock branch), so the flow repairs those into the top against less
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
