@@ -6,54 +6,25 @@ its sample clock, rotates them into 8-bit I and Q fields with a tracked 2x3 matr
 of 256 samples, overlapping by 64, as four half-rate beats of 64 samples every 12 sample cycles. The
 design has two levels: the lane partition `svr_lane`, hardened once and placed four times, and the
 top `svr_top` with the tracker, the framer with 16 SRAMs, the dividers and an AHB-Lite register
-bank. Release 1.3 carries two speed grades of the same function, at 1.000 GHz and at 1.200 GHz, with spare
-cells and a metal revision in their base layers and the metal-only fix eco2 applied.
+bank. Release 1.3 is signed off. It carries two speed grades of the same function, at 1.000 GHz and
+at 1.200 GHz, with spare cells and a metal revision in their base layers and the metal-only fix eco2
+applied. Release 1.4 is in work and lowers the power at the workload of both grades, with the
+function, ports, targets and ECOs unchanged.
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
 The picture is the routed top of the 1.0 GHz grade in release 1.3's outline, from the clean run of
 commit 974735a ([runs/release-1.3.rst](runs/release-1.3.rst)), drawn by `flow/common/image.tcl`: the
 four lanes along the south edge above the band of port-buffer rows, and the two groups of eight SRAMs at
-the ends of the north strip. eco1 and eco2 change nothing visible at this scale; the spares and wires of
-eco2 are drawn in [doc/images/svr_top_eco2_spares.png](doc/images/svr_top_eco2_spares.png), from the
-same run.
+the ends of the north strip. eco1 and eco2 change nothing visible at this scale. The spares and wires
+of eco2 are drawn in [doc/images/svr_top_eco2_spares.png](doc/images/svr_top_eco2_spares.png), from
+the same run.
 
-## Release 1.3
+## Targets
 
-Release 1.3 makes the block ready for fixes in metal alone and carries the first such fix. Every level
-of both grades holds clusters of spare cells in its base layers, fixed at the floorplan before
-placement, and `ID[7:0]` is a metal revision made of one tie cell a bit
-([doc/specification.rst](doc/specification.rst), Metal-fix readiness). The functional change `eco2`
-adds `STATUS.RESET_SEEN`, a sticky record of the datapath resets that the fabric side sees, and sets
-the revision to 0x02. It is an RTL and bench patch in `eco/eco2/` and a scripted stage on the routed
-top of each grade that only rewires spare cells and routes the touched nets again: no cell is added,
-moved, removed or resized.
-
-- The 1.0 GHz grade has new outlines, because its lane routed at the edge of its band and the spares
-  add a point. `svr_top_eco1` is eco1 on the new routed top, and `svr_top_eco2` is eco2 on that.
-- The 1.2 GHz grade keeps release 1.2's outlines, and `svr_top_1g2_eco2` is eco2 on its routed top.
-- Runs that decided the base layers: [runs/release-1.3-base.rst](runs/release-1.3-base.rst).
-
-State at commit 974735a, from one `make signoff SIGNOFF_OPTIONS="--release -j 5"` in a clean
-checkout with an empty build folder, an empty home and an otherwise empty environment (67 minutes,
-exit 0; [runs/release-1.3.rst](runs/release-1.3.rst), check lines in
-[runs/excerpts/release-1.3.txt](runs/excerpts/release-1.3.txt)):
-
-- **Signed off:** `svr_lane`, `svr_top`, `svr_top_eco1`, `svr_top_eco2`, `svr_lane_1g2`, `svr_top_1g2`
-  and `svr_top_1g2_eco2` gave SIGNOFF PASS with the release bars. Both eco2 tops passed their frozen
-  table (base layers, ports, pins, pin order, outline) with no cell added, removed, moved or resized.
-  `signoff/pending` is empty.
-- **Own checks:** flat timing, clock targets, targets (with the spare cells and the setup uncertainty
-  by path class), scan shift, Liberty comparison and dividers in phase pass on the released top of each
-  grade before eco2 (`svr_top_eco1`, `svr_top_1g2`) and after it, and on the 1.0 GHz base top.
-- **Expected failures:** eco1's tests fail on release 1.0, and eco2's run `resetseen` fails on the
-  base of release 1.3 in both grades, each by the bench's own verdict.
-- **Proofs:** the revision's RTL equals release 1.2's with eco1's patch and without, and eco2's
-  reference netlists equal their synthesis and the patched RTL in both grades (equivalence checker).
-- CI (`.ci/run`) passed the same commit in a clean clone with an empty home: 13 steps in 862 s, run
-  beside the sign-off run.
-
-The commits after 974735a change documents, pictures and the excerpt generator only.
+The figures are those of release 1.3, from the clean sign-off run of commit 974735a
+([runs/release-1.3.rst](runs/release-1.3.rst)). The commits after it add the goals of release 1.4 to
+the sign-off limits and carry release 1.4's work on the flow, whose figures are not signed off yet.
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
@@ -77,88 +48,35 @@ The commits after 974735a change documents, pictures and the excerpt generator o
 | SLVT share, top | at most 25% at each stage | 15.2% placed, 13.5% routed | 19.7% placed, 17.6% routed |
 | static IR drop, lane / top | 0.5% / 2.0% | 0.33% / 1.68% | 0.32% / 1.65% |
 | scan chains | at most 400 flops | 177 to 180 (lane), 238 to 254 (top) | 177 to 180 (lane), 243 to 244 (top) |
-| spare cells | a cluster about every 15 um (lane) and 20 um (top) | 12 and 48 clusters; every register within 10.1 and 18.5 um | 12 and 48 clusters; within 10.3 and 18.8 um |
+| spare cells | a cluster about every 15 um (lane) and 20 um (top) | 12 and 48 clusters, every register within 10.1 and 18.5 um | 12 and 48 clusters, within 10.3 and 18.8 um |
 | DRC, LVS, routing | clean | clean | clean |
 | dividers in phase | after reset, realignment and short pulses | pass, RTL and netlists | pass, RTL and netlists |
 | top Liberty against flat timing | within 5 ps | pass | pass |
-| eco2 in metal | no cell added, removed, moved or resized | 0 / 0 / 0 / 0; 11 spares, 24 nets, 186 um of wire | 0 / 0 / 0 / 0; 11 spares, 24 nets, 427 um of wire |
+| eco2 in metal | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 11 spares, 24 nets, 186 um of wire | 0 / 0 / 0 / 0, 11 spares, 24 nets, 427 um of wire |
+| power at the workload, TT, lane / top with eco2 | release 1.4: 5.77 mW / 88.3 mW at 1.0 GHz, 7.40 mW / 101.9 mW at 1.2 GHz | 6.27 mW / 90.28 mW | 7.79 mW / 103.43 mW |
 
-The 1.0 GHz top is eco1 on the rebuilt top, and eco2 on that; eco1 alone and the base top gave the
-same setup and hold in their own sign-off runs.
-
-| Power at the workload, TT | 1.0 GHz grade | 1.2 GHz grade |
-|---|---|---|
-| lane, its own workload run | 6.27 mW | 7.79 mW |
-| top with eco2, the four lanes and 2 mW added to each SRAM | 90.28 mW | 103.43 mW |
-
-The SRAM has a typical-only view, read at every corner with a 10% derate, so the figures that
-involve the SRAMs (framer paths, IR drop, power) are estimates.
-
-## Release 1.2
-
-Release 1.2 (tag v1.2) carries the two speed grades without spares, from the clean run of commit
-3ac08df ([runs/release-1.2.rst](runs/release-1.2.rst)).
-
-## Release 1.1
-
-Release 1.1 (tag v1.1) is release 1.0 with the functional ECO `eco1`: every assertion of
-`rst_sample_n` that the synchronizer samples low is a complete datapath reset, whatever its length.
-Only the first reset after power-up must still be 12 sample cycles long (specification, Resets,
-Short pulses). The change is a patch of the reset sequencer in `eco/eco1/`, applied by make to a
-copy of the sources, and a scripted stage on the routed top that adds 33 cells, moves and removes
-none ([runs/svr_top_eco1-1.rst](runs/svr_top_eco1-1.rst)). It was signed off from a clean checkout
-with the release bars ([runs/release-1.1.rst](runs/release-1.1.rst)).
-
-## Release 1.0
-
-Release 1.0 (tag v1.0) is the first signed-off release, with svr_lane-signoff-5 and svr_top-signoff-9
-and the figures of [runs/release-1.0.rst](runs/release-1.0.rst). In release 1.0 `rst_sample_n` must
-be low for at least 12 sample cycles. Releases 1.0 to 1.2 are built from their tags; the sources of
-release 1.3 build release 1.3.
+The release 1.3 figures miss the new power goals in both grades, and release 1.4 is to meet them.
+The top's power includes the four lanes and 2 mW added to each SRAM. The SRAM has a typical-only view,
+read at every corner with a 10% derate, so the figures that involve the SRAMs (framer paths, IR drop,
+power) are estimates.
 
 ## Status
 
-Closed: function (model, twelve top bench runs with eco2's `resetseen`, five lane bench runs,
-coverage, mutants, gate-level simulation), the equivalence of every final netlist with its reference,
-of eco2's reference and synthesized netlists with the patched RTL, and of the metal revision's RTL with
-release 1.2's, the four-state simulations, the layout of every level of both grades with spares and of
-both ECOs, every sign-off check of the seven configurations with the release bars, and the own checks
-on the released top of each grade before and after eco2, all from one clean run of commit 974735a. Each
-own check was seen to fail on a planted fault or a bad input, the spare and uncertainty targets
-included.
+Only SIGNOFF PASS from the machine's `signoff` command is sign-off. The own checks, the equivalence
+proofs and CI come on top of it and replace no part of it.
 
-Open: nothing in `signoff/pending`.
+Closed for release 1.3, all from the clean run of commit 974735a: the function, the equivalence of
+every final netlist with its reference, of eco2's netlists with the patched RTL and of the revision's
+RTL with release 1.2's, the four-state simulations, the layout of every level of both grades with
+spares and of both ECOs, every sign-off check of the seven configurations with the release bars, and
+the own checks on the released top of each grade before and after eco2. `signoff/pending` is empty.
 
-Listed weaknesses rather than unmet targets:
-- the 1.2 GHz top routes at 53.82% of its free area, 0.18 points inside its band, and its eco2 added no
-  cell, so the figure stands for release 1.3;
-- a spare TIEHI has no net in the base, and sign-off counts a cell with no connected pin as absent, so a
-  revision bit that goes to 1 takes a spare inverter on its tie-low net instead;
-- the equivalence checker could not prove the routed eco2 netlists against the patched RTL directly
-  (inconclusive, with and without hints); the proof goes through the sign-off's comparison of the
-  layout with the reference netlist, and the checker's proofs of the reference against the synthesis and
-  of the synthesis against the RTL;
-- the sign-off equivalence check failed the 1.0 GHz eco2 layout with its default draw while the start
-  carried release 1.0's register names, and passed with another draw; the reference netlist now takes
-  the start's names;
-- STATUS.PHASE_MISMATCH cannot be provoked from the top's ports, so no test sets it;
-- mutants of the top that no port-level stimulus can tell apart survive: the SRAM mask tie (already
-  1), a lost reset of one lane product register (the lane's own bench catches it), and the reset value
-  of the request guard `request_cleared`;
-- a test-mode select of the top's quarter-rate mux stuck at 0 on both pins is not caught;
-- the first datapath reset after power-up must still be 12 cycles long, because the extension
-  registers start unknown;
-- the timing and power of the SRAMs rest on a typical-only view;
-- the sign-off comparison of the final netlists with the RTL rests about 432 of the lane's 4,426
-  points (multiplier products) and 164 of the top's on random cycles rather than a proof; the
-  comparison with the reference netlists is a full proof;
-- the lanes' views are written in func mode only, and flat timing read the lanes' sums into the
-  tracker 17 ps worse in shift than the top alone at 1.2 GHz; the grade's closing stage keeps extra hold
-  there;
-- the delay cells behind the divider flops are used in the 1.2 GHz grade only.
+Open: the power goals of release 1.4 at all seven configurations (`svr_lane`, `svr_top`,
+`svr_top_eco1`, `svr_top_eco2`, `svr_lane_1g2`, `svr_top_1g2` and `svr_top_1g2_eco2`). The ECO tops
+are held to the goal of their level.
 
-The RTL changed after release 1.2 only by the revision wrapper, proved equal to release 1.2's RTL;
-eco1 and eco2 change it through their patches.
+The listed weaknesses of release 1.3 are in [Release notes](doc/release_notes.rst), section
+Release 1.3, Listed weaknesses. The same document holds the history and figures of every release.
 
 ## Building
 
@@ -186,7 +104,11 @@ release 1.3). The ECO stages need the routed tops, which CI does not build, so C
 on their patched sources and their synthesis only. The floorplan and scan targets script of CI reads
 the 1.0 GHz grade's settings, which the 1.2 GHz grade shares for these targets.
 
+Each release is built from its tag (v1.0 to v1.3). Until release 1.4 lands, the present sources
+build layouts that are not signed off, and sign-off judges them against the goals of release 1.4.
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's notes in
 [doc/integration.rst](doc/integration.rst), the own checks in [doc/checks.rst](doc/checks.rst), the
-review table in [doc/design_review.rst](doc/design_review.rst), and the runs in [runs/](runs/).
+review table in [doc/design_review.rst](doc/design_review.rst), the releases in
+[doc/release_notes.rst](doc/release_notes.rst), and the runs in [runs/](runs/).
