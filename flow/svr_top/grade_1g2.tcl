@@ -54,3 +54,6 @@ set routed_stage close
 # top alone, which times each lane by its view (-6 ps at u_tracker.input_s1[12] from u_lane1), so the closing
 # stage keeps 28 ps of hold uncertainty at those registers in shift, 20 ps more than the constraints
 set close_hold_extra {shift {u_tracker.input_*/CLK} 28}
+
+# release 1.2's M7 straps leave 1,054 of the grade's 1,226 reserved tracks open (85.97%)
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
