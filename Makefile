@@ -124,6 +124,23 @@ check: svr_lane-place svr_top-place
 clean:
 	rm -rf $(LANE) $(TOP)
 
+# power of the signed-off levels of both grades, broken down into a file of tables per configuration. The timer
+# reads each level's layout and parasitics again, as sign-off's power step did.
+POWER_RESULTS ?= build/signoff
+POWER_TABLES ?= build/power
+POWER_BANKS ?= 15
+power_breakdown = $(PYTHON) scripts/power_breakdown.py $(POWER_RESULTS)/$(1) $(2) --banks $(POWER_BANKS) \
+	--timer "$(OPENROAD) -no_splash -no_init -threads 1 -exit" > $(POWER_TABLES)/$(1).rst.new && \
+	mv $(POWER_TABLES)/$(1).rst.new $(POWER_TABLES)/$(1).rst
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_TABLES)
+	$(call power_breakdown,svr_lane)
+	$(call power_breakdown,svr_top,--lane $(POWER_RESULTS)/svr_lane)
+	$(call power_breakdown,svr_lane_1g2)
+	$(call power_breakdown,svr_top_1g2,--lane $(POWER_RESULTS)/svr_lane_1g2)
+
 FORCE:
 
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
