@@ -1,4 +1,4 @@
-# four-state simulations of svr_top from an unknown start
+# four-state simulations of svr_top, and of one lane for its clock gates, from an unknown start
 
 SIMULATOR ?= poppy
 FOURSTATE_DIR ?= build/fourstate
@@ -19,7 +19,7 @@ FOURSTATE_OPTIONS := --timescale 1ns/1ps -nospecify --seed 1 --threads 2 --build
 fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	@status=0; \
-	for bench in reset phase; do \
+	for bench in reset phase gate; do \
 	  log=$(FOURSTATE_DIR)/$$bench.log; \
 	  start=$$(date +%s); \
 	  if timeout $(FOURSTATE_TIMEOUT) $(SIMULATOR) sim $(FOURSTATE_OPTIONS) $(FOURSTATE_SOURCES) \
