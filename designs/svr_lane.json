@@ -2,6 +2,7 @@
   "top": "svr_lane",
   "files": [
     "rtl/svr_pkg.sv",
+    "rtl/svr_clock_gate.sv",
     "rtl/svr_clock_mux.sv",
     "rtl/svr_lane_clocks.sv",
     "rtl/svr_lane_rotate.sv",

@@ -136,11 +136,12 @@ For each sample, with >>> an arithmetic (floor) shift and sat8 a clamp to [-128,
 
 The lane coefficient register, a port register, loads ``coef_data`` at every sample edge (edge n
 takes the port value of cycle n-1). The coefficient register at the multipliers, one copy per sample
-slot, copies it at the next edge. Samples at the port in cycle c are multiplied with the value that
-the coefficient register at the multipliers holds after edge c+1. Both lane coefficient registers
-reset to 0, and the tracker coefficient register resets to the unity rows (see `Tracker`_). Port
-cycle 12, the first accepted after a reset, is therefore multiplied with 0, and cycles 13 onwards
-with the unity rows until the tracker output changes.
+slot, copies it at the next edge. The copies' clock is gated, and they hold exactly what a load at
+every edge would give them (see `Coefficient copies`_). Samples at the port in cycle c are
+multiplied with the value that the coefficient register at the multipliers holds after edge c+1.
+Both lane coefficient registers reset to 0, and the tracker coefficient register resets to the unity
+rows (see `Tracker`_). Port cycle 12, the first accepted after a reset, is therefore multiplied with
+0, and cycles 13 onwards with the unity rows until the tracker output changes.
 
 
 Stokes sums and windows
@@ -463,6 +464,51 @@ leakage, close to the 2 mW per SRAM that the IR-drop analysis takes. The clock g
 The kit's simulation model of the macro has the wrong ports, so the testbench uses the project's
 own model under the macro's name. The macro has a typical timing view only. Timing through it
 carries a 10% derate, and every figure that rests on it is an estimate.
+
+Coefficient copies
+------------------
+
+Each lane gates the clock of its four coefficient copies in ``svr_lane_rotate``, 336 flops that hold
+their value in at least three cycles of four, because the tracker sends new coefficients at most
+once in each quarter-rate cycle. Each copy has its own gate ``u_rotate.g_sample[s].u_coef_gate``,
+placed beside its multipliers, with ``scan_en`` as the test enable. The lane coefficient register,
+a port register, is not gated. One enable drives the four gates::
+
+   enable = (lane coefficient register != copy of sample 0) | !rst_datapath_n
+
+A copy holds the coefficient register's value of the previous edge, or 0 after the fan-out reset,
+which clears the coefficient register one edge earlier. The compare is therefore 1 exactly when the
+coefficient register changed at the last edge. It reads registers only, because the lane's share of
+the coefficient broadcast is 0.25 ns, pin to register (see `Boundary budgets`_). The four copies
+load together and reset together, so they are equal from the first datapath reset on, and the copy
+of sample 0 stands for all four. A compare for each copy would add three 84-bit comparators and
+change no load.
+
+The reset term changes nothing while the fan-out reset follows the port reset by one edge, as it
+always does in ``svr_lane_clocks``. It is kept so that the copies' reset does not rest on that order,
+and so that the enable is known in the first reset after power-up, while the copies are still
+unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Edge
+     - Clock of the copies
+   * - n+1, where the coefficient register changed at edge n
+     - rises
+   * - n+1, where the fan-out reset is asserted after edge n (edge d+3 for ``rst_n`` low in port
+       cycle d)
+     - rises
+   * - an edge with ``scan_en`` = 1
+     - rises
+   * - any other edge
+     - stays low
+
+With the lane out of reset, a change of ``coef_data`` between port cycles c-1 and c clocks the
+copies at edge c+2 alone. After a reset the coefficient register and the copies are 0, so a first
+word that is not 0 clocks them once. An assertion in ``svr_lane_rotate`` checks at every edge with
+``scan_en`` low that each copy holds what a copy loaded at every edge would hold.
 
 
 Clocks and modes
@@ -1003,8 +1049,10 @@ inside one clock's tree or crosses with a lockup latch (DLLx1). Each lane has 8 
 ports, and the top has 8 chains of its own. The top's 40 scan ports carry lane k's chains on
 ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` and its own on bits [39:32]. Chains are stitched in
 layout, so in the RTL every ``scan_out`` is 0 and ``scan_in`` is unread. A shift simulation through
-every chain checks the netlists. Four-state simulations of reset and of the divider phase, from an
-unknown start, check that every control output and divided-domain register is known after reset.
+every chain checks the netlists. The gates of the lane's coefficient copies are open while
+``scan_en`` is 1, so the copies shift like every other flop. Four-state simulations of reset and of
+the divider phase, from an unknown start, check that every control output and divided-domain
+register is known after reset.
 SLVT cells are at most 25% of the cells at each level.
 
 
@@ -1087,11 +1135,16 @@ runs each bench in a two-state simulator, and the same runs pass in the four-sta
 
 The four-state simulations start from unknown registers. The reset simulation checks that every
 control output and divided-domain register is known after the minimum resets. The divider-phase
-simulation follows the internal realignment pulse on the RTL. ``make dividers`` watches the six
-divider outputs at the clock mux cells, on the RTL and on the final netlists of both levels, and
-fails on an unknown or out-of-phase output after the minimum reset, after realignments written at
-each /4 count, after resets entered at each /4 count, and, from release 1.1 on, after pulses of half
-a cycle and of 1 to 11 cycles, for which edge 0 is a+12.
+simulation follows the internal realignment pulse on the RTL. The clock-gate simulation drives one
+lane and checks at every edge after the power-up reset that each coefficient copy's clock is known
+and follows the table in `Coefficient copies`_, and that each copy holds what a copy loaded at every
+edge would hold. It runs a constant word, a new word every fourth cycle and every cycle, each bit
+changed alone, resets of 1 to 4 and 12 cycles in traffic, releases with a zero word and with the
+word held before the reset, a realignment and a divider reset, and ten cycles of ``scan_en``.
+``make dividers`` watches the six divider outputs at the clock mux cells, on the RTL and on the
+final netlists of both levels, and fails on an unknown or out-of-phase output after the minimum
+reset, after realignments written at each /4 count, after resets entered at each /4 count, and,
+from release 1.1 on, after pulses of half a cycle and of 1 to 11 cycles, for which edge 0 is a+12.
 
 The testbench and the dividers simulation of release 1.1 are the committed ones with the patch of
 ``eco1`` applied. Both fail on the RTL of release 1.0, which does not hold a short pulse to 12

@@ -65,6 +65,7 @@ module svr_lane #(
   ) u_rotate (
     .clk_sample(clk_sample),
     .rst_n(rst_datapath_n),
+    .scan_en(scan_en),
     .sample_data(sample_data),
     .sample_valid(sample_valid),
     .coef_data(coef),

@@ -3,6 +3,7 @@ module svr_lane_rotate #(
 ) (
   input  logic                    clk_sample,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [127:0]            sample_data,
   input  logic                    sample_valid,
   input  logic [6*COEF_WIDTH-1:0] coef_data,
@@ -20,6 +21,7 @@ module svr_lane_rotate #(
 
   logic valid_product;
   logic valid_total;
+  logic coef_load;
 
   function automatic logic [7:0] round_saturate(input logic signed [TOTAL_WIDTH-1:0] total);
     logic signed [TOTAL_WIDTH-1:0] biased;
@@ -56,19 +58,39 @@ module svr_lane_rotate #(
     logic signed [TOTAL_WIDTH-1:0]   total_q;
     logic        [7:0]               field_i;
     logic        [7:0]               field_q;
+    logic                            coef_clock;
 
     assign stokes[1] = sample_data[32*s+15:32*s+8];
     assign stokes[2] = sample_data[32*s+23:32*s+16];
     assign stokes[3] = sample_data[32*s+31:32*s+24];
 
+    // the copies load together and all take 0 in reset, so the first one stands for all four
+    if (s == 0) begin : g_load
+      assign coef_load = (coef_data != coef) | !rst_n;
+    end
+
     // coefficient copy beside this sample's multipliers
-    always_ff @(posedge clk_sample) begin
+    svr_clock_gate u_coef_gate (
+      .clk(clk_sample),
+      .enable(coef_load),
+      .test_enable(scan_en),
+      .clk_gated(coef_clock)
+    );
+
+    always_ff @(posedge coef_clock) begin
       if (!rst_n) begin
         coef <= '0;
       end else begin
         coef <= coef_data;
       end
     end
+
+    // a gated copy holds exactly what an ungated one would
+    property coef_load_kept;
+      @(posedge clk_sample) !scan_en |=> coef == $past(rst_n ? coef_data : '0);
+    endproperty
+
+    assert property (coef_load_kept);
 
     // stage 1 products
     always_ff @(posedge clk_sample) begin
