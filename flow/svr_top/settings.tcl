@@ -59,9 +59,10 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 set strap_sram_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.0}
 # the reserved M7 tracks lie 0.192 um apart; at a pitch of 10.8 um each VDD and VSS pair closed 7 or 8 of them by
-# its phase, and 1,031 of 1,207 stayed open (85.42%). At 56 reserved pitches (10.752 um) every pair has one phase,
-# and from this offset the gap between VDD and VSS holds a reserved track, so a pair closes 6
-set strap_m7 {width 0.544 spacing 0.256 pitch 10.752 offset 1.872}
+# its phase, and 1,031 of 1,207 stayed open (85.42%). At 55 reserved pitches (10.56 um) every pair has one phase,
+# and from this offset the gap between VDD and VSS holds a reserved track, so a pair closes 6; 22 pairs reach to
+# 1.7 um of the core's east edge, by the north-east SRAM, where a pitch of 10.752 um with 21 pairs gave VSS 2.01%
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.56 offset 3.984}
 # in the outline of release 1.3 the last VSS strap on M8 lay 17 um below the core's north edge, and the static
 # drop on VSS read 2.04% at the north-east SRAM; the straps start 6 um higher at the same pitch, so that each
 # supply's first and last straps lie 10 to 14 um inside the core (VSS 1.68%, VDD 1.51%)
