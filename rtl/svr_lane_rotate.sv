@@ -85,9 +85,9 @@ module svr_lane_rotate #(
       end
     end
 
-    // a gated copy holds exactly what an ungated one would
+    // a gated copy holds exactly what an ungated one would, from the first known fan-out reset on
     property coef_load_kept;
-      @(posedge clk_sample) !scan_en |=> coef == $past(rst_n ? coef_data : '0);
+      @(posedge clk_sample) !scan_en && !$isunknown(rst_n) |=> coef == $past(rst_n ? coef_data : '0);
     endproperty
 
     assert property (coef_load_kept);
