@@ -26,7 +26,7 @@ write_summary $report_dir/before.txt
 
 # cells on paths with slack beyond the margin downsized
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 
 # worst slack of the paths through a set of pins, over every scene
 proc worst_through {pins delay} {
@@ -36,6 +36,37 @@ proc worst_through {pins delay} {
   }
   return [get_property [lindex $paths 0] slack]
 }
+
+# cells of a lower threshold voltage go back to RVT where their paths keep both margins: an LVT
+# or SLVT cell takes 5 to 11% more energy a transition than its RVT twin, and the flavours share one footprint,
+# so no cell moves and no wire changes
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base] || [$inst isDoNotTouch]
+      || [[$inst getMaster] isSequential] && ![regexp {^(SDFH|DFFHQN)} $master]} {
+    continue
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_R]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  lappend candidates [list $inst $master [$twin getName]]
+}
+set swapped 0
+foreach candidate $candidates {
+  lassign $candidate inst master twin
+  set pins [get_pins -of_objects [get_cells [$inst getName]]]
+  replace_cell $inst $twin
+  set setup [worst_through $pins max]
+  set hold [worst_through $pins min]
+  if {($setup ne "" && $setup < $recover_setup_margin) || ($hold ne "" && $hold < $routed_hold_margin)} {
+    replace_cell $inst $master
+  } else {
+    incr swapped
+  }
+}
+puts "recover: $swapped of [llength $candidates] LVT and SLVT cells to RVT"
 
 # flops that repair upsized go back to x1 where their paths keep both margins; an x1 flop is narrower, so it
 # stays legal where it stands, and only its nets are routed again
@@ -50,7 +81,7 @@ foreach inst [$block getInsts] {
   replace_cell $inst ${kind}x1_$flavor
   set setup [worst_through $pins max]
   set hold [worst_through $pins min]
-  if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $routed_hold_margin)} {
+  if {($setup ne "" && $setup < $recover_setup_margin) || ($hold ne "" && $hold < $routed_hold_margin)} {
     replace_cell $inst $master
     lappend kept "[$inst getName] $master"
     continue

@@ -62,7 +62,9 @@ set port_buffer HB3xp67_ASAP7_75t_R
 
 # clock tree
 set clock_wire_layer M5
-set clock_max_skew 20
+# the gates of the coefficient copies come about 20 ps after a leaf buffer, and with a bound of 20 ps the tree
+# split their branches into 30 leaves of about 10 registers (68 buffers); from 30 ps on it builds 57
+set clock_max_skew 30
 # leaves drive up to 64 registers with edges of at most 55 ps at the slow corner (about 41 ps at the typical
 # corner, against sign-off's 60 ps), from buffers of x12 at most; release 1.3's tree of 54 buffers from x10 to
 # x24 at 37.5 ps took 0.78 of the lane's 6.27 mW, and edges of 70 ps made the flops dearer than the tree saved
@@ -83,6 +85,9 @@ set clock_dividers {
 set setup_margin 20
 set hold_margin 10
 set routed_hold_margin 10
+# power recovery on the routed wires keeps the tree stage's 20 ps of setup: with 10 ps it took 12 ps more of
+# sign-off's slack for 0.004 mW
+set recover_setup_margin 20
 # hold repair may use the delay cells, barred elsewhere: with buffers alone, 296 hold buffers took the lane of
 # the 1.0 GHz grade to 60.15% of its outline, and with delay cells it routed at 59.91%
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
