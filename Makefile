@@ -149,12 +149,12 @@ FORCE:
 # both levels with their early sign-off and floorplan targets
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-function ci-lane ci-early ci-floorplan ci-eco1 ci-eco2 ci-1g2
+.PHONY: ci ci-model ci-function ci-lane-function ci-lane ci-early ci-floorplan ci-eco1 ci-eco2 ci-1g2
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in ci-model fourstate ci-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1 equiv-revision \
-	  ci-eco2 equiv-eco2 ci-1g2; do \
+	for step in ci-model fourstate ci-function ci-lane-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1 \
+	  equiv-revision ci-eco2 equiv-eco2 ci-1g2; do \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
@@ -169,6 +169,10 @@ ci-model:
 
 ci-function:
 	signoff run signoff/svr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top-function -j 8
+
+# the lane's own bench, with the top's as its second, on the lane's RTL alone
+ci-lane-function:
+	signoff run signoff/svr_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_lane-function -j 8
 
 # the ECO's layout stage needs the routed top of release 1.0, which CI does not build
 ci-eco1: eco1-src
