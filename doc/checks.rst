@@ -204,8 +204,8 @@ Targets
      - supply and signal metal on or within spacing of a kept track
      - none
    * - open M7 tracks
-     - kept tracks without metal over the full height of the die
-     - at least 1,027
+     - kept tracks without metal over the full height of the die, as a share of the reserved tracks
+     - at least 85.6% (release 1.1's 1,027 of 1,200)
    * - rotation loop
      - ``FIGURE loop_cycles`` in the log of the bench's ``loop`` run
      - 28 sample cycles
@@ -365,9 +365,9 @@ is a patch of the RTL.
        register, in the lane netlist that the flat sessions read
      - ``u_lane0 coefficients setup func SS: ...``
    * - ``make flat-timing``
-     - the lane's net ``_09642_``, which feeds the ``coef[0]`` register, removed from the parasitics
+     - the lane's net ``_09927_``, which feeds the ``coef[0]`` register, removed from the parasitics
        that the flat sessions read
-     - ``u_lane0/_17625_/Y has no parasitics on timed net u_lane0/_09642_ ...``
+     - ``u_lane0/_18222_/Y has no parasitics on timed net u_lane0/_09927_ ...``
    * - ``make clock-targets``
      - sixteen ``BUFx4`` cells between the lane's ``clk_sample`` pin and its clock tree
      - ``clk_sample insertion delay ... ps at SS, over 600``

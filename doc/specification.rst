@@ -1640,8 +1640,9 @@ structure`_, the loop limit of `Rotation loop latency`_, the block rate, the SLV
 length of `Scan and test`_, and the routing layers, the kept M7 tracks and the IR-drop shares of
 `Power and routing`_, with 2 mW in each SRAM.
 
-Supply metal may not take a kept M7 track, and at least as many kept tracks stay open over the die
-as in release 1.1, which has 1,027 of 1,200 open. If the drop at the grade's workload needs a
+Supply metal may not take a kept M7 track, and at least 85.6% of the reserved tracks stay open over
+the die, as in release 1.1, which has 1,027 of 1,200 open. The share holds rather than the count,
+because a narrower die has fewer tracks. If the drop at the grade's workload needs a
 stronger grid, the grid is strengthened only with vias, M5 and M6, or with wider M8 and M9 straps at
 the same pitch. The grade's top has its M8 and M9 straps 2.0 um wide (1.6 um in the 1.0 GHz grade) at
 the same pitch of 21.6 um, and its first M8 strap lies 2.06 um above the die's south edge, so that

@@ -83,9 +83,9 @@ needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v",
 # a copy has the check's own extraction only after the flat timing has run, so the build runs it before the damage
 [[fault]]
 name = "lane_net_without_parasitics"
-build = "make -B flat-timing FLAT_INPUTS= && python3 tests/faults/drop_parasitic_net.py svr_lane _09642_"
+build = "make -B flat-timing FLAT_INPUTS= && python3 tests/faults/drop_parasitic_net.py svr_lane _09927_"
 command = "make -B flat-timing FLAT_INPUTS="
-says = "u_lane0/_17614_/Y has no parasitics on timed net u_lane0/_09642_"
+says = "u_lane0/_18222_/Y has no parasitics on timed net u_lane0/_09927_"
 needs = ["build/svr_lane/final/svr_lane.def", "build/svr_lane/final/svr_lane.v", "build/svr_top/final/svr_top.def", "build/svr_top/final/svr_top.v"]
 
 [[fault]]
