@@ -103,10 +103,13 @@ $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/svr_top.v $(LANE_VIEWS) FORCE
 $(TOP)/floorplan/svr_top.odb: $(TOP)/floorplan/inputs.sha256
 	$(call lay_out,,flow/svr_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
 
+# the 1.0 GHz top's placement repairs a few cells at a time; the grade's sizes without buffering (its settings)
+TOP_PLACE_HOOKS := $(if $(GRADE),,PLACE_HOOKS=tools/top_place_hooks.tcl)
 $(TOP)/place/inputs.sha256: $(TOP)/floorplan/svr_top.odb FORCE
-	$(call hash_inputs,$(TOP)/floorplan/svr_top.odb $(LANE_VIEWS) flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$(TOP)/floorplan/svr_top.odb $(LANE_VIEWS) flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(TOP_SETTINGS) \
+	  tools/top_place_hooks.tcl)
 $(TOP)/place/svr_top.odb: $(TOP)/place/inputs.sha256
-	$(call lay_out,LEVEL=svr_top,flow/common/place.tcl,$(TOP)/logs/place.log)
+	$(call lay_out,LEVEL=svr_top $(TOP_PLACE_HOOKS),flow/common/place.tcl,$(TOP)/logs/place.log)
 
 $(TOP)/place/reports/inputs.sha256: $(TOP)/place/svr_top.odb FORCE
 	$(call hash_inputs,$(TOP)/place/svr_top.odb $(LANE_VIEWS) flow/common/report.tcl flow/common/image.tcl $(COMMON) $(TOP_SETTINGS))
@@ -200,7 +203,7 @@ ci-floorplan: svr_lane-place svr_top-synth
 	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT),flow/svr_lane/abstract.tcl,$(CI_OUT)/logs/lane_abstract.log)
 	mkdir -p $(CI_TOP)/synth && cp $(TOP)/synth/svr_top.v $(CI_TOP)/synth/
 	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT),flow/svr_top/floorplan.tcl,$(CI_OUT)/logs/top_floorplan.log)
-	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT) LEVEL=svr_top,flow/common/place.tcl,$(CI_OUT)/logs/top_place.log)
+	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT) LEVEL=svr_top PLACE_HOOKS=tools/top_place_hooks.tcl,flow/common/place.tcl,$(CI_OUT)/logs/top_place.log)
 	$(PYTHON) scripts/check_floorplan.py svr_top $(CI_TOP)/place/svr_top.def $(CI_LANE_ABSTRACT)/svr_lane.lef
 
 # the grade's top is placed against its lane's floorplan abstract, as above

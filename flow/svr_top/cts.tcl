@@ -194,35 +194,63 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # taps
 # each group of sinks hangs on a buffer of its own beside its root, where the delay that balances the groups
 # is put; the SRAM clock gates form groups of their own, which come the lead ahead of the registers
+set roots [dict create clk_sample $sample_root clk_half $half_root clk_quarter $quarter_root]
 set gate_pins {clk_sample {} clk_half {}}
+set register_gates {}
+set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set clk [$inst findITerm CLK]
-    dict lappend gate_pins [expr {[$clk getNet] eq $half_root ? "clk_half" : "clk_sample"}] $clk
-    $inst swapMaster [$db findMaster $sram_gate]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  set clk [$inst findITerm CLK]
+  # a gate whose output reaches no SRAM gates registers. It stays on its root but hangs on a tap of its own,
+  # so that delay for the ungated registers never delays the gated ones
+  if {[register_gate $inst]} {
+    dict for {clock root} $roots {
+      if {[$clk getNet] eq $root} {
+        dict lappend register_gates $clock $clk
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+    continue
+  }
+  dict lappend gate_pins [expr {[$clk getNet] eq $half_root ? "clk_half" : "clk_sample"}] $clk
+  $inst swapMaster [$db findMaster $sram_gate]
 }
-set keep [concat $trunk_cells $divider_cells [dict get $gate_pins clk_sample]]
+set gated [concat {*}[dict values $register_gates]]
+set keep [concat $trunk_cells $divider_cells [dict get $gate_pins clk_sample] $gated]
 set sample_loads [lmap iterm [$sample_root getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $keep [$iterm getInst]] < 0 && [lsearch -exact $keep $iterm] < 0 ? $iterm : [continue]}}]
-set half_loads [lmap iterm [$half_root getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact [dict get $gate_pins clk_half] $iterm] < 0 ? $iterm : [continue]}}]
-set quarter_loads [lmap iterm [$quarter_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set half_loads [lmap iterm [$half_root getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact [concat [dict get $gate_pins clk_half] $gated] $iterm] < 0 ? $iterm : [continue]}}]
+set quarter_loads [lmap iterm [$quarter_root getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $gated $iterm] < 0 ? $iterm : [continue]}}]
+set tap_list [list \
+  clk_sample $sample_root $sample_loads \
+  write_gates $sample_root [dict get $gate_pins clk_sample] \
+  clk_half $half_root $half_loads \
+  read_gates $half_root [dict get $gate_pins clk_half] \
+  clk_quarter $quarter_root $quarter_loads]
+dict for {clock pins} $register_gates {
+  lappend tap_list ${clock}_gated [dict get $roots $clock] $pins
+}
 set taps {}
-foreach {name root loads offset} [list \
-  clk_sample $sample_root $sample_loads 0 \
-  write_gates $sample_root [dict get $gate_pins clk_sample] 1 \
-  clk_half $half_root $half_loads 2 \
-  read_gates $half_root [dict get $gate_pins clk_half] 3 \
-  clk_quarter $quarter_root $quarter_loads 4] {
+set offset 0
+foreach {name root loads} $tap_list {
   dict set taps $name [add_buffer ${name}_tap BUFx12f_ASAP7_75t_$clock_cell_vt \
     [expr {$clock_centre_x + 3.0 * ($offset - 2)}] [expr {$clock_root_y + 2.16}] $root $loads]
+  incr offset
 }
 
 detailed_placement
 estimate_parasitics -placement
 
 # trees
+# the trees behind the register gates are built in a call of their own. In one call with the others they
+# changed the clusters of the fabric tree (seven leaves of 10 to 13 registers, from four of 19 and 20), and
+# the gated branches came up to 68 ps later, which every other tree then waited for
 set tree_nets [lmap {name tap} $taps {[lindex $tap 1] getName}]
 clock_tree_synthesis -clk_nets [concat $tree_nets [list [$fabric_root getName]]] -buf_list $clock_buffers {*}$cts_options
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $clock_buffers {*}$cts_options
+}
 read_top_modes
 foreach mode {func shift} {
   set_mode $mode
@@ -232,19 +260,38 @@ set_mode func
 estimate_parasitics -placement
 
 # balance
-# the lanes' registers, the top's sample registers and the divided registers meet at the latest of them, and
-# the SRAM clock pins come the lead ahead of them
+# the lanes' registers, the top's sample registers, the divided registers and the registers behind their gates
+# meet at the latest of them, and the SRAM clock pins come the lead ahead of them
 set groups [dict create lanes [list $lane_pins [lane_insertion] $lane_clock_lead clk_sample ss]]
 set points [dict create lanes [list pin [[lindex $trunk_cells 0] findITerm A]]]
 dict for {name tap} $taps {
+  if {[string match *_gated $name]} {
+    continue
+  }
   set sinks [tree_sinks [lindex $tap 1]]
   set lead 0.0
+  set clock $name
   if {[string match *_gates $name]} {
     set sinks [lmap gate [lsort -unique [lmap pin $sinks {$pin getInst}]] {sram_clock_pin $gate}]
     set lead $sram_clock_lead
+    set clock [expr {$name eq "write_gates" ? "clk_sample" : "clk_half"}]
   }
-  dict set groups $name [list $sinks 0.0 $lead [expr {[string match write_* $name] ? "clk_sample" : [string match read_* $name] ? "clk_half" : $name}] ss]
+  dict set groups $name [list $sinks 0.0 $lead $clock ss]
   dict set points $name [list pin [[lindex $tap 0] findITerm A]]
+}
+# each register gate's registers form a group, delayed ahead of the gate's clock pin
+dict for {clock pins} $register_gates {
+  set by_name {}
+  foreach pin $pins {
+    dict set by_name [[$pin getInst] getName] $pin
+  }
+  set index 0
+  foreach gate [lsort -dictionary [dict keys $by_name]] {
+    set pin [dict get $by_name $gate]
+    dict set groups ${clock}_gate_$index [list [tree_sinks [[[$pin getInst] findITerm GCLK] getNet]] 0.0 0.0 $clock ss]
+    dict set points ${clock}_gate_$index [list pin $pin]
+    incr index
+  }
 }
 set delay_cells [balance_groups $groups $points]
 
@@ -257,7 +304,11 @@ foreach {name root mux} [list \
   clk_half [lindex [dict get $taps clk_half] 1] half \
   clk_quarter [lindex [dict get $taps clk_quarter] 1] quarter \
   clk_fabric $fabric_root fabric] {
-  dict set shift_groups shift_$name [list [tree_sinks $root] 0.0 0.0 clk_scan shift_ss]
+  set sinks [tree_sinks $root]
+  if {[dict exists $taps ${name}_gated]} {
+    lappend sinks {*}[tree_sinks [lindex [dict get $taps ${name}_gated] 1]]
+  }
+  dict set shift_groups shift_$name [list $sinks 0.0 0.0 clk_scan shift_ss]
   dict set shift_points shift_$name [list pin [[$block findInst u_clocks.u_${mux}_mux.u_cell] findITerm B1]]
 }
 set delay_cells [concat $delay_cells [balance_groups $shift_groups $shift_points]]

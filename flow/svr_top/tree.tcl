@@ -101,7 +101,8 @@ proc arrival {iterm clock corner} {
   return ""
 }
 
-# register clock pins below a net, through the buffers and inverters of the tree
+# register clock pins below a net, through the buffers, inverters and delay cells of the tree and through
+# register gates
 proc tree_sinks {root} {
   set sinks {}
   set nets [list $root]
@@ -113,17 +114,36 @@ proc tree_sinks {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
         }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [register_gate $inst]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       } else {
         lappend sinks $iterm
       }
     }
   }
   return $sinks
+}
+
+# a clock gate whose output reaches no block clock pin
+proc register_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [tree_sinks $net] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # the SRAM clock pin behind a clock gate
