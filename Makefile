@@ -1,3 +1,6 @@
+# the release that make handoff writes
+RELEASE := 1.4
+
 # the layout tools give the same result only at the same thread count
 override THREADS := 4
 PYTHON ?= python3
@@ -223,7 +226,7 @@ ci-1g2: 1g2-src
 # every level of both grades from a clean build to GDS, the sign-off command on the 1.0 GHz lane and top,
 # the top with eco1 and with eco2, both levels of the 1.2 GHz grade and its top with eco2, the project's own
 # checks on the released top of each grade before and after eco2, eco1's new tests on release 1.0 and eco2's on
-# the base of release 1.3, where they must fail, and the metal revision's equivalence with release 1.2's rtl.
+# the base without eco2, where they must fail, and the metal revision's equivalence with release 1.2's rtl.
 # The two grades run side by side, each into a log of its own; every step runs, and the target fails if any of
 # them did.
 .PHONY: signoff signoff-1g0 signoff-1g2

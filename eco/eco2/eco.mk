@@ -159,7 +159,7 @@ eco2-view:
 
 # the flat sessions always run again here, since their inputs lie behind the links
 ECO2_CHECKS := CHECKS_BUILD=$(ECO2_VIEW) CHECKS=$(ECO2_VIEW)/checks
-ECO2_HANDOFF := TOP=$(ECO2_VIEW)/svr_top LEVEL_DIR=$(ECO2) HANDOFF=build/handoff/1.3/1g0
+ECO2_HANDOFF := TOP=$(ECO2_VIEW)/svr_top LEVEL_DIR=$(ECO2) HANDOFF=build/handoff/$(RELEASE)/1g0
 eco2-own-checks: eco2-view
 	@status=0; \
 	rm -f $(ECO2_VIEW)/checks/flat/sessions.done; \
@@ -174,7 +174,7 @@ eco2-own-checks: eco2-view
 	exit $$status
 
 ECO2_1G2_CHECKS := GRADE=1g2 CHECKS_BUILD=$(ECO2_1G2_VIEW) CHECKS=$(ECO2_1G2_VIEW)/checks
-ECO2_1G2_HANDOFF := TOP=$(ECO2_1G2_VIEW)/svr_top LEVEL_DIR=$(ECO2_1G2) HANDOFF=build/handoff/1.3/1g2
+ECO2_1G2_HANDOFF := TOP=$(ECO2_1G2_VIEW)/svr_top LEVEL_DIR=$(ECO2_1G2) HANDOFF=build/handoff/$(RELEASE)/1g2
 1g2-eco2-own-checks: 1g2-eco2-view
 	@status=0; \
 	rm -f $(ECO2_1G2_VIEW)/checks/flat/sessions.done; \
@@ -186,7 +186,7 @@ ECO2_1G2_HANDOFF := TOP=$(ECO2_1G2_VIEW)/svr_top LEVEL_DIR=$(ECO2_1G2) HANDOFF=b
 	  USED_SPARES=$(ECO2_1G2)/route/spares_used.csv || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(ECO2_1G2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory GRADE=1g2 handoff-views $(ECO2_1G2_HANDOFF) || status=1; \
-	$(MAKE) --no-print-directory 1g2-liberty-check GRADE_1G2_HANDOFF=build/handoff/1.3/1g2 \
+	$(MAKE) --no-print-directory 1g2-liberty-check GRADE_1G2_HANDOFF=build/handoff/$(RELEASE)/1g2 \
 	  GRADE_1G2_LIBERTY=$(ECO2_1G2_VIEW)/checks/liberty || status=1; \
 	$(MAKE) --no-print-directory 1g2-eco2-dividers || status=1; \
 	exit $$status
@@ -200,7 +200,7 @@ eco2-dividers: $(ECO2)/design.json
 	  DIVIDERS_DIR=$(ECO2_1G2_VIEW)/checks/dividers DIVIDERS_LANE_NETLIST=build/1g2/svr_lane/final/svr_lane.v \
 	  DIVIDERS_TOP_NETLIST=$(ECO2_1G2)/final/svr_top.v
 
-# hand-off views of release 1.3: both grades with eco2, each with its own lane
+# hand-off views of the release: both grades with eco2, each with its own lane
 .PHONY: handoff
 handoff: eco2-final 1g2-eco2-final svr_lane-views svr_lane_1g2-views eco2-view 1g2-eco2-view
 	@$(MAKE) --no-print-directory handoff-views $(ECO2_HANDOFF)

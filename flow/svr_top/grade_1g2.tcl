@@ -29,8 +29,10 @@ dict set strap_m9 width 2.0
 # placement
 # setup repair at 0.833 ns swapped cells to SLVT until the placed top held 25.4% of them (6,239 of 24,561)
 # against the limit of 25%; placement now sizes within each cell's threshold voltage, and the repairs after
-# the clock tree, which see the tree's real latencies, make the remaining swaps
-set place_repair_options {-skip_vt_swap}
+# the clock tree, which see the tree's real latencies, make the remaining swaps. With release 1.4's lanes the
+# tracker's rotation paths came 77 ps short at placement; sizing closed them to 0.3 ps, and buffering then added
+# 5,744 cells for margin and took the routed top to 56.21% of its free area, so placement sizes only
+set place_repair_options {-skip_vt_swap -skip_buffering}
 
 # clock tree
 # the divider flops' other loads receive their value 70% of a tree late, so that hold repair pads mostly the
