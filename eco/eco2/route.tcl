@@ -420,6 +420,10 @@ dict for {port chain} $chains {
     if {$source eq "" || [$source getInst] ne $previous} {
       continue
     }
+    # a synchronizer's first stage keeps its second stage behind it on the chain
+    if {[regexp {\.u_stage1$} [$previous getName]]} {
+      continue
+    }
     set cost [expr {[distance [center $previous] $flop_center] + [distance [center $following] $flop_center]}]
     if {$link ne "" && $cost >= [lindex $link 3]} {
       continue
