@@ -414,3 +414,7 @@ exports, so the flat sessions in a copy take the routed levels with their own ex
 The targets check reads the log of the bench's loop run, which a copy does not hold, so the targets
 fault reads the committed excerpt of that log from run svr_top-signoff-8 instead. The line of the targets fault holds the count of M7
 tracks across the top's die, and it has to follow a change of the die's width.
+
+The share of open reserved tracks was seen to fail on a layout rather than on a planted fault: on
+release 1.3's routed 1.0 GHz top, which left 1,031 of 1,207 open, the check prints ``M7 tracks open
+... (85.42%) >= 85.6% FAIL`` (*Tops of release 1.4*, run record).

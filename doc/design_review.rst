@@ -10,7 +10,8 @@ change that makes every datapath reset pulse a complete reset, against the requi
 and the changed sections of the specification before the patch was written. Rows 38 to 42 are the
 review of speed grade 1G2, the RTL of release 1.1 at a 1.200 GHz sample clock. Rows 43 to 46 are the
 review of the metal-fix readiness of release 1.3 (spare cells, the metal revision and eco2), row 47 a
-finding from the review of release 1.2, and row 48 a change made during the layout of release 1.3.
+finding from the review of release 1.2, and row 48 a change made during the layout of release 1.3. Rows
+49 to 53 are the review of release 1.4's power recovery.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
 
@@ -435,6 +436,61 @@ and one marked planned has not been done yet.
        grade hands the divider's value to its other loads 70% of a tree late, as the 1.2 GHz grade
        does (*Base layers of release 1.3*, run record).
      - run: global route and sign-off hold of ``svr_top`` and ``svr_top_eco1``
+   * - 49
+     - The draft goals of release 1.4 took each SRAM at 2 mW, so the top's own cells seemed to be 33
+       and 40 mW. Sign-off counts each SRAM at its view's power plus the 2 mW allowance (3.68 mW at
+       1.0 GHz, 3.99 mW at 1.2 GHz), and the own cells are 6.3 and 8.4 mW. With the lanes at their
+       goals the tops would land near 87.8 and 101.5 mW, above the drafted 85.6 and 99.9 mW.
+     - high
+     - The top's figure is split into lanes, SRAMs and own cells, the lanes carry the cut, and the
+       tops' goals are the lanes at their goals with SRAMs and own cells as in release 1.3 (88.3 and
+       101.9 mW) (*Opaleye-SVR specification*, Power at the workload).
+     - run: *Power of release 1.3* (run record), and sign-off power of the seven configurations
+   * - 50
+     - A cut of about 4.6% of the 1.0 GHz lane's cell area takes it under its band, a new outline
+       narrows the die by about 4.4 um, and about 1,011 kept tracks stay open, so the targets check's
+       count of 1,027 fails although no kept track carries metal.
+     - medium
+     - The rule is a share of the reserved tracks: every kept track free of metal and at least 85.6%
+       open. Release 1.3's own 1.0 GHz top left 85.42% open, so its M7 straps moved onto the reserved
+       grid's pitch, where each pair closes 6 reserved tracks rather than 7 or 8 (*Opaleye-SVR
+       specification*, Outlines of release 1.4).
+     - run: the targets check on the routed tops of both grades, seen failing on release 1.3's
+       1.0 GHz top (1,031 of 1,207)
+   * - 51
+     - The flow's shift scenes held ``scan_en`` at 1, and the timer passes no rising edge through a
+       gate whose test enable is held at 1, so hold repair never reached the chain links into gated
+       flops. The top's tree script took every clock gate for an SRAM gate and moved any gate off the
+       half-rate root onto the sample root.
+     - medium
+     - The flow times its shift scenes with ``scan_en`` free. The tree script tells register gates
+       from SRAM gates by their loads, keeps each on its own clock's root and tap, and balances the
+       registers behind it with the ungated ones (exercised on the framer's output registers, whose
+       gates were then taken out).
+     - run: sign-off hold in ``shift`` at both corners, the scan shift simulation and the clock-target
+       check, with the lanes' gated copies
+   * - 52
+     - eco2's flop reads ``ahb_hwdata[4]`` and ``ahb_hresetn`` behind their port buffers with no spare
+       delay and held 21.9 ps at FF (1.0 GHz) and 33.2 ps (1.2 GHz) in release 1.3. A rebuilt fabric
+       tree whose leaf near the register bank came 22 ps later would fail eco2 at 1.0 GHz while the
+       base passes.
+     - medium
+     - The fabric tree and its clusters keep release 1.3's spread: the trees behind register gates
+       are built in a call of their own, since in one call with the others they changed the fabric
+       tree's clusters. eco2 runs on every base before its tree is accepted.
+     - run: sign-off of ``svr_top_eco2`` and ``svr_top_1g2_eco2`` with no cell added, removed, moved
+       or resized, and their flat timing
+   * - 53
+     - The lane's coefficient port register and its four copies hold in three cycles of four, but the
+       lane testbench changes ``coef_data`` at every edge in its traffic, divider and mixed runs. A
+       gate opened by the quarter phase loads one edge in four, and a gate that the reset does not
+       open leaves the copies at their old value where the model expects 0.
+     - medium
+     - The port register stays ungated. The copies are gated with an enable set when the port
+       register changed at the last edge or by the registered reset (*Opaleye-SVR specification*,
+       Coefficient copies), and an assertion holds each copy to what a load at every edge gives.
+     - run: the lane testbench's traffic, divider and mixed runs unchanged, the lane's mutants, and
+       the four-state gate simulation
 
 Bench results
 =============

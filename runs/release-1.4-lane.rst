@@ -252,6 +252,14 @@ brought it back to +17.6 ps as the worst path moved into ``u_sums``. At 1.0 GHz 
 spends setup down to its 20 ps margin (+21.9 ps in S3); a margin of 10 ps took 12 ps more of
 sign-off's slack for 0.004 mW and was not kept.
 
+The 1.2 GHz lane of S4 then failed the top's sign-off: its timing view gave a minimum period of
+836.6 ps against the period of 833.3 ps (``min_period/func/SS``, 3.3 ps short, at every lane pin of
+``svr_top_1g2`` and its eco2). The figure follows the gated branches: it stayed at 836.6 ps with every
+data path, port path and gate enable cut in a scratch session, rose to 850.6, 878.8 and 910.3 ps with
+the gates swapped to slower cells, and read 815.7 ps on the lane of S3, which has no gates. With the
+grade's recovery keeping 45 ps of setup instead of 20 it is 819.7 ps, and the released lane measures
+7.024 mW, setup +27.5 ps and hold +10.1 ps (1,896 of 4,986 cells swapped).
+
 Not met as worded, or not separated:
 
 - The tree of the final lane has fewer and smaller buffers in power, but not in count against release
