@@ -43,3 +43,12 @@ svr_top_1g2-1.3-1,svr_top,sign-off,25.9,0,10.9,0,0,27697,"1.2 GHz top with spare
 svr_top_1g2-1.3-2,svr_top,sign-off,25.9,0,10.9,0,0,27697,"closing stage keeps 28 ps of hold uncertainty at the tracker's inputs in shift: flat hold +7 ps; SIGNOFF PASS, figures recorded"
 svr_top_eco2-1,svr_top,sign-off subset,88.5,0,8.8,0,0,26827,"eco2 in metal on eco1's top: equiv failed on 20 untouched registers with the default draw (passed with --seed 2); the reference netlist now takes the start's register names"
 release-1.3,all,sign-off,,,,,,,"clean checkout of 974735a: SIGNOFF PASS at all seven configurations with the release bars, own checks pass before and after eco2 in both grades, 67 minutes"
+lane-1.4-S1,svr_lane,sign-off subset,36.2,0,11.7,0,0,1513.4,"tree for power (leaves up to 64, 55 ps, buffers to x12): 6.100 mW against 6.271, 40 tree buffers against 54"
+lane-1.4-S2,svr_lane,sign-off subset,30.6,0,11.5,0,0,1513.0,"placement and repairs priced by the workload: 5.987 mW"
+lane-1.4-S3,svr_lane,sign-off subset,21.9,0,11.5,0,0,1512.8,"recovery stage (downsizing, flops to x1, LVT and SLVT to RVT): 5.955 mW"
+lane-1.4-S4,svr_lane,sign-off subset,25.7,0,9.8,0,0,1543.8,"gates on the coefficient copies, skew bound 30 ps: 5.753 mW (goal 5.77); with 20 ps 68 tree buffers and 5.797 mW"
+lane_1g2-1.4-S4,svr_lane,sign-off subset,17.6,0,11.0,0,0,1583.2,"1.2 GHz lane with all four changes: 6.998 mW (goal 7.40), but its view's minimum period 836.6 ps against 833.3"
+svr_top-framer-gates,svr_top,sign-off subset,60.5,0,9.3,0,0,26827,"framer output registers gated in 16 groups: own cells 6.57 mW against 6.29, 1,024 more hold cells; gates taken out"
+svr_top-1.4-grid,svr_top,sign-off subset,,,,0,0,26827,"M7 straps at 10.752 um: 1,058 of 1,207 reserved tracks open, VSS drop 2.009% (share 2.0%); at 10.56 um 1,057 open, VSS 1.42%"
+svr_top_1g2-1.4-place,svr_top,global route,-69.9,,15.1,0,,27697,"placement repairing a few cells at a time left the tracker paths for later; with full repair the top routed at 56.21%; sizing without buffering routes at 53.95%"
+recording-1.4,all,sign-off,,,,,,,"make signoff --record on 495106a: SIGNOFF PASS at svr_lane, svr_top, svr_top_eco1, svr_top_eco2, svr_lane_1g2; svr_top_1g2 and its eco2 failed min_period by 3.3 ps (the lane view's minimum period) and the eco2 chain check (flop behind a synchronizer's first stage)"
