@@ -29,8 +29,15 @@ Release 1.3 carries both grades on new base layers with spare cells and the meta
 (`Spare cells and metal changes`_), and ``eco2`` applied to the routed top of each. The 1.0 GHz grade has
 new outlines (lane 49.788 x 56.970 um, die 231.606 x 115.830 um), so its pin positions differ from
 release 1.2's: take them from its LEF. ``make handoff`` writes the views of both grades with eco2 into
-``build/handoff/1.3/1g0`` and ``build/handoff/1.3/1g2``, with the same file names. Figures below that
-are not marked as release 1.3's come from release 1.2.
+``build/handoff/1.3/1g0`` and ``build/handoff/1.3/1g2``, with the same file names.
+
+Release 1.4 lowers the power at the workload of both grades (`Power of release 1.4`_) with the
+function, ports, pins, outlines and ECOs of release 1.3, so its LEF gives release 1.3's size and pin
+positions. Its lanes hold four register clock gates each, and the top's M7 straps stand at a new
+pitch (`Routing over the block`_). ``make handoff`` writes its views of both grades with eco2 into
+``build/handoff/1.4/1g0`` and ``build/handoff/1.4/1g2``. The figures of release 1.4 come from its clean
+run (commit 2c75d6d, run record *Release 1.4*). Figures below that are marked as another release's
+come from that release.
 
 
 Hand-off views
@@ -434,6 +441,54 @@ rests. Sign-off adds the 2 mW allowance of the limits to that, so the drop was c
 in each SRAM, 1.68 mW more than the limit assumes. Both SRAM figures rest on the macro's typical
 view and are estimates.
 
+Power of release 1.4
+--------------------
+
+Release 1.4 lowers the power at the workload with the function, ports and targets of release 1.3.
+Sign-off counts each lane at its own run's power, each SRAM at its view's power plus 2 mW, and the
+top's own cells, at TT on the workload test (*Opaleye-SVR specification*, Power at the workload).
+
+.. list-table:: Power at the workload, TT, mW (release 1.4 from the clean run of release 1.4, release 1.3 beside)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Term
+     - 1.0 GHz, 1.4
+     - 1.0 GHz, 1.3
+     - 1.2 GHz, 1.4
+     - 1.2 GHz, 1.3
+   * - one lane
+     - 5.753
+     - 6.271
+     - 7.024
+     - 7.786
+   * - four lanes
+     - 23.01
+     - 25.09
+     - 28.09
+     - 31.15
+   * - 16 SRAMs, view and allowance
+     - 58.88
+     - 58.88
+     - 63.89
+     - 63.89
+   * - own cells of the top
+     - 6.23
+     - 6.29
+     - 8.54
+     - 8.39
+   * - top with eco2
+     - 88.14
+     - 90.28
+     - 100.52
+     - 103.43
+
+Each lane holds four clock gates, ``u_rotate.g_sample[0..3].u_coef_gate.u_cell`` (ICG cells, sized
+by the tree step), one for each coefficient copy of 84 flops. Their test enable is ``scan_en``, so the
+copies shift with every other flop, and their enable is set when the lane's coefficient register
+changed at the last edge or by the datapath reset. The chip sees no difference at the ports. The top
+has no register clock gates; its SRAM clock gates are those of release 1.3.
+
 
 Routing over the block
 ======================
@@ -444,25 +499,34 @@ its routes between wavelengths. Where such a track passes beside an M7 supply st
 its spacing block it. The LEF opens every reserved track that runs the full height of the die, by
 the track's width and M7 spacing on either side, and obstructs the rest of M7.
 
-.. list-table::
+.. list-table:: Kept M7 tracks, release 1.4 (clean run of commit 2c75d6d, tops with eco2)
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 27 27
 
    * - Figure
-     - Value
-     - Run
+     - 1.0 GHz grade
+     - 1.2 GHz grade
    * - M7 tracks over the die
-     - 3,598
-     - svr_top-signoff-8
+     - 3,619
+     - 3,676
    * - reserved tracks, one in three
-     - 1,200
-     - svr_top-signoff-8
-   * - signal wires on a reserved track
-     - 0 (of 899 M7 wires)
-     - svr_top-signoff-8
-   * - reserved tracks open over the full height in the LEF
-     - 1,027 of 1,200
-     - hand-off views of svr_top-signoff-8
+     - 1,207
+     - 1,226
+   * - reserved tracks with signal wires or vias
+     - 0 (of 1,042 M7 wires)
+     - 0 (of 1,205 M7 wires)
+   * - reserved tracks open over the full height
+     - 1,057 (87.57%)
+     - 1,054 (85.97%)
+   * - M7 supply straps, pitch and first offset
+     - 10.56 um, 3.984 um
+     - 10.8 um, 2.0 um
+
+The specification holds at least 85.6% of the reserved tracks open over the die, release 1.1's 1,027
+of 1,200 (*Opaleye-SVR specification*, Outlines of release 1.4). At 1.0 GHz the M7 straps stand at 55
+reserved pitches, so that every VDD and VSS pair closes six reserved tracks with the same phase; the
+1.2 GHz grade keeps release 1.3's straps. Release 1.1's figures were 1,027 of 1,200 open (run
+svr_top-signoff-8), and release 1.3's 1,031 of 1,207 and 1,054 of 1,226.
 
 
 Speed grade 1G2
@@ -471,7 +535,7 @@ Speed grade 1G2
 The 1.2 GHz grade is the same block at a 0.8333 ns sample clock (clocks and budgets in the
 specification, Speed grade 1G2). Its ports, pin edges and pin orders are those of release 1.1, and
 its die is larger, so pin positions differ: take them from the grade's LEF. The figures below are
-release 1.3's, with eco2 applied to both tops, from the clean run of commit 974735a.
+release 1.4's, with eco2 applied to both tops, from the clean run of commit 2c75d6d.
 
 .. list-table::
    :header-rows: 1
@@ -484,29 +548,32 @@ release 1.3's, with eco2 applied to both tops, from the clean run of commit 9747
      - 1.000 ns
      - 0.8333 ns
    * - setup slack at SS, top (sign-off)
-     - +88.5 ps
-     - +25.9 ps
+     - +74.5 ps
+     - +43.0 ps
    * - hold slack at SS and FF, top (sign-off)
-     - +8.8 ps
-     - +10.9 ps
+     - +9.1 ps
+     - +11.1 ps
    * - flat timing, worst setup and hold
-     - +35 ps, +9 ps
-     - +20 ps, +7 ps
+     - +9 ps, +3 ps
+     - +32 ps, +11 ps
    * - clock arrival at SS, ``clk_sample``
-     - 364 to 372 ps
-     - 362 to 373 ps
+     - 354.6 to 383.6 ps
+     - 374.0 to 396.8 ps
    * - sample-to-divided skew per lane, worst
-     - 36.6 ps
-     - 46.1 ps
-   * - power at the workload, TT
-     - 90.28 mW
-     - 103.43 mW
+     - 43.8 ps
+     - 32.9 ps
+   * - power at the workload, TT (release 1.3)
+     - 88.14 mW (90.28 mW)
+     - 100.52 mW (103.43 mW)
+   * - one lane at the workload, TT (release 1.3)
+     - 5.753 mW (6.271 mW)
+     - 7.024 mW (7.786 mW)
    * - each SRAM by its view, at the workload
      - 1.68 mW
      - 1.99 mW
    * - static drop, top
-     - 1.68%
-     - 1.65%
+     - 1.49%
+     - 1.63%
    * - die
      - 231.606 x 115.830 um
      - 235.278 x 117.720 um
@@ -514,11 +581,11 @@ release 1.3's, with eco2 applied to both tops, from the clean run of commit 9747
      - 49.788 x 56.970 um
      - 50.706 x 58.050 um
    * - kept M7 tracks open over the die
-     - 1,031 of 1,207
+     - 1,057 of 1,207
      - 1,054 of 1,226
    * - Stokes port to lane pin, worst at SS
-     - 66.8 ps
-     - 66.0 ps
+     - 68.3 ps
+     - 67.7 ps
 
 The chip's interface delays are unchanged in the grade: Stokes inputs 0.05 to 0.40 ns, block outputs
 0.05 to 0.90 ns from the ``blk_clk`` pin, AHB-Lite 1.2 ns. Test ports in ``func`` take 40% of the

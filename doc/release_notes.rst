@@ -2,8 +2,74 @@
 Release notes
 =============
 
-Each release of Opaleye-SVR is a tagged commit (v1.0 to v1.3) whose configurations were signed off
+Each release of Opaleye-SVR is a tagged commit (v1.0 to v1.4) whose configurations were signed off
 in a clean run, recorded under ``runs/``. A release is built from its own tag.
+
+
+Release 1.4
+===========
+
+Release 1.4 lowers the power at the workload of both grades with the function, ports, targets and
+ECOs of release 1.3 (*Opaleye-SVR specification*, Power at the workload). The lanes carry the cut:
+their clock trees are built for power, placement and repairs are priced by the workload, a recovery
+stage after routing downsizes cells and swaps LVT and SLVT cells to RVT where slack allows, and the
+four coefficient copies of each lane take their clock through gates of their own. The 1.0 GHz top's
+M7 straps stand on the reserved tracks' pitch, so that 87.6% of the reserved tracks stay open, and
+the targets check holds that share. eco1 and eco2 are made again on the new tops, eco2 in metal alone.
+
+- Breakdown of release 1.3's power: `runs/release-1.3-power.rst <../runs/release-1.3-power.rst>`__.
+- Each change measured after routing: `runs/release-1.4-lane.rst <../runs/release-1.4-lane.rst>`__ and
+  `runs/release-1.4-top.rst <../runs/release-1.4-top.rst>`__.
+- The clean run: `runs/release-1.4.rst <../runs/release-1.4.rst>`__.
+
+Sign-off run
+------------
+
+The figures are the state at commit 2c75d6d, from one run of
+``make signoff SIGNOFF_OPTIONS="--release -j 5"`` in a clean checkout beside the folder of locked
+limits, with an empty build folder, an empty home and an otherwise empty environment. The run took
+127 minutes, with CI beside it, and exited 0 (`runs/release-1.4.rst <../runs/release-1.4.rst>`__, check
+lines in `runs/excerpts/release-1.4.txt <../runs/excerpts/release-1.4.txt>`__).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Result
+   * - signed off
+     - ``svr_lane``, ``svr_top``, ``svr_top_eco1``, ``svr_top_eco2``, ``svr_lane_1g2``,
+       ``svr_top_1g2`` and ``svr_top_1g2_eco2`` gave SIGNOFF PASS with the release bars, the lock
+       check and the power goals. Both eco2 tops passed their frozen table with no cell added,
+       removed, moved or resized. ``signoff/pending`` is empty.
+   * - power at the workload, TT
+     - 1.0 GHz: lane 5.753 mW (goal 5.77, release 1.3 6.271), top with eco2 88.14 mW (goal 88.3,
+       release 1.3 90.28). 1.2 GHz: lane 7.024 mW (goal 7.40, release 1.3 7.786), top with eco2
+       100.52 mW (goal 101.9, release 1.3 103.43).
+   * - own checks
+     - flat timing, clock targets, targets, scan shift and the Liberty comparison pass on the released
+       top of each grade before and after eco2; eco1's and eco2's new tests fail on the bases they fix;
+       the revision's and eco2's equivalence proofs pass.
+   * - CI
+     - 14 steps passed on the same commit in a clean clone with an empty home.
+
+Listed weaknesses of release 1.4, on top of those of release 1.3 below:
+
+- The gates on the framer's output registers were tried and taken out (they cost 0.28 mW more than
+  they saved), so the top has no register clock gate, and the tree script's handling of register
+  gates was exercised only in that trial.
+- The lane's tree is smaller in power but not in buffer count at 1.0 GHz (57 against 54), and at
+  1.2 GHz hold repair adds more buffers than the tree saves, by count, though not by power.
+- The 1.2 GHz lane's timing view gives a minimum period that follows the gated branches' arrival and
+  not a data path; the grade's recovery stage keeps 45 ps of setup to hold it under the period.
+- The recovery stage's downsizing pass changes no cell, and the recovery runs in the lanes only.
+- The change of the flow's shift scenes (``scan_en`` free) is not measured apart from the lane's tree.
+- The 1.0 GHz lane routes at 59.71% of its core, 0.29 points inside its band.
+- With eco1's flops, flat timing at 1.0 GHz keeps +9 ps of setup on its worst path and +3 ps of hold
+  in shift at FF (release 1.3: +35 and +9 ps), and the top's worst setup at sign-off is +74.5 ps
+  (+88.5 ps).
+- ``make signoff`` draws the 1.2 GHz top's picture but not the 1.0 GHz top's nor eco2's spares; those
+  were drawn from the clean run's routed databases after it, with the flow's picture steps.
 
 
 Release 1.3

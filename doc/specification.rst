@@ -1899,3 +1899,185 @@ with the datapath released first, while both resets with the fabric released fir
 checked against the lane arithmetic throughout. The other runs leave bit 4 out of their ``STATUS``
 comparisons, because every datapath reset sets it. On the RTL without eco2 the run fails on every read
 of bit 4 and of ``ID``, which ``make eco2-on-base`` checks in both grades.
+
+
+Power at the workload
+=====================
+
+Power is sign-off's figure at TT on the workload test of each level's bench, with the activity of a
+simulation without cell delays, at the signed-off period. The DSP carries eight of these blocks, so
+every milliwatt of a top counts eight times on the chip. Release 1.4 lowers the power of both grades
+with the function, ports, targets and ECOs of release 1.3, and its goals stand in the limits of each
+configuration.
+
+Terms of the top's figure
+-------------------------
+
+The top's figure has three terms: each lane at the power of its own sign-off run, each SRAM at its
+view's power plus the 2 mW allowance of the limits, and the top's own cells.
+
+.. list-table:: Terms of ``svr_top`` and ``svr_top_1g2`` before the ECOs, from the clean runs of releases 1.3 and 1.4 (run records *Release 1.3* and *Release 1.4*)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Term, mW
+     - 1.0 GHz, 1.3
+     - 1.0 GHz, 1.4
+     - 1.2 GHz, 1.3
+     - 1.2 GHz, 1.4
+   * - four lanes
+     - 25.09
+     - 23.01
+     - 31.15
+     - 28.09
+   * - 16 SRAMs, view and allowance
+     - 58.88
+     - 58.88
+     - 63.89
+     - 63.89
+   * - own cells
+     - 6.29
+     - 6.23
+     - 8.39
+     - 8.54
+   * - top
+     - 90.26
+     - 88.12
+     - 103.43
+     - 100.52
+
+The SRAMs' accesses are fixed by the function and their clocks are gated to their own cycles, so the
+lanes carry the cut: they hold 80% of the power that the design controls. The tops' own cells moved by
+-0.06 and +0.15 mW with the new lanes' placement and repairs.
+
+Goals
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Configuration
+     - Release 1.3
+     - Goal
+     - Derivation
+   * - ``svr_lane``
+     - 6.27 mW
+     - 5.77 mW
+     - 8% below release 1.3
+   * - ``svr_top``, ``svr_top_eco1``, ``svr_top_eco2``
+     - 90.28 mW
+     - 88.3 mW
+     - the lanes at their goal, SRAMs and own cells as in release 1.3
+   * - ``svr_lane_1g2``
+     - 7.79 mW
+     - 7.40 mW
+     - 5% below release 1.3
+   * - ``svr_top_1g2``, ``svr_top_1g2_eco2``
+     - 103.43 mW
+     - 101.9 mW
+     - the lanes at their goal, SRAMs and own cells as in release 1.3
+
+The grade takes a smaller cut, because its paths have less slack to give. The measurement is that of
+release 1.3: the same benches and bench patches, workload, corner, window, SRAM allowance and activity
+annotation. A figure is compared only with one from the same settings.
+
+Changes and their shares
+------------------------
+
+Each change answers a line of the breakdown of release 1.3's routed layouts (*Power of release 1.3*,
+run record) and was measured after routing on top of the changes before it (*Power recovery of the
+lane*, run record). The shares below are lane power at 1.0 GHz / 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Change
+     - Reason in the breakdown
+     - Share, mW
+     - Kept
+   * - lane clock tree: leaves of up to 64 registers with 55 ps edges at SS, buffers of x12 at most
+     - tree buffers of x10 to x24, 0.665 / 0.753 mW
+     - -0.172 / -0.156
+     - yes
+   * - placement and repairs priced by the workload's activity
+     - combinational and register groups, 5.50 / 6.89 mW
+     - -0.113 / -0.157
+     - yes
+   * - recovery stage after routing
+     - LVT and SLVT cells, with 5 to 11% more energy a transition than RVT; flops sized up by repair
+     - -0.032 / -0.064
+     - yes
+   * - clock gates on the lane's coefficient copies (`Coefficient copies`_), skew bound 30 ps
+     - copies and port register held in 96.7% of the cycles, clock pins 0.50 / 0.60 mW
+     - -0.202 / -0.412
+     - yes
+   * - clock gates on the framer's output registers, 16 of 64 bits
+     - ``blk_data`` bits held in 76.6% of the cycles, at most 0.43 mW
+     - own cells +0.28 at 1.0 GHz
+     - no
+
+The 1.2 GHz grade's recovery stage keeps 45 ps of setup rather than 20, because the lane's timing
+view gives a minimum period that follows the gated branches' arrival, 836.6 ps against the period of
+833.3 ps with 20 ps kept and 819.7 ps with 45; the released lane draws 7.024 mW, 0.026 mW above the
+measurement of the table.
+
+The tree for power has fewer and smaller buffers in power, 0.436 against 0.665 mW at 1.0 GHz, but not
+in count (57 against 54), because the gated branches need leaves of their own. The recovery stage
+downsizes cells on paths with more than 20 ps of setup slack, returns flops that repair sized up to
+x1, and swaps LVT and SLVT cells to their RVT twins, each where setup keeps 20 ps and hold 10 ps. The
+flavours share one footprint, so a swap moves no cell and changes no wire, and the other two are
+legalized and routed again. Its downsizing pass changes no cell, because timing repair already gives
+slack beyond its target to area.
+
+The framer's output registers load in every cycle of a block's four beats, and the gated clock ran on
+65% of the half-rate edges of the workload, not on 23%: the register bits hold in 76.6% of the cycles
+because a beat often repeats a bit, not because the bank is idle. The gates took the registers from
+0.77 to 0.65 mW, their trees cost 0.17 mW, and the port buffers that the flow gives outputs behind
+plain flops were replaced by 1,024 hold cells, so the top's own cells rose from 6.29 to 6.57 mW. The
+gates were taken out. The tree script keeps what they needed: it tells register gates from SRAM gates
+by their loads, keeps a register gate on its own clock's root and tap, builds each gate's tree in a
+call of its own, and balances the registers behind it with the ungated registers of the clock in func
+and in shift.
+
+The flow times its shift scenes with ``scan_en`` free, because a gate whose test enable is held at 1
+passes no rising edge in the timer and would leave the chain links into gated flops without hold
+repair. Sign-off holds ``scan_en`` by case analysis and times them.
+
+Outlines of release 1.4
+-----------------------
+
+The outlines of release 1.3 are kept, since routed utilization stays in its bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz
+     - 1.2 GHz
+   * - lane utilization, placed and routed
+     - 58.23%, 59.71%
+     - 57.12%, 58.91%
+   * - top utilization of the free area, placed and routed
+     - 50.28%, 52.12%
+     - 52.03%, 53.89%
+   * - reserved M7 tracks open over the die
+     - 1,057 of 1,207 (87.57%)
+     - 1,054 of 1,226 (85.97%)
+
+The kept-track rule is a share: every kept track free of metal, and at least 85.6% of the reserved
+tracks open over the die, as release 1.1's 1,027 of 1,200. Release 1.3's 1.0 GHz top left 1,031 of
+1,207 open (85.42%). At a pitch of 10.8 um each pair of M7 supply straps closed 7 or 8 reserved tracks
+by its phase against the reserved grid of 0.192 um. The 1.0 GHz top's M7 straps now stand at 10.56 um,
+55 reserved pitches, from an offset of 3.984 um, so that every pair has the same phase and the gap
+between VDD and VSS holds a reserved track, and a pair closes 6. A first try at 10.752 um fitted 21
+pairs, left the north-east SRAM 6 um from M7 and read 2.01% of static drop on VSS. The 1.2 GHz grade
+keeps release 1.2's straps (1,054 of 1,226 open, 85.97%).
+
+The 1.0 GHz top's placement repairs a few cells at a time, since with the new lanes one tracker path
+came 37 ps short at placement and a full repair sized 11,739 cells for it; the repairs after the tree
+close it. The 1.2 GHz top's placement sizes cells without buffering: ten tracker paths came up to 77
+ps short, sizing closed them to 0.3 ps, and buffering then added 5,744 cells and took the routed top to
+56.21% of its free area.
