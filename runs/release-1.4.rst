@@ -76,6 +76,15 @@ phase on the RTL and the netlists. eco2 used eleven spares in each grade and rer
 own, with 198.4 um of new wire at 1.0 GHz and 189.6 um at 1.2 GHz (``route/nets.csv`` of the
 stage). ``signoff/pending`` is empty.
 
+``runs/signoff.csv``, which sign-off writes with ``--record``, held the 1.2 GHz figures of the
+recording run, made before the grade's recovery kept 45 ps of setup. The three 1.2 GHz configurations
+were therefore recorded again on this run's build, each by its own ``make ...-signoff
+SIGNOFF_OPTIONS=--record``: ``svr_lane_1g2``, ``svr_top_1g2`` and ``svr_top_1g2_eco2`` gave SIGNOFF
+PASS with the figures above. A first recording of ``svr_top_1g2``, started beside the lane's,
+failed power, ir, levels and goals, because the lane's run emptied the folder from which the top
+reads the lane's report; it was run again once the lane's had ended. The 1.0 GHz figures of the
+recording run equal this run's.
+
 CI ran on the same commit in a clean clone with an empty home (``.ci/run``), beside the sign-off
 run: 14 steps passed in 33 minutes.
 

@@ -13,18 +13,18 @@ svr_lane,synth_cells,9636
 svr_lane,timed_endpoints,6004
 svr_lane,wire_length_um,43802.2
 svr_lane_1g2,bench_cycles,2620
-svr_lane_1g2,cell_area_um2,1583.23
+svr_lane_1g2,cell_area_um2,1583.37
 svr_lane_1g2,core_area_um2,2713.24
 svr_lane_1g2,die_area_um2,2943.48
 svr_lane_1g2,excepted_endpoints,0
 svr_lane_1g2,exceptions,4
-svr_lane_1g2,hold_slack_ns,0.011045
+svr_lane_1g2,hold_slack_ns,0.01006
 svr_lane_1g2,period_ns,0.8333
-svr_lane_1g2,power_mw,6.9976
-svr_lane_1g2,setup_slack_ns,0.017559
+svr_lane_1g2,power_mw,7.02352
+svr_lane_1g2,setup_slack_ns,0.027495
 svr_lane_1g2,synth_cells,10136
 svr_lane_1g2,timed_endpoints,6004
-svr_lane_1g2,wire_length_um,44135.6
+svr_lane_1g2,wire_length_um,44096.7
 svr_top,bench_block_cycles,12
 svr_top,bench_loop_cycles,25
 svr_top,cell_area_um2,3409.34
@@ -42,34 +42,34 @@ svr_top,timed_endpoints,14261
 svr_top,wire_length_um,215913
 svr_top_1g2,bench_block_cycles,12
 svr_top_1g2,bench_loop_cycles,25
-svr_top_1g2,cell_area_um2,3890.21
+svr_top_1g2,cell_area_um2,3881.31
 svr_top_1g2,core_area_um2,26190.6
 svr_top_1g2,die_area_um2,27696.9
 svr_top_1g2,excepted_endpoints,68
 svr_top_1g2,exceptions,10
-svr_top_1g2,hold_slack_ns,0.009204
+svr_top_1g2,hold_slack_ns,0.011068
 svr_top_1g2,max_delays_ns,3.3333
 svr_top_1g2,period_ns,0.8333
-svr_top_1g2,power_mw,100.379
-svr_top_1g2,setup_slack_ns,0.041389
+svr_top_1g2,power_mw,100.518
+svr_top_1g2,setup_slack_ns,0.042974
 svr_top_1g2,synth_cells,22474
 svr_top_1g2,timed_endpoints,14309
-svr_top_1g2,wire_length_um,224233
+svr_top_1g2,wire_length_um,221831
 svr_top_1g2_eco2,bench_block_cycles,12
 svr_top_1g2_eco2,bench_loop_cycles,25
-svr_top_1g2_eco2,cell_area_um2,3890.21
+svr_top_1g2_eco2,cell_area_um2,3881.31
 svr_top_1g2_eco2,core_area_um2,26190.6
 svr_top_1g2_eco2,die_area_um2,27696.9
 svr_top_1g2_eco2,excepted_endpoints,68
 svr_top_1g2_eco2,exceptions,10
-svr_top_1g2_eco2,hold_slack_ns,0.009204
+svr_top_1g2_eco2,hold_slack_ns,0.011068
 svr_top_1g2_eco2,max_delays_ns,3.3333
 svr_top_1g2_eco2,period_ns,0.8333
-svr_top_1g2_eco2,power_mw,100.38
-svr_top_1g2_eco2,setup_slack_ns,0.041389
+svr_top_1g2_eco2,power_mw,100.519
+svr_top_1g2_eco2,setup_slack_ns,0.042974
 svr_top_1g2_eco2,synth_cells,22554
 svr_top_1g2_eco2,timed_endpoints,14313
-svr_top_1g2_eco2,wire_length_um,224316
+svr_top_1g2_eco2,wire_length_um,221907
 svr_top_eco1,bench_block_cycles,12
 svr_top_eco1,bench_loop_cycles,25
 svr_top_eco1,cell_area_um2,3415.61

@@ -25,7 +25,7 @@ same run.
 
 Figures of release 1.4 from the clean sign-off run of commit 2c75d6d
 ([runs/release-1.4.rst](runs/release-1.4.rst)); the tops are those with eco2. Release 1.3's power
-stands beside release 1.4's. The commits after 2c75d6d change documents only.
+stands beside release 1.4's. The commits after 2c75d6d change documents and the figure record only.
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
@@ -73,8 +73,14 @@ included; the own checks on the released top of each grade before and after eco2
 alone in both grades; eco1's and eco2's new tests failing on the bases they fix; the equivalence
 proofs of the revision and of eco2's netlists. `signoff/pending` is empty.
 
-Open: none of release 1.4's targets. The listed weaknesses of release 1.4 and of the releases before
-it are in [Release notes](doc/release_notes.rst), with the history and figures of releases 1.0 to 1.3.
+Open: one condition of the lane's tree for power is not met as worded. At 1.2 GHz the tree has one
+buffer fewer than release 1.3's and hold repair adds six more (234 against 228), so the added hold
+buffers outnumber the buffers the tree saves, though they draw about 1 uW against the 0.234 mW the
+tree saves. At 1.0 GHz hold buffers fell from 189 to 155 while the tree has three more (57 against
+54), since the gated branches need leaves of their own (run record *Power recovery of the lane*).
+Every sign-off limit and every other target is met. The listed weaknesses of release 1.4 and of the
+releases before it are in [Release notes](doc/release_notes.rst), with the history and figures of
+releases 1.0 to 1.3.
 
 ## Building
 
