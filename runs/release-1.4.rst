@@ -86,7 +86,8 @@ reads the lane's report; it was run again once the lane's had ended. The 1.0 GHz
 recording run equal this run's.
 
 CI ran on the same commit in a clean clone with an empty home (``.ci/run``), beside the sign-off
-run: 14 steps passed in 33 minutes.
+run: 14 steps passed in 33 minutes. It passed again on commit bf6b9c5, which adds the documents and
+the figure record of this run: 14 steps in 25 minutes.
 
 The pictures ``doc/images/svr_top.png``, ``doc/images/svr_top_1g2.png`` and
 ``doc/images/svr_top_eco2_spares.png`` come from this run's build. The first and the last were drawn
