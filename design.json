@@ -7,7 +7,6 @@
     "rtl/svr_clock_mux.sv",
     "rtl/svr_sync.sv",
     "rtl/svr_reset_sync.sv",
-    "rtl/svr_sram_64x64.sv",
     "rtl/svr_lane_clocks.sv",
     "rtl/svr_lane_rotate.sv",
     "rtl/svr_lane_sums.sv",

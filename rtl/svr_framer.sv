@@ -1,4 +1,8 @@
-module svr_framer (
+module svr_framer #(
+  // depth of each SRAM, which sets the memory organization: 64 gives sixteen 64x64 macros (release 1.4),
+  // 128 gives eight 128x64 macros (derivative RF128)
+  parameter int SRAM_DEPTH = 64
+) (
   input  logic          sample_clock,
   input  logic          half_clock,
   input  logic          rst_n,
@@ -12,15 +16,20 @@ module svr_framer (
   output logic          blk_start
 );
 
+  localparam int SRAMS = 1024 / SRAM_DEPTH;
+  localparam int GROUPS = SRAMS / 4;
+  localparam int ADDRESS_BITS = $clog2(SRAM_DEPTH);
+  localparam int GROUP_BITS = $clog2(GROUPS);
+
   logic [255:0]  input_data;
   logic          all_valid;
   logic          running;
   logic          write_active;
   logic [7:0]    write_cycle;
-  logic [5:0]    write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic          write_start;
-  logic [3:0]    write_group;
-  logic [15:0]   write_enable;
+  logic [GROUPS-1:0] write_group;
+  logic [SRAMS-1:0] write_enable;
   logic [3:0]    valid_run;
   logic [3:0]    block_countdown;
   logic          block_end;
@@ -39,6 +48,7 @@ module svr_framer (
   logic          beat_pending_first;
   logic          beat_pending_valid;
   logic [1023:0] read_data;
+  logic          checks_armed = 1'b0;
 
   // framer input register
   always_ff @(posedge sample_clock) begin
@@ -56,7 +66,7 @@ module svr_framer (
 
   // write counter
   assign write_active = running || all_valid;
-  assign write_address = write_cycle[7:2];
+  assign write_address = write_cycle[7 -: ADDRESS_BITS];
 
   always_ff @(posedge sample_clock) begin
     if (!rst_n) begin
@@ -69,7 +79,7 @@ module svr_framer (
   end
 
   // write enables
-  // group s (SRAMs 4s to 4s+3) writes in the cycles with t mod 4 = s; the enables of a running counter come
+  // group s (SRAMs 4s to 4s+3) writes in the cycles with t mod GROUPS = s; the enables of a running counter come
   // straight from registers set one cycle ahead, so only the first write of group 0 depends on all_valid
   assign write_start = !running && all_valid;
 
@@ -77,14 +87,14 @@ module svr_framer (
     if (!rst_n) begin
       write_group <= 4'd0;
     end else begin
-      for (int group = 0; group < 4; group++) begin
-        write_group[group] <= write_active && (write_cycle[1:0] + 2'd1 == 2'(group));
+      for (int group = 0; group < GROUPS; group++) begin
+        write_group[group] <= write_active && (write_cycle[GROUP_BITS-1:0] + GROUP_BITS'(1) == GROUP_BITS'(group));
       end
     end
   end
 
   always_comb begin
-    for (int sram = 0; sram < 16; sram++) begin
+    for (int sram = 0; sram < SRAMS; sram++) begin
       write_enable[sram] = write_group[sram / 4] || ((sram < 4) && write_start);
     end
   end
@@ -136,197 +146,742 @@ module svr_framer (
   end
 
   // memories
-  svr_sram_64x64 u_sram0 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[0]),
-    .write_address(write_address),
-    .write_data(input_data[63:0]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[63:0])
-  );
+  // Sixteen 64x64 SRAMs (SRAM_DEPTH 64): SRAM i holds the words w with w mod 16 = i at address (w >> 4) mod 64 and
+  // is read at half rate. Each block holds the cells of one SRAM, named as in release 1.4, where they sat in a
+  // wrapper instance of the same name: the write and read clock gates, the tie of the write mask and the macro.
+  if (SRAM_DEPTH == 64) begin : u_sram0
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
 
-  svr_sram_64x64 u_sram1 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[1]),
-    .write_address(write_address),
-    .write_data(input_data[127:64]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[127:64])
-  );
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[0]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
 
-  svr_sram_64x64 u_sram2 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[2]),
-    .write_address(write_address),
-    .write_data(input_data[191:128]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[191:128])
-  );
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
 
-  svr_sram_64x64 u_sram3 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[3]),
-    .write_address(write_address),
-    .write_data(input_data[255:192]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[255:192])
-  );
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
 
-  svr_sram_64x64 u_sram4 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[4]),
-    .write_address(write_address),
-    .write_data(input_data[63:0]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[319:256])
-  );
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[63:0]),
+      .wdata_in(input_data[63:0]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[0]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
 
-  svr_sram_64x64 u_sram5 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[5]),
-    .write_address(write_address),
-    .write_data(input_data[127:64]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[383:320])
-  );
+  if (SRAM_DEPTH == 64) begin : u_sram1
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
 
-  svr_sram_64x64 u_sram6 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[6]),
-    .write_address(write_address),
-    .write_data(input_data[191:128]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[447:384])
-  );
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[1]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
 
-  svr_sram_64x64 u_sram7 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[7]),
-    .write_address(write_address),
-    .write_data(input_data[255:192]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[511:448])
-  );
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
 
-  svr_sram_64x64 u_sram8 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[8]),
-    .write_address(write_address),
-    .write_data(input_data[63:0]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[575:512])
-  );
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
 
-  svr_sram_64x64 u_sram9 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[9]),
-    .write_address(write_address),
-    .write_data(input_data[127:64]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[639:576])
-  );
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[127:64]),
+      .wdata_in(input_data[127:64]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[1]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
 
-  svr_sram_64x64 u_sram10 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[10]),
-    .write_address(write_address),
-    .write_data(input_data[191:128]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[703:640])
-  );
+  if (SRAM_DEPTH == 64) begin : u_sram2
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
 
-  svr_sram_64x64 u_sram11 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[11]),
-    .write_address(write_address),
-    .write_data(input_data[255:192]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[767:704])
-  );
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[2]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
 
-  svr_sram_64x64 u_sram12 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[12]),
-    .write_address(write_address),
-    .write_data(input_data[63:0]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[831:768])
-  );
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
 
-  svr_sram_64x64 u_sram13 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[13]),
-    .write_address(write_address),
-    .write_data(input_data[127:64]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[895:832])
-  );
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
 
-  svr_sram_64x64 u_sram14 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[14]),
-    .write_address(write_address),
-    .write_data(input_data[191:128]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[959:896])
-  );
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[191:128]),
+      .wdata_in(input_data[191:128]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[2]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
 
-  svr_sram_64x64 u_sram15 (
-    .write_clock(sample_clock),
-    .read_clock(half_clock),
-    .scan_en(scan_en),
-    .write_enable(write_enable[15]),
-    .write_address(write_address),
-    .write_data(input_data[255:192]),
-    .read_enable(read_active),
-    .read_address(read_address),
-    .read_data(read_data[1023:960])
-  );
+  if (SRAM_DEPTH == 64) begin : u_sram3
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[3]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[255:192]),
+      .wdata_in(input_data[255:192]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[3]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram4
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[4]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[319:256]),
+      .wdata_in(input_data[63:0]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[4]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram5
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[5]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[383:320]),
+      .wdata_in(input_data[127:64]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[5]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram6
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[6]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[447:384]),
+      .wdata_in(input_data[191:128]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[6]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram7
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[7]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[511:448]),
+      .wdata_in(input_data[255:192]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[7]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram8
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[8]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[575:512]),
+      .wdata_in(input_data[63:0]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[8]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram9
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[9]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[639:576]),
+      .wdata_in(input_data[127:64]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[9]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram10
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[10]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[703:640]),
+      .wdata_in(input_data[191:128]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[10]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram11
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[11]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[767:704]),
+      .wdata_in(input_data[255:192]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[11]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram12
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[12]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[831:768]),
+      .wdata_in(input_data[63:0]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[12]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram13
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[13]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[895:832]),
+      .wdata_in(input_data[127:64]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[13]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram14
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[14]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[959:896]),
+      .wdata_in(input_data[191:128]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[14]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  if (SRAM_DEPTH == 64) begin : u_sram15
+    logic gated_write_clock;
+    logic gated_read_clock;
+    logic mask_high;
+
+    svr_clock_gate u_write_gate (
+      .clk(sample_clock),
+      .enable(write_enable[15]),
+      .test_enable(scan_en),
+      .clk_gated(gated_write_clock)
+    );
+
+    svr_clock_gate u_read_gate (
+      .clk(half_clock),
+      .enable(read_active),
+      .test_enable(scan_en),
+      .clk_gated(gated_read_clock)
+    );
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (
+      .H(mask_high)
+    );
+
+    fakeregfile_64x64 u_macro (
+      .rdata_out(read_data[1023:960]),
+      .wdata_in(input_data[255:192]),
+      .raddr_in(read_address),
+      .waddr_in(write_address),
+      .wmask_in({64{mask_high}}),
+      .wen_in(write_enable[15]),
+      .ren_in(read_active),
+      .wclk(gated_write_clock),
+      .rclk(gated_read_clock)
+    );
+  end
+
+  // Eight 128x64 SRAMs (SRAM_DEPTH 128): SRAM i holds the words w with w mod 8 = i at address (w >> 3) mod 128.
+  // Beat j of block b is two reads of all eight, rows 6b+2j and 6b+2j+1, in the sample cycles that end at a
+  // half-rate edge and at the sample edge after it. Both reads take their row from a sample-domain copy of the
+  // reader, loaded at the sample edges between half-rate edges, so it holds the address that the reader took at
+  // the last half-rate edge through both reads. The first read waits in the staging register, and the output
+  // register takes the staging register and the second read at the next half-rate edge, as the 64-deep
+  // organization takes its single read.
+  if (SRAM_DEPTH == 128) begin : g_rf128
+    logic                    copy_active;
+    logic [5:0]              copy_address;
+    logic                    second_read;
+    logic                    read_cycle;
+    logic                    staging_enable;
+    logic                    staging_clock;
+    logic [ADDRESS_BITS-1:0] sram_read_address;
+    logic [511:0]            macro_data;
+    logic [511:0]            staging;
+
+    always_ff @(posedge sample_clock) begin
+      if (!rst_n) begin
+        copy_active <= 1'b0;
+      end else if (!half_edge) begin
+        copy_active <= read_active;
+      end
+    end
+
+    always_ff @(posedge sample_clock) begin
+      if (!half_edge) begin
+        copy_address <= read_address;
+      end
+    end
+
+    // the sample edge after a half-rate edge
+    always_ff @(posedge sample_clock) begin
+      second_read <= half_edge;
+    end
+
+    assign read_cycle = copy_active && (half_edge || second_read);
+    assign sram_read_address = {copy_address, second_read};
+    assign staging_enable = copy_active && second_read;
+
+    svr_clock_gate u_staging_gate (
+      .clk(sample_clock),
+      .enable(staging_enable),
+      .test_enable(scan_en),
+      .clk_gated(staging_clock)
+    );
+
+    always_ff @(posedge staging_clock) begin
+      staging <= macro_data;
+    end
+
+    assign read_data = {macro_data, staging};
+
+    svr_sram_128x64 u_sram0 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[0]),
+      .write_address(write_address),
+      .write_data(input_data[63:0]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[63:0])
+    );
+
+    svr_sram_128x64 u_sram1 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[1]),
+      .write_address(write_address),
+      .write_data(input_data[127:64]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[127:64])
+    );
+
+    svr_sram_128x64 u_sram2 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[2]),
+      .write_address(write_address),
+      .write_data(input_data[191:128]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[191:128])
+    );
+
+    svr_sram_128x64 u_sram3 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[3]),
+      .write_address(write_address),
+      .write_data(input_data[255:192]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[255:192])
+    );
+
+    svr_sram_128x64 u_sram4 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[4]),
+      .write_address(write_address),
+      .write_data(input_data[63:0]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[319:256])
+    );
+
+    svr_sram_128x64 u_sram5 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[5]),
+      .write_address(write_address),
+      .write_data(input_data[127:64]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[383:320])
+    );
+
+    svr_sram_128x64 u_sram6 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[6]),
+      .write_address(write_address),
+      .write_data(input_data[191:128]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[447:384])
+    );
+
+    svr_sram_128x64 u_sram7 (
+      .write_clock(sample_clock),
+      .read_clock(sample_clock),
+      .scan_en(scan_en),
+      .write_enable(write_enable[7]),
+      .write_address(write_address),
+      .write_data(input_data[255:192]),
+      .read_enable(read_cycle),
+      .read_address(sram_read_address),
+      .read_data(macro_data[511:448])
+    );
+
+    // ring check of the eight SRAMs, on the addresses that the macros see
+    for (genvar sram = 0; sram < 8; sram++) begin : g_collision_check
+      assert property (@(posedge sample_clock) disable iff (rst_n !== 1'b1 || !checks_armed)
+        !(write_enable[sram] && read_cycle && (write_address == sram_read_address)))
+        else $error("sram %0d read and written at address %0d", sram, write_address);
+    end
+  end
 
   // half-rate reader
   // one idle half cycle is enough to start the next block: blocks are ready every six half cycles, so the gap is
@@ -386,19 +941,19 @@ module svr_framer (
 
   // ring checks
   // A random start can hold any pointer values, so the checks begin once the half-rate reset has
-  // been seen. The flag only serves the assertions and synthesis drops it.
-  logic checks_armed = 1'b0;
-
+  // been seen (checks_armed). The flag only serves the assertions and synthesis drops it.
   always @(posedge half_clock) begin
     if (half_rst_n == 1'b0) begin
       checks_armed <= 1'b1;
     end
   end
 
-  for (genvar sram = 0; sram < 16; sram++) begin : g_collision_check
-    assert property (@(posedge sample_clock) disable iff (rst_n !== 1'b1 || !checks_armed)
-      !(write_enable[sram] && read_active && (write_address == read_address)))
-      else $error("sram %0d read and written at address %0d", sram, write_address);
+  if (SRAM_DEPTH == 64) begin : g_collision_check
+    for (genvar sram = 0; sram < 16; sram++) begin : g_sram
+      assert property (@(posedge sample_clock) disable iff (rst_n !== 1'b1 || !checks_armed)
+        !(write_enable[sram] && read_active && (write_address == read_address)))
+        else $error("sram %0d read and written at address %0d", sram, write_address);
+    end
   end
 
   assert property (@(posedge half_clock) disable iff (half_rst_n !== 1'b1 || !checks_armed)

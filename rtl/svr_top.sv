@@ -1,5 +1,7 @@
 module svr_top #(
-  parameter int COEF_WIDTH = svr_pkg::COEF_WIDTH
+  parameter int COEF_WIDTH = svr_pkg::COEF_WIDTH,
+  // depth of the framer's SRAMs: 64 for sixteen 64x64 macros, 128 for eight 128x64 macros (derivative RF128)
+  parameter int SRAM_DEPTH = 64
 ) (
   input  logic          clk_sample,
   input  logic          clk_scan,
@@ -118,7 +120,9 @@ module svr_top #(
     .coef_data(coef_data)
   );
 
-  svr_framer u_framer (
+  svr_framer #(
+    .SRAM_DEPTH(SRAM_DEPTH)
+  ) u_framer (
     .sample_clock(sample_clock),
     .half_clock(half_clock),
     .rst_n(sample_rst_n),

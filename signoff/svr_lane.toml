@@ -82,7 +82,7 @@ workload = "test=workload"
 # the top's bench, with the lanes in place behind the top's clocks, resets and register bank
 [[extra_bench]]
 top = "svr_top_tb"
-files = ["rtl/svr_pkg.sv", "rtl/svr_clock_buffer.sv", "rtl/svr_clock_gate.sv", "rtl/svr_clock_mux.sv", "rtl/svr_sync.sv", "rtl/svr_reset_sync.sv", "tb/models/fakeregfile_64x64.sv", "rtl/svr_sram_64x64.sv", "rtl/svr_lane_clocks.sv", "rtl/svr_lane_rotate.sv", "rtl/svr_lane_sums.sv", "rtl/svr_lane.sv", "rtl/svr_clocks.sv", "rtl/svr_revision.sv", "rtl/svr_regbank.sv", "rtl/svr_tracker.sv", "rtl/svr_framer.sv", "rtl/svr_top.sv", "tb/svr_tb_pkg.sv", "tb/svr_ahb_master.sv", "tb/svr_top_tb.sv"]
+files = ["rtl/svr_pkg.sv", "rtl/svr_clock_buffer.sv", "rtl/svr_clock_gate.sv", "rtl/svr_clock_mux.sv", "rtl/svr_sync.sv", "rtl/svr_reset_sync.sv", "tb/models/fakeregfile_64x64.sv", "rtl/svr_lane_clocks.sv", "rtl/svr_lane_rotate.sv", "rtl/svr_lane_sums.sv", "rtl/svr_lane.sv", "rtl/svr_clocks.sv", "rtl/svr_revision.sv", "rtl/svr_regbank.sv", "rtl/svr_tracker.sv", "rtl/svr_framer.sv", "rtl/svr_top.sv", "tb/svr_tb_pkg.sv", "tb/svr_ahb_master.sv", "tb/svr_top_tb.sv"]
 plusargs = ["+test=workload", "+test=loop", "+test=valid", "+test=resets", "+test=divreset", "+test=realign", "+test=cmdreset", "+test=ahb", "+test=shortreset", "+test=testmode +scan_ns=10", "+test=random +verilator+rand+reset+2 +verilator+seed+7"]
 
 # outline of release 1.3 at 58% with the spares in

@@ -82,7 +82,7 @@ workload = "+test=workload +period_ns=0.832"
 # the top's bench, with the lanes in place behind the top's clocks, resets and register bank
 [[extra_bench]]
 top = "svr_top_tb"
-files = ["build/1g2/src/rtl/svr_pkg.sv", "build/1g2/src/rtl/svr_clock_buffer.sv", "build/1g2/src/rtl/svr_clock_gate.sv", "build/1g2/src/rtl/svr_clock_mux.sv", "build/1g2/src/rtl/svr_sync.sv", "build/1g2/src/rtl/svr_reset_sync.sv", "build/1g2/src/tb/models/fakeregfile_64x64.sv", "build/1g2/src/rtl/svr_sram_64x64.sv", "build/1g2/src/rtl/svr_lane_clocks.sv", "build/1g2/src/rtl/svr_lane_rotate.sv", "build/1g2/src/rtl/svr_lane_sums.sv", "build/1g2/src/rtl/svr_lane.sv", "build/1g2/src/rtl/svr_clocks.sv", "build/1g2/src/rtl/svr_revision.sv", "build/1g2/src/rtl/svr_regbank.sv", "build/1g2/src/rtl/svr_tracker.sv", "build/1g2/src/rtl/svr_framer.sv", "build/1g2/src/rtl/svr_top.sv", "build/1g2/src/tb/svr_tb_pkg.sv", "build/1g2/src/tb/svr_ahb_master.sv", "build/1g2/src/tb/svr_top_tb.sv"]
+files = ["build/1g2/src/rtl/svr_pkg.sv", "build/1g2/src/rtl/svr_clock_buffer.sv", "build/1g2/src/rtl/svr_clock_gate.sv", "build/1g2/src/rtl/svr_clock_mux.sv", "build/1g2/src/rtl/svr_sync.sv", "build/1g2/src/rtl/svr_reset_sync.sv", "build/1g2/src/tb/models/fakeregfile_64x64.sv", "build/1g2/src/rtl/svr_lane_clocks.sv", "build/1g2/src/rtl/svr_lane_rotate.sv", "build/1g2/src/rtl/svr_lane_sums.sv", "build/1g2/src/rtl/svr_lane.sv", "build/1g2/src/rtl/svr_clocks.sv", "build/1g2/src/rtl/svr_revision.sv", "build/1g2/src/rtl/svr_regbank.sv", "build/1g2/src/rtl/svr_tracker.sv", "build/1g2/src/rtl/svr_framer.sv", "build/1g2/src/rtl/svr_top.sv", "build/1g2/src/tb/svr_tb_pkg.sv", "build/1g2/src/tb/svr_ahb_master.sv", "build/1g2/src/tb/svr_top_tb.sv"]
 plusargs = ["+test=workload +period_ns=0.832", "+test=loop +period_ns=0.832", "+test=valid +period_ns=0.832", "+test=resets +period_ns=0.832", "+test=divreset +period_ns=0.832", "+test=realign +period_ns=0.832", "+test=cmdreset +period_ns=0.832", "+test=ahb +period_ns=0.832", "+test=shortreset +period_ns=0.832", "+test=testmode +scan_ns=10 +period_ns=0.832", "+test=random +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.832"]
 
 # outline of the grade, fixed at its first full pass and kept in release 1.3
