@@ -25,11 +25,16 @@ GRADE_NAME := $(if $(GRADE),_$(GRADE))
 GRADE_BUILD := build$(if $(GRADE),/$(GRADE))
 GRADE_SETTINGS = $(if $(GRADE),flow/$(1)/grade_$(GRADE).tcl)
 
-LANE := $(GRADE_BUILD)/svr_lane
+# the derivative RF128 (GRADE rf128) builds only its top, which places the 1.0 GHz grade's lane
+LANE_GRADE := $(filter-out rf128,$(GRADE))
+LANE_GRADE_NAME := $(if $(LANE_GRADE),_$(LANE_GRADE))
+LANE := build$(if $(LANE_GRADE),/$(LANE_GRADE))/svr_lane
 TOP := $(GRADE_BUILD)/svr_top
 RTL := $(sort $(wildcard $(if $(GRADE),build/$(GRADE)/src/rtl,rtl)/*.sv))
+LANE_RTL := $(sort $(wildcard $(if $(LANE_GRADE),build/$(LANE_GRADE)/src/rtl,rtl)/*.sv))
 COMMON := tools/tools.mk flow/common/kit.tcl flow/common/setup.tcl
-LANE_SETTINGS := flow/svr_lane/settings.tcl constraints/svr_lane$(GRADE_NAME).func.sdc $(call GRADE_SETTINGS,svr_lane)
+LANE_SETTINGS := flow/svr_lane/settings.tcl constraints/svr_lane$(LANE_GRADE_NAME).func.sdc \
+  $(if $(LANE_GRADE),flow/svr_lane/grade_$(LANE_GRADE).tcl)
 TOP_SETTINGS := flow/svr_top/settings.tcl constraints/svr_top$(GRADE_NAME).func.sdc $(call GRADE_SETTINGS,svr_top)
 LANE_VIEWS := $(LANE)/views/svr_lane.lef $(LANE)/views/svr_lane_ss.lib $(LANE)/views/svr_lane_tt.lib $(LANE)/views/svr_lane_ff.lib
 
@@ -42,6 +47,7 @@ include eco/eco1/eco.mk
 include eco/eco2/eco.mk
 include grade/1g2/grade.mk
 include grade/1g2/checks.mk
+include derivative/rf128/derivative.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views
@@ -72,7 +78,7 @@ endef
 
 # lane partition
 $(LANE)/synth/inputs.sha256: FORCE
-	$(call hash_inputs,$(RTL) tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(LANE_SETTINGS))
+	$(call hash_inputs,$(LANE_RTL) tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(LANE_SETTINGS))
 $(LANE)/synth/svr_lane.v: $(LANE)/synth/inputs.sha256
 	$(call synthesize,svr_lane,$(LANE)/logs/synth.log)
 
@@ -106,8 +112,8 @@ $(TOP)/floorplan/inputs.sha256: $(TOP)/synth/svr_top.v $(LANE_VIEWS) FORCE
 $(TOP)/floorplan/svr_top.odb: $(TOP)/floorplan/inputs.sha256
 	$(call lay_out,,flow/svr_top/floorplan.tcl,$(TOP)/logs/floorplan.log)
 
-# the 1.0 GHz top's placement repairs a few cells at a time; the grade's sizes without buffering (its settings)
-TOP_PLACE_HOOKS := $(if $(GRADE),,PLACE_HOOKS=tools/top_place_hooks.tcl)
+# the 1.0 GHz tops' placement repairs a few cells at a time; the 1.2 GHz grade's sizes without buffering (its settings)
+TOP_PLACE_HOOKS := $(if $(LANE_GRADE),,PLACE_HOOKS=tools/top_place_hooks.tcl)
 $(TOP)/place/inputs.sha256: $(TOP)/floorplan/svr_top.odb FORCE
 	$(call hash_inputs,$(TOP)/floorplan/svr_top.odb $(LANE_VIEWS) flow/common/place.tcl flow/common/scan_stitch.tcl $(COMMON) $(TOP_SETTINGS) \
 	  tools/top_place_hooks.tcl)

@@ -15,7 +15,7 @@ svr_lane-route: $(LANE)/route/svr_lane.odb
 svr_lane-recover: $(LANE)/recover/svr_lane.odb
 svr_lane-final: $(LANE)/final/svr_lane.gds
 svr_lane-signoff: $(LANE)/final/svr_lane.gds
-	$(SIGNOFF) run signoff/svr_lane$(GRADE_NAME).toml $(SIGNOFF_OPTIONS)
+	$(SIGNOFF) run signoff/svr_lane$(LANE_GRADE_NAME).toml $(SIGNOFF_OPTIONS)
 
 $(LANE)/cts/inputs.sha256: $(LANE)/place/svr_lane.odb FORCE
 	$(call hash_inputs,$(LANE)/place/svr_lane.odb flow/common/cts.tcl $(LANE_BACKEND))
@@ -46,7 +46,7 @@ $(LANE)/final/svr_lane.odb $(LANE)/final/svr_lane.def $(LANE)/final/svr_lane.gds
 
 # abstract and timing views of the routed lane, one corner a session
 $(LANE)/views/inputs.sha256: $(LANE)/final/svr_lane.odb FORCE
-	$(call hash_inputs,$(LANE)/final/svr_lane.odb flow/svr_lane/views.tcl constraints/svr_lane$(GRADE_NAME).views.sdc $(COMMON) $(LANE_SETTINGS))
+	$(call hash_inputs,$(LANE)/final/svr_lane.odb flow/svr_lane/views.tcl constraints/svr_lane$(LANE_GRADE_NAME).views.sdc $(COMMON) $(LANE_SETTINGS))
 $(LANE_VIEWS) &: $(LANE)/views/inputs.sha256
 	$(call lay_out,CORNER=SS,flow/svr_lane/views.tcl,$(LANE)/logs/views_ss.log)
 	$(call lay_out,CORNER=TT,flow/svr_lane/views.tcl,$(LANE)/logs/views_tt.log)

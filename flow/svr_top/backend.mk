@@ -5,6 +5,8 @@ KLAYOUT_PYTHON ?= python3
 ASAP7 := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 TOP_BACKEND := $(COMMON) $(TOP_SETTINGS) flow/svr_top/backend.tcl flow/svr_top/reports.tcl tools/layout_hooks.tcl
 TOP_HOOKS := LAYOUT_HOOKS=tools/layout_hooks.tcl
+# the SRAM of the top, an empty cell in its GDS
+SRAM_MASTER := $(if $(filter rf128,$(GRADE)),fakeregfile_128x64,fakeregfile_64x64)
 # the tree waits for the lanes' own insertion, taken from the routed lane's report
 LANE_INSERTION := $(LANE)/final/reports/summary.txt
 
@@ -43,9 +45,9 @@ $(TOP)/final/svr_top.odb $(TOP)/final/svr_top.def $(TOP)/final/svr_top.gds &: $(
 	$(KLAYOUT_PYTHON) flow/common/stream.py --def $(TOP)/final/svr_top.def --top svr_top \
 	  --tech $(ASAP7)/KLayout/asap7.lyt \
 	  --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(ASAP7)/lef/fakeregfile_64x64.lef $(abspath $(LANE)/views/svr_lane.lef) \
+	    $(ASAP7)/lef/$(SRAM_MASTER).lef $(abspath $(LANE)/views/svr_lane.lef) \
 	  --cells $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(LANE)/final/svr_lane.gds) \
-	  --allow-empty fakeregfile_64x64 \
+	  --allow-empty $(SRAM_MASTER) \
 	  --output $(TOP)/final/svr_top.gds > $(TOP)/logs/stream.log 2>&1 || { tail -5 $(TOP)/logs/stream.log; exit 1; }
 
 $(TOP)/final/svr_top.png: $(TOP)/final/inputs.sha256

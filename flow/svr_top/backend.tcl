@@ -23,7 +23,9 @@ proc read_top_libraries {} {
 
 # from the tree on, the shift mode is timed and repaired beside func, in scenes shift_ss and shift_ff; the
 # constraints are read again once the tree is finished, so that the port delays follow it
-set shift_sdc $root/constraints/svr_top.shift.sdc
+if {![info exists shift_sdc]} {
+  set shift_sdc $root/constraints/svr_top.shift.sdc
+}
 set scenes {ss ff shift_ss shift_ff}
 
 proc read_top_modes {} {

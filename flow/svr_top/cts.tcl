@@ -234,6 +234,10 @@ dict for {clock pins} $register_gates {
 set taps {}
 set offset 0
 foreach {name root loads} $tap_list {
+  # a group without sinks, such as the half-rate SRAM gates of a top whose SRAMs read on clk_sample, has no tap
+  if {[llength $loads] == 0} {
+    continue
+  }
   dict set taps $name [add_buffer ${name}_tap BUFx12f_ASAP7_75t_$clock_cell_vt \
     [expr {$clock_centre_x + 3.0 * ($offset - 2)}] [expr {$clock_root_y + 2.16}] $root $loads]
   incr offset

@@ -103,7 +103,9 @@ foreach lane $lanes {
   place_macro -macro_name $name -location [list $x [expr {$core_y0 + $band}]] -orientation R0
 }
 
-# SRAMs: two groups of four facing pairs at the ends of the strip, below the output register band.
+
+# SRAMs: two groups of four facing pairs (two with eight SRAMs) at the ends of the strip, below the output
+# register band.
 # A pair holds two SRAMs of one lane, west R180 and east MX, so that both read pins face the channel
 # between them and lie at its north end.
 set sram [$db findMaster $sram_master]
@@ -121,29 +123,53 @@ foreach layer_name $sram_channel_layers {
 }
 set sram_channel [expr {$site_width * ceil(2 * $passing_pins / ($tracks_per_um * $sram_channel_track_share) / $site_width)}]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
-set group_width [expr {4 * $pair_width + 3 * $sram_back_gap}]
+# sixteen SRAMs make four pairs a group, eight make two
+set lane_pairs [expr {[llength $srams] / 8}]
+set group_pairs [expr {2 * $lane_pairs}]
+set group_width [expr {$group_pairs * $pair_width + ($group_pairs - 1) * $sram_back_gap}]
 puts [format "floorplan: %d write pins pass each SRAM's mask field, channel %.3f um, group %.2f um" $passing_pins $sram_channel $group_width]
 
 set sram_y [expr {$core_y1 - $register_band - $sram_height}]
 set group_x [list $core_x0 [expr {$core_x1 - $group_width}]]
 set pairs {}
 foreach lane {0 1 2 3} {
-  foreach half {0 1} {
+  for {set half 0} {$half < $lane_pairs} {incr half} {
     set west [expr {$lane + 8 * $half}]
     lappend pairs [list $lane [lindex $srams $west 1] [lindex $srams [expr {$west + 4}] 1]]
   }
 }
+# where a level's settings ask (sram_pin_clear_layer), each SRAM moves by less than a track towards the centre of
+# the strip (direction 1 east, -1 west) so that its pin column lies midway between two tracks of that layer, and no
+# via lands on a pin
+proc pins_between_tracks {x offset direction} {
+  global block sram_pin_clear_layer sram_pin_depth dbu
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $sram_pin_clear_layer]]
+  set tracks [$grid getGridX]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set origin [lindex $tracks 0]
+  set pin [expr {round(($x + $offset) * $dbu)}]
+  set wanted [expr {$origin + ($pitch - round($sram_pin_depth * $dbu)) / 2}]
+  set shift [expr {($direction * ($wanted - $pin)) % $pitch}]
+  return [expr {$x + $direction * double($shift) / $dbu}]
+}
+
 set position 0
 set back_gaps {}
 foreach pair $pairs {
   lassign $pair lane west_name east_name
   set group [expr {$lane / 2}]
-  set slot_in_group [expr {$position % 4}]
+  set slot_in_group [expr {$position % $group_pairs}]
   set x [expr {[lindex $group_x $group] + $slot_in_group * ($pair_width + $sram_back_gap)}]
+  set east_x [expr {$x + $sram_width + $sram_channel}]
+  if {[info exists sram_pin_clear_layer]} {
+    set direction [expr {$group == 0 ? 1 : -1}]
+    set x [pins_between_tracks $x [expr {$sram_width - $sram_pin_depth}] $direction]
+    set east_x [pins_between_tracks $east_x 0.0 $direction]
+  }
   place_macro -macro_name $west_name -location [list $x $sram_y] -orientation R180
-  place_macro -macro_name $east_name -location [list [expr {$x + $sram_width + $sram_channel}] $sram_y] -orientation MX
-  if {$slot_in_group < 3} {
-    set gap_x [expr {$x + $pair_width}]
+  place_macro -macro_name $east_name -location [list $east_x $sram_y] -orientation MX
+  if {$slot_in_group < $group_pairs - 1} {
+    set gap_x [expr {$east_x + $sram_width}]
     lappend back_gaps [list $gap_x $sram_y [expr {$gap_x + $sram_back_gap}] [expr {$sram_y + $sram_height}]]
   }
   incr position
@@ -154,9 +180,40 @@ foreach gap $back_gaps {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
+# a strip along each SRAM's pin edge takes no cells where a level's settings ask (sram_pin_keepout), so that the
+# router reaches every pin along its own track
+if {[info exists sram_pin_keepout]} {
+  foreach entry $srams {
+    set box [[$block findInst [lindex $entry 1]] getBBox]
+    set width [expr {round($sram_pin_keepout * $dbu)}]
+    if {[[$block findInst [lindex $entry 1]] getOrient] eq "R180"} {
+      odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
+    } else {
+      odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
+    }
+  }
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# where the channels at the ends of the row are narrower than a spare cluster beside the lanes' halo, they take
+# no cells between their end caps, since no spare could reach a register there
+if {[info exists end_channel_blockage] && $end_channel_blockage} {
+  set first [[$block findInst [lindex $lanes 0 1]] getBBox]
+  set last [[$block findInst [lindex $lanes end 1]] getBBox]
+  set cap [[$db findMaster $tap_master] getWidth]
+  set halo [expr {round($lane_halo * $dbu)}]
+  foreach box [list \
+    [list [expr {[$core xMin] + $cap}] [$first yMin] [expr {[$first xMin] - $halo - $cap}] [$first yMax]] \
+    [list [expr {[$last xMax] + $halo + $cap}] [$last yMin] [expr {[$core xMax] - $cap}] [$last yMax]]] {
+    if {[lindex $box 2] > [lindex $box 0]} {
+      odb::dbBlockage_create $block {*}$box
+      puts [format "floorplan: end channel blocked over %.3f um between its end caps" [um [expr {[lindex $box 2] - [lindex $box 0]}]]]
+    }
+  }
+}
 
 # spare cells
 source $root/flow/common/spares.tcl
@@ -269,9 +326,35 @@ foreach lane $lanes {
   set ports [concat [bus_bits stokes_data [expr {128 * $index}] 128] [bus_bits stokes_valid $index 1]]
   set_io_pin_constraint -pin_names $ports -region bottom:[edge_span [$block findInst $name]]
 }
-foreach entry $srams {
-  lassign $entry index name
-  set_io_pin_constraint -pin_names [bus_bits blk_data [expr {64 * $index}] 64] -region top:[edge_span [$block findInst $name]]
+# SRAM i gives the words i, i + n, ... of a beat, with n SRAMs
+set sram_count [llength $srams]
+proc sram_bits {index} {
+  global sram_count
+  set names {}
+  for {set word $index} {$word < 16} {incr word $sram_count} {
+    lappend names {*}[bus_bits blk_data [expr {64 * $word}] 64]
+  }
+  return $names
+}
+if {[info exists block_pin_span]} {
+  # each group's words over a span at its end of the north edge, wider than the group where its pins need it
+  foreach group {0 1} {
+    set names {}
+    foreach entry $srams {
+      lassign $entry index name
+      if {($index % 4) / 2 == $group} {
+        lappend names {*}[sram_bits $index]
+      }
+    }
+    set span [expr {$group == 0 ? "$core_x0-[expr {$core_x0 + $block_pin_span}]" : "[expr {$core_x1 - $block_pin_span}]-$core_x1"}]
+    puts "floorplan: [llength $names] blk_data pins of group $group over $span um"
+    set_io_pin_constraint -pin_names $names -region top:$span
+  }
+} else {
+  foreach entry $srams {
+    lassign $entry index name
+    set_io_pin_constraint -pin_names [sram_bits $index] -region top:[edge_span [$block findInst $name]]
+  }
 }
 set_io_pin_constraint -pin_names {blk_clk blk_valid blk_start} -region top:[expr {$centre - 10}]-[expr {$centre + 10}]
 

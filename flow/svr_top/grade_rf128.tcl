@@ -1,0 +1,33 @@
+# derivative RF128: the top on eight 128x64 register files at 1.0 GHz, with four of the 1.0 GHz grade's lanes
+set build_dir $root/build/rf128/svr_top
+set rtl_dir $root/build/rf128/src/rtl
+set sdc_file $root/constraints/svr_top_rf128.func.sdc
+set views_sdc $root/constraints/svr_top_rf128.views.sdc
+if {[info exists ::env(LANE_ABSTRACT)]} {
+  set build_dir $root/build/ci/rf128/svr_top
+}
+set sram_master fakeregfile_128x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+set extra_lefs [list $sram_lef $lane_views/svr_lane.lef]
+set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
+set synthesis_libs [list $sram_lib]
+
+# floorplan
+# the outline is derived from the 52% rule with the derivative's own cells and macros
+unset frozen_core
+set shift_sdc $root/constraints/svr_top_rf128.shift.sdc
+# each group's 512 blk_data pins need 49 um at two M5 tracks, more than the 47.5 um of a group of two pairs,
+# so they lie over a span of 55 um at the group's end of the north edge
+set block_pin_span 55.0
+# with the lanes in a 216 um core the channels come to about 4.3 um, so the two at the ends of the row hold
+# about 1 um beside the lanes' halo, which no spare cluster fits (1.51 um in three rows)
+set end_channel_blockage 1
+# the 128x64 macro's M4 rails start 0.024 um from its pin ends (0.072 um on the 64x64), so a via dropped on a
+# pin meets the rail; without cells at the pin edge, the router reaches the pins on M4. Cells crowding the
+# pins of the inner pairs left 578 violations that detailed routing could not clear
+set sram_pin_keepout 1.08
+# an M5 track inside a pin's 0.024 um let the router drop a via on it, whose M4 enclosure met the rail, at
+# the one macro where the track fell so (315 violations); the macros keep their pin columns between M5 tracks
+set sram_pin_clear_layer M5
+set sram_pin_depth 0.024
