@@ -1,6 +1,6 @@
 # the lane's workload as a VCD of the bench, by which the layout stages price power (scope svr_lane_tb/dut)
 
-LANE_DESIGN = $(if $(GRADE),$(GRADE_BUILD)/svr_lane.json,designs/svr_lane.json)
+LANE_DESIGN = $(if $(LANE_GRADE),build/$(LANE_GRADE)/svr_lane.json,designs/svr_lane.json)
 WORKLOAD_CELLS := $(addprefix $(STDCELL_MODELS)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 WORKLOAD_OPTIONS := --timescale 1ns/1ps -nospecify --seed 1 --threads 2 --build-threads 2
 LANE_WORKLOAD := $(LANE)/workload/svr_lane.vcd
