@@ -31,9 +31,9 @@ module svr_sram_128x64 (
 
   // a tie cell for each mask bit: this macro's supply rails start 0.024 um from its pin ends, so one net on all
   // 64 mask pins was routed as a spine over the pin column, with a via on each pin that met the rails
-  for (genvar bit = 0; bit < 64; bit++) begin : g_mask
+  for (genvar index = 0; index < 64; index++) begin : g_mask
     TIEHIx1_ASAP7_75t_R u_tie_high (
-      .H(mask_high[bit])
+      .H(mask_high[index])
     );
   end
 
