@@ -48,6 +48,7 @@ include eco/eco2/eco.mk
 include grade/1g2/grade.mk
 include grade/1g2/checks.mk
 include derivative/rf128/derivative.mk
+include derivative/rf128/tests.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views

@@ -17,8 +17,8 @@ module fakeregfile_128x64 (
   timeunit 1ns;
   timeprecision 1ps;
 
-  // clock to rdata_out, from the macro's Liberty view
-  localparam realtime READ_DELAY = 0.218ns;
+  // clock to rdata_out in ns, from the macro's Liberty view
+  localparam realtime READ_DELAY = 0.218;
 
   logic [63:0] memory [128];
 
