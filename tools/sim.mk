@@ -105,3 +105,7 @@ define netlist_cells
 	  done; \
 	done
 endef
+
+# $(call bench_random_start,SEED): registers and memories of svr_top start from a random state; its assertions are
+# dropped, since a random start arms them before any reset
+bench_random_start = --two-state=random:$(1) --two-state-module svr_top --two-state-no-assert
