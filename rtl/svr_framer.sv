@@ -9,6 +9,7 @@ module svr_framer #(
   input  logic          half_rst_n,
   input  logic          half_edge,
   input  logic          scan_en,
+  input  logic          test_mode,
   input  logic [255:0]  field_data,
   input  logic [3:0]    field_valid,
   output logic [1023:0] blk_data,
@@ -762,8 +763,11 @@ module svr_framer #(
       second_read <= half_edge;
     end
 
-    assign read_cycle = copy_active && (half_edge || second_read);
-    assign sram_read_address = {copy_address, second_read};
+    // In test mode every root carries clk_scan and a beat has one sample edge, so the macros read the reader's
+    // row at every edge, as the 64-deep organization does, and both halves of the beat carry that read. Through
+    // the copy, the first beats after a reset would carry the staging register and read data of no read.
+    assign read_cycle = test_mode ? read_active : copy_active && (half_edge || second_read);
+    assign sram_read_address = test_mode ? {read_address, 1'b0} : {copy_address, second_read};
     assign staging_enable = copy_active && second_read;
 
     svr_clock_gate u_staging_gate (
@@ -777,7 +781,7 @@ module svr_framer #(
       staging <= macro_data;
     end
 
-    assign read_data = {macro_data, staging};
+    assign read_data = {macro_data, test_mode ? macro_data : staging};
 
     svr_sram_128x64 u_sram0 (
       .write_clock(sample_clock),

@@ -129,6 +129,7 @@ module svr_top #(
     .half_rst_n(half_rst_n),
     .half_edge(half_edge),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .field_data(field_data),
     .field_valid(field_valid),
     .blk_data(blk_data),
