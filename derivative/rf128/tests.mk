@@ -86,3 +86,23 @@ rf128-mutants: $(RF128_CASES)/tb/svr_top_tb.sv
 	$(PYTHON) scripts/rf128_mutants.py $(RF128)/design.json $(RF128_CASES)/tb --simulator "$(BENCH_SIMULATE)" \
 	  $(addprefix --library ,$(RF128_MODEL) $(FOURSTATE_CELLS)) $(addprefix --case ,$(RF128_CASE_TESTS)) \
 	  --runs "$(RF128_MUTANT_RUNS)" --timeout $(BENCH_TIMEOUT) --jobs 6 --out $(RF128)/mutants
+
+# the locked testbench's test-mode run on the rtl from random starts, as sign-off's gate simulation starts its
+# netlists; before the framer read the reader's row directly in test mode, the first beats after the reset carried
+# the staging register and read data of no read, which only a random start shows
+RF128_TESTMODE_SEEDS := 1 2 3
+.PHONY: rf128-testmode
+rf128-testmode: $(RF128)/design.json
+	@mkdir -p $(RF128)/testmode
+	@status=0; \
+	for seed in $(RF128_TESTMODE_SEEDS); do \
+	  log=$(RF128)/testmode/seed$$seed.log; \
+	  $(call bench_run,$(RF128_MODEL) $(FOURSTATE_CELLS) $(call bench_random_start,$$seed) \
+	    $$($(PYTHON) scripts/bench_run.py $(RF128)/design.json testmode | grep -v -e '^--top$$' -e '^svr_top_tb$$'),,$$log); \
+	  if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e ERROR $$log; then \
+	    echo "rf128-testmode seed $$seed PASS"; \
+	  else \
+	    echo "rf128-testmode seed $$seed FAIL ($$log)"; grep -m 3 'test mode' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
