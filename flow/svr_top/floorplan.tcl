@@ -338,17 +338,23 @@ proc sram_bits {index} {
 }
 if {[info exists block_pin_span]} {
   # each group's words over a span at its end of the north edge, wider than the group where its pins need it
+  # in each span the words follow their SRAMs from west to east, each word's bits in ascending order
   foreach group {0 1} {
-    set names {}
+    set members {}
     foreach entry $srams {
       lassign $entry index name
       if {($index % 4) / 2 == $group} {
-        lappend names {*}[sram_bits $index]
+        lappend members [list [[[$block findInst $name] getBBox] xMin] $index]
       }
+    }
+    set names {}
+    foreach member [lsort -integer -index 0 $members] {
+      lappend names {*}[sram_bits [lindex $member 1]]
     }
     set span [expr {$group == 0 ? "$core_x0-[expr {$core_x0 + $block_pin_span}]" : "[expr {$core_x1 - $block_pin_span}]-$core_x1"}]
     puts "floorplan: [llength $names] blk_data pins of group $group over $span um"
     set_io_pin_constraint -pin_names $names -region top:$span
+    set_io_pin_constraint -pin_names $names -group -order
   }
 } else {
   foreach entry $srams {
