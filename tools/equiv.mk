@@ -117,3 +117,27 @@ equiv-revision-base-1.2: build/svr_top/synth/svr_top.v $(RELEASE_1_2_RTL)/eco1/r
 	$(call equiv_top,revision_base_1.2,$(RELEASE_1_2_RTL)/base,build/svr_top/synth/svr_top.v,build/svr_top/synth/stages)
 equiv-revision-eco1-1.2: build/eco1/synth/svr_top.v $(RELEASE_1_2_RTL)/eco1/rtl/svr_top.sv
 	$(call equiv_top,revision_eco1_1.2,$(RELEASE_1_2_RTL)/eco1,build/eco1/synth/svr_top.v,build/eco1/src/build/svr_top/synth/stages)
+
+# equivalence of the derivative's placed top with its RTL, lanes compared at their pins and the SRAMs at theirs,
+# scan held off and the scan outputs taken off both sides; CI places the top against the lane's floorplan abstract.
+# The stages of its synthesis guide the search, as for eco1.
+EQUIV_RF128_DIR = $(realpath build)/equiv/svr_top_rf128
+EQUIV_RF128_NETLIST ?= build/ci/rf128/svr_top/place/svr_top.v
+EQUIV_RF128_STAGES = build/rf128/svr_top/synth/stages
+EQUIV_RF128_LIBS = $(EQUIV_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: equiv-rf128
+equiv-rf128: $(EQUIV_RF128_NETLIST)
+	@rm -rf $(EQUIV_RF128_DIR) && mkdir -p $(EQUIV_RF128_DIR)/in $(EQUIV_RF128_DIR)/out
+	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(EQUIV_RF128_LIBS)) --blackbox svr_lane --remove-port scan_out \
+	  --threads 4 -o $(EQUIV_RF128_DIR)/in/ref.v --findings $(EQUIV_RF128_DIR)/in/findings.txt \
+	  build/rf128/src/rtl/svr_pkg.sv $(filter-out %/svr_pkg.sv,$(sort $(wildcard build/rf128/src/rtl/*.sv))) \
+	  > $(EQUIV_RF128_DIR)/ref.log 2>&1 || { tail -5 $(EQUIV_RF128_DIR)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_scan_outputs.py svr_top $< $(EQUIV_RF128_DIR)/in/net.v
+	cp -r $(EQUIV_RF128_STAGES) $(EQUIV_RF128_DIR)/in/stages
+	$(PYTHON) tools/equiv_job.py --hints in/stages --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) \
+	  $(EQUIV_RF128_DIR)/job.yaml $(EQUIV_RF128_LIBS)
+	cd $(EQUIV_RF128_DIR) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
+	  if [ $$status -eq 0 ]; then echo "equiv-rf128: pass"; else echo "equiv-rf128: fail (exit $$status)"; fi; \
+	  exit $$status
