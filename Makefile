@@ -1,5 +1,5 @@
 # the release that make handoff writes
-RELEASE := 1.4
+RELEASE := 1.5
 
 # the layout tools give the same result only at the same thread count
 override THREADS := 4
@@ -49,6 +49,7 @@ include grade/1g2/grade.mk
 include grade/1g2/checks.mk
 include derivative/rf128/derivative.mk
 include derivative/rf128/tests.mk
+include derivative/rf128/checks.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views
@@ -153,104 +154,37 @@ power-breakdown:
 	$(call power_breakdown,svr_top,--lane $(POWER_RESULTS)/svr_lane)
 	$(call power_breakdown,svr_lane_1g2)
 	$(call power_breakdown,svr_top_1g2,--lane $(POWER_RESULTS)/svr_lane_1g2)
+	$(call power_breakdown,svr_top_rf128,--lane $(POWER_RESULTS)/svr_lane)
 
 FORCE:
 
-# continuous integration: function, the lane through placement with its equivalence, early sign-off
-# of both levels, the floorplan targets of both placed levels, eco1's and eco2's patched function and synthesis,
-# the metal revision's equivalence with release 1.2's rtl, and the 1.2 GHz grade's synthesis and placement of
-# both levels with their early sign-off and floorplan targets
-CI_OUT := build/ci
-
-.PHONY: ci ci-model ci-function ci-lane-function ci-lane ci-early ci-floorplan ci-eco1 ci-eco2 ci-1g2
-ci:
-	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
-	for step in ci-model fourstate ci-function ci-lane-function ci-lane equiv-lane ci-early ci-floorplan ci-eco1 equiv-eco1 \
-	  equiv-revision ci-eco2 equiv-eco2 ci-1g2; do \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    echo "PASS $$step"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$step (see $(CI_OUT)/$$step.log)"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-ci-model:
-	$(PYTHON) -m pytest -q model/tests
-
-ci-function:
-	signoff run signoff/svr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top-function -j 8
-
-# the lane's own bench, with the top's as its second, on the lane's RTL alone
-ci-lane-function:
-	signoff run signoff/svr_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_lane-function -j 8
-
-# the ECO's layout stage needs the routed top of release 1.0, which CI does not build
-ci-eco1: eco1-src
-	$(MAKE) --no-print-directory eco1-fourstate
-	signoff run signoff/svr_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco1-function -j 8
-
-# eco2's patched function; its layout stage needs the routed tops, which CI does not build
-ci-eco2: eco2-src
-	$(MAKE) --no-print-directory eco2-fourstate
-	signoff run signoff/svr_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco2-function -j 8
-
-ci-lane: svr_lane-place
-	LEVEL=svr_lane $(OPENROAD) -exit scripts/check_placed.tcl
-
-ci-early: svr_lane-place svr_top-synth
-	signoff run signoff/svr_lane.toml --early build/svr_lane/place/svr_lane.def --out $(CI_OUT)/svr_lane-early
-	signoff run signoff/svr_top.toml --early build/svr_top/synth/svr_top.v --out $(CI_OUT)/svr_top-early
-
-# the top is placed in a folder of its own against the lane's floorplan abstract, since its own placement
-# waits for the routed lane's views
-CI_LANE_ABSTRACT := build/ci/svr_lane
-CI_TOP := build/ci/svr_top
-ci-floorplan: svr_lane-place svr_top-synth
-	$(PYTHON) scripts/check_floorplan.py svr_lane
-	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT),flow/svr_lane/abstract.tcl,$(CI_OUT)/logs/lane_abstract.log)
-	mkdir -p $(CI_TOP)/synth && cp $(TOP)/synth/svr_top.v $(CI_TOP)/synth/
-	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT),flow/svr_top/floorplan.tcl,$(CI_OUT)/logs/top_floorplan.log)
-	$(call lay_out,LANE_ABSTRACT=$(CI_LANE_ABSTRACT) LEVEL=svr_top PLACE_HOOKS=tools/top_place_hooks.tcl,flow/common/place.tcl,$(CI_OUT)/logs/top_place.log)
-	$(PYTHON) scripts/check_floorplan.py svr_top $(CI_TOP)/place/svr_top.def $(CI_LANE_ABSTRACT)/svr_lane.lef
-
-# the grade's top is placed against its lane's floorplan abstract, as above
-CI_1G2_LANE_ABSTRACT := build/ci/1g2/svr_lane
-ci-1g2: 1g2-src
-	$(MAKE) --no-print-directory svr_lane_1g2-place svr_top_1g2-synth
-	signoff run signoff/svr_lane_1g2.toml --early build/1g2/svr_lane/place/svr_lane.def --out $(CI_OUT)/svr_lane_1g2-early
-	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT),flow/svr_lane/abstract.tcl,$(CI_OUT)/logs/lane_1g2_abstract.log)
-	mkdir -p build/ci/1g2/svr_top/synth && cp build/1g2/svr_top/synth/svr_top.v build/ci/1g2/svr_top/synth/
-	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT),flow/svr_top/floorplan.tcl,$(CI_OUT)/logs/top_1g2_floorplan.log)
-	$(call lay_out,GRADE=1g2 LANE_ABSTRACT=$(CI_1G2_LANE_ABSTRACT) LEVEL=svr_top,flow/common/place.tcl,$(CI_OUT)/logs/top_1g2_place.log)
-	signoff run signoff/svr_top_1g2.toml --early build/ci/1g2/svr_top/place/svr_top.def --out $(CI_OUT)/svr_top_1g2-early
-	$(PYTHON) scripts/check_floorplan.py svr_lane build/1g2/svr_lane/place/svr_lane.def
-	$(PYTHON) scripts/check_floorplan.py svr_top build/ci/1g2/svr_top/place/svr_top.def $(CI_1G2_LANE_ABSTRACT)/svr_lane.lef
+include ci.mk
 
 
 # every level of both grades from a clean build to GDS, the sign-off command on the 1.0 GHz lane and top,
-# the top with eco1 and with eco2, both levels of the 1.2 GHz grade and its top with eco2, the project's own
-# checks on the released top of each grade before and after eco2, eco1's new tests on release 1.0 and eco2's on
-# the base without eco2, where they must fail, and the metal revision's equivalence with release 1.2's rtl.
-# The two grades run side by side, each into a log of its own; every step runs, and the target fails if any of
-# them did.
-.PHONY: signoff signoff-1g0 signoff-1g2
+# the top with eco1 and with eco2, both levels of the 1.2 GHz grade and its top with eco2, the derivative RF128's
+# top, the project's own checks on the released top of each grade before and after eco2 and on the derivative,
+# eco1's new tests on release 1.0 and eco2's on the base without eco2, where they must fail, and the metal
+# revision's equivalence with release 1.2's rtl. The patched sources come first; then the grades run side by
+# side, and the derivative beside them once the 1.0 GHz lane is signed off, each into a log of its own. Every
+# step runs, and the target fails if any of them did.
+.PHONY: signoff signoff-1g0 signoff-1g2 signoff-rf128
 signoff:
-	@$(MAKE) --no-print-directory 1g2-src
+	@$(MAKE) --no-print-directory 1g2-src rf128-src
 	@mkdir -p build
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1g0 > build/signoff-1g0.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff-1g2 > build/signoff-1g2.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
+	$(MAKE) --no-print-directory svr_lane-signoff > build/signoff-1g0.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-rf128 > build/signoff-rf128.log 2>&1 & third=$$!; \
+	$(MAKE) --no-print-directory signoff-1g0 >> build/signoff-1g0.log 2>&1 || status=1; \
 	wait $$second || status=1; \
-	grep -h "^SIGNOFF\|PASS$$\|FAIL\|^make.*Error" build/signoff-1g0.log build/signoff-1g2.log; \
+	wait $$third || status=1; \
+	grep -h "^SIGNOFF\|PASS$$\|FAIL\|^make.*Error" build/signoff-1g0.log build/signoff-1g2.log build/signoff-rf128.log; \
 	exit $$status
 
+# the 1.0 GHz lane is signed off first by the target above
 signoff-1g0:
 	@status=0; \
-	$(MAKE) --no-print-directory svr_lane-signoff || status=1; \
 	$(MAKE) --no-print-directory svr_top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory svr_top_eco1-signoff || status=1; \
@@ -260,6 +194,13 @@ signoff-1g0:
 	$(MAKE) --no-print-directory svr_top_eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory equiv-eco2 equiv-eco2-reference || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	exit $$status
+
+signoff-rf128:
+	@status=0; \
+	$(MAKE) --no-print-directory svr_top_rf128-signoff || status=1; \
+	$(MAKE) --no-print-directory rf128-handoff-views || status=1; \
+	$(MAKE) --no-print-directory rf128-own-checks || status=1; \
 	exit $$status
 
 signoff-1g2:

@@ -11,6 +11,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grades  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
@@ -32,12 +35,7 @@ def passed(message):
 
 
 def settings(level):
-    values = {}
-    for line in (ROOT / "flow" / level / "settings.tcl").read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
-    return values
+    return grades.settings(level)
 
 
 def lef_sizes(paths):
@@ -133,7 +131,10 @@ def check_utilization(design, sizes, box_of, values, partitions):
 
 
 def check_routing_layers(level, values):
-    limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
+    limits = ROOT / "signoff" / f"{grades.level_name(level)}.limits.toml"
+    if not limits.exists():
+        limits = ROOT / "signoff" / f"{level}.limits.toml"
+    limits = tomllib.loads(limits.read_text())
     top_layer = limits["routing"]["top_layer"]
     for key in ("routing_layers", "clock_routing_layers"):
         highest = values[key].split("-")[1]
@@ -336,25 +337,40 @@ def lane_rules(design):
     ]
 
 
-def top_rules(design, box_of):
+def block_spans(design, box_of, values):
+    """The span along the north edge that each blk_data bit must lie in: over its SRAM, or, where the settings give a
+    block_pin_span, over that width at the end of the edge of the SRAM's group."""
+    _master, names, words = grades.sram_plan()
+    core_x0, _, core_x1, _ = core_box(design)
+    width = float(values["block_pin_span"]) if "block_pin_span" in values else None
+    spans = {}
+    for index, name in names.items():
+        if width is not None:
+            span = (core_x0, core_x0 + width) if index % 4 < 2 else (core_x1 - width, core_x1)
+        elif name in box_of:
+            span = (box_of[name][0], box_of[name][2])
+        else:
+            continue
+        for word in words[index]:
+            for pin in bits("blk_data", grades.WORD_BITS * word, grades.WORD_BITS):
+                spans[pin] = span
+    return spans
+
+
+def top_rules(design, box_of, values):
     x0, _, x1, _ = design["die"]
     centre = (x0 + x1) / 2 / design["dbu"]
-    spans = {}
+    spans = block_spans(design, box_of, values)
     for name, box in box_of.items():
         lane = re.fullmatch(r"u_lane(\d+)", name)
-        sram = re.fullmatch(r"u_framer\.u_sram(\d+)\.u_macro", name)
         if lane:
             index = int(lane.group(1))
             for pin in bits("stokes_data", 128 * index, 128) | bits("stokes_valid", index, 1):
-                spans[pin] = box
-        if sram:
-            index = int(sram.group(1))
-            for pin in bits("blk_data", 64 * index, 64):
-                spans[pin] = box
+                spans[pin] = (box[0], box[2])
 
     def within(pin, along):
-        box = spans.get(pin)
-        return box is not None and box[0] <= along <= box[2]
+        span = spans.get(pin)
+        return span is not None and span[0] <= along <= span[1]
 
     def centre_near(pin, along):
         return abs(along - centre) <= 10.0
@@ -368,6 +384,54 @@ def top_rules(design, box_of):
         (east, "east", "M4", None),
         (r"ahb_.*|clk_fabric|clk_scan|test_mode|scan_en|scan_(in|out)\[\d+\]", "west", "M4", None),
     ]
+
+
+def pin_box(path, master):
+    """The outline of the signal pins of a macro in its own frame, and the macro's size."""
+    text = Path(path).read_text()
+    body = re.search(rf"^MACRO {re.escape(master)}\s*$(.*?)^END {re.escape(master)}\s*$", text, re.S | re.M)
+    if not body:
+        raise ValueError(f"{path} has no macro {master}")
+    width, height = (float(value) for value in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body.group(1)).groups())
+    xs, ys = [], []
+    for _pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body.group(1), re.S | re.M):
+        if re.search(r"USE (POWER|GROUND)", pin_body):
+            continue
+        for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body):
+            x0, y0, x1, y1 = (float(value) for value in rect)
+            xs += [x0, x1]
+            ys += [y0, y1]
+    if not xs:
+        raise ValueError(f"{master} has no signal pin in {path}")
+    return (min(xs), min(ys), max(xs), max(ys)), (width, height)
+
+
+# a point of a macro's own frame in the placed frame of each orientation, for a macro of width w and height h
+PLACED = {
+    "N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x), "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x), "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def pin_side_of(pins, orient):
+    """The side of the placed macro along which all its signal pins lie, or "no single" side."""
+    (x0, y0, x1, y1), (width, height) = pins
+    corners = [PLACED[orient](x, y, width, height) for x, y in ((x0, y0), (x1, y1))]
+    low_x, high_x = sorted(corner[0] for corner in corners)
+    low_y, high_y = sorted(corner[1] for corner in corners)
+    placed_width, placed_height = (height, width) if orient in ("W", "E", "FW", "FE") else (width, height)
+    edge = 0.001
+    if low_x <= edge and high_x < placed_width / 2:
+        return "west"
+    if high_x >= placed_width - edge and low_x > placed_width / 2:
+        return "east"
+    if low_y <= edge and high_y < placed_height / 2:
+        return "south"
+    if high_y >= placed_height - edge and low_y > placed_height / 2:
+        return "north"
+    return "no single"
 
 
 def check_top_macros(design, box_of, values):
@@ -391,11 +455,13 @@ def check_top_macros(design, box_of, values):
     if lanes and abs(lanes[0][0][1] - core[1] - band) > 0.001:
         problems.append(f"the lanes stand {lanes[0][0][1] - core[1]:.2f} um above the core's south edge, not {band:.2f}")
 
-    srams = {}
-    for name in box_of:
-        match = re.fullmatch(r"u_framer\.u_sram(\d+)\.u_macro", name)
-        if match:
-            srams[int(match.group(1))] = name
+    master, names, _words = grades.sram_plan()
+    srams = {index: name for index, name in names.items() if name in box_of}
+    strays = sorted(name for name, (cell, *_rest) in design["components"].items()
+                    if cell == master and name not in names.values())
+    if strays:
+        problems.append(f"{len(strays)} {master} macros outside the plan, such as {strays[0]}")
+    pins = pin_box(PLATFORM / "lef" / f"{master}.lef", master)
     die_centre = (design["die"][0] + design["die"][2]) / 2 / design["dbu"]
     lane_top = max((box[3] for box, _ in lanes), default=0)
     for index, name in srams.items():
@@ -406,7 +472,7 @@ def check_top_macros(design, box_of, values):
             problems.append(f"{name} of lane {lane} is in the wrong group")
         if box[1] < lane_top:
             problems.append(f"{name} is below the lanes' north edge")
-    for index in range(16):
+    for index in range(len(names)):
         if index % 8 >= 4:
             continue
         west_name, east_name = srams.get(index), srams.get(index + 4)
@@ -415,6 +481,10 @@ def check_top_macros(design, box_of, values):
             continue
         if orients[west_name] != "S" or orients[east_name] != "FS":
             problems.append(f"pair {index}/{index + 4} is {orients[west_name]}/{orients[east_name]}, not S (R180) / FS (MX)")
+        for name, facing in ((west_name, "east"), (east_name, "west")):
+            side = pin_side_of(pins, orients[name])
+            if side != facing:
+                problems.append(f"{name} has its pins on its {side} side, away from the pair's channel")
         channel = box_of[east_name][0] - box_of[west_name][2]
         if channel <= 0:
             problems.append(f"pair {index}/{index + 4} does not face across a channel")
@@ -455,7 +525,7 @@ def main():
     def_path = Path(sys.argv[2]) if len(sys.argv) >= 3 else ROOT / "build" / level / "place" / f"{level}.def"
     values = settings(level)
     lefs = list((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs.append(PLATFORM / "lef" / "fakeregfile_64x64.lef")
+    lefs.append(PLATFORM / "lef" / f"{grades.sram_master()}.lef")
     lane_lef = Path(sys.argv[3]) if len(sys.argv) == 4 else ROOT / "build" / "svr_lane" / "views" / "svr_lane.lef"
     if level == "svr_top":
         lefs.append(lane_lef)
@@ -475,7 +545,7 @@ def main():
         check_pins(design, lane_rules(design))
     else:
         chains = range(32, 40)
-        check_pins(design, top_rules(design, box_of))
+        check_pins(design, top_rules(design, box_of, values))
         check_top_macros(design, box_of, values)
         check_reserved_tracks(design, values)
     check_chains(design, [f"scan_in[{chain}]" for chain in chains], [f"scan_out[{chain}]" for chain in chains], max_length)

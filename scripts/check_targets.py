@@ -25,6 +25,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
+import grades  # noqa: E402
 
 ROOT = floorplan.ROOT
 GRADE = os.environ.get("GRADE", "")
@@ -111,7 +112,7 @@ def unrouted_copy(path):
 
 def lef_files():
     lefs = list((floorplan.PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs.append(floorplan.PLATFORM / "lef" / "fakeregfile_64x64.lef")
+    lefs.append(floorplan.PLATFORM / "lef" / f"{grades.sram_master()}.lef")
     lane_lef = BUILD / "svr_lane" / "views" / "svr_lane.lef"
     if not lane_lef.exists():
         raise FileNotFoundError(lane_lef)
@@ -178,15 +179,7 @@ def chain_lengths(design, level):
 
 def reserved_settings():
     """The reserved layer and its period, from the top's settings and the grade's own, which may override them."""
-    values = floorplan.settings("svr_top")
-    if GRADE:
-        grade = ROOT / "flow" / "svr_top" / f"grade_{GRADE}.tcl"
-        if not grade.exists():
-            raise FileNotFoundError(grade)
-        for line in grade.read_text().splitlines():
-            match = re.match(r"\s*set\s+(reserved_\w+)\s+(\S+)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+    values = grades.settings("svr_top")
     for name in ("reserved_layer", "reserved_track_period"):
         if name not in values:
             raise ValueError(f"flow/svr_top/settings.tcl sets no {name}")
@@ -675,9 +668,8 @@ puts "session end"
 
 
 def level_constraints(level, func_sdc):
-    grade = f"_{GRADE}" if GRADE else ""
-    constraints = {"func": func_sdc.get(level, ROOT / "constraints" / f"{level}{grade}.func.sdc"),
-                   "shift": ROOT / "constraints" / f"{level}.shift.sdc"}
+    constraints = {"func": func_sdc.get(level, grades.constraints(level, "func")),
+                   "shift": grades.constraints(level, "shift")}
     for path in constraints.values():
         if not path.exists():
             raise FileNotFoundError(f"no constraints at {path}")
@@ -692,7 +684,7 @@ def time_clock_pairs(timer, level, mode, sdc):
         raise FileNotFoundError(f"no netlist of {level}: neither {level}/final nor {level}/place has one")
     libraries = []
     if level == "svr_top":
-        libraries = [floorplan.PLATFORM / "lib" / "NLDM" / "fakeregfile_64x64.lib",
+        libraries = [floorplan.PLATFORM / "lib" / "NLDM" / f"{grades.sram_master()}.lib",
                      BUILD / "svr_lane" / "views" / "svr_lane_ss.lib"]
     for path in libraries:
         if not path.exists():
@@ -793,10 +785,10 @@ def main():
     texts = {}
     for level in ("svr_lane", "svr_top"):
         found = layouts(level)
-        if "place" not in found:
-            not_measured("layout", level, "place", f"build/{level}/place/{level}.def is missing")
-        if "final" not in found:
-            not_measured("layout", level, "final", f"build/{level}/final/{level}.def is missing")
+        for stage in ("place", "final"):
+            if stage not in found:
+                missing = os.path.relpath(BUILD / level / stage / f"{level}.def", ROOT)
+                not_measured("layout", level, stage, f"{missing} is missing")
         for stage, path in found.items():
             copy, text = unrouted_copy(path) if stage == "final" else (path, None)
             designs[level, stage] = floorplan.read_def(copy)

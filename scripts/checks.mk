@@ -20,10 +20,11 @@ FLAT_INPUTS := $(wildcard $(CHECKS_BUILD)/svr_lane/views/svr_lane.lef \
 	  $(CHECKS_BUILD)/$(level)/$(stage)/$(level).v $(CHECKS_BUILD)/$(level)/$(stage)/$(level).def) \
 	  $(addprefix $(CHECKS_BUILD)/signoff/$(level)/,report.json layout/export.tcl layout/final.def layout/final.v \
 	    parasitics/*.spef)))
-FLAT_SCRIPTS = scripts/flat_timing.py scripts/flat_timing.tcl scripts/level_parasitics.tcl flow/common/kit.tcl \
+FLAT_SCRIPTS = scripts/flat_timing.py scripts/flat_timing.tcl scripts/level_parasitics.tcl scripts/grades.py flow/common/kit.tcl \
 	$(wildcard $(foreach level,svr_lane svr_top,flow/$(level)/settings.tcl $(if $(GRADE),flow/$(level)/grade_$(GRADE).tcl))) \
-	constraints/svr_lane$(if $(GRADE),_$(GRADE)).func.sdc constraints/svr_top$(if $(GRADE),_$(GRADE)).func.sdc \
-	constraints/svr_top$(if $(GRADE),_$(GRADE)).flat.sdc constraints/svr_top.shift.sdc
+	constraints/svr_lane$(if $(LANE_GRADE),_$(LANE_GRADE)).func.sdc constraints/svr_top$(if $(GRADE),_$(GRADE)).func.sdc \
+	constraints/svr_top$(if $(GRADE),_$(GRADE)).flat.sdc constraints/svr_top.shift.sdc \
+	$(if $(GRADE),$(wildcard constraints/svr_top_$(GRADE).shift.sdc))
 
 .PHONY: own-checks flat-timing clock-targets targets scan-shift
 

@@ -17,11 +17,13 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grades  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
-GRADE = os.environ.get("GRADE", "")
 VIEWS = ROOT / os.environ.get("HANDOFF_DIR", ROOT / "build" / "handoff" / "1.0")
 OUT = ROOT / os.environ.get("LIBERTY_CHECK_DIR", VIEWS / "check")
-FUNC_SDC = ROOT / "constraints" / f"svr_top{'_' + GRADE if GRADE else ''}.func.sdc"
+FUNC_SDC = grades.constraints("svr_top", "func")
 CORNERS = ("SS", "FF")
 SESSION_TIMEOUT = 1800
 
@@ -226,7 +228,8 @@ def run(arguments):
             environment = {name: str(path) for name, path in inputs.items()}
             environment.update({"VIEW": view, "CORNER": corner, "REPORT": str(report),
                                 "THREADS": str(arguments.threads), "INPUT_SLEW": f"{INPUT_SLEW:g}",
-                                "FUNC_SDC": str(FUNC_SDC), "SAMPLE_PERIOD": periods["clk_sample"],
+                                "FUNC_SDC": str(FUNC_SDC), "SRAM_LIB": str(grades.sram_library()),
+                                "SAMPLE_PERIOD": periods["clk_sample"],
                                 "FABRIC_PERIOD": periods["clk_fabric"]})
             seconds = run_tool(arguments.timer, ROOT / "scripts" / "compare_liberty.tcl", environment,
                                OUT / f"{view}_{corner}.log")

@@ -1,5 +1,5 @@
-# VIEW (flat or model), CORNER, REPORT, INPUT_SLEW, the func constraints, their clock periods and the files to read
-# come from scripts/compare_liberty.py
+# VIEW (flat or model), CORNER, REPORT, INPUT_SLEW, the func constraints, their clock periods and the files to read,
+# the SRAM's Liberty among them, come from scripts/compare_liberty.py
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/kit.tcl
@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 set view $::env(VIEW)
 
 if {$view eq "flat"} {
-  foreach lib [concat [kit_libs $::env(CORNER)] [list $sram_lib]] {
+  foreach lib [concat [kit_libs $::env(CORNER)] [list $::env(SRAM_LIB)]] {
     read_liberty $lib
   }
   read_verilog $::env(TOP_NETLIST)

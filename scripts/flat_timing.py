@@ -19,16 +19,17 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grades  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 GRADE = os.environ.get("GRADE", "")
-GRADE_NAME = f"_{GRADE}" if GRADE else ""
 BUILD = ROOT / os.environ.get("CHECKS_BUILD", f"build/{GRADE}/view" if GRADE else "build")
 CHECKS = ROOT / os.environ.get("CHECKS", BUILD / "checks")
 OUT = CHECKS / "flat"
 PARASITICS = CHECKS / "parasitics"
-FUNC_SDC = {level: ROOT / "constraints" / f"{level}{GRADE_NAME}.func.sdc" for level in ("svr_lane", "svr_top")}
-SESSION_SDC = {"func": ROOT / "constraints" / f"svr_top{GRADE_NAME}.flat.sdc",
-               "shift": ROOT / "constraints" / "svr_top.shift.sdc"}
+FUNC_SDC = {level: grades.constraints(level, "func") for level in ("svr_lane", "svr_top")}
+SESSION_SDC = {"func": grades.constraints("svr_top", "flat"), "shift": grades.constraints("svr_top", "shift")}
 LEVELS = ("svr_lane", "svr_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -204,8 +205,8 @@ def extraction_stamp(level, source):
     for the same content."""
     inputs = {"layout": source["def"], "script": ROOT / "scripts" / "level_parasitics.tcl",
               "kit": ROOT / "flow" / "common" / "kit.tcl", "settings": ROOT / "flow" / level / "settings.tcl"}
-    if GRADE:
-        inputs["grade"] = ROOT / "flow" / level / f"grade_{GRADE}.tcl"
+    if grades.level_grade(level):
+        inputs["grade"] = ROOT / "flow" / level / f"grade_{grades.level_grade(level)}.tcl"
     if level == "svr_top":
         inputs["lane_abstract"] = BUILD / "svr_lane" / "views" / "svr_lane.lef"
     for path in inputs.values():
@@ -252,8 +253,8 @@ def run(arguments):
         stamp.unlink(missing_ok=True)
         log = OUT / f"parasitics_{level}.log"
         seconds = run_tool(arguments.timer, ROOT / "scripts" / "level_parasitics.tcl",
-                           {"LEVEL": level, "STAGE": source["stage"], "DEF": str(source["def"]),
-                            "SPEF": str(spef), "THREADS": str(arguments.threads),
+                           {"LEVEL": level, "GRADE": grades.level_grade(level), "STAGE": source["stage"],
+                            "DEF": str(source["def"]), "SPEF": str(spef), "THREADS": str(arguments.threads),
                             "LANE_VIEWS": str(BUILD / "svr_lane" / "views")}, log)
         stamp.write_text(extraction_stamp(level, source))
         print(f"parasitics of {level} ({source['stage']}) in {seconds:.0f} s, written to {relative(spef)}")
@@ -274,6 +275,7 @@ def run(arguments):
                 "LANE_NETLIST": str(sources["svr_lane"]["netlist"]), "TOP_NETLIST": str(sources["svr_top"]["netlist"]),
                 "LANE_SPEF": str(sources["svr_lane"]["spef"][corner]), "TOP_SPEF": str(sources["svr_top"]["spef"][corner]),
                 "SDC": str(SESSION_SDC[mode]),
+                "SRAM_LIB": str(grades.sram_library()),
             }
             seconds = run_tool(arguments.timer, ROOT / "scripts" / "flat_timing.tcl", environment,
                                OUT / f"{mode}_{corner}.log")

@@ -1,11 +1,12 @@
-# MODE, CORNER, the netlists and parasitics of both levels, SDC, CLOCK_TREE and REPORT come from scripts/flat_timing.py
+# MODE, CORNER, the netlists and parasitics of both levels, SDC, SRAM_LIB, CLOCK_TREE and REPORT come from
+# scripts/flat_timing.py
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/common/kit.tcl
 set_thread_count $::env(THREADS)
 set lanes {0 1 2 3}
 
-foreach lib [concat [kit_libs $::env(CORNER)] [list $sram_lib]] {
+foreach lib [concat [kit_libs $::env(CORNER)] [list $::env(SRAM_LIB)]] {
   read_liberty $lib
 }
 # the lane is read last, so that its netlist replaces any empty svr_lane that the top's netlist carries

@@ -14,6 +14,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grades  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 GRADE = os.environ.get("GRADE", "")
 BUILD = ROOT / os.environ.get("CHECKS_BUILD", f"build/{GRADE}/view" if GRADE else "build")
@@ -23,6 +26,7 @@ OUT = CHECKS / "scan"
 # so the shift bench is the project's own
 SOURCES = ROOT / "build" / GRADE / "src" if GRADE else ROOT
 SHIFT_BENCH = ROOT / "tests" / "scan" / "svr_scan_tb.sv"
+SRAM = grades.sram_master()
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
 TOP_CHAINS = 40
@@ -323,7 +327,7 @@ def chains(modules, cells):
             return modules[cell].direction[re.sub(r"\[\d+\]$", "", pin)]
         if cell in cells:
             return cells[cell]["pins"][pin]["direction"]
-        if cell == "fakeregfile_64x64":
+        if cell == SRAM:
             return "output" if pin.startswith("rdata_out") else "input"
         raise CheckError(f"no model of {cell}")
 
@@ -498,7 +502,7 @@ def prepare():
         if name not in modules:
             raise CheckError(f"module {name} is not in the netlists")
     used = {cell for module in modules.values() for cell, _name, _pins in module.instances
-            if cell not in modules and cell != "fakeregfile_64x64"}
+            if cell not in modules and cell != SRAM}
     cells = read_cells(used)
     models = ["`timescale 1ns/1ps", ""]
     for cell in sorted(used):
@@ -519,7 +523,12 @@ def prepare():
             stream.write(f"netlist {level} {stage} {os.path.relpath(path, ROOT)}\n")
         for index, length, polarity, flops in traced:
             stream.write(f"chain {index} {length} {polarity} {flops[0] if flops else '-'} {flops[-1] if flops else '-'}\n")
-    files = [OUT / "cells.v", SOURCES / "tb" / "models" / "fakeregfile_64x64.sv", netlists["svr_lane"][1],
+        staging = grades.staging_register()
+        if staging:
+            register, width = staging
+            found = sum(1 for *_rest, flops in traced for flop in flops if flop.lstrip("\\").startswith(register + "["))
+            stream.write(f"register {register} {found} {width}\n")
+    files = [OUT / "cells.v", SOURCES / "tb" / "models" / f"{SRAM}.sv", netlists["svr_lane"][1],
              netlists["svr_top"][1], SHIFT_BENCH]
     for path in files[1:]:
         if not path.exists():
@@ -538,10 +547,13 @@ def report():
         raise CheckError(f"{log} is missing: the simulation did not run")
     netlists = []
     traced = {}
+    registers = []
     for line in table.read_text().splitlines():
         words = line.split()
         if words[0] == "netlist":
             netlists.append(f"{words[1]} {words[2]} ({words[3]})")
+        elif words[0] == "register":
+            registers.append((words[1], int(words[2]), int(words[3])))
         else:
             traced[int(words[1])] = (int(words[2]), int(words[3]), words[4], words[5])
     results = {}
@@ -572,9 +584,13 @@ def report():
             failed.append(index)
         print(f"{index:5d} {owner:9} {length:5d} {'yes' if polarity else 'no':>8} {compared:8d} {mismatches:10d}  "
               f"{'pass' if good else 'FAIL'}")
+    short = False
+    for register, found, width in registers:
+        print(f"{register}: {found} of its {width} flops on the chains")
+        short = short or found != width
     if verdict is None:
         print("the simulation log has no verdict line")
-    ok = not failed and verdict == "PASS"
+    ok = not failed and not short and verdict == "PASS"
     print(f"scan-shift {'PASS' if ok else 'FAIL'}")
     return 0 if ok else 1
 

@@ -14,8 +14,11 @@ set extra_libs [list $sram_lib $lane_views/svr_lane_ss.lib]
 set synthesis_libs [list $sram_lib]
 
 # floorplan
-# the outline is derived from the 52% rule with the derivative's own cells and macros
+# the outline is derived from the 52% rule with the derivative's own cells and macros. Placement grew the
+# derivative's cells by less than the 1.0 GHz top's 10%, since the staging register, the mask ties and the
+# test-mode selection take no repairs: at 1.10 it placed at 49.2% and routed at 51.3% of the free area
 unset frozen_core
+set placement_growth 1.05
 set shift_sdc $root/constraints/svr_top_rf128.shift.sdc
 # each group's 512 blk_data pins need 49 um at two M5 tracks, more than the 47.5 um of a group of two pairs,
 # so they lie over a span of 55 um at the group's end of the north edge
@@ -31,3 +34,15 @@ set sram_pin_keepout 1.08
 # the one macro where the track fell so (315 violations); the macros keep their pin columns between M5 tracks
 set sram_pin_clear_layer M5
 set sram_pin_depth 0.024
+
+# power grid
+# with the 1.0 GHz top's M9 offset the last VSS strap ended 15.4 um inside the core's east edge, and the static
+# drop on VSS read 2.006% at the north-east SRAM; from this offset the first VDD and the last VSS strap lie
+# 8 to 10 um inside the core's west and east edges (1.62% at the wider die of release 1.5's first outline)
+dict set strap_m9 offset 10.1
+
+# routing
+# in shift at FF, flat timing read the lanes' sums into the tracker's input registers 7.4 ps short of hold
+# (u_lane1 sum_s0[4] to u_tracker.input_s0[16]), where the top alone, timing each lane by its view, met it, so
+# the closing stage keeps 28 ps of hold uncertainty at those registers in shift, as the 1.2 GHz grade does
+set close_hold_extra {shift {u_tracker.input_*/CLK} 28}
