@@ -11,7 +11,8 @@ and the changed sections of the specification before the patch was written. Rows
 review of speed grade 1G2, the RTL of release 1.1 at a 1.200 GHz sample clock. Rows 43 to 46 are the
 review of the metal-fix readiness of release 1.3 (spare cells, the metal revision and eco2), row 47 a
 finding from the review of release 1.2, and row 48 a change made during the layout of release 1.3. Rows
-49 to 53 are the review of release 1.4's power recovery.
+49 to 53 are the review of release 1.4's power recovery, and rows 54 to 58 the review of derivative
+RF128, the top on eight 128x64 SRAMs.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and one marked planned has not been done yet.
 
@@ -491,6 +492,57 @@ and one marked planned has not been done yet.
        Coefficient copies), and an assertion holds each copy to what a load at every edge gives.
      - run: the lane testbench's traffic, divider and mixed runs unchanged, the lane's mutants, and
        the four-state gate simulation
+   * - 54
+     - With the SRAMs read on ``clk_sample``, the second read of a beat falls on the sample edge
+       after the half-rate edge at which the reader steps its address. A second read that took the
+       reader's address would read row 6b+2j+2, the next beat's first row, instead of 6b+2j+1.
+     - high
+     - Both reads take their row from a sample-domain copy of the reader's address and enable,
+       loaded only at sample edges that are not half-rate edges, so it holds the address that the
+       reader took at the last half-rate edge through both reads (*Opaleye-SVR specification*,
+       Reads of a beat).
+     - run: the block checks of the locked top testbench in all 12 runs on the derivative's RTL.
+       Planned: the same runs on its netlists, and the directed read-path cases of ``make
+       rf128-cases``
+   * - 55
+     - One of a block's eight reads falls on each of its half-rate edges H2 to H5 (*Opaleye-SVR
+       specification*, Read schedule), so the macros' read data changes at the edge at which the
+       output register takes the previous beat's second read.
+       The divided clock rises after the sample-domain updates in RTL simulation, and with a model
+       without delay the register takes the new read, while silicon takes the old one.
+     - high
+     - The project's model of the 128x64 macro gives ``rdata_out`` the Liberty's 218 ps
+       clock-to-output, and the macro's read data is listed among the transfers into the divided
+       domains (*Opaleye-SVR specification*, Transfers into the divided domains).
+     - run: the same bench runs on the derivative's RTL. Planned: the runs on its netlists, and hold
+       at the output register at SS and FF in sign-off and in flat timing
+   * - 56
+     - Pairs placed over their own lanes leave gaps of about 31 um between them (a lane's slot of
+       54.0 um less a pair of 23.3 um), and the tracker, the register bank and the clock unit do
+       not fit between them.
+     - medium
+     - The macros keep release 1.4's two groups at the ends of the strip, of two facing pairs each,
+       which leaves a centre of 121.47 x 46.98 um (*Opaleye-SVR specification*, Outline of RF128).
+     - planned: the run record of the derivative's placement and global route, and sign-off setup
+       at SS
+   * - 57
+     - Each group's 512 ``blk_data`` pins at two M5 tracks need 49.15 um of the north edge, more than
+       the 47.48 um group, so they cannot lie over their macros as in release 1.4.
+     - medium
+     - Each group's pins take a span of 55 um at its end of the north edge, reached by a short jog
+       in the register band (*Opaleye-SVR specification*, Outline of RF128).
+     - planned: the floorplan and scan targets in CI (pin sides), and the derivative's placement
+       run
+   * - 58
+     - eco2's patches change the revision of ``svr_revision`` and the testbench's expected ``ID``,
+       which are the lines that the derivative's ``ID`` changes too. A change in release 1.4's RTL
+       would alter release 1.4's configurations, and a patch applied before eco2's would make
+       eco2's patches fail.
+     - medium
+     - The derivative has an ``ID`` patch of its own, applied to eco2's copy after eco2's patches
+       (*Opaleye-SVR specification*, Identification of RF128).
+     - run: the derivative's bench with its ``ID`` patch. Planned: the rebuild of release 1.4's
+       configurations with byte-identical synthesized netlists, and eco2's sign-off in both grades
 
 Bench results
 =============

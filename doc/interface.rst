@@ -434,7 +434,9 @@ and ``STATUS`` 0x0000_0000.
 
 ``ID[7:0]`` is the metal revision. Each of its bits is a tie cell, so that a change in metal alone can
 move a bit to a spare tie cell of the other value. Release 1.3 reads 0x5356_5202 with eco2 and
-0x5356_5201 without it, as do the earlier releases, which have no ``RESET_SEEN``.
+0x5356_5201 without it, as do the earlier releases, which have no ``RESET_SEEN``. Derivative RF128,
+the top on eight 128x64 SRAMs, reads 0x5356_3801, with the design identifier 0x38 in ``ID[15:8]``
+and the metal revision 0x01 of its own base layers (see the specification, Derivative RF128).
 
 ``BUSY`` is 1 from the write that makes a transfer pending until the fabric side sees the
 acknowledge of the last pending transfer. It is also 1 from the time the fabric side sees

@@ -57,12 +57,16 @@ lane has 9,312 cells and the top 20,749 of its own, of which the tracker takes a
 the tracker needs 34 multipliers for its arithmetic. The floorplan is derived from the
 synthesized areas (see `Floorplan and clocking`_).
 
-Library cells appear only inside wrappers: ``svr_sram_64x64`` (macro ``fakeregfile_64x64`` as
-``u_macro`` and a tie cell ``u_tie_high``), ``svr_clock_gate`` (ICGx1_ASAP7_75t_R),
-``svr_clock_mux`` (AO22x2_ASAP7_75t_R with an inverter on the select, because the kit has no 2:1
-mux cell), ``svr_clock_buffer`` (BUFx4_ASAP7_75t_R, driving ``blk_clk``), ``svr_sync`` (two flops)
-and ``svr_reset_sync`` (two non-scan flops). Cell instances inside wrappers are named ``u_cell``,
-``u_select``, ``u_stage1`` and ``u_stage2``.
+Library cells appear only inside wrappers and in the framer's SRAM blocks. Each of the 16 SRAMs is a
+generate block of ``svr_framer`` (``u_sram0`` to ``u_sram15``) that holds the macro
+``fakeregfile_64x64`` as ``u_macro``, a tie cell ``u_tie_high`` and the clock gates ``u_write_gate``
+and ``u_read_gate``, so the cells keep the names they had in release 1.4. The wrappers are
+``svr_sram_128x64`` (a ``fakeregfile_128x64`` with its two clock gates and a tie cell for each mask
+bit, used only in `Derivative RF128`_), ``svr_clock_gate`` (ICGx1_ASAP7_75t_R), ``svr_clock_mux``
+(AO22x2_ASAP7_75t_R with an inverter on the select, because the kit has no 2:1 mux cell),
+``svr_clock_buffer`` (BUFx4_ASAP7_75t_R, driving ``blk_clk``), ``svr_sync`` (two flops),
+``svr_reset_sync`` (two non-scan flops) and ``svr_revision`` (one tie cell a bit). Other cell
+instances inside wrappers are named ``u_cell``, ``u_select``, ``u_stage1`` and ``u_stage2``.
 
 The sizing parameter is ``COEF_WIDTH`` (W below). It is set once in package ``svr_pkg`` to 14 and is
 never overridden at instantiation. Every unit must work for W from 10 to 14. After synthesis the
@@ -424,8 +428,8 @@ one address.
 Memories and clock gating
 =========================
 
-The 16 macros are ``fakeregfile_64x64`` (8.36 x 28 um, pins on M4 along one long edge), each behind
-``svr_sram_64x64``.
+The 16 macros are ``fakeregfile_64x64`` (8.36 x 28 um, pins on M4 along one long edge), each in its
+block of ``svr_framer`` (``u_framer.u_sram0`` to ``u_framer.u_sram15``).
 
 .. list-table::
    :header-rows: 1
@@ -717,6 +721,30 @@ A change that would fall on such an edge is taken one sample cycle later.
 Synthesis cannot see these conditions and still reports the divider registers as clocking registers
 that read same-edge values. Quarter-to-quarter paths (lane sums to the tracker) and paths from a
 divided clock into the sample domain (coefficients to the lanes) need no rule.
+
+In derivative RF128 the framer's output registers read two more sources of the sample domain (see
+`Reads of a beat`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Source
+     - Read by
+     - Why simulation and silicon agree
+   * - staging register (``u_framer.g_rf128.staging``)
+     - framer output registers
+     - loads only at the sample edge after a half-rate edge and holds at half-rate edges
+   * - read data of the eight macros (``rdata_out``)
+     - framer output registers
+     - changes 218 ps after the clock edge, in the project's model of the macro as in its Liberty
+
+The macros read at half-rate edges H2 to H5 of every block (see `Read schedule`_), and at H3 to H5
+the output register takes the previous beat's second read at the same edge, so the read data cannot
+hold there. In silicon the register takes the old data, which the macro keeps for its 218 ps
+of clock-to-output. The project's model gives ``rdata_out`` the same delay, so the simulated RTL
+takes the old data too. Hold at the output register is checked at both corners in sign-off and in
+flat timing.
 
 
 Register bank
@@ -2081,3 +2109,336 @@ came 37 ps short at placement and a full repair sized 11,739 cells for it; the r
 close it. The 1.2 GHz top's placement sizes cells without buffering: ten tracker paths came up to 77
 ps short, sizing closed them to 0.3 ps, and buffering then added 5,744 cells and took the routed top to
 56.21% of its free area.
+
+
+Derivative RF128
+================
+
+Derivative RF128 is the 1.0 GHz top on eight ``fakeregfile_128x64`` macros in place of the sixteen
+``fakeregfile_64x64``. The 128x64 macro has the pins and timing of the 64x64 with a 7-bit address,
+measures 8.36 x 33.6 um and has a Liberty area of 275.2 um2. The derivative builds eco2's copy of the
+RTL and testbench (release 1.4's 1.0 GHz top with eco1 and eco2) with the parameter ``SRAM_DEPTH``
+of ``svr_top`` and the framer at 128 and an identification of its own. At its default of 64 the
+parameter gives release 1.4's framer. The sections above hold for the derivative except where this
+section says otherwise. Sign-off names the configuration ``svr_top_rf128``, the module remains
+``svr_top``, and the four lanes are the signed-off lane of the 1.0 GHz grade.
+
+Function and timing at the ports are those of release 1.4 with eco1 and eco2, cycle for cycle. Every
+block leaves at the same half-rate edge with the same contents, and only ``ID`` reads differently.
+The constraints are release 1.4's, with the 128x64 macro in the derate of `Memories and clock
+gating`_.
+
+Memory organization
+-------------------
+
+The write counter, the words and the blocks are those of `Framer`_. The eight SRAMs hold 128 words
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Rule
+   * - word
+     - w = 4t + k, the four fields of lane k in cycle t
+   * - SRAM
+     - w mod 8 = 4(t mod 2) + k
+   * - address
+     - (w >> 3) mod 128 = (t >> 1) mod 128
+   * - beat j of block b
+     - rows 6b+2j and 6b+2j+1 of all eight SRAMs, modulo 128
+   * - ``blk_data``
+     - SRAM i gives word i of the beat in [64i+63:64i], from row 6b+2j, and word i+8 in
+       [64(i+8)+63:64(i+8)], from row 6b+2j+1
+
+Lane k therefore writes SRAM k in even cycles and SRAM k+4 in odd ones, and all four lanes write the
+same address in a cycle. The four words of a cycle always fall in four different macros and the
+eight words of a read are aligned to eight, so neither side needs a data multiplexer.
+``blk_data[16n+15:16n]`` is the field of sample 192b+64j+n, as in `Blocks and beats`_.
+
+The ring holds 1,024 words as in release 1.4. Row 6b, the first of block b, is written again in cycle
+t = 12b+256, 241 sample cycles after the block's last word. A read and a write therefore never meet
+on one address, although both ports now run on ``clk_sample``. An assertion in the framer checks
+this on the addresses at the macros.
+
+Reads of a beat
+---------------
+
+The reader is that of `Reading`_ and steps its 6-bit address (3b+j) mod 64 at half-rate edges. The
+macros read on ``clk_sample``, twice for each beat. The first read falls on the half-rate edge at
+which release 1.4 reads its beat, and the second on the sample edge after it.
+
+Both reads take their row from a copy of the reader's ``read_active`` and ``read_address`` in the
+sample domain (``copy_active``, ``copy_address``). The copy loads at every sample edge that is not a
+half-rate edge (``half_edge`` = 0), so through both reads it holds the address that the reader took
+at the half-rate edge before them. The reader steps at the first read, and a second read that took
+the reader's own address would read the next beat's first row. ``second_read`` is ``half_edge``
+registered, which is 1 at the sample edge after a half-rate edge. The macros read at each edge where
+``copy_active`` is 1 and ``half_edge`` or ``second_read`` is 1, at row {``copy_address``,
+``second_read``}.
+
+The first read waits in the 512-bit staging register, which loads at the second read's edge, while
+the macros still give the first read. At the next half-rate edge the output register ``blk_data``
+takes the second read in its upper 512 bits and the staging register in its lower 512. This is the
+edge at which release 1.4 takes its single read. Both reads lie in the two sample cycles before that
+edge, so the lag from the block's last write to beat 0 stays three half-rate edges.
+
+Read schedule
+-------------
+
+Edge Hn is the nth half-rate edge after the sample edge that writes block b's last word, as in
+`Reading`_, and Hn+1 is the sample edge after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 16 14 16 26
+
+   * - Edge
+     - Reader
+     - Copy
+     - Macros read
+     - Staging register
+     - Output register
+   * - H1
+     - starts block b at 3b
+     - holds
+     -
+     -
+     -
+   * - H1+1
+     -
+     - loads 3b, active
+     -
+     -
+     -
+   * - H2
+     - steps to 3b+1
+     - holds
+     - row 6b
+     -
+     -
+   * - H2+1
+     -
+     - loads 3b+1
+     - row 6b+1
+     - takes row 6b
+     -
+   * - H3
+     - steps to 3b+2
+     - holds
+     - row 6b+2
+     -
+     - beat 0, rows 6b and 6b+1
+   * - H3+1
+     -
+     - loads 3b+2
+     - row 6b+3
+     - takes row 6b+2
+     -
+   * - H4
+     - steps to 3b+3
+     - holds
+     - row 6b+4
+     -
+     - beat 1
+   * - H4+1
+     -
+     - loads 3b+3
+     - row 6b+5
+     - takes row 6b+4
+     -
+   * - H5
+     - ends block b
+     - holds
+     - row 6b+6
+     -
+     - beat 2
+   * - H5+1
+     -
+     - loads, inactive
+     - row 6b+7
+     - takes row 6b+6
+     -
+   * - H6
+     - may start block b+1
+     - holds
+     -
+     -
+     - beat 3, rows 6b+6 and 6b+7
+
+In steady state Hn+1 lies midway between two half-rate edges, and the macros read in 8 of every 12
+sample cycles. Block b+1 starts at H6 at the earliest, so its first read comes no earlier than H7,
+after the last read of block b.
+
+A realignment that lengthens a half-rate cycle adds a sample edge between Hn+1 and the next half-rate
+edge. At that edge ``half_edge`` and ``second_read`` are both 0, so the macros do not read and the
+staging register holds. The copy loads again and takes the value it took at Hn+1, because the reader
+changes only at half-rate edges. The reads therefore stay on a half-rate edge and the sample edge
+after it and move with the edge, and the output register takes the second read, which the macros
+hold until their next read.
+
+In test mode every clock root carries ``clk_scan`` (`Scan and test`_), so the half-rate clock is the
+sample clock and a beat has one sample edge. The copy would then lag the reader, and the first beats
+after a reset would carry the staging register and read data of no read. With ``test_mode`` high
+the macros therefore read the reader's row 2(3b+j) at every edge at which the reader is active, as
+the 64-deep organization reads its single row, and both halves of the output register take that read.
+
+Clock gates of RF128
+--------------------
+
+Every clock pin of the macros and the staging register's clock pass an ``svr_clock_gate`` on
+``clk_sample``, with ``scan_en`` as the test enable, so each passes the shift clock in test mode. The
+macros' ``wen_in`` and ``ren_in`` take the enables of their gates. No gate is left on the half-rate
+clock, and the top has 17 clock gates against release 1.4's 32. The table gives the cycles in which
+each gate is open in steady state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 38 24
+
+   * - Gate
+     - Enable
+     - Open
+   * - ``u_framer.g_rf128.u_sram0.u_write_gate`` to ``u_sram7``, ``wclk``
+     - ``write_enable[i]``, SRAM i's write cycle
+     - one cycle in two while t runs
+   * - ``u_framer.g_rf128.u_sram0.u_read_gate`` to ``u_sram7``, ``rclk``
+     - ``copy_active`` and (``half_edge`` or ``second_read``), the same for all eight
+     - 8 cycles in 12
+   * - ``u_framer.g_rf128.u_staging_gate``
+     - ``copy_active`` and ``second_read``
+     - 4 cycles in 12
+
+Outline of RF128
+----------------
+
+The outline is derived as in `Outline`_ from the derivative's synthesized area at 52% in the top's
+area outside the lane outlines, with 5% growth at placement in place of the 1.0 GHz top's 10%, because
+the staging register, the mask ties and the test-mode selection take no repairs (at 10% the derivative
+placed at 49.2% of its free area), with the lane outline of the 1.0 GHz grade (49.788 x 56.970 um,
+`Outlines of release 1.3`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Derivation
+   * - top cells
+     - 22,638 cells of 3,275.0 um2 with scan flops, x 1.05 = 3,438.8 um2
+   * - spares
+     - 22 clusters, one for each 20 um square of the free area outside the SRAMs, 25.3 um2
+   * - SRAMs
+     - 8 x 8.36 x 33.6 = 2,247.2 um2
+   * - top free area
+     - (3,438.8 + 25.3 + 2,247.2) / 0.52 = 10,983.2 um2
+   * - top core
+     - 4 x 2,836.4 + 10,983.2 = 22,328.9 um2
+   * - die
+     - 2:1 with 2.16 um margins and the band of rows under the lanes gives 391 rows (105.57 um) of
+       3,994 sites (215.676 um), a die of 219.996 x 109.890 um (24,175.4 um2), 9.9% less than the
+       26,826.9 um2 of release 1.4's 1.0 GHz die
+   * - lane channels
+     - 215.676 / 4 - 49.79 = 4.13 um
+
+The floorplan places 36 spare clusters (14 on the grid, 9 in three rows), 468 cells. The channels at
+the ends of the lane row take no cells between their end caps, because beside the lanes' halo they
+are narrower than a spare cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Derivation
+   * - strip
+     - 105.57 - 2.16 - 56.97 = 46.44 um of core above the lanes
+   * - register band
+     - 7.56 um (28 rows) along the north core edge
+   * - SRAM row
+     - 33.6 um below the register band
+   * - lower band
+     - 46.44 - 7.56 - 33.6 = 5.28 um between the lanes and the SRAMs
+   * - SRAM channel
+     - 80 signal inputs of each macro (data, two 7-bit addresses and two enables) pass its mask
+       field. Two macros give 160 routes on M3 and M5 (48.6 tracks per um), which at half the
+       tracks need 6.58 um, or 6.588 um in whole sites.
+   * - pair
+     - 2 x 8.36 + 6.588 = 23.308 um
+   * - group
+     - 2 x 23.308 + 0.864 = 47.48 um
+   * - centre
+     - 215.676 - 2 x 47.48 = 120.72 um between the groups
+
+The macros keep release 1.4's two groups at the ends of the strip, now of two facing pairs each, with
+the western macro of a pair placed R180 and the eastern one MX as in `Placement`_. The west group
+holds the pairs of SRAMs 0 and 4 and of SRAMs 1 and 5, and the east group those of SRAMs 2 and 6 and
+of SRAMs 3 and 7. The centre of 120.72 x 46.44 um holds the tracker, the register bank and
+``svr_clocks``. The write words of lanes 1 and 2 run about 45 um sideways to their pairs. A narrower,
+taller lane would leave the centre no wider, because the groups and the die's aspect set it, so the
+derivative keeps the lane of the 1.0 GHz grade.
+
+The 128x64 macro's M4 rails start 0.024 um from its pin ends (0.072 um on the 64x64), so a via
+dropped on a pin meets the rail. A strip of 1.08 um along each macro's pin edge therefore takes no
+cells, so that the router can reach every pin on M4 along its own track. Each mask pin has a tie
+cell of its own, because one tie net on all 64 mask pins was routed as a spine over the pin column
+with a via on every pin that met the rails.
+
+Each group's 512 ``blk_data`` bits, words i and i+8 of its four SRAMs, lie on the north edge. At
+two M5 tracks (0.096 um) a pin they need 512 x 0.096 = 49.15 um, more than the group's 47.48 um.
+Each group's pins therefore take a span of 55 um from its end of the core edge (2.16 to 57.16 um and
+162.836 to 217.836 um), and the output registers reach them with a short jog in the register band.
+Inside a span the words follow their SRAMs from west to east, words 0, 8, 4, 12, 1, 9, 5 and 13 in the
+west span and 2, 10, 6, 14, 3, 11, 7 and 15 in the east one, each word's bits in ascending order.
+``blk_clk``, ``blk_valid`` and ``blk_start`` lie within 10 um of the centre as in release 1.4. The
+pin order along the north edge is therefore the derivative's own. In release 1.4 the 64 bits of SRAM
+i lie above that macro.
+
+Identification of RF128
+-----------------------
+
+``ID`` reads 0x5356_3801. The design identifier in ``ID[31:8]`` is 0x53_5638, with 0x38 in
+``ID[15:8]`` where release 1.4 has 0x52, and the metal revision in ``ID[7:0]`` is 0x01, that of the
+derivative's own base layers. eco2's patch changes the same lines, the revision of ``svr_revision``
+in the register bank and the testbench's expected ``ID``. The derivative therefore applies eco2's
+patches first and its own after them, which set the identifier and the revision in the register
+bank and the expected value in the testbench. Release 1.4's RTL and patches are unchanged.
+
+Size at synthesis
+-----------------
+
+The derivative's top is planned at the size of its first synthesis. Release 1.4's figures are those
+of its base top, without the ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.4
+     - RF128
+   * - cells, with the macros and the four lane instances
+     - 20,709
+     - 22,650
+   * - registers
+     - 1,934
+     - 2,465
+   * - clock gates
+     - 32
+     - 17
+   * - area with the macros
+     - 6,479.1 um2
+     - 5,296.8 um2
+   * - macros, Liberty area
+     - 3,669.2 um2
+     - 2,201.5 um2
+   * - area without the macros
+     - 2,809.9 um2
+     - 3,095.3 um2
+
+Of the 531 registers that the derivative adds, 518 are the framer's (the staging register's 512, the
+copy's 7 and ``second_read``, less two write-group flops), 12 are eco1's and one is eco2's
+``RESET_SEEN``. The staging register takes about 149 um2 of the 285.4 um2 of added cell area, the
+test-mode selection of the read data and the read row about 76 um2, and the 512 tie cells of the masks,
+against release 1.4's 16, 22 um2.

@@ -76,4 +76,4 @@ workload = "test=workload"
 # the derivative's outline from the 52% rule with its frozen rtl: 2:1, the lanes in a row on the south edge
 [[goal]]
 figure = "die_area_um2"
-max = 24521.0
+max = 24175.4
