@@ -75,6 +75,9 @@ on VSS read 2.006% at SRAM 7; the M9 straps now start 10.1 um into the core (1.6
 growth change). Flat timing read -7.4 ps of hold in shift at FF from the lanes' sums into the tracker's
 input registers, which the top alone, timing each lane by its view, met; the closing stage keeps 28 ps of
 hold uncertainty there in shift, as the 1.2 GHz grade does (-5.5 ps before its repair, +8.1 ps after).
+With the smaller die the last pair of M7 straps at the 1.0 GHz top's offset fell 2.4 um west of SRAM 7,
+no M7 strap crossed that macro, and VDD dropped 2.11% at it. The derivative's M7 straps start 12 reserved
+pitches (2.304 um) further west, so a pair stands over SRAM 7 with the same phase to the reserved tracks.
 
 The macros have their own power grid (M5 straps at 2.16 um over each macro, joined to its M4 rails), and
-999 of the 1,146 kept M7 tracks (87.17%) lie clear of supply metal over the whole die.
+1,007 of the 1,146 kept M7 tracks (87.87%) lie clear of supply metal over the whole die.

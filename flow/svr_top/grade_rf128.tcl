@@ -40,6 +40,9 @@ set sram_pin_depth 0.024
 # drop on VSS read 2.006% at the north-east SRAM; from this offset the first VDD and the last VSS strap lie
 # 8 to 10 um inside the core's west and east edges (1.62% at the wider die of release 1.5's first outline)
 dict set strap_m9 offset 10.1
+# the 1.0 GHz top's M7 offset left the last pair 2.4 um west of SRAM 7, which no M7 strap then crossed, and VDD
+# dropped 2.11% at it; 12 reserved pitches less put a pair over it, with the same phase to the reserved tracks
+dict set strap_m7 offset 1.68
 
 # routing
 # in shift at FF, flat timing read the lanes' sums into the tracker's input registers 7.4 ps short of hold
