@@ -180,6 +180,23 @@ foreach gap $back_gaps {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
+# where a level's settings ask (sram_pin_via_keepout), the layer above the pins is obstructed over the macro's
+# edge strip, so that no via lands inside the macro beside a pin and every pin is reached on its own layer
+if {[info exists sram_pin_via_keepout]} {
+  lassign $sram_pin_via_keepout layer_name depth
+  set layer [$tech findLayer $layer_name]
+  set width [expr {round($depth * $dbu)}]
+  foreach entry $srams {
+    set inst [$block findInst [lindex $entry 1]]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R180"} {
+      odb::dbObstruction_create $block $layer [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]
+    } else {
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]
+    }
+  }
+}
+
 # a strip along each SRAM's pin edge takes no cells where a level's settings ask (sram_pin_keepout), so that the
 # router reaches every pin along its own track
 if {[info exists sram_pin_keepout]} {

@@ -34,6 +34,10 @@ set sram_pin_keepout 1.08
 # the one macro where the track fell so (315 violations); the macros keep their pin columns between M5 tracks
 set sram_pin_clear_layer M5
 set sram_pin_depth 0.024
+# with the pins between M5 tracks the router still dropped a via on the track 0.012 um east of a pin of SRAM 7,
+# inside the macro, and its M4 met the rail (sign-off's routing rules, which the router's own check passed), so
+# M5 is obstructed over the 0.06 um of each macro's pin edge
+set sram_pin_via_keepout {M5 0.06}
 
 # power grid
 # with the 1.0 GHz top's M9 offset the last VSS strap ended 15.4 um inside the core's east edge, and the static
