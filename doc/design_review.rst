@@ -14,7 +14,7 @@ finding from the review of release 1.2, and row 48 a change made during the layo
 49 to 53 are the review of release 1.4's power recovery, and rows 54 to 58 the review of derivative
 RF128, the top on eight 128x64 SRAMs.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
-and one marked planned has not been done yet.
+and the one marked not yet run waits for the clean run of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +502,7 @@ and one marked planned has not been done yet.
        reader took at the last half-rate edge through both reads (*Opaleye-SVR specification*,
        Reads of a beat).
      - run: the block checks of the locked top testbench in all 12 runs on the derivative's RTL.
-       Planned: the same runs on its netlists, and the directed read-path cases of ``make
-       rf128-cases``
+       Run: the same runs on its synthesized and routed netlists in sign-off's gate simulation, and the directed read-path cases of ``make rf128-cases`` on the RTL and the routed netlist.
    * - 55
      - One of a block's eight reads falls on each of its half-rate edges H2 to H5 (*Opaleye-SVR
        specification*, Read schedule), so the macros' read data changes at the edge at which the
@@ -514,25 +513,26 @@ and one marked planned has not been done yet.
      - The project's model of the 128x64 macro gives ``rdata_out`` the Liberty's 218 ps
        clock-to-output, and the macro's read data is listed among the transfers into the divided
        domains (*Opaleye-SVR specification*, Transfers into the divided domains).
-     - run: the same bench runs on the derivative's RTL. Planned: the runs on its netlists, and hold
-       at the output register at SS and FF in sign-off and in flat timing
+     - run: the same bench runs on the derivative's RTL and, in sign-off's gate simulation, its
+       netlists; hold at the output register at SS and FF in sign-off (run rf128-record-5) and in
+       flat timing, whose only miss lies elsewhere (run record *Closure of the derivative RF128*)
    * - 56
      - Pairs placed over their own lanes leave gaps of about 31 um between them (a lane's slot of
        54.0 um less a pair of 23.3 um), and the tracker, the register bank and the clock unit do
        not fit between them.
      - medium
      - The macros keep release 1.4's two groups at the ends of the strip, of two facing pairs each,
-       which leaves a centre of 121.47 x 46.98 um (*Opaleye-SVR specification*, Outline of RF128).
-     - planned: the run record of the derivative's placement and global route, and sign-off setup
-       at SS
+       which leaves a centre of 120.72 x 46.44 um (*Opaleye-SVR specification*, Outline of RF128).
+     - run: run record *Floorplan of the derivative RF128* (tracker recurrence +241.1 ps and
+       broadcast +209.5 ps at global route), and sign-off setup at SS, +76.2 ps (run rf128-record-5)
    * - 57
      - Each group's 512 ``blk_data`` pins at two M5 tracks need 49.15 um of the north edge, more than
        the 47.48 um group, so they cannot lie over their macros as in release 1.4.
      - medium
      - Each group's pins take a span of 55 um at its end of the north edge, reached by a short jog
        in the register band (*Opaleye-SVR specification*, Outline of RF128).
-     - planned: the floorplan and scan targets in CI (pin sides), and the derivative's placement
-       run
+     - run: the floorplan and scan targets in CI (pin sides, both spans), and the derivative's
+       placement run
    * - 58
      - eco2's patches change the revision of ``svr_revision`` and the testbench's expected ``ID``,
        which are the lines that the derivative's ``ID`` changes too. A change in release 1.4's RTL
@@ -541,8 +541,9 @@ and one marked planned has not been done yet.
      - medium
      - The derivative has an ``ID`` patch of its own, applied to eco2's copy after eco2's patches
        (*Opaleye-SVR specification*, Identification of RF128).
-     - run: the derivative's bench with its ``ID`` patch. Planned: the rebuild of release 1.4's
-       configurations with byte-identical synthesized netlists, and eco2's sign-off in both grades
+     - run: the derivative's bench with its ``ID`` patch, and the rebuild of release 1.4's seven
+       synthesized netlists, byte-identical. Not yet run: eco2's sign-off in both grades on them,
+       which the clean run of release 1.5 holds
 
 Bench results
 =============

@@ -597,6 +597,71 @@ run). In release 1.3 the 1.0 GHz grade's first M8 strap lies 10 um above its cor
 before), for its new die (*Base layers of release 1.3*).
 
 
+Derivative RF128
+================
+
+The derivative RF128 is the 1.0 GHz top on eight ``fakeregfile_128x64`` macros in place of sixteen
+``fakeregfile_64x64``, with release 1.4's function, ports, port budgets, eco1 and eco2, cycle for
+cycle (*Opaleye-SVR specification*, Derivative RF128). It places four of the 1.0 GHz grade's lanes of
+release 1.4 unchanged, and ``make handoff`` writes its views with the same file names into
+``build/handoff/1.5/rf128``. The figures below come from the derivative's sign-off run rf128-record-5 and its own checks on the
+working build of commit 01dfc88 (run record *Closure of the derivative RF128*), not from a clean run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - RF128
+     - Release 1.4, 1.0 GHz with eco2
+   * - die
+     - 219.996 x 109.890 um
+     - 231.606 x 115.830 um
+   * - power at the workload, TT
+     - 71.40 mW
+     - 88.14 mW
+   * - four lanes
+     - 23.01 mW
+     - 23.01 mW
+   * - SRAMs, view and allowance
+     - 41.94 mW (eight, 3.24 mW each by view)
+     - 58.88 mW (16, 1.68 mW each)
+   * - own cells of the top
+     - 6.45 mW
+     - 6.23 mW
+   * - setup / hold at sign-off
+     - +76.2 / +7.2 ps
+     - +74.5 / +9.1 ps
+   * - static drop, top
+     - 1.90%
+     - 1.49%
+   * - kept M7 tracks open
+     - 1,007 of 1,146 (87.87%)
+     - 1,057 of 1,207 (87.57%)
+   * - M7 / M9 strap offsets into the core
+     - 1.68 / 10.1 um
+     - 3.984 / 4.0 um
+
+For the chip the derivative differs from release 1.4's 1.0 GHz top in these points:
+
+- The macro is smaller, 219.996 x 109.890 um against 231.606 x 115.830 um, with the same pin edges
+  and layers. Take the pin positions from its LEF.
+- ``ID`` reads 0x5356_3801: design identifier 0x38 in ``ID[15:8]`` and metal revision 0x01 in its
+  own base layers.
+- The north edge carries ``blk_data`` in two spans of 55 um at the ends of the edge, 2.16 to
+  57.16 um and 162.836 to 217.836 um from the west die edge. Within a span the 64-bit words follow
+  their SRAMs from west to east, words 0, 8, 4, 12, 1, 9, 5 and 13 in the west span and 2, 10, 6,
+  14, 3, 11, 7 and 15 in the east one, and each word's bits ascend from west to east. ``blk_clk``,
+  ``blk_valid`` and ``blk_start`` stay within 10 um of the centre.
+- The M9 supply straps start 10.1 um into the core (4.0 um in release 1.4) at the same pitch and
+  width, so the chip's grid meets them at other x positions. The M8 straps are release 1.4's. The
+  M7 straps start 1.68 um into the core, so that a pair crosses the north-east SRAM.
+- In test mode the block's SRAMs read one row a beat, and both halves of ``blk_data`` carry it.
+  Functional mode and scan shift are release 1.4's.
+- The SRAM macro has a typical view only, as in release 1.4, so the figures that involve it are
+  estimates.
+
+
 Spare cells and metal changes
 =============================
 

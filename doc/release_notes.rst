@@ -3,7 +3,50 @@ Release notes
 =============
 
 Each release of Opaleye-SVR is a tagged commit (v1.0 to v1.4) whose configurations were signed off
-in a clean run, recorded under ``runs/``. A release is built from its own tag.
+in a clean run, recorded under ``runs/``. A release is built from its own tag. Release 1.5 is in
+progress and has no tag yet.
+
+
+Release 1.5 (in progress)
+=========================
+
+Release 1.5 adds the derivative RF128, the 1.0 GHz top on eight ``fakeregfile_128x64`` macros in
+place of sixteen ``fakeregfile_64x64``, with release 1.4's function at the ports, eco1 and eco2, four
+of release 1.4's 1.0 GHz lanes unchanged, a die 9.9% smaller and less power (*Opaleye-SVR
+specification*, Derivative RF128). The framer's memory organization is an RTL parameter whose default
+gives release 1.4, and the synthesized netlists of all seven levels of both grades are byte-identical
+to release 1.4's. Both grades of release 1.4 are otherwise unchanged.
+
+- Floorplan: `runs/rf128-floorplan.rst <../runs/rf128-floorplan.rst>`__.
+- Closure and sign-off: `runs/rf128-closure.rst <../runs/rf128-closure.rst>`__.
+
+State at commit 01dfc88, on the working build and not from a clean run: ``svr_top_rf128`` gives
+SIGNOFF PASS (71.40 mW against its goal of 75.0 mW, setup +76.2 ps, hold +7.2 ps, static drop 1.90%,
+die 24,175.4 um2), its own checks pass but flat timing (-10.0 ps of hold in shift at FF from the lanes'
+sums into the tracker), and CI passed 22 of 22 steps in a clean clone. The clean run of release 1.5 has
+not been made, so the release's bars are open and it has no tag.
+
+Listed weaknesses of the derivative, on top of those of release 1.4 below:
+
+- In test mode the derivative reads one row a beat and both halves of ``blk_data`` carry it, where
+  release 1.4 carries sixteen distinct words; the locked testbench checks only that each word is a
+  lane's field, so the difference is not checked against release 1.4.
+- The macro model's 218 ps delay decides the race at the output register in RTL runs only: with the
+  delay removed, the netlist runs still pass, because the simulator's order of events takes the old
+  data. Hold at the output register is checked by sign-off's timing and flat timing.
+- Four of the 28 read-path mutants (a lost reset of ``copy_active`` or of the write groups, write
+  groups without ``write_active``, the staging enable without ``copy_active``) show at no port; only
+  the RTL activity check of the directed cases catches them, so netlist runs and sign-off would not.
+  Two further mutants, loading the copy at every edge, are equivalent and left out of the list.
+- The locked ``realign`` run does not catch a read in a held cycle; the directed ``readrealign``
+  case does.
+- The 128x64 macro's supply rails start 0.024 um from its pin ends, and the router's own check
+  passed a via that sign-off's rules did not; the derivative keeps vias off the macros' pin edges by
+  an M5 obstruction, which sign-off's routing check confirms for this layout only.
+- The derivative's own M7 and M9 strap offsets (1.68 and 10.1 um) differ from the 1.0 GHz top's, so
+  the chip meets its M9 straps at other positions.
+- No own check measures the revision cells of the derivative apart from the equivalence and the
+  bench's ID reads, as for the released tops.
 
 
 Release 1.4

@@ -7,10 +7,13 @@ of 256 samples, overlapping by 64, as four half-rate beats of 64 samples every 1
 design has two levels: the lane partition `svr_lane`, hardened once and placed four times, and the
 top `svr_top` with the tracker, the framer with 16 SRAMs, the dividers and an AHB-Lite register
 bank. It comes in two speed grades of the same function, at 1.000 GHz and at 1.200 GHz, each with
-spare cells and a metal revision in its base layers and the metal-only fix eco2 applied.
+spare cells and a metal revision in its base layers and the metal-only fix eco2 applied, and in the
+derivative RF128, the 1.0 GHz top on eight 128x64 register files in place of sixteen 64x64 SRAMs.
 
 Release 1.4 is signed off. It lowers the power at the workload of both grades against release 1.3,
-with the function, ports, targets and ECOs unchanged.
+with the function, ports, targets and ECOs unchanged. Release 1.5, which adds the derivative RF128, is
+in progress: the derivative's top gives SIGNOFF PASS on the working build of commit 01dfc88, one of
+its own checks fails, and the clean run of release 1.5 has not been made (see Status).
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
@@ -21,41 +24,51 @@ ends of the north strip. eco1 and eco2 change nothing visible at this scale. The
 eco2 are drawn in [doc/images/svr_top_eco2_spares.png](doc/images/svr_top_eco2_spares.png), from the
 same run.
 
+![Routed top level of the derivative RF128](doc/images/svr_top_rf128.png)
+
+The routed top of the derivative RF128, drawn by the flow's picture step from the routed database of
+commit 01dfc88's working build, the layout signed off in run rf128-record-5
+([runs/rf128-closure.rst](runs/rf128-closure.rst)): the same four lanes in a die 9.9% smaller, and
+two groups of two facing pairs of 128x64 macros at the ends of the north strip.
+
 ## Targets
 
 Figures of release 1.4 from the clean sign-off run of commit 2c75d6d
 ([runs/release-1.4.rst](runs/release-1.4.rst)); the tops are those with eco2. Release 1.3's power
-stands beside release 1.4's. The commits after 2c75d6d change documents and the figure record only.
+stands beside release 1.4's. The RF128 column comes from the derivative's sign-off run rf128-record-5
+and its own checks on the working build of commit 01dfc88
+([runs/rf128-closure.rst](runs/rf128-closure.rst)), not from a clean run; its lane is the 1.0 GHz
+grade's of release 1.4, and eco1 and eco2 are in its RTL.
 
-| Target | Specification | 1.0 GHz grade | 1.2 GHz grade |
-|---|---|---|---|
-| sample clock | 1.000 GHz / 1.200 GHz | 1.000 GHz | 1.200 GHz |
-| **power at the workload, TT, lane / top with eco2** | **5.77 / 88.3 mW at 1.0 GHz, 7.40 / 101.9 mW at 1.2 GHz** | **5.753 / 88.14 mW** (release 1.3: 6.271 / 90.28 mW) | **7.024 / 100.52 mW** (release 1.3: 7.786 / 103.43 mW) |
-| setup at SS, lane / top with eco2 | uncertainty by the rule | +25.7 ps / +74.5 ps | +27.5 ps / +43.0 ps |
-| hold at SS and FF, lane / top with eco2 | 8 ps uncertainty | +9.8 ps / +9.1 ps | +10.1 ps / +11.1 ps |
-| setup uncertainty by path class | 3% of the capture period, 3% of the sample period across ratios | pass (targets check) | pass (targets check) |
-| flat timing, every path and crossing | no negative slack | worst setup +9 ps, hold +3 ps | worst setup +32 ps, hold +11 ps |
-| Stokes port to lane pin | 70 ps at SS | at most 68.3 ps | at most 67.7 ps |
-| block rate | one block every 12 cycles | 12.0 | 12.0 |
-| rotation loop | at most 28 cycles | 25 | 25 |
-| insertion delay at SS | 600 ps (700 divided) | clk_sample 354.6 to 383.6 ps, divided at most 401.2 ps | clk_sample 374.0 to 396.8 ps, divided at most 407.8 ps |
-| skew within a clock | 100 ps | at most 27.2 ps | at most 22.0 ps |
-| skew across the five quarter-rate trees | 100 ps | 28.5 ps | 17.7 ps |
-| sample-to-divided skew per lane | 100 ps | at most 43.8 ps | at most 32.9 ps |
-| port registers against their clock's mean arrival | 5% of the period | at most 3.3 ps | at most 7.3 ps |
-| outline, top | 2:1, lanes in a row on the south edge | 231.606 x 115.830 um (26,827 um2), release 1.3's | 235.278 x 117.720 um (27,697 um2), release 1.3's |
-| outline, lane | 58% routed (within 2 points) | 49.788 x 56.970 um, 58.23% placed, 59.71% routed | 50.706 x 58.050 um, 57.12% placed, 58.91% routed |
-| top utilization | 52% of the free area (within 2 points) | 50.28% placed, 52.16% routed | 52.03% placed, 53.89% routed |
-| channels | at most 12 um | 6.80 to 7.24 um | 6.75 to 7.18 um |
-| layers and kept M7 tracks | lanes to M6, top to M7, one M7 track in three kept, none with metal, at least 85.6% open | 1,057 of 1,207 open (87.57%), none with signal metal | 1,054 of 1,226 open (85.97%), none with signal metal |
-| SLVT share, lane / top | at most 25% at each stage | 11.3% / 15.4% placed, 5.8% / 13.7% routed | 9.7% / 19.7% placed, 7.9% / 17.5% routed |
-| static IR drop, lane / top | 0.5% / 2.0% | 0.31% / 1.49% | 0.29% / 1.63% |
-| scan chains | at most 400 flops | 177 to 180 (lane), 238 to 254 (top) | 177 to 180 (lane), 243 to 244 (top) |
-| spare cells | a cluster about every 15 um (lane) and 20 um (top) | 12 and 48 clusters, every register within 10.27 and 18.23 um | 12 and 48 clusters, within 10.83 and 18.54 um |
-| DRC, LVS, routing | clean | clean | clean |
-| dividers in phase | after reset, realignment and short pulses | pass, RTL and netlists | pass, RTL and netlists |
-| top Liberty against flat timing | within 5 ps | pass | pass |
-| eco2 in metal | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 11 spares, 26 nets rerouted, 198 um of new wire | 0 / 0 / 0 / 0, 11 spares, 23 nets rerouted, 190 um of new wire |
+| Target | Specification | 1.0 GHz grade | 1.2 GHz grade | RF128 |
+|---|---|---|---|---|
+| sample clock | 1.000 GHz / 1.200 GHz | 1.000 GHz | 1.200 GHz | 1.000 GHz |
+| **power at the workload, TT, lane / top with eco2** | **5.77 / 88.3 mW at 1.0 GHz, 7.40 / 101.9 mW at 1.2 GHz** | **5.753 / 88.14 mW** (release 1.3: 6.271 / 90.28 mW) | **7.024 / 100.52 mW** (release 1.3: 7.786 / 103.43 mW) | **71.40 mW** (goal 75.0: lanes 23.01, eight macros 41.94, own cells 6.45) |
+| setup at SS, lane / top with eco2 | uncertainty by the rule | +25.7 ps / +74.5 ps | +27.5 ps / +43.0 ps | top +76.2 ps |
+| hold at SS and FF, lane / top with eco2 | 8 ps uncertainty | +9.8 ps / +9.1 ps | +10.1 ps / +11.1 ps | top +7.2 ps |
+| setup uncertainty by path class | 3% of the capture period, 3% of the sample period across ratios | pass (targets check) | pass (targets check) | pass (targets check) |
+| flat timing, every path and crossing | no negative slack | worst setup +9 ps, hold +3 ps | worst setup +32 ps, hold +11 ps | **fails**: hold -10.0 ps in shift at FF (lane sums into the tracker); setup +24 ps, func hold +8 ps |
+| Stokes port to lane pin | 70 ps at SS | at most 68.3 ps | at most 67.7 ps | at most 68.9 ps |
+| block rate | one block every 12 cycles | 12.0 | 12.0 | 12.0 |
+| rotation loop | at most 28 cycles | 25 | 25 | 25 |
+| insertion delay at SS | 600 ps (700 divided) | clk_sample 354.6 to 383.6 ps, divided at most 401.2 ps | clk_sample 374.0 to 396.8 ps, divided at most 407.8 ps | clk_sample 339.3 to 404.0 ps, divided at most 423.3 ps |
+| skew within a clock | 100 ps | at most 27.2 ps | at most 22.0 ps | at most 64.6 ps |
+| skew across the five quarter-rate trees | 100 ps | 28.5 ps | 17.7 ps | 26.3 ps |
+| sample-to-divided skew per lane | 100 ps | at most 43.8 ps | at most 32.9 ps | at most 43.8 ps |
+| port registers against their clock's mean arrival | 5% of the period | at most 3.3 ps | at most 7.3 ps | at most 7.9 ps |
+| outline, top | 2:1, lanes in a row on the south edge | 231.606 x 115.830 um (26,827 um2), release 1.3's | 235.278 x 117.720 um (27,697 um2), release 1.3's | 219.996 x 109.890 um (24,175 um2), its own goal |
+| outline, lane | 58% routed (within 2 points) | 49.788 x 56.970 um, 58.23% placed, 59.71% routed | 50.706 x 58.050 um, 57.12% placed, 58.91% routed | the 1.0 GHz lane |
+| top utilization | 52% of the free area (within 2 points) | 50.28% placed, 52.16% routed | 52.03% placed, 53.89% routed | 50.61% placed, 52.83% routed |
+| channels | at most 12 um | 6.80 to 7.24 um | 6.75 to 7.18 um | 4.21 um |
+| layers and kept M7 tracks | lanes to M6, top to M7, one M7 track in three kept, none with metal, at least 85.6% open | 1,057 of 1,207 open (87.57%), none with signal metal | 1,054 of 1,226 open (85.97%), none with signal metal | 1,007 of 1,146 open (87.87%), none with signal metal |
+| SLVT share, lane / top | at most 25% at each stage | 11.3% / 15.4% placed, 5.8% / 13.7% routed | 9.7% / 19.7% placed, 7.9% / 17.5% routed | top 12.3% placed, 11.0% routed |
+| static IR drop, lane / top | 0.5% / 2.0% | 0.31% / 1.49% | 0.29% / 1.63% | top 1.90% |
+| scan chains | at most 400 flops | 177 to 180 (lane), 238 to 254 (top) | 177 to 180 (lane), 243 to 244 (top) | 307 to 308 (top) |
+| spare cells | a cluster about every 15 um (lane) and 20 um (top) | 12 and 48 clusters, every register within 10.27 and 18.23 um | 12 and 48 clusters, within 10.83 and 18.54 um | 36 clusters, every register within 17.98 um |
+| DRC, LVS, routing | clean | clean | clean | clean |
+| dividers in phase | after reset, realignment and short pulses | pass, RTL and netlists | pass, RTL and netlists | pass, RTL and netlists |
+| top Liberty against flat timing | within 5 ps | pass | pass | pass |
+| eco2 in metal | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 11 spares, 26 nets rerouted, 198 um of new wire | 0 / 0 / 0 / 0, 11 spares, 23 nets rerouted, 190 um of new wire | not applicable: eco1 and eco2 are in its RTL |
 
 The top's power counts each lane at its own run's power, each SRAM at its view's power plus 2 mW, and
 the top's own cells. The SRAM has a typical-only view, read at every corner with a 10% derate, so the
@@ -73,7 +86,28 @@ included; the own checks on the released top of each grade before and after eco2
 alone in both grades; eco1's and eco2's new tests failing on the bases they fix; the equivalence
 proofs of the revision and of eco2's netlists. `signoff/pending` is empty.
 
-Open: one condition of the lane's tree for power is not met as worded. At 1.2 GHz the tree has one
+Release 1.5 so far, on the working build: the seven synthesized netlists of release 1.4's
+configurations are byte-identical to release 1.4's with the framer's new parameter at its default, and
+the 1.0 GHz and 1.2 GHz tops rebuilt from them give byte-identical layouts (run record *Closure of the
+derivative RF128*). The derivative's top `svr_top_rf128` gives SIGNOFF PASS (run rf128-record-5 on
+commit 01dfc88, power 71.40 mW against its goal of 75.0 mW, die-area goal at its outline), and its own
+checks pass but flat timing. Its read-path cases, test-mode runs from random starts, four-state runs,
+dividers and 28 read-path mutants pass, and CI passed 22 of 22 steps on 01dfc88 in a clean clone with an
+empty home (19 minutes).
+
+Open for release 1.5:
+
+- The clean run of release 1.5 (`make signoff` from a clean checkout beside the locked limits, eight
+  configurations) has not been made, so release 1.4's seven configurations are not yet signed off
+  again on the rebuilt netlists, the derivative's figures come from the working build, and there is no
+  tag v1.5.
+- Flat timing of the derivative fails: -10.0 ps of hold in shift at FF from the lanes' sums into the
+  tracker's input registers (`u_lane1/u_sums.sum_s1[3]` to `u_tracker.input_s1[15]`), which the top
+  alone, timing each lane by its functional view, meets. The closing stage keeps 28 ps of hold
+  uncertainty at those registers in shift, which did not cover the difference; a larger margin is
+  under trial.
+
+Open from release 1.4: one condition of the lane's tree for power is not met as worded. At 1.2 GHz the tree has one
 buffer fewer than release 1.3's and hold repair adds six more (234 against 228), so the added hold
 buffers outnumber the buffers the tree saves, though they draw about 1 uW against the 0.234 mW the
 tree saves. At 1.0 GHz hold buffers fell from 189 to 155 while the tree has three more (57 against
@@ -99,9 +133,12 @@ their results repeat exactly only at the same count.
 | `make svr_lane_1g2-final svr_top_1g2-final` | both levels of the 1.2 GHz grade to GDS (any stage as `svr_lane_1g2-STAGE`) |
 | `make eco1` | eco1's patched copy, its synthesis and the ECO stage on the routed 1.0 GHz top, to GDS |
 | `make eco2-final 1g2-eco2-final` | eco2 in metal on the routed top of each grade (eco1's top at 1.0 GHz), to GDS |
-| `make signoff` | every level of both grades from a clean checkout to GDS with eco1 and eco2, the sign-off command on the seven configurations, the own checks on the released top of each grade before and after eco2, eco1's and eco2's new tests on the bases they fix (where they must fail), and the equivalence proofs; the grades run side by side into `build/signoff-1g0.log` and `build/signoff-1g2.log` |
+| `make svr_top_rf128-final` | the derivative RF128's top to GDS, from eco2's sources with its own patches, placing the 1.0 GHz lane (any stage as `svr_top_rf128-STAGE`) |
+| `make rf128-own-checks` | the own checks on the routed derivative (after `make rf128-handoff-views`) |
+| `make rf128-cases rf128-testmode rf128-mutants` | the derivative's read-path cases, its test-mode runs from random starts and its read-path mutants |
+| `make signoff` | every level of both grades and the derivative from a clean checkout to GDS with eco1 and eco2, the sign-off command on the eight configurations, the own checks on the released top of each grade before and after eco2 and on the derivative, eco1's and eco2's new tests on the bases they fix (where they must fail), and the equivalence proofs; the grades run side by side into `build/signoff-1g0.log` and `build/signoff-1g2.log`, and the derivative beside them into `build/signoff-rf128.log` once the 1.0 GHz lane is signed off |
 | `make power-breakdown` | the power of the routed levels by sign-off's groups, by unit, by clock-network part and by flop drive |
-| `make handoff` | the hand-off views of release 1.4, both grades with eco2, into `build/handoff/1.4/1g0` and `build/handoff/1.4/1g2` |
+| `make handoff` | the hand-off views of release 1.5, both grades with eco2 and the derivative, into `build/handoff/1.5/1g0`, `build/handoff/1.5/1g2` and `build/handoff/1.5/rf128` |
 
 `make ci` runs the model tests, the four-state simulations (the lane's coefficient-copy gates
 included), the top's bench with coverage and mutants, the lane's own bench with coverage and mutants,
@@ -109,11 +146,14 @@ the lane through placement with its equivalence check, early sign-off of both le
 and scan targets of both placed levels with their spares (the top placed against the lane's
 floorplan abstract), eco1's and eco2's patched function and the equivalence of their patched
 synthesis, the metal revision's equivalence with release 1.2's RTL, and the 1.2 GHz grade's synthesis
-with both its levels placed, their early sign-off and their floorplan and scan targets. It leaves out
-the routing, the ECO stages and the whole sign-off runs and own checks, which `make signoff` runs
-(127 minutes in the clean run of release 1.4, with CI beside it).
+with both its levels placed, their early sign-off and their floorplan and scan targets, and the
+derivative's synthesis, placement with its equivalence check, early sign-off, floorplan and scan
+targets, function with coverage and mutants, read-path cases and mutants and test-mode runs. Its
+independent steps run five at a time at fixed thread counts (19 minutes for 22 steps on 01dfc88). It
+leaves out the routing, the ECO stages and the whole sign-off runs and own checks, which `make signoff`
+runs (127 minutes in the clean run of release 1.4, with CI beside it).
 
-Each release is built from its tag (v1.0 to v1.4).
+Each release is built from its tag (v1.0 to v1.4); release 1.5 has no tag yet.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's notes in
