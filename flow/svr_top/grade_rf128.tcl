@@ -49,7 +49,12 @@ dict set strap_m9 offset 10.1
 dict set strap_m7 offset 1.68
 
 # routing
-# in shift at FF, flat timing read the lanes' sums into the tracker's input registers 7.4 ps short of hold
-# (u_lane1 sum_s0[4] to u_tracker.input_s0[16]), where the top alone, timing each lane by its view, met it, so
-# the closing stage keeps 28 ps of hold uncertainty at those registers in shift, as the 1.2 GHz grade does
+# the last misses are closed on the routed database, and the finishing stage starts from the closing stage's
+# database: reading the routed one, it had dropped every repair of the closing stage (115 hold buffers)
+set routed_stage close
+# in shift at FF, flat timing read the lanes' sums into the tracker's input registers 10 ps short of hold
+# (u_lane1 sum_s1[3] to u_tracker.input_s1[15]), where the top alone, timing each lane by its view, met it by
+# 12.9 ps: the lane's view gives the function's clock-to-output of the sums, 120.7 ps through the lane's quarter
+# divider, and in shift the lane's quarter clock bypasses the divider, 23 ps earlier. So the closing stage keeps
+# 28 ps of hold uncertainty at those registers in shift, 20 ps more than the constraints, as the 1.2 GHz grade does
 set close_hold_extra {shift {u_tracker.input_*/CLK} 28}
