@@ -102,7 +102,7 @@ svr_top_eco2,timed_endpoints,14313
 svr_top_eco2,wire_length_um,216151
 svr_top_rf128,bench_block_cycles,12
 svr_top_rf128,bench_loop_cycles,25
-svr_top_rf128,cell_area_um2,3669.04
+svr_top_rf128,cell_area_um2,3676.27
 svr_top_rf128,core_area_um2,22768.9
 svr_top_rf128,die_area_um2,24175.4
 svr_top_rf128,excepted_endpoints,68
@@ -110,8 +110,8 @@ svr_top_rf128,exceptions,10
 svr_top_rf128,hold_slack_ns,0.007246
 svr_top_rf128,max_delays_ns,3.5
 svr_top_rf128,period_ns,1
-svr_top_rf128,power_mw,71.4009
+svr_top_rf128,power_mw,71.4044
 svr_top_rf128,setup_slack_ns,0.076202
 svr_top_rf128,synth_cells,22638
 svr_top_rf128,timed_endpoints,15131
-svr_top_rf128,wire_length_um,195456
+svr_top_rf128,wire_length_um,195533
