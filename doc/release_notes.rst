@@ -20,11 +20,10 @@ to release 1.4's. Both grades of release 1.4 are otherwise unchanged.
 - Floorplan: `runs/rf128-floorplan.rst <../runs/rf128-floorplan.rst>`__.
 - Closure and sign-off: `runs/rf128-closure.rst <../runs/rf128-closure.rst>`__.
 
-State at commit 01dfc88, on the working build and not from a clean run: ``svr_top_rf128`` gives
+State at commit 665e5c2, on the working build and not from a clean run: ``svr_top_rf128`` gives
 SIGNOFF PASS (71.40 mW against its goal of 75.0 mW, setup +76.2 ps, hold +7.2 ps, static drop 1.90%,
-die 24,175.4 um2), its own checks pass but flat timing (-10.0 ps of hold in shift at FF from the lanes'
-sums into the tracker), and CI passed 22 of 22 steps in a clean clone. The clean run of release 1.5 has
-not been made, so the release's bars are open and it has no tag.
+die 24,175.4 um2) and its own checks pass, flat timing included. The clean run of release 1.5 has not
+been completed, so the release's bars are open and it has no tag.
 
 Listed weaknesses of the derivative, on top of those of release 1.4 below:
 
@@ -47,6 +46,11 @@ Listed weaknesses of the derivative, on top of those of release 1.4 below:
   the chip meets its M9 straps at other positions.
 - No own check measures the revision cells of the derivative apart from the equivalence and the
   bench's ID reads, as for the released tops.
+- The top's own timing and sign-off's time each lane by its timing view in shift too, and the view
+  gives the lanes' sums the function's clock-to-output, through the lane's quarter-rate divider, which
+  the lane's quarter clock bypasses in shift: 23 ps later than flat timing reads at FF. The closing stage
+  keeps 20 ps of extra hold margin at the tracker's input registers in shift, so flat timing's hold
+  there stands at +6 ps, and only the own flat check sees that figure.
 
 
 Release 1.4

@@ -48,14 +48,24 @@ RF128*.
        (goal 75.0), setup +76.2 ps at SS, hold +7.2 ps at FF, static drop 1.90%, die 24,175.4 um2
        (goal 24,175.4), coverage 98.8% of lines and 97.7% of branches, mutants 96.7% and 95.0% in
        control logic. 30 minutes at ``-j 8``, beside CI. Check lines in
-       ``runs/excerpts/rf128-record-5.txt``.
+       ``runs/excerpts/rf128-record-5.txt``. Flat timing failed on this layout (below): its finishing
+       stage had read the routed database and not the closing stage's, so the closing stage's 115 hold
+       buffers were not in it.
+   * - rf128-record-6
+     - 665e5c2
+     - SIGNOFF PASS, 29 checks passed and five not applicable, as rf128-record-5; its 15 figures
+       renewed in ``runs/signoff.csv`` (bf1ff33). Power 71.40 mW, setup +76.2 ps at SS, hold +7.2 ps
+       at FF, static drop 1.65% (VDD) and 1.90% (VSS), cell area 3,676.3 um2 (3,669.0 before the
+       closing stage's buffers), coverage and mutants as before. 24 minutes, alone. Check lines in
+       ``runs/excerpts/rf128-record-6.txt``.
 
 The closing stage's log of the final layout reads ``setup 63.0 ps and hold -8.1 ps on the routed
 wires`` with the extra shift uncertainty and ``setup 62.9 ps and hold 7.9 ps after the repair``.
 
-Own checks on rf128-record-5 (``make rf128-handoff-views rf128-own-checks``): clock targets, targets,
-the floorplan check, scan shift (the staging register's 512 flops on the chains), the Liberty
-comparison and the dividers on the RTL and the routed netlist pass. Flat timing fails on one class:
+Own checks on rf128-record-6 (``make rf128-handoff-views rf128-own-checks``): flat timing, clock
+targets, targets (52.89% of the free area routed, SLVT 10.9% routed), the floorplan check, scan shift
+(the staging register's 512 flops on the chains), the Liberty comparison and the dividers on the RTL and
+the routed netlist all pass.
 
 .. list-table::
    :header-rows: 1
@@ -65,21 +75,39 @@ comparison and the dividers on the RTL and the routed netlist pass. Flat timing 
      - func FF
      - shift SS
      - shift FF
-   * - any path
+   * - rf128-record-5 (01dfc88)
      - +24 / +28 ps
      - +260 / +8 ps
      - +418 / +17 ps
      - +557 / -10 ps
+   * - rf128-record-6 (665e5c2)
+     - +24 / +28 ps
+     - +260 / +8 ps
+     - +418 / +28 ps
+     - +557 / +6 ps
 
-The miss runs from the lanes' sums into the tracker's input registers (``u_lane1/u_sums.sum_s1[3]`` to
-``u_tracker.input_s1[15]``, -10.0 ps; -7.6 ps from ``u_lane2``). The closing stage read that endpoint
-at -8.05 ps with 28 ps of hold uncertainty, +12 ps with the constraints' 8 ps, and repaired it to at least
-+7.9 ps at 28 ps, so flat timing sees it about 38 ps worse than the top alone, which times the lane by its
-functional view also in shift. On the layout before the margin the difference was about 19 ps, as in the
-1.2 GHz grade. A trial with 50 ps at the closing stage (hold -30.1 ps before its repair, +8.2 ps after)
-read the same -10.0 ps in flat timing, on the same path, after a sign-off run of parasitics and slack
-alone; whether its flat sessions read that trial's export was not confirmed, and the cause is not
-found. The item stays open.
+On rf128-record-5 the miss ran from the lanes' sums into the tracker's input registers
+(``u_lane1/u_sums.sum_s1[3]`` to ``u_tracker.input_s1[15]``, -10.0 ps; -7.6 ps from ``u_lane2``), which
+the top alone met by +12.9 ps. The two differences, read path by path in one timing session of each kind
+on the same netlists and parasitics:
+
+- The lane's timing view gives the sums the function's clock-to-output, 120.7 ps at FF from the lane's
+  clock pin, through the lane's quarter-rate divider. In shift the lane's quarter clock bypasses the
+  divider, and flat timing reads 97.7 ps from the same pin: the top alone, and sign-off's timing of the
+  top, which times the lane by its views in both modes, see these paths 23 ps better than they are.
+- The closing stage did keep 28 ps of hold uncertainty at the tracker's inputs in shift and repaired
+  the endpoint (hold buffer ``hold30296`` after ``_45048_``), but the finishing stage of the derivative
+  read the routed database, not the closing stage's, since the derivative's settings did not name the
+  closing stage as the routed one, as the 1.2 GHz grade's do; the sign-off netlist of rf128-record-5
+  has ``_45048_`` driving the register directly. The earlier trial with 50 ps went through the same
+  finishing stage, which explains why it read the same -10.0 ps.
+
+Commit 665e5c2 names the closing stage in the derivative's settings. The derivative's top was rebuilt
+from synthesis; the closing stage's log reads the same figures as before (above), and the final layout
+has its 115 hold buffers (27,668 cells against 27,553). The extra uncertainty is 20 ps over the
+constraints' 8 ps, against the 23 ps by which the lane's view flatters the sums in shift, so the
+margin over the repair's 8 ps target is about 5 ps: flat timing reads +6 ps at the worst of these
+paths (``u_lane2`` sums; +8 ps from ``u_lane0`` and ``u_lane1``).
 
 The released tops were rebuilt with this release's flow scripts from the same netlists: the 1.0 GHz
 and 1.2 GHz base tops' DEF and GDS of every stage from floorplan to finish are byte-identical to the clean

@@ -12,8 +12,8 @@ derivative RF128, the 1.0 GHz top on eight 128x64 register files in place of six
 
 Release 1.4 is signed off. It lowers the power at the workload of both grades against release 1.3,
 with the function, ports, targets and ECOs unchanged. Release 1.5, which adds the derivative RF128, is
-in progress: the derivative's top gives SIGNOFF PASS on the working build of commit 01dfc88, one of
-its own checks fails, and the clean run of release 1.5 has not been made (see Status).
+in progress: the derivative's top gives SIGNOFF PASS on the working build of commit 665e5c2 and its
+own checks pass; the clean run of release 1.5 has not been completed (see Status).
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
@@ -27,7 +27,7 @@ same run.
 ![Routed top level of the derivative RF128](doc/images/svr_top_rf128.png)
 
 The routed top of the derivative RF128, drawn by the flow's picture step from the routed database of
-commit 01dfc88's working build, the layout signed off in run rf128-record-5
+commit 665e5c2's working build, the layout signed off in run rf128-record-6
 ([runs/rf128-closure.rst](runs/rf128-closure.rst)): the same four lanes in a die 9.9% smaller, and
 two groups of two facing pairs of 128x64 macros at the ends of the north strip.
 
@@ -35,8 +35,8 @@ two groups of two facing pairs of 128x64 macros at the ends of the north strip.
 
 Figures of release 1.4 from the clean sign-off run of commit 2c75d6d
 ([runs/release-1.4.rst](runs/release-1.4.rst)); the tops are those with eco2. Release 1.3's power
-stands beside release 1.4's. The RF128 column comes from the derivative's sign-off run rf128-record-5
-and its own checks on the working build of commit 01dfc88
+stands beside release 1.4's. The RF128 column comes from the derivative's sign-off run rf128-record-6
+and its own checks on the working build of commit 665e5c2
 ([runs/rf128-closure.rst](runs/rf128-closure.rst)), not from a clean run; its lane is the 1.0 GHz
 grade's of release 1.4, and eco1 and eco2 are in its RTL.
 
@@ -47,7 +47,7 @@ grade's of release 1.4, and eco1 and eco2 are in its RTL.
 | setup at SS, lane / top with eco2 | uncertainty by the rule | +25.7 ps / +74.5 ps | +27.5 ps / +43.0 ps | top +76.2 ps |
 | hold at SS and FF, lane / top with eco2 | 8 ps uncertainty | +9.8 ps / +9.1 ps | +10.1 ps / +11.1 ps | top +7.2 ps |
 | setup uncertainty by path class | 3% of the capture period, 3% of the sample period across ratios | pass (targets check) | pass (targets check) | pass (targets check) |
-| flat timing, every path and crossing | no negative slack | worst setup +9 ps, hold +3 ps | worst setup +32 ps, hold +11 ps | **fails**: hold -10.0 ps in shift at FF (lane sums into the tracker); setup +24 ps, func hold +8 ps |
+| flat timing, every path and crossing | no negative slack | worst setup +9 ps, hold +3 ps | worst setup +32 ps, hold +11 ps | worst setup +24 ps, hold +6 ps (shift at FF) |
 | Stokes port to lane pin | 70 ps at SS | at most 68.3 ps | at most 67.7 ps | at most 68.9 ps |
 | block rate | one block every 12 cycles | 12.0 | 12.0 | 12.0 |
 | rotation loop | at most 28 cycles | 25 | 25 | 25 |
@@ -58,10 +58,10 @@ grade's of release 1.4, and eco1 and eco2 are in its RTL.
 | port registers against their clock's mean arrival | 5% of the period | at most 3.3 ps | at most 7.3 ps | at most 7.9 ps |
 | outline, top | 2:1, lanes in a row on the south edge | 231.606 x 115.830 um (26,827 um2), release 1.3's | 235.278 x 117.720 um (27,697 um2), release 1.3's | 219.996 x 109.890 um (24,175 um2), its own goal |
 | outline, lane | 58% routed (within 2 points) | 49.788 x 56.970 um, 58.23% placed, 59.71% routed | 50.706 x 58.050 um, 57.12% placed, 58.91% routed | the 1.0 GHz lane |
-| top utilization | 52% of the free area (within 2 points) | 50.28% placed, 52.16% routed | 52.03% placed, 53.89% routed | 50.61% placed, 52.83% routed |
+| top utilization | 52% of the free area (within 2 points) | 50.28% placed, 52.16% routed | 52.03% placed, 53.89% routed | 50.61% placed, 52.89% routed |
 | channels | at most 12 um | 6.80 to 7.24 um | 6.75 to 7.18 um | 4.21 um |
 | layers and kept M7 tracks | lanes to M6, top to M7, one M7 track in three kept, none with metal, at least 85.6% open | 1,057 of 1,207 open (87.57%), none with signal metal | 1,054 of 1,226 open (85.97%), none with signal metal | 1,007 of 1,146 open (87.87%), none with signal metal |
-| SLVT share, lane / top | at most 25% at each stage | 11.3% / 15.4% placed, 5.8% / 13.7% routed | 9.7% / 19.7% placed, 7.9% / 17.5% routed | top 12.3% placed, 11.0% routed |
+| SLVT share, lane / top | at most 25% at each stage | 11.3% / 15.4% placed, 5.8% / 13.7% routed | 9.7% / 19.7% placed, 7.9% / 17.5% routed | top 12.3% placed, 10.9% routed |
 | static IR drop, lane / top | 0.5% / 2.0% | 0.31% / 1.49% | 0.29% / 1.63% | top 1.90% |
 | scan chains | at most 400 flops | 177 to 180 (lane), 238 to 254 (top) | 177 to 180 (lane), 243 to 244 (top) | 307 to 308 (top) |
 | spare cells | a cluster about every 15 um (lane) and 20 um (top) | 12 and 48 clusters, every register within 10.27 and 18.23 um | 12 and 48 clusters, within 10.83 and 18.54 um | 36 clusters, every register within 17.98 um |
@@ -89,11 +89,11 @@ proofs of the revision and of eco2's netlists. `signoff/pending` is empty.
 Release 1.5 so far, on the working build: the seven synthesized netlists of release 1.4's
 configurations are byte-identical to release 1.4's with the framer's new parameter at its default, and
 the 1.0 GHz and 1.2 GHz tops rebuilt from them give byte-identical layouts (run record *Closure of the
-derivative RF128*). The derivative's top `svr_top_rf128` gives SIGNOFF PASS (run rf128-record-5 on
-commit 01dfc88, power 71.40 mW against its goal of 75.0 mW, die-area goal at its outline), and its own
-checks pass but flat timing. Its read-path cases, test-mode runs from random starts, four-state runs,
-dividers and 28 read-path mutants pass, and CI passed 22 of 22 steps on 01dfc88 in a clean clone with an
-empty home (19 minutes).
+derivative RF128*). The derivative's top `svr_top_rf128` gives SIGNOFF PASS (run rf128-record-6 on
+commit 665e5c2, power 71.40 mW against its goal of 75.0 mW, die-area goal at its outline), and all its
+own checks pass, flat timing included (+6 ps of hold in shift at FF at the worst). Its read-path cases,
+test-mode runs from random starts, four-state runs, dividers and 28 read-path mutants pass, and CI
+passed 22 of 22 steps on 01dfc88 in a clean clone with an empty home (19 minutes).
 
 Open for release 1.5:
 
@@ -101,11 +101,6 @@ Open for release 1.5:
   configurations) has not been made, so release 1.4's seven configurations are not yet signed off
   again on the rebuilt netlists, the derivative's figures come from the working build, and there is no
   tag v1.5.
-- Flat timing of the derivative fails: -10.0 ps of hold in shift at FF from the lanes' sums into the
-  tracker's input registers (`u_lane1/u_sums.sum_s1[3]` to `u_tracker.input_s1[15]`), which the top
-  alone, timing each lane by its functional view, meets. The closing stage keeps 28 ps of hold
-  uncertainty at those registers in shift, which did not cover the difference; a larger margin is
-  under trial.
 
 Open from release 1.4: one condition of the lane's tree for power is not met as worded. At 1.2 GHz the tree has one
 buffer fewer than release 1.3's and hold repair adds six more (234 against 228), so the added hold
