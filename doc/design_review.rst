@@ -514,8 +514,8 @@ and the one marked not yet run waits for the clean run of release 1.5.
        clock-to-output, and the macro's read data is listed among the transfers into the divided
        domains (*Opaleye-SVR specification*, Transfers into the divided domains).
      - run: the same bench runs on the derivative's RTL and, in sign-off's gate simulation, its
-       netlists; hold at the output register at SS and FF in sign-off (run rf128-record-5) and in
-       flat timing, whose only miss lies elsewhere (run record *Closure of the derivative RF128*)
+       netlists; hold at the output register at SS and FF in sign-off and in flat timing, both
+       passing in the clean run of release 1.5 (run record *Release 1.5*)
    * - 56
      - Pairs placed over their own lanes leave gaps of about 31 um between them (a lane's slot of
        54.0 um less a pair of 23.3 um), and the tracker, the register bank and the clock unit do
@@ -524,7 +524,7 @@ and the one marked not yet run waits for the clean run of release 1.5.
      - The macros keep release 1.4's two groups at the ends of the strip, of two facing pairs each,
        which leaves a centre of 120.72 x 46.44 um (*Opaleye-SVR specification*, Outline of RF128).
      - run: run record *Floorplan of the derivative RF128* (tracker recurrence +241.1 ps and
-       broadcast +209.5 ps at global route), and sign-off setup at SS, +76.2 ps (run rf128-record-5)
+       broadcast +209.5 ps at global route), and sign-off setup at SS, +76.2 ps (clean run of release 1.5)
    * - 57
      - Each group's 512 ``blk_data`` pins at two M5 tracks need 49.15 um of the north edge, more than
        the 47.48 um group, so they cannot lie over their macros as in release 1.4.

@@ -604,8 +604,8 @@ The derivative RF128 is the 1.0 GHz top on eight ``fakeregfile_128x64`` macros i
 ``fakeregfile_64x64``, with release 1.4's function, ports, port budgets, eco1 and eco2, cycle for
 cycle (*Opaleye-SVR specification*, Derivative RF128). It places four of the 1.0 GHz grade's lanes of
 release 1.4 unchanged, and ``make handoff`` writes its views with the same file names into
-``build/handoff/1.5/rf128``. The figures below come from the derivative's sign-off run rf128-record-5 and its own checks on the
-working build of commit 01dfc88 (run record *Closure of the derivative RF128*), not from a clean run.
+``build/handoff/1.5/rf128``. The figures below come from the clean sign-off run of release 1.5 on
+commit bf1ff33 (run record *Release 1.5*).
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +627,7 @@ working build of commit 01dfc88 (run record *Closure of the derivative RF128*), 
      - 41.94 mW (eight, 3.24 mW each by view)
      - 58.88 mW (16, 1.68 mW each)
    * - own cells of the top
-     - 6.45 mW
+     - 6.46 mW
      - 6.23 mW
    * - setup / hold at sign-off
      - +76.2 / +7.2 ps

@@ -2,13 +2,12 @@
 Release notes
 =============
 
-Each release of Opaleye-SVR is a tagged commit (v1.0 to v1.4) whose configurations were signed off
-in a clean run, recorded under ``runs/``. A release is built from its own tag. Release 1.5 is in
-progress and has no tag yet.
+Each release of Opaleye-SVR is a tagged commit (v1.0 to v1.5) whose configurations were signed off
+in a clean run, recorded under ``runs/``. A release is built from its own tag.
 
 
-Release 1.5 (in progress)
-=========================
+Release 1.5
+===========
 
 Release 1.5 adds the derivative RF128, the 1.0 GHz top on eight ``fakeregfile_128x64`` macros in
 place of sixteen ``fakeregfile_64x64``, with release 1.4's function at the ports, eco1 and eco2, four
@@ -19,11 +18,15 @@ to release 1.4's. Both grades of release 1.4 are otherwise unchanged.
 
 - Floorplan: `runs/rf128-floorplan.rst <../runs/rf128-floorplan.rst>`__.
 - Closure and sign-off: `runs/rf128-closure.rst <../runs/rf128-closure.rst>`__.
+- Clean run: `runs/release-1.5.rst <../runs/release-1.5.rst>`__.
 
-State at commit 665e5c2, on the working build and not from a clean run: ``svr_top_rf128`` gives
-SIGNOFF PASS (71.40 mW against its goal of 75.0 mW, setup +76.2 ps, hold +7.2 ps, static drop 1.90%,
-die 24,175.4 um2) and its own checks pass, flat timing included. The clean run of release 1.5 has not
-been completed, so the release's bars are open and it has no tag.
+The clean run of commit bf1ff33 (``make signoff``, 141 minutes) gave SIGNOFF PASS at all eight
+configurations, and every own check passed. ``svr_top_rf128``: 71.40 mW against its goal of 75.0 mW,
+setup +76.2 ps, hold +7.2 ps, static drop 1.90%, die 24,175.4 um2, flat timing worst setup +24 ps and
+hold +6 ps. Release 1.4's seven configurations were rebuilt from byte-identical netlists into
+byte-identical layouts and hand-off views, and repeat release 1.4's figures; their tops' mutant sample
+changed with the framer's source files (29 of 30 caught against 28 of 30). ``make handoff`` writes
+``build/handoff/1.5/{1g0,1g2,rf128}``. CI passed 22 steps in 19 minutes beside the run.
 
 Listed weaknesses of the derivative, on top of those of release 1.4 below:
 

@@ -134,5 +134,6 @@ run of release 1.4, and so are the seven synthesized netlists:
      - c8fe77a0a346ed84
 
 eco1's and eco2's patches apply unchanged to the new sources, since their copies and synthesis ran from
-them. Not run in this work: the sign-off command on the seven released configurations, the own checks
-of the released tops, eco1's and eco2's layout stages, and the clean run of release 1.5.
+them. The clean run of release 1.5 on commit bf1ff33 (run record *Release 1.5*) repeated all of this
+from an empty build: the seven netlists, the released layouts and hand-off views byte-identical to
+release 1.4's, and the derivative's final DEF the same as rf128-record-6's, with the same figures.

@@ -10,15 +10,16 @@ bank. It comes in two speed grades of the same function, at 1.000 GHz and at 1.2
 spare cells and a metal revision in its base layers and the metal-only fix eco2 applied, and in the
 derivative RF128, the 1.0 GHz top on eight 128x64 register files in place of sixteen 64x64 SRAMs.
 
-Release 1.4 is signed off. It lowers the power at the workload of both grades against release 1.3,
-with the function, ports, targets and ECOs unchanged. Release 1.5, which adds the derivative RF128, is
-in progress: the derivative's top gives SIGNOFF PASS on the working build of commit 665e5c2 and its
-own checks pass; the clean run of release 1.5 has not been completed (see Status).
+Release 1.5 is signed off. It adds the derivative RF128, which gives SIGNOFF PASS at 71.40 mW
+against its goal of 75.0 mW in a die 9.9% smaller, and keeps both grades of release 1.4 exactly as
+released: their netlists, layouts and hand-off views are byte-identical to release 1.4's, and their
+figures repeat it. Release 1.4 lowered the power at the workload of both grades against release 1.3.
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
 The routed top of the 1.0 GHz grade, drawn by `flow/common/image.tcl` from the routed database of the
-clean sign-off run of release 1.4 ([runs/release-1.4.rst](runs/release-1.4.rst)): the four lanes
+clean sign-off run of release 1.4 ([runs/release-1.4.rst](runs/release-1.4.rst)), whose layout release
+1.5's clean run repeats byte for byte: the four lanes
 along the south edge above the band of port-buffer rows, and the two groups of eight SRAMs at the
 ends of the north strip. eco1 and eco2 change nothing visible at this scale. The spares and wires of
 eco2 are drawn in [doc/images/svr_top_eco2_spares.png](doc/images/svr_top_eco2_spares.png), from the
@@ -28,22 +29,22 @@ same run.
 
 The routed top of the derivative RF128, drawn by the flow's picture step from the routed database of
 commit 665e5c2's working build, the layout signed off in run rf128-record-6
-([runs/rf128-closure.rst](runs/rf128-closure.rst)): the same four lanes in a die 9.9% smaller, and
+([runs/rf128-closure.rst](runs/rf128-closure.rst)), whose final DEF the clean run of release 1.5
+repeats byte for byte ([runs/release-1.5.rst](runs/release-1.5.rst)): the same four lanes in a die
+9.9% smaller, and
 two groups of two facing pairs of 128x64 macros at the ends of the north strip.
 
 ## Targets
 
-Figures of release 1.4 from the clean sign-off run of commit 2c75d6d
-([runs/release-1.4.rst](runs/release-1.4.rst)); the tops are those with eco2. Release 1.3's power
-stands beside release 1.4's. The RF128 column comes from the derivative's sign-off run rf128-record-6
-and its own checks on the working build of commit 665e5c2
-([runs/rf128-closure.rst](runs/rf128-closure.rst)), not from a clean run; its lane is the 1.0 GHz
-grade's of release 1.4, and eco1 and eco2 are in its RTL.
+Figures of release 1.5 from the clean sign-off run of commit bf1ff33
+([runs/release-1.5.rst](runs/release-1.5.rst)); the tops of both grades are those with eco2, and their
+figures are release 1.4's, which that run repeated. Release 1.3's power stands beside them. The RF128
+column's lane is the 1.0 GHz grade's of release 1.4, and eco1 and eco2 are in its RTL.
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade | RF128 |
 |---|---|---|---|---|
 | sample clock | 1.000 GHz / 1.200 GHz | 1.000 GHz | 1.200 GHz | 1.000 GHz |
-| **power at the workload, TT, lane / top with eco2** | **5.77 / 88.3 mW at 1.0 GHz, 7.40 / 101.9 mW at 1.2 GHz** | **5.753 / 88.14 mW** (release 1.3: 6.271 / 90.28 mW) | **7.024 / 100.52 mW** (release 1.3: 7.786 / 103.43 mW) | **71.40 mW** (goal 75.0: lanes 23.01, eight macros 41.94, own cells 6.45) |
+| **power at the workload, TT, lane / top with eco2** | **5.77 / 88.3 mW at 1.0 GHz, 7.40 / 101.9 mW at 1.2 GHz** | **5.753 / 88.14 mW** (release 1.3: 6.271 / 90.28 mW) | **7.024 / 100.52 mW** (release 1.3: 7.786 / 103.43 mW) | **71.40 mW** (goal 75.0: lanes 23.01, eight macros 41.94, own cells 6.46) |
 | setup at SS, lane / top with eco2 | uncertainty by the rule | +25.7 ps / +74.5 ps | +27.5 ps / +43.0 ps | top +76.2 ps |
 | hold at SS and FF, lane / top with eco2 | 8 ps uncertainty | +9.8 ps / +9.1 ps | +10.1 ps / +11.1 ps | top +7.2 ps |
 | setup uncertainty by path class | 3% of the capture period, 3% of the sample period across ratios | pass (targets check) | pass (targets check) | pass (targets check) |
@@ -79,37 +80,29 @@ figures that involve the SRAMs (framer paths, IR drop, power) are estimates.
 Only SIGNOFF PASS from the machine's `signoff` command is sign-off. The own checks, the equivalence
 proofs and CI come on top of it and replace no part of it.
 
-Closed for release 1.4, all from the clean run of commit 2c75d6d: SIGNOFF PASS at all seven
+Closed for release 1.5, all from the clean run of commit bf1ff33: SIGNOFF PASS at all eight
 configurations (`svr_lane`, `svr_top`, `svr_top_eco1`, `svr_top_eco2`, `svr_lane_1g2`,
-`svr_top_1g2`, `svr_top_1g2_eco2`) with the power goals and every other limit, the lock check
-included; the own checks on the released top of each grade before and after eco2; eco2 in metal
-alone in both grades; eco1's and eco2's new tests failing on the bases they fix; the equivalence
-proofs of the revision and of eco2's netlists. `signoff/pending` is empty.
+`svr_top_1g2`, `svr_top_1g2_eco2` and `svr_top_rf128`) with the power goals, the derivative's
+die-area goal and every other limit, the lock and record checks included; the own checks on the
+released top of each grade before and after eco2 and on the derivative; eco1's and eco2's new tests
+failing on the bases they fix; the equivalence proofs of the revision and of eco2's netlists. The
+seven synthesized netlists, layouts and hand-off views of release 1.4's configurations are
+byte-identical to release 1.4's, and `make handoff` wrote release 1.5's views of both grades and of
+the derivative. CI passed 22 of 22 steps on the same commit in a clean clone with an empty home, in
+19 minutes beside the sign-off run. `signoff/pending` is empty.
 
-Release 1.5 so far, on the working build: the seven synthesized netlists of release 1.4's
-configurations are byte-identical to release 1.4's with the framer's new parameter at its default, and
-the 1.0 GHz and 1.2 GHz tops rebuilt from them give byte-identical layouts (run record *Closure of the
-derivative RF128*). The derivative's top `svr_top_rf128` gives SIGNOFF PASS (run rf128-record-6 on
-commit 665e5c2, power 71.40 mW against its goal of 75.0 mW, die-area goal at its outline), and all its
-own checks pass, flat timing included (+6 ps of hold in shift at FF at the worst). Its read-path cases,
-test-mode runs from random starts, four-state runs, dividers and 28 read-path mutants pass, and CI
-passed 22 of 22 steps on 01dfc88 in a clean clone with an empty home (19 minutes).
-
-Open for release 1.5:
-
-- The clean run of release 1.5 (`make signoff` from a clean checkout beside the locked limits, eight
-  configurations) has not been made, so release 1.4's seven configurations are not yet signed off
-  again on the rebuilt netlists, the derivative's figures come from the working build, and there is no
-  tag v1.5.
+The derivative's read-path cases, test-mode runs from random starts, four-state runs, dividers and 28
+read-path mutants pass in CI. Its flat hold in shift from the lanes' sums into the tracker stands at
++6 ps, which only the own flat check measures (see [Release notes](doc/release_notes.rst)).
 
 Open from release 1.4: one condition of the lane's tree for power is not met as worded. At 1.2 GHz the tree has one
 buffer fewer than release 1.3's and hold repair adds six more (234 against 228), so the added hold
 buffers outnumber the buffers the tree saves, though they draw about 1 uW against the 0.234 mW the
 tree saves. At 1.0 GHz hold buffers fell from 189 to 155 while the tree has three more (57 against
 54), since the gated branches need leaves of their own (run record *Power recovery of the lane*).
-Every sign-off limit and every other target is met. The listed weaknesses of release 1.4 and of the
+Every sign-off limit and every other target is met. The listed weaknesses of release 1.5 and of the
 releases before it are in [Release notes](doc/release_notes.rst), with the history and figures of
-releases 1.0 to 1.3.
+releases 1.0 to 1.4.
 
 ## Building
 
@@ -144,11 +137,11 @@ synthesis, the metal revision's equivalence with release 1.2's RTL, and the 1.2 
 with both its levels placed, their early sign-off and their floorplan and scan targets, and the
 derivative's synthesis, placement with its equivalence check, early sign-off, floorplan and scan
 targets, function with coverage and mutants, read-path cases and mutants and test-mode runs. Its
-independent steps run five at a time at fixed thread counts (19 minutes for 22 steps on 01dfc88). It
-leaves out the routing, the ECO stages and the whole sign-off runs and own checks, which `make signoff`
-runs (127 minutes in the clean run of release 1.4, with CI beside it).
+independent steps run five at a time at fixed thread counts (19 minutes for 22 steps on bf1ff33,
+beside the sign-off run). It leaves out the routing, the ECO stages and the whole sign-off runs and own
+checks, which `make signoff` runs (141 minutes in the clean run of release 1.5, with CI beside it).
 
-Each release is built from its tag (v1.0 to v1.4); release 1.5 has no tag yet.
+Each release is built from its tag (v1.0 to v1.5).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip team's notes in
