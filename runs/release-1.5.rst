@@ -125,4 +125,5 @@ lanes at their own sign-off power, each macro at its view's power plus the 2 mW 
      - 88.14 mW
 
 CI ran on the same commit in a clean clone with an empty home (``.ci/run``), beside the sign-off run:
-22 steps passed in 18 minutes 39 seconds, five steps at a time.
+22 steps passed in 18 minutes 39 seconds, five steps at a time. It passed again alone on commit
+aea4dad, which adds this record and the documents: 22 steps in 12 minutes 17 seconds.
