@@ -85,10 +85,11 @@ the next rising edge of ``blk_clk``. A block is four beats on consecutive ``blk_
 idle cycles follow it in steady state, and after a realignment that lengthened a ``blk_clk`` cycle a
 single idle cycle may separate two blocks once. ``blk_valid`` is 1 on the four beats of a valid
 block and ``blk_start`` on its beat 0. On the beats of an invalid block both are 0. Outside beats
-both are 0 and ``blk_data`` holds its last value, which has no meaning. In steady state a block
-starts every 6 ``blk_clk`` cycles (12 sample cycles). Beat 0 of a block is on ``blk_data`` three
-half-rate edges after the sample edge that writes the block's last word. The contents of each beat
-and the lag in sample cycles are given in the specification (Framer).
+both are 0 and ``blk_data`` has no meaning. It holds its last value, except at a datapath reset,
+where it may take the data of the beat that the reset cut. In steady state a block starts every 6
+``blk_clk`` cycles (12 sample cycles). Beat 0 of a block is on ``blk_data`` three half-rate edges
+after the sample edge that writes the block's last word. The contents of each beat and the lag in
+sample cycles are given in the specification (Framer).
 
 At a datapath reset ``blk_valid`` and ``blk_start`` return to 0 while ``blk_clk`` still runs, and
 the receiver takes at least three idle beats before ``blk_clk`` stops low. ``blk_clk`` first rises
@@ -287,7 +288,7 @@ describes (Resets).
      - in
      - 128
      - ``clk_sample``
-     - four samples, registered at edge c+1. Input delay 0.05 to 0.45 ns.
+     - four samples, registered at edge c+1. Input delay 0.05 to 0.47 ns.
    * - ``stokes_valid``
      - in
      - 1
@@ -439,10 +440,10 @@ the top on eight 128x64 SRAMs, reads 0x5356_3801, with the design identifier 0x3
 and the metal revision 0x01 of its own base layers (see the specification, Derivative RF128).
 
 ``BUSY`` is 1 from the write that makes a transfer pending until the fabric side sees the
-acknowledge of the last pending transfer. It is also 1 from the time the fabric side sees
-``DP_RESET`` until the automatic resend after the datapath reset is acknowledged. Software can take
-``BUSY`` = 0 to mean that the datapath holds the register values, except after a fabric reset alone
-(see `Resets at the ports`_).
+acknowledge of the last pending transfer. It is also 1 from the cycle after the fabric side first
+sees ``DP_RESET`` until the automatic resend after the datapath reset is acknowledged. Software can
+take ``BUSY`` = 0 to mean that the datapath holds the register values, except after a fabric reset
+alone (see `Resets at the ports`_).
 
 ``REFUSED`` is set when a datapath reset drops a transfer that carried REALIGN. It stays set until
 software writes 1 to it or the fabric is reset.
@@ -513,7 +514,7 @@ Resets at the ports
        reset values and the bus is idle. The datapath keeps its configuration and the block output
        continues.
 
-``STATUS`` reads as follows around the end of each reset, with no realignment refused and
+``STATUS`` reads as follows around each reset, with no realignment refused and
 ``PHASE_MISMATCH`` at 0. A read in a named cycle is one whose address phase is that cycle. The fabric
 side sees a datapath reset end when ``DP_RESET`` falls, two to three fabric cycles after edge 12 of
 the release, so ``STATUS`` keeps its value while ``rst_sample_n`` rises. When both resets are
@@ -534,10 +535,13 @@ can happen.
      - first cycle after ``ahb_hresetn`` rises, and later
      - 0x0000_0000
    * - ``rst_sample_n`` alone
-     - while ``DP_RESET`` is 1
+     - first read that returns ``DP_RESET`` = 1
+     - 0x0000_0008
+   * -
+     - later reads while ``DP_RESET`` is 1
      - 0x0000_0019
    * -
-     - first cycle after ``DP_RESET`` falls
+     - first read that returns ``DP_RESET`` = 0
      - 0x0000_0011
    * -
      - once the resend is acknowledged

@@ -411,7 +411,7 @@ and its ``blk_start`` is high in port cycle 39.
 Blocks are ready every 12 sample cycles, which is the reader's rate of one block per 6 half-rate
 cycles, so in steady state two idle half-rate cycles follow each block. ``blk_valid`` is 1 on the
 four beats of a valid block and ``blk_start`` on its beat 0. Outside beats both are 0 and
-``blk_data`` holds its last value.
+``blk_data`` has no meaning (see `Resets`_).
 
 A realignment that holds the half-rate divider lengthens one half-rate cycle by one sample cycle and
 moves the half-rate edges by one sample cycle against the writes. When E changes from a half-rate
@@ -807,7 +807,8 @@ datapath has left reset, so the datapath takes the fabric values again without a
 REALIGN that is pending or in flight when the fabric side sees ``DP_RESET``, or that is written
 while it is set, is dropped and sets ``STATUS.REFUSED``. In flight means loaded into the holding
 register and not yet acknowledged, so ``REFUSED`` can be set for a realignment whose pulse left just
-before the reset.
+before the reset. An acknowledge that the fabric side sees in the same cycle as ``DP_RESET`` does not
+end the flight, so that REALIGN sets ``REFUSED``.
 
 A dropped REALIGN must never be replayed. The fabric side sees ``DP_RESET`` two to three fabric
 cycles late and drops ``req`` one cycle after that, so ``req`` can still be high when the sample
@@ -829,8 +830,12 @@ Resets
    * - ``rst_sample_n``
      - asynchronous at the pin, sampled by the two flops of ``svr_reset_sync``, which have no
        asynchronous clear, so the reset asserts and releases on sample edges
-     - the datapath: every sample, half-rate and quarter-rate register at both levels, and the six
-       dividers through their own divider reset
+     - the datapath: the sample, half-rate and quarter-rate registers at both levels, and the six
+       dividers through their own divider reset. Without reset are the framer's data registers (its
+       input register, the valid flag stored with each block, the output register of ``blk_data``,
+       which at a datapath reset may load the beat that the reset cut, and in derivative RF128 the
+       staging register, the copy of the reader's row and the second-read flag), the sequencer
+       below, and the stages that carry the reset, the phase pulse and the phase check.
    * - ``ahb_hresetn``
      - synchronous to ``clk_fabric``, used without a synchronizer
      - the fabric registers: register bank and fabric side of the handshake
