@@ -54,3 +54,5 @@ svr_top_1g2-1.4-place,svr_top,global route,-69.9,,15.1,0,,27697,"placement repai
 recording-1.4,all,sign-off,,,,,,,"make signoff --record on 495106a: SIGNOFF PASS at svr_lane, svr_top, svr_top_eco1, svr_top_eco2, svr_lane_1g2; svr_top_1g2 and its eco2 failed min_period by 3.3 ps (the lane view's minimum period) and the eco2 chain check (flop behind a synchronizer's first stage)"
 release-1.4,all,sign-off,,,,,,,"clean checkout of 2c75d6d beside the locked limits: SIGNOFF PASS at all seven configurations with the release bars, lock and power goals; own checks pass before and after eco2 in both grades, 127 minutes with CI beside it"
 rf128-record-5,svr_top_rf128,sign-off,76.2,0,7.2,0,0,24175.4,"derivative RF128 on the working build of 01dfc88: SIGNOFF PASS with --record, 71.40 mW; own checks pass but flat timing (-10.0 ps hold in shift at FF, lane sums into the tracker)"
+rf128-record-6,svr_top_rf128,sign-off,76.2,0,7.2,0,0,24175.4,"derivative RF128 on the working build of 665e5c2, whose finishing stage starts from the closing stage's database: SIGNOFF PASS with --record, 71.40 mW; own checks pass, flat hold +6 ps in shift at FF"
+release-1.5,all,sign-off,,,,,,,"clean checkout of bf1ff33 beside the locked limits: SIGNOFF PASS at all eight configurations with the release bars, lock, goals and record; own checks pass; release 1.4's netlists, layouts and views byte-identical; 141 minutes with CI beside it"
