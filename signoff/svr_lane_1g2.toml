@@ -14,11 +14,11 @@ sdc = ["constraints/svr_lane_1g2.func.sdc"]
 name = "shift"
 sdc = ["constraints/svr_lane.shift.sdc"]
 
-# stokes input budget is the top's 0.40 ns plus 0.05 ns for the top's port buffer and its short route to the lane's south edge
+# stokes input budget is the die's 0.40 ns plus 0.07 ns for the top's port buffer and its wires to the lane's south edge
 [[timing.port]]
 name = ["stokes_*"]
 modes = ["func"]
-input_ns = [0.05, 0.45]
+input_ns = [0.05, 0.47]
 
 # coefficients leave the lane 0.20 ns of the 0.833 ns broadcast, setup included
 # a minimum of 0 ns has the top launch at the lane's mean clock arrival, and skew between the trees is left to flat timing
