@@ -56,3 +56,5 @@ release-1.4,all,sign-off,,,,,,,"clean checkout of 2c75d6d beside the locked limi
 rf128-record-5,svr_top_rf128,sign-off,76.2,0,7.2,0,0,24175.4,"derivative RF128 on the working build of 01dfc88: SIGNOFF PASS with --record, 71.40 mW; own checks pass but flat timing (-10.0 ps hold in shift at FF, lane sums into the tracker)"
 rf128-record-6,svr_top_rf128,sign-off,76.2,0,7.2,0,0,24175.4,"derivative RF128 on the working build of 665e5c2, whose finishing stage starts from the closing stage's database: SIGNOFF PASS with --record, 71.40 mW; own checks pass, flat hold +6 ps in shift at FF"
 release-1.5,all,sign-off,,,,,,,"clean checkout of bf1ff33 beside the locked limits: SIGNOFF PASS at all eight configurations with the release bars, lock, goals and record; own checks pass; release 1.4's netlists, layouts and views byte-identical; 141 minutes with CI beside it"
+lane-stokes-1,svr_lane,sign-off,25.7,0,9.8,0,0,1543.8,"a721f0b, empty build: Stokes inputs held to the specified 0.47 ns (was 0.45 in the configuration); SIGNOFF PASS, 5.753 mW, every figure as in release 1.5"
+lane_1g2-stokes-1,svr_lane,sign-off,27.5,0,10.1,0,0,1583.4,"a721f0b, empty build, 1.2 GHz grade: Stokes inputs held to 0.47 ns; SIGNOFF PASS, 7.024 mW, every figure as in release 1.5"

@@ -91,6 +91,12 @@ byte-identical to release 1.4's, and `make handoff` wrote release 1.5's views of
 the derivative. CI passed 22 of 22 steps on the same commit in a clean clone with an empty home, in
 19 minutes beside the sign-off run. `signoff/pending` is empty.
 
+After release 1.5 the lanes' sign-off configurations hold the Stokes inputs to the specified budget
+of 0.47 ns (commit a721f0b), where they had held 0.45 ns. Both lanes, built again from an empty build
+folder, gave SIGNOFF PASS with it and every figure of release 1.5
+([runs/lane-stokes-budget.rst](runs/lane-stokes-budget.rst)). The tops and the own checks were not
+run again, since nothing they read changed.
+
 The derivative's read-path cases, test-mode runs from random starts, four-state runs, dividers and 28
 read-path mutants pass in CI. Its flat hold in shift from the lanes' sums into the tracker stands at
 +6 ps, which only the own flat check measures (see [Release notes](doc/release_notes.rst)).
