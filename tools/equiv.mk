@@ -48,17 +48,17 @@ equiv-eco1: build/eco1/synth/svr_top.v $(EQUIV_ECO1_NETLIST)
 
 # equivalence of a synthesized top with the RTL of a copy, lanes and SRAMs compared at their pins, as for eco1
 
-# $(call equiv_top,NAME,COPY,NETLIST,STAGES)
+# $(call equiv_top,NAME,COPY,NETLIST,STAGES[,LIBS]); LIBS default to eco1's, with the 64x64 SRAM
 define equiv_top
 	@rm -rf $(realpath build)/equiv/$(1) && mkdir -p $(realpath build)/equiv/$(1)/in $(realpath build)/equiv/$(1)/out
-	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(EQUIV_ECO1_LIBS)) --blackbox svr_lane --threads 4 \
+	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(or $(5),$(EQUIV_ECO1_LIBS))) --blackbox svr_lane --threads 4 \
 	  -o $(realpath build)/equiv/$(1)/in/ref.v --findings $(realpath build)/equiv/$(1)/in/findings.txt \
 	  $(2)/rtl/svr_pkg.sv $(filter-out %/svr_pkg.sv,$(sort $(wildcard $(2)/rtl/*.sv))) \
 	  > $(realpath build)/equiv/$(1)/ref.log 2>&1 || { tail -5 $(realpath build)/equiv/$(1)/ref.log; exit 1; }
 	cp $(3) $(realpath build)/equiv/$(1)/in/net.v
 	cp -r $(4) $(realpath build)/equiv/$(1)/in/stages
 	$(PYTHON) tools/equiv_job.py --hints in/stages --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) \
-	  $(realpath build)/equiv/$(1)/job.yaml $(EQUIV_ECO1_LIBS)
+	  $(realpath build)/equiv/$(1)/job.yaml $(or $(5),$(EQUIV_ECO1_LIBS))
 	cd $(realpath build)/equiv/$(1) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
 	  if [ $$status -eq 0 ]; then echo "$@: pass"; else echo "$@: fail (exit $$status)"; fi; \
@@ -76,15 +76,16 @@ equiv-1g2-eco2: build/1g2/eco2/synth/svr_top.v
 # lane's module header from the copy for its box. The stages do not serve as hints here, since the reference
 # renames registers; the two netlists have the same gates, and the search needs none.
 
-# $(call equiv_netlists,NAME,COPY,GOLDEN,CANDIDATE)
+# $(call equiv_netlists,NAME,COPY,GOLDEN,CANDIDATE[,LIBS])
 define equiv_netlists
 	@rm -rf $(realpath build)/equiv/$(1) && mkdir -p $(realpath build)/equiv/$(1)/in $(realpath build)/equiv/$(1)/out
-	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(EQUIV_ECO1_LIBS)) --blackbox svr_lane --threads 4 \
+	$(REFERENCE) ref --top svr_top $(addprefix --lib ,$(or $(5),$(EQUIV_ECO1_LIBS))) --blackbox svr_lane --threads 4 \
 	  -o $(realpath build)/equiv/$(1)/in/ref.v --findings $(realpath build)/equiv/$(1)/in/findings.txt \
 	  $(2)/rtl/svr_pkg.sv $(2)/rtl/svr_lane.sv $(3) \
 	  > $(realpath build)/equiv/$(1)/ref.log 2>&1 || { tail -5 $(realpath build)/equiv/$(1)/ref.log; exit 1; }
 	cp $(4) $(realpath build)/equiv/$(1)/in/net.v
-	$(PYTHON) tools/equiv_job.py --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) $(realpath build)/equiv/$(1)/job.yaml $(EQUIV_ECO1_LIBS)
+	$(PYTHON) tools/equiv_job.py --budget 600 svr_top $(EQUIV_ECO1_CLOCKS) $(realpath build)/equiv/$(1)/job.yaml \
+	  $(or $(5),$(EQUIV_ECO1_LIBS))
 	cd $(realpath build)/equiv/$(1) && timeout 720 $(CHECKER) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
 	  if [ $$status -eq 0 ]; then echo "$@: pass"; else echo "$@: fail (exit $$status)"; fi; \
@@ -141,3 +142,23 @@ equiv-rf128: $(EQUIV_RF128_NETLIST)
 	  status=$$?; grep -m1 "Verdict" out/eq.log || tail -5 run.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv-rf128: pass"; else echo "equiv-rf128: fail (exit $$status)"; fi; \
 	  exit $$status
+
+# eco3's patched copies: the synthesized top of each variant against its rtl, and the reference netlist of each
+# eco3 sign-off, whose registers take the start's names, against that synthesized top
+.PHONY: equiv-eco3 equiv-eco3-reference
+equiv-eco3: equiv-eco3-1g0 equiv-eco3-1g2 equiv-eco3-rf128
+equiv-eco3-reference: equiv-eco3-1g0-reference equiv-eco3-1g2-reference equiv-eco3-rf128-reference
+.PHONY: equiv-eco3-1g0 equiv-eco3-1g2 equiv-eco3-rf128
+equiv-eco3-1g0: build/eco3/synth/svr_top.v
+	$(call equiv_top,svr_top_eco3,build/eco3/src,build/eco3/synth/svr_top.v,build/eco3/src/build/svr_top/synth/stages)
+equiv-eco3-1g2: build/1g2/eco3/synth/svr_top.v
+	$(call equiv_top,svr_top_1g2_eco3,build/1g2/eco3/src,build/1g2/eco3/synth/svr_top.v,build/1g2/eco3/src/build/1g2/svr_top/synth/stages)
+equiv-eco3-rf128: build/rf128/eco3/synth/svr_top.v
+	$(call equiv_top,svr_top_rf128_eco3,build/rf128/eco3/src,build/rf128/eco3/synth/svr_top.v,build/rf128/eco3/src/build/rf128/svr_top/synth/stages,$(EQUIV_RF128_LIBS))
+.PHONY: equiv-eco3-1g0-reference equiv-eco3-1g2-reference equiv-eco3-rf128-reference
+equiv-eco3-1g0-reference: build/eco3/reference/svr_top.v build/eco3/synth/svr_top.v
+	$(call equiv_netlists,svr_top_eco3_reference,build/eco3/src,build/eco3/synth/svr_top.v,build/eco3/reference/svr_top.v)
+equiv-eco3-1g2-reference: build/1g2/eco3/reference/svr_top.v build/1g2/eco3/synth/svr_top.v
+	$(call equiv_netlists,svr_top_1g2_eco3_reference,build/1g2/eco3/src,build/1g2/eco3/synth/svr_top.v,build/1g2/eco3/reference/svr_top.v)
+equiv-eco3-rf128-reference: build/rf128/eco3/reference/svr_top.v build/rf128/eco3/synth/svr_top.v
+	$(call equiv_netlists,svr_top_rf128_eco3_reference,build/rf128/eco3/src,build/rf128/eco3/synth/svr_top.v,build/rf128/eco3/reference/svr_top.v,$(EQUIV_RF128_LIBS))
