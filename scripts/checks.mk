@@ -12,6 +12,9 @@ CHECK_TIMEOUT ?= 1800
 LOOP_LOG ?= $(CHECKS_BUILD)/signoff/svr_top/bench/run.test=loop.log
 # spares that a metal change took into use, which the targets check holds to no tie
 USED_SPARES ?=
+# a metal change's own constraints, which flat timing reads in func after the mode's
+FLAT_EXTRA_SDC ?=
+export FLAT_EXTRA_SDC
 
 # the flat sessions run again when the content of a netlist, a layout or parasitics of either level changes, or of
 # the scripts and constraints that they read
@@ -24,7 +27,7 @@ FLAT_SCRIPTS = scripts/flat_timing.py scripts/flat_timing.tcl scripts/level_para
 	$(wildcard $(foreach level,svr_lane svr_top,flow/$(level)/settings.tcl $(if $(GRADE),flow/$(level)/grade_$(GRADE).tcl))) \
 	constraints/svr_lane$(if $(LANE_GRADE),_$(LANE_GRADE)).func.sdc constraints/svr_top$(if $(GRADE),_$(GRADE)).func.sdc \
 	constraints/svr_top$(if $(GRADE),_$(GRADE)).flat.sdc constraints/svr_top.shift.sdc \
-	$(if $(GRADE),$(wildcard constraints/svr_top_$(GRADE).shift.sdc))
+	$(if $(GRADE),$(wildcard constraints/svr_top_$(GRADE).shift.sdc)) $(FLAT_EXTRA_SDC)
 
 .PHONY: own-checks flat-timing clock-targets targets scan-shift
 

@@ -30,6 +30,8 @@ OUT = CHECKS / "flat"
 PARASITICS = CHECKS / "parasitics"
 FUNC_SDC = {level: grades.constraints(level, "func") for level in ("svr_lane", "svr_top")}
 SESSION_SDC = {"func": grades.constraints("svr_top", "flat"), "shift": grades.constraints("svr_top", "shift")}
+# a metal change's own constraints, read in func after the mode's (FLAT_EXTRA_SDC, relative to the root)
+EXTRA_SDC = os.environ.get("FLAT_EXTRA_SDC", "")
 LEVELS = ("svr_lane", "svr_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -237,6 +239,8 @@ def run(arguments):
     for sdc in SESSION_SDC.values():
         if not sdc.exists():
             raise CheckError(f"{relative(sdc)} is missing")
+    if EXTRA_SDC and not (ROOT / EXTRA_SDC).exists():
+        raise CheckError(f"{EXTRA_SDC} is missing")
     sources = {}
     for level in LEVELS:
         source = sources[level] = level_source(level)
@@ -264,7 +268,8 @@ def run(arguments):
         for level in LEVELS:
             stream.write(f"{level} {sources[level]['stage']} {sources[level]['text']}\n")
         for mode in MODES:
-            stream.write(f"constraints {mode} {relative(SESSION_SDC[mode])}\n")
+            extra = f" + {EXTRA_SDC}" if EXTRA_SDC and mode == "func" else ""
+            stream.write(f"constraints {mode} {relative(SESSION_SDC[mode])}{extra}\n")
         stream.write(f"clock_tree {int(clock_tree)}\n")
     for mode in MODES:
         for corner in CORNERS:
@@ -275,6 +280,7 @@ def run(arguments):
                 "LANE_NETLIST": str(sources["svr_lane"]["netlist"]), "TOP_NETLIST": str(sources["svr_top"]["netlist"]),
                 "LANE_SPEF": str(sources["svr_lane"]["spef"][corner]), "TOP_SPEF": str(sources["svr_top"]["spef"][corner]),
                 "SDC": str(SESSION_SDC[mode]),
+                "SDC_EXTRA": str(ROOT / EXTRA_SDC) if EXTRA_SDC and mode == "func" else "",
                 "SRAM_LIB": str(grades.sram_library()),
             }
             seconds = run_tool(arguments.timer, ROOT / "scripts" / "flat_timing.tcl", environment,

@@ -1,4 +1,4 @@
-# MODE, CORNER, the netlists and parasitics of both levels, SDC, SRAM_LIB, CLOCK_TREE and REPORT come from
+# MODE, CORNER, the netlists and parasitics of both levels, SDC (and SDC_EXTRA), SRAM_LIB, CLOCK_TREE and REPORT come from
 # scripts/flat_timing.py
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -27,6 +27,9 @@ read_spef $::env(TOP_SPEF)
 # the port budgets count from the mean arrival of the built trees
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(SDC)
+if {[info exists ::env(SDC_EXTRA)] && $::env(SDC_EXTRA) ne ""} {
+  read_sdc $::env(SDC_EXTRA)
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
