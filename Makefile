@@ -50,6 +50,7 @@ include grade/1g2/checks.mk
 include derivative/rf128/derivative.mk
 include derivative/rf128/tests.mk
 include derivative/rf128/checks.mk
+include eco/eco3/eco.mk
 
 .PHONY: all svr_lane svr_top place check clean FORCE
 .PHONY: svr_lane-synth svr_lane-floorplan svr_lane-place svr_lane-report svr_lane-views

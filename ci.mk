@@ -1,5 +1,6 @@
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
-# of both levels, the floorplan targets of both placed levels, eco1's and eco2's patched function and synthesis,
+# of both levels, the floorplan targets of both placed levels, eco1's, eco2's and eco3's patched function and
+# synthesis, eco3's new checks on the rtl without it,
 # the metal revision's equivalence with release 1.2's rtl, the 1.2 GHz grade's synthesis and placement of
 # both levels with their early sign-off and floorplan targets, and the derivative RF128's synthesis, placement,
 # equivalence, early sign-off, floorplan targets, function and read-path tests
@@ -16,16 +17,17 @@ CI_STEPS := ci-sources ci-lane ci-rf128:ci-sources,ci-lane ci-1g2:ci-sources ci-
 	ci-rf128-function:ci-sources ci-function ci-eco1:ci-sources ci-early:ci-lane ci-rf128-early:ci-rf128 \
 	ci-lane-function equiv-rf128:ci-rf128 ci-floorplan:ci-early equiv-lane:ci-lane equiv-eco1:ci-sources \
 	equiv-revision:ci-early,equiv-eco1 equiv-eco2:ci-sources rf128-cases:ci-sources rf128-mutants:rf128-cases \
-	rf128-testmode:ci-sources \
+	rf128-testmode:ci-sources ci-eco3:ci-sources equiv-eco3:ci-sources eco3-on-base:ci-sources \
 	ci-model fourstate
 
 .PHONY: ci ci-sources ci-model ci-function ci-lane-function ci-lane ci-early ci-floorplan ci-eco1 ci-eco2 ci-1g2 \
-	ci-rf128 ci-rf128-early ci-rf128-function
+	ci-rf128 ci-rf128-early ci-rf128-function ci-eco3
 ci:
 	@$(PYTHON) scripts/ci_run.py --jobs $(CI_JOBS) --out $(CI_OUT) --make "$(MAKE) --no-print-directory" $(CI_STEPS)
 
-# the patched copies that several steps read: eco1's, the 1.2 GHz grade's, eco2's and the derivative's
+# the patched copies that several steps read: eco1's, the 1.2 GHz grade's, eco2's, the derivative's and eco3's
 ci-sources: eco1-src 1g2-src eco2-src rf128-src
+	$(MAKE) --no-print-directory eco3-src
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -50,6 +52,15 @@ ci-eco2: eco2-src
 	$(MAKE) --no-print-directory eco2-fourstate
 	signoff run signoff/svr_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco2-function \
 	  -j $(CI_SIGNOFF_JOBS)
+
+# eco3's patched function at the 1.0 GHz grade and in the derivative, and the four-state runs of all three
+# copies; its layout stage needs the routed tops, which CI does not build
+ci-eco3:
+	$(MAKE) --no-print-directory eco3-fourstate
+	signoff run signoff/svr_top_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/svr_top_eco3-function \
+	  -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/svr_top_rf128_eco3.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/svr_top_rf128_eco3-function -j $(CI_SIGNOFF_JOBS)
 
 ci-lane: svr_lane-place
 	LEVEL=svr_lane $(OPENROAD) -exit scripts/check_placed.tcl

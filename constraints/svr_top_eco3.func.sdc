@@ -1,0 +1,11 @@
+# eco3: read after the top's func constraints, on a layout with eco3
+
+set block_enable_n [get_nets eco3_block_output_enable_n]
+set gated_outputs [get_ports {blk_valid blk_start}]
+# The enable's register, on clk_sample, gates blk_valid and blk_start. It rises only at the sample edge at
+# which blk_clk rises, two sample cycles before the next rise, and falls at the first edge of a divider force,
+# which holds blk_clk low for at least three more sample edges (Opaleye-SVR specification, Resets). The
+# bench's check that the block outputs change only at rises of blk_clk holds this in every run.
+set_multicycle_path -setup 2 -start -from [get_clocks clk_sample] -through $block_enable_n -to $gated_outputs
+# the hold check that goes with it stays at the blk_clk rise at which the enable changes
+set_multicycle_path -hold 1 -start -from [get_clocks clk_sample] -through $block_enable_n -to $gated_outputs
