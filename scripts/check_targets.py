@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Usage: check_targets.py [--loop-log FILE] [--used-spares FILE] [--func-sdc LEVEL=FILE] [--timer COMMAND]
+"""Usage: check_targets.py [--loop-log FILE] [--used-spares FILE ...] [--func-sdc LEVEL=FILE] [--timer COMMAND]
 
 Holds the placed and routed levels to the specification's area, channel, threshold-voltage, scan, M7, spare cell
 and loop targets, and each level's constraints to the setup uncertainty rule. The exit code is 0 only if every
 target was measured and met.
 
 --used-spares names a CSV with a column instance: the top's spares that an ECO took into use, whose inputs are
-no longer tied. --func-sdc times a level with other functional constraints than its own. The timer is CHECK_TIMER
+no longer tied; it is given once for each ECO on the layout. --func-sdc times a level with other functional constraints than its own. The timer is CHECK_TIMER
 from the environment or from tools/checks.mk unless given.
 """
 
@@ -767,7 +767,7 @@ def guarded(target, level, stage, measure):
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--loop-log", type=Path, default=LOOP_LOG)
-    parser.add_argument("--used-spares", type=Path)
+    parser.add_argument("--used-spares", type=Path, action="append", default=[])
     parser.add_argument("--func-sdc", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--timer")
     arguments = parser.parse_args()
@@ -866,7 +866,7 @@ def main():
         def measure_ties():
             used = set()
             if arguments.used_spares and level == "svr_top":
-                used = used_spares(arguments.used_spares)
+                used = set().union(*(used_spares(path) for path in arguments.used_spares))
                 unknown = sorted(used - set(inventories.get(level, {})))
                 if unknown:
                     raise ValueError(f"the inventory lacks {len(unknown)} of the used spares, such as {unknown[0]}")

@@ -10,7 +10,8 @@ export CHECKS_BUILD CHECKS
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
 LOOP_LOG ?= $(CHECKS_BUILD)/signoff/svr_top/bench/run.test=loop.log
-# spares that a metal change took into use, which the targets check holds to no tie
+# spares that the metal changes on the layout took into use, one list for each, which the targets check holds
+# to no tie
 USED_SPARES ?=
 # a metal change's own constraints, which flat timing reads in func after the mode's
 FLAT_EXTRA_SDC ?=
@@ -53,7 +54,7 @@ clock-targets: $(CHECKS)/flat/sessions.done
 	@$(PYTHON) scripts/flat_timing.py clocks
 
 targets:
-	@$(PYTHON) scripts/check_targets.py --loop-log $(LOOP_LOG) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+	@$(PYTHON) scripts/check_targets.py --loop-log $(LOOP_LOG) $(foreach list,$(USED_SPARES),--used-spares $(list))
 
 scan-shift:
 	@$(PYTHON) scripts/scan_shift.py prepare || exit 1; \

@@ -193,6 +193,10 @@ def run_tool(timer, script, environment, log):
     return time.time() - started
 
 
+# a metal change's own constraints for the flat side (LIBERTY_EXTRA_SDC, relative to the root)
+EXTRA_SDC = os.environ.get("LIBERTY_EXTRA_SDC", "")
+
+
 def clock_periods():
     """The period of each primary clock of the func constraints, in ps."""
     if not FUNC_SDC.exists():
@@ -207,7 +211,10 @@ def clock_periods():
 def run(arguments):
     OUT.mkdir(parents=True, exist_ok=True)
     periods = clock_periods()
-    print(f"views {VIEWS}, constraints {os.path.relpath(FUNC_SDC, ROOT)} (clk_sample {periods['clk_sample']} ps, "
+    if EXTRA_SDC and not (ROOT / EXTRA_SDC).exists():
+        raise CheckError(f"{EXTRA_SDC} is missing")
+    extra = f" + {EXTRA_SDC}" if EXTRA_SDC else ""
+    print(f"views {VIEWS}, constraints {os.path.relpath(FUNC_SDC, ROOT)}{extra} (clk_sample {periods['clk_sample']} ps, "
           f"clk_fabric {periods['clk_fabric']} ps)")
     for corner in CORNERS:
         tag = corner.lower()
@@ -229,6 +236,7 @@ def run(arguments):
             environment.update({"VIEW": view, "CORNER": corner, "REPORT": str(report),
                                 "THREADS": str(arguments.threads), "INPUT_SLEW": f"{INPUT_SLEW:g}",
                                 "FUNC_SDC": str(FUNC_SDC), "SRAM_LIB": str(grades.sram_library()),
+                                "EXTRA_SDC": str(ROOT / EXTRA_SDC) if EXTRA_SDC else "",
                                 "SAMPLE_PERIOD": periods["clk_sample"],
                                 "FABRIC_PERIOD": periods["clk_fabric"]})
             seconds = run_tool(arguments.timer, ROOT / "scripts" / "compare_liberty.tcl", environment,

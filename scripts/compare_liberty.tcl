@@ -26,6 +26,9 @@ if {$view eq "flat"} {
   rename set_driving_cell {}
   proc set_driving_cell {args} {}
   read_sdc $::env(FUNC_SDC)
+  if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+    read_sdc $::env(EXTRA_SDC)
+  }
   set half_fall [expr {[get_property [get_clocks clk_half] period] / 2.0}]
 } else {
   read_liberty $::env(MODEL)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Short excerpt of a `make signoff` log: each sign-off run's check lines and verdict, and the summaries of
 the project's own checks (their verdicts, the worst flat slacks, the Stokes port figures, the clock rows and the
-targets table, with the spare and uncertainty rows), eco2's runs on the base and the equivalence
+targets table, with the spare and uncertainty rows), eco2's and eco3's runs on the base and the equivalence
 verdicts. A line that names a folder outside the checkout (the lock check's, where it is not applicable)
 is left out.
 
@@ -16,6 +16,7 @@ KEEP = re.compile(
     r"worst    any path|u_lane\d  SS  |clk_\w+ +(SS|FF) +\d|five quarter trees|"
     r"target  |utilization  |free utilization|SLVT share|scan chain length|lane channel|M7 |rotation loop|"
     r"spare clusters|spare reach|spares in place|spare inputs tied|setup uncertainty|test=\S+ on the rtl|"
+    r"four-state reset on the rtl|the all-ones start on the rtl|"
     r"equiv-[\w.-]+: |flat timing of|stokes port to lane pin|clock targets of|source: )"
 )
 
