@@ -12,13 +12,19 @@ HANDOFF_TIMING := $(HANDOFF)/svr_top.lef \
 	$(foreach corner,ss ff,$(HANDOFF)/svr_top_$(corner).lib $(foreach mode,func shift,$(HANDOFF)/svr_top_$(mode)_$(corner).sdc))
 HANDOFF_LEVELS := $(TOP)/final/svr_top.gds $(TOP)/final/svr_top.v $(TOP)/final/svr_top.spef \
 	$(LANE)/final/svr_lane.v $(LANE)/final/svr_lane.spef $(LANE)/views/svr_lane.lef
+# a metal change's own constraints, which the func views read after the views' constraints
+HANDOFF_EXTRA_SDC ?=
 HANDOFF_SCRIPTS := flow/svr_top/handoff.tcl constraints/svr_top$(GRADE_NAME).views.sdc \
-	constraints/svr_top.shift.sdc $(COMMON) $(TOP_SETTINGS)
+	constraints/svr_top.shift.sdc $(COMMON) $(TOP_SETTINGS) $(HANDOFF_EXTRA_SDC)
+# a metal change's own constraints, which the flat side of the Liberty check reads after the func constraints
+LIBERTY_EXTRA_SDC ?=
+export LIBERTY_EXTRA_SDC
 LIBERTY_CHECK_INPUTS := $(filter %.lib %.v %.spef,$(HANDOFF_COPIES) $(HANDOFF_TIMING)) \
-	scripts/compare_liberty.py scripts/compare_liberty.tcl constraints/svr_top$(GRADE_NAME).func.sdc flow/common/kit.tcl
+	scripts/compare_liberty.py scripts/compare_liberty.tcl constraints/svr_top$(GRADE_NAME).func.sdc flow/common/kit.tcl \
+	$(LIBERTY_EXTRA_SDC)
 
 # $(call handoff_session,CORNER,MODE)
-handoff_session = $(call lay_out,CORNER=$(1) MODE=$(2) VIEW_DIR=$(HANDOFF),flow/svr_top/handoff.tcl,$(HANDOFF)/logs/$(2)_$(1).log)
+handoff_session = $(call lay_out,CORNER=$(1) MODE=$(2) VIEW_DIR=$(HANDOFF) HANDOFF_EXTRA_SDC=$(HANDOFF_EXTRA_SDC),flow/svr_top/handoff.tcl,$(HANDOFF)/logs/$(2)_$(1).log)
 
 .PHONY: handoff-1.0 handoff-views liberty-check
 

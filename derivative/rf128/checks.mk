@@ -49,7 +49,7 @@ rf128-handoff-views:
 RF128_LIBERTY_INPUTS = $(wildcard $(addprefix $(RF128_HANDOFF)/,svr_top.v svr_lane.v \
 	$(foreach corner,ss ff,svr_top_$(corner).lib svr_top_$(corner).spef svr_lane_$(corner).spef))) \
 	scripts/compare_liberty.py scripts/compare_liberty.tcl scripts/grades.py constraints/svr_top_rf128.func.sdc \
-	flow/svr_top/grade_rf128.tcl flow/common/kit.tcl
+	flow/svr_top/grade_rf128.tcl flow/common/kit.tcl $(LIBERTY_EXTRA_SDC)
 RF128_LIBERTY_RUN = GRADE=rf128 HANDOFF_DIR=$(RF128_HANDOFF) LIBERTY_CHECK_DIR=$(RF128_LIBERTY)
 
 $(RF128_LIBERTY)/inputs.sha256: FORCE

@@ -21,6 +21,10 @@ read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
 set ::views_mode $mode
 read_constraints $views_sdc
+# a metal change's own constraints (HANDOFF_EXTRA_SDC, from the root), read in func after the views'
+if {$mode eq "func" && [info exists ::env(HANDOFF_EXTRA_SDC)] && $::env(HANDOFF_EXTRA_SDC) ne ""} {
+  read_sdc $root/$::env(HANDOFF_EXTRA_SDC)
+}
 read_spef $build_dir/final/$design.spef
 
 # constraints with the reference registers of the port budgets written out

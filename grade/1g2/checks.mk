@@ -36,7 +36,7 @@ GRADE_1G2_CHECK_VARIABLES = GRADE=1g2 CHECKS_BUILD=$(GRADE_1G2_CHECKS_BUILD) CHE
 # constraints; the views are read from GRADE_1G2_HANDOFF and not made here
 GRADE_1G2_LIBERTY_INPUTS = $(wildcard $(addprefix $(GRADE_1G2_HANDOFF)/,svr_top.v svr_lane.v \
 	$(foreach corner,ss ff,svr_top_$(corner).lib svr_top_$(corner).spef svr_lane_$(corner).spef))) \
-	scripts/compare_liberty.py scripts/compare_liberty.tcl constraints/svr_top_1g2.func.sdc flow/common/kit.tcl
+	scripts/compare_liberty.py scripts/compare_liberty.tcl constraints/svr_top_1g2.func.sdc flow/common/kit.tcl $(LIBERTY_EXTRA_SDC)
 GRADE_1G2_LIBERTY_RUN = GRADE=1g2 HANDOFF_DIR=$(GRADE_1G2_HANDOFF) LIBERTY_CHECK_DIR=$(GRADE_1G2_LIBERTY)
 
 $(GRADE_1G2_LIBERTY)/inputs.sha256: FORCE
