@@ -163,10 +163,11 @@ include ci.mk
 
 
 # every level of both grades from a clean build to GDS, the sign-off command on the 1.0 GHz lane and top,
-# the top with eco1 and with eco2, both levels of the 1.2 GHz grade and its top with eco2, the derivative RF128's
-# top, the project's own checks on the released top of each grade before and after eco2 and on the derivative,
-# eco1's new tests on release 1.0 and eco2's on the base without eco2, where they must fail, and the metal
-# revision's equivalence with release 1.2's rtl. The patched sources come first; then the grades run side by
+# the top with eco1, eco2 and eco3, both levels of the 1.2 GHz grade and its top with eco2 and eco3, the
+# derivative RF128's top with and without eco3, the project's own checks on the released top of each grade
+# before and after eco2, after eco3 and on the derivative with and without eco3, eco1's new tests on release
+# 1.0, eco2's on the base without eco2 and eco3's on the base without eco3, where they must fail, and the
+# metal revision's equivalence with release 1.2's rtl. The patched sources come first; then the grades run side by
 # side, and the derivative beside them once the 1.0 GHz lane is signed off, each into a log of its own. Every
 # step runs, and the target fails if any of them did.
 .PHONY: signoff signoff-1g0 signoff-1g2 signoff-rf128
@@ -195,6 +196,10 @@ signoff-1g0:
 	$(MAKE) --no-print-directory svr_top_eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory equiv-eco2 equiv-eco2-reference || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-1g0-signoff || status=1; \
+	$(MAKE) --no-print-directory equiv-eco3-1g0 equiv-eco3-1g0-reference || status=1; \
+	$(MAKE) --no-print-directory eco3-1g0-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-on-base || status=1; \
 	exit $$status
 
 signoff-rf128:
@@ -202,6 +207,9 @@ signoff-rf128:
 	$(MAKE) --no-print-directory svr_top_rf128-signoff || status=1; \
 	$(MAKE) --no-print-directory rf128-handoff-views || status=1; \
 	$(MAKE) --no-print-directory rf128-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-rf128-signoff || status=1; \
+	$(MAKE) --no-print-directory equiv-eco3-rf128 equiv-eco3-rf128-reference || status=1; \
+	$(MAKE) --no-print-directory eco3-rf128-own-checks || status=1; \
 	exit $$status
 
 signoff-1g2:
@@ -214,4 +222,7 @@ signoff-1g2:
 	$(MAKE) --no-print-directory equiv-1g2-eco2 equiv-1g2-eco2-reference || status=1; \
 	$(MAKE) --no-print-directory 1g2-eco2-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-on-base || status=1; \
+	$(MAKE) --no-print-directory eco3-1g2-signoff || status=1; \
+	$(MAKE) --no-print-directory equiv-eco3-1g2 equiv-eco3-1g2-reference || status=1; \
+	$(MAKE) --no-print-directory eco3-1g2-own-checks || status=1; \
 	exit $$status

@@ -159,7 +159,7 @@ eco2-view:
 
 # the flat sessions always run again here, since their inputs lie behind the links
 ECO2_CHECKS := CHECKS_BUILD=$(ECO2_VIEW) CHECKS=$(ECO2_VIEW)/checks
-ECO2_HANDOFF := TOP=$(ECO2_VIEW)/svr_top LEVEL_DIR=$(ECO2) HANDOFF=build/handoff/$(RELEASE)/1g0
+ECO2_HANDOFF := TOP=$(ECO2_VIEW)/svr_top LEVEL_DIR=$(ECO2) HANDOFF=$(ECO2)/handoff
 eco2-own-checks: eco2-view
 	@status=0; \
 	rm -f $(ECO2_VIEW)/checks/flat/sessions.done; \
@@ -174,7 +174,7 @@ eco2-own-checks: eco2-view
 	exit $$status
 
 ECO2_1G2_CHECKS := GRADE=1g2 CHECKS_BUILD=$(ECO2_1G2_VIEW) CHECKS=$(ECO2_1G2_VIEW)/checks
-ECO2_1G2_HANDOFF := TOP=$(ECO2_1G2_VIEW)/svr_top LEVEL_DIR=$(ECO2_1G2) HANDOFF=build/handoff/$(RELEASE)/1g2
+ECO2_1G2_HANDOFF := TOP=$(ECO2_1G2_VIEW)/svr_top LEVEL_DIR=$(ECO2_1G2) HANDOFF=$(ECO2_1G2)/handoff
 1g2-eco2-own-checks: 1g2-eco2-view
 	@status=0; \
 	rm -f $(ECO2_1G2_VIEW)/checks/flat/sessions.done; \
@@ -186,7 +186,7 @@ ECO2_1G2_HANDOFF := TOP=$(ECO2_1G2_VIEW)/svr_top LEVEL_DIR=$(ECO2_1G2) HANDOFF=b
 	  USED_SPARES=$(ECO2_1G2)/route/spares_used.csv || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(ECO2_1G2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory GRADE=1g2 handoff-views $(ECO2_1G2_HANDOFF) || status=1; \
-	$(MAKE) --no-print-directory 1g2-liberty-check GRADE_1G2_HANDOFF=build/handoff/$(RELEASE)/1g2 \
+	$(MAKE) --no-print-directory 1g2-liberty-check GRADE_1G2_HANDOFF=$(ECO2_1G2)/handoff \
 	  GRADE_1G2_LIBERTY=$(ECO2_1G2_VIEW)/checks/liberty || status=1; \
 	$(MAKE) --no-print-directory 1g2-eco2-dividers || status=1; \
 	exit $$status
@@ -199,11 +199,3 @@ eco2-dividers: $(ECO2)/design.json
 	$(MAKE) --no-print-directory dividers RTL_SOURCE_DIR=$(ECO2_1G2_SRC)/rtl TESTS_SOURCE_DIR=$(ECO2_1G2_SRC)/tests \
 	  DIVIDERS_DIR=$(ECO2_1G2_VIEW)/checks/dividers DIVIDERS_LANE_NETLIST=build/1g2/svr_lane/final/svr_lane.v \
 	  DIVIDERS_TOP_NETLIST=$(ECO2_1G2)/final/svr_top.v
-
-# hand-off views of the release: both grades with eco2, each with its own lane, and the derivative RF128 with the
-# 1.0 GHz grade's lane
-.PHONY: handoff
-handoff: eco2-final 1g2-eco2-final svr_lane-views svr_lane_1g2-views eco2-view 1g2-eco2-view svr_top_rf128-final
-	@$(MAKE) --no-print-directory handoff-views $(ECO2_HANDOFF)
-	@$(MAKE) --no-print-directory GRADE=1g2 handoff-views $(ECO2_1G2_HANDOFF)
-	@$(MAKE) --no-print-directory GRADE=rf128 handoff-views HANDOFF=build/handoff/$(RELEASE)/rf128

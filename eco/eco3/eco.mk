@@ -81,11 +81,13 @@ $$(ECO3_DIR_$(1))/synth/svr_top.v: $$(ECO3_DIR_$(1))/synth/inputs.sha256
 	mkdir -p $$(@D) && cp $$(ECO3_SRC_$(1))/$$(ECO3_SYNTH_OUT_$(1))/svr_top.v \
 	  $$(ECO3_SRC_$(1))/$$(ECO3_SYNTH_OUT_$(1))/*.rpt $$(ECO3_SRC_$(1))/$$(ECO3_SYNTH_OUT_$(1))/registers.tsv $$(@D)/
 
-# the reference netlist of the sign-off: the synthesized one with every register named as in the start
+# the reference netlist of the sign-off: the synthesized one with every register named as in the start, and
+# the enable named as the spare flop that holds it, so that the proof pairs each register by its name
 $$(ECO3_DIR_$(1))/reference/svr_top.v: $$(ECO3_DIR_$(1))/synth/svr_top.v $$(ECO3_START_$(1))/svr_top.v \
-    scripts/start_register_names.py
+    $$(ECO3_DIR_$(1))/route/svr_top.odb scripts/start_register_names.py
 	mkdir -p $$(@D)
-	$$(PYTHON) scripts/start_register_names.py $$(ECO3_START_$(1))/svr_top.v $$< $$@ > $$(@D)/names.txt
+	$$(PYTHON) scripts/start_register_names.py $$(ECO3_START_$(1))/svr_top.v $$< $$@ \
+	  --spares $$(ECO3_DIR_$(1))/route/spares_used.csv > $$(@D)/names.txt
 
 # four-state reset, phase and clock gates on the patched rtl
 eco3-$(1)-fourstate: $$(ECO3_DIR_$(1))/design.json
@@ -155,7 +157,7 @@ eco3-on-base: $(ECO3_DIR_1g0)/design.json
 	if grep -q "^fourstate reset FAIL" $(ECO3_BASE)/fourstate.log && \
 	   grep -q "after blk_clk stopped low in the power-up reset" $(ECO3_BASE)/fourstate/reset.log && \
 	   grep -q "^fourstate phase PASS" $(ECO3_BASE)/fourstate.log && grep -q "^fourstate gate PASS" $(ECO3_BASE)/fourstate.log; then \
-	  echo "four-state reset on the rtl without eco3: FAIL, as expected ($$(grep -c 'after blk_clk stopped low' $(ECO3_BASE)/fourstate/reset.log) errors)"; \
+	  echo "four-state reset on the rtl without eco3: FAIL, as expected: $$(grep -c 'after blk_clk stopped low' $(ECO3_BASE)/fourstate/reset.log) error lines"; \
 	else \
 	  echo "four-state reset on the rtl without eco3 did not fail on the power-up check alone, see $(ECO3_BASE)/fourstate.log"; \
 	  status=1; \
@@ -167,7 +169,7 @@ eco3-on-base: $(ECO3_DIR_1g0)/design.json
 	log=$$(ls $(ECO3_BASE)/bench/bench/run.test=random*.log 2>/dev/null | head -1); \
 	if [ "$$(grep -c '^ *fail ' $(ECO3_BASE)/bench.log)" = 1 ] && grep -q '^ *fail run/test=random' $(ECO3_BASE)/bench.log \
 	   && [ -n "$$log" ] && grep -qx "BENCH FAIL" $$log && grep -q "in the power-up reset or its release" $$log; then \
-	  echo "the all-ones start on the rtl without eco3: FAIL, as expected ($$(grep -c '^ERROR' $$log) errors)"; \
+	  echo "the all-ones start on the rtl without eco3: FAIL, as expected: $$(grep -c '^ERROR' $$log) error lines"; \
 	else \
 	  echo "the all-ones start on the rtl without eco3 did not end in the bench's FAIL verdict, see $(ECO3_BASE)/bench.log"; \
 	  status=1; \
@@ -194,9 +196,19 @@ ECO3_PLACED_rf128 := build/rf128/svr_top
 ECO3_LANE_SIGNOFF_1g0 := svr_lane
 ECO3_LANE_SIGNOFF_1g2 := svr_lane_1g2
 ECO3_LANE_SIGNOFF_rf128 := svr_lane
+# the spares that eco2 took into use on the start
+ECO3_EARLIER_SPARES_1g0 := $(ECO2)/route/spares_used.csv
+ECO3_EARLIER_SPARES_1g2 := $(ECO2_1G2)/route/spares_used.csv
+ECO3_EARLIER_SPARES_rf128 :=
 ECO3_LOOP_RUN_1g0 := run.test=loop.log
 ECO3_LOOP_RUN_1g2 := run.test=loop,period_ns=$(GRADE_1G2_BENCH_PERIOD).log
 ECO3_LOOP_RUN_rf128 := run.test=loop.log
+# the Liberty comparison of each variant's views, as each grade and the derivative make it
+ECO3_LIBERTY_CHECK_1g0 = liberty-check HANDOFF=$(ECO3_DIR_1g0)/handoff LIBERTY_EXTRA_SDC=constraints/svr_top_eco3.views.sdc
+ECO3_LIBERTY_CHECK_1g2 = 1g2-liberty-check GRADE_1G2_HANDOFF=$(ECO3_DIR_1g2)/handoff \
+	GRADE_1G2_LIBERTY=$(ECO3_DIR_1g2)/view/checks/liberty LIBERTY_EXTRA_SDC=constraints/svr_top_eco3.views.sdc
+ECO3_LIBERTY_CHECK_rf128 = rf128-liberty-check RF128_HANDOFF=$(ECO3_DIR_rf128)/handoff \
+	RF128_LIBERTY=$(ECO3_DIR_rf128)/view/checks/liberty LIBERTY_EXTRA_SDC=constraints/svr_top_eco3.views.sdc
 
 # $(call eco3_checks,VARIANT)
 define eco3_checks
@@ -219,10 +231,21 @@ eco3-$(1)-own-checks: eco3-$(1)-view
 	done; \
 	$$(MAKE) --no-print-directory targets $$(ECO3_CHECK_VARIABLES_$(1)) \
 	  LOOP_LOG=build/signoff/$$(ECO3_CONFIG_$(1))/bench/$$(ECO3_LOOP_RUN_$(1)) \
-	  USED_SPARES=$$(ECO3_DIR_$(1))/route/spares_used.csv || status=1; \
+	  USED_SPARES="$$(ECO3_EARLIER_SPARES_$(1)) $$(ECO3_DIR_$(1))/route/spares_used.csv" || status=1; \
 	$$(MAKE) --no-print-directory scan-shift $$(ECO3_CHECK_VARIABLES_$(1)) || status=1; \
+	$$(MAKE) --no-print-directory eco3-$(1)-liberty-check || status=1; \
 	$$(MAKE) --no-print-directory eco3-$(1)-dividers || status=1; \
 	exit $$$$status
+
+# hand-off views of the top with eco3, with its constraints, and their Liberty against flat timing
+ECO3_HANDOFF_$(1) := GRADE=$$(ECO3_GRADE_$(1)) TOP=$$(ECO3_VIEW_$(1))/svr_top LEVEL_DIR=$$(ECO3_DIR_$(1)) \
+	HANDOFF_EXTRA_SDC=constraints/svr_top_eco3.views.sdc
+.PHONY: eco3-$(1)-handoff-views eco3-$(1)-liberty-check
+# the view's links must stand (eco3-VARIANT-view, which the own checks make first)
+eco3-$(1)-handoff-views:
+	$$(MAKE) --no-print-directory handoff-views $$(ECO3_HANDOFF_$(1)) HANDOFF=$$(or $$(ECO3_HANDOFF_DIR),$$(ECO3_DIR_$(1))/handoff)
+eco3-$(1)-liberty-check: eco3-$(1)-handoff-views
+	$$(MAKE) --no-print-directory $$(ECO3_LIBERTY_CHECK_$(1))
 
 eco3-$(1)-dividers: $$(ECO3_DIR_$(1))/design.json
 	$$(MAKE) --no-print-directory dividers RTL_SOURCE_DIR=$$(ECO3_SRC_$(1))/rtl TESTS_SOURCE_DIR=$$(ECO3_SRC_$(1))/tests \
@@ -231,3 +254,9 @@ eco3-$(1)-dividers: $$(ECO3_DIR_$(1))/design.json
 endef
 
 $(foreach variant,$(ECO3_VARIANTS),$(eval $(call eco3_checks,$(variant))))
+
+# hand-off views of the release: both grades and the derivative with eco3, each with its own lane
+.PHONY: handoff
+handoff: svr_lane-views svr_lane_1g2-views $(foreach variant,$(ECO3_VARIANTS),$(ECO3_DIR_$(variant))/final/svr_top.gds)
+	@$(foreach variant,$(ECO3_VARIANTS),$(MAKE) --no-print-directory eco3-$(variant)-view > /dev/null && \
+	  $(MAKE) --no-print-directory eco3-$(variant)-handoff-views ECO3_HANDOFF_DIR=build/handoff/$(RELEASE)/$(variant) &&) true
