@@ -1,7 +1,7 @@
 include = "signoff/svr_top.limits.toml"
 name = "svr_top_eco3"
 design = "build/eco3/design.json"
-patience = 3
+patience = 10
 
 [files]
 synth = "build/eco3/reference/svr_top.v"

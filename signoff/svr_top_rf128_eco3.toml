@@ -1,7 +1,7 @@
 include = "signoff/svr_top_rf128.limits.toml"
 name = "svr_top_rf128_eco3"
 design = "build/rf128/eco3/design.json"
-patience = 3
+patience = 10
 
 [files]
 synth = "build/rf128/eco3/reference/svr_top.v"

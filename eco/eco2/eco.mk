@@ -199,3 +199,11 @@ eco2-dividers: $(ECO2)/design.json
 	$(MAKE) --no-print-directory dividers RTL_SOURCE_DIR=$(ECO2_1G2_SRC)/rtl TESTS_SOURCE_DIR=$(ECO2_1G2_SRC)/tests \
 	  DIVIDERS_DIR=$(ECO2_1G2_VIEW)/checks/dividers DIVIDERS_LANE_NETLIST=build/1g2/svr_lane/final/svr_lane.v \
 	  DIVIDERS_TOP_NETLIST=$(ECO2_1G2)/final/svr_top.v
+
+# hand-off views of the release: both grades with eco2, each with its own lane, and the derivative RF128 with the
+# 1.0 GHz grade's lane
+.PHONY: handoff
+handoff: eco2-final 1g2-eco2-final svr_lane-views svr_lane_1g2-views eco2-view 1g2-eco2-view svr_top_rf128-final
+	@$(MAKE) --no-print-directory handoff-views $(ECO2_HANDOFF) HANDOFF=build/handoff/$(RELEASE)/1g0
+	@$(MAKE) --no-print-directory GRADE=1g2 handoff-views $(ECO2_1G2_HANDOFF) HANDOFF=build/handoff/$(RELEASE)/1g2
+	@$(MAKE) --no-print-directory GRADE=rf128 handoff-views HANDOFF=build/handoff/$(RELEASE)/rf128

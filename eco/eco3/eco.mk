@@ -255,8 +255,8 @@ endef
 
 $(foreach variant,$(ECO3_VARIANTS),$(eval $(call eco3_checks,$(variant))))
 
-# hand-off views of the release: both grades and the derivative with eco3, each with its own lane
-.PHONY: handoff
-handoff: svr_lane-views svr_lane_1g2-views $(foreach variant,$(ECO3_VARIANTS),$(ECO3_DIR_$(variant))/final/svr_top.gds)
+# hand-off views of the three tops with eco3, each with its own lane, into build/handoff/eco3/VARIANT
+.PHONY: eco3-handoff
+eco3-handoff: svr_lane-views svr_lane_1g2-views $(foreach variant,$(ECO3_VARIANTS),$(ECO3_DIR_$(variant))/final/svr_top.gds)
 	@$(foreach variant,$(ECO3_VARIANTS),$(MAKE) --no-print-directory eco3-$(variant)-view > /dev/null && \
-	  $(MAKE) --no-print-directory eco3-$(variant)-handoff-views ECO3_HANDOFF_DIR=build/handoff/$(RELEASE)/$(variant) &&) true
+	  $(MAKE) --no-print-directory eco3-$(variant)-handoff-views ECO3_HANDOFF_DIR=build/handoff/eco3/$(variant) &&) true
