@@ -70,6 +70,22 @@ svr_top_1g2_eco2,setup_slack_ns,0.042974
 svr_top_1g2_eco2,synth_cells,22554
 svr_top_1g2_eco2,timed_endpoints,14313
 svr_top_1g2_eco2,wire_length_um,221907
+svr_top_1g2_eco3,bench_block_cycles,12
+svr_top_1g2_eco3,bench_loop_cycles,25
+svr_top_1g2_eco3,cell_area_um2,3881.31
+svr_top_1g2_eco3,core_area_um2,26190.6
+svr_top_1g2_eco3,die_area_um2,27696.9
+svr_top_1g2_eco3,excepted_endpoints,72
+svr_top_1g2_eco3,exceptions,12
+svr_top_1g2_eco3,hold_slack_ns,0.011079
+svr_top_1g2_eco3,max_delays_ns,3.3333
+svr_top_1g2_eco3,multicycles,3
+svr_top_1g2_eco3,period_ns,0.8333
+svr_top_1g2_eco3,power_mw,100.522
+svr_top_1g2_eco3,setup_slack_ns,0.035386
+svr_top_1g2_eco3,synth_cells,22495
+svr_top_1g2_eco3,timed_endpoints,14317
+svr_top_1g2_eco3,wire_length_um,222135
 svr_top_eco1,bench_block_cycles,12
 svr_top_eco1,bench_loop_cycles,25
 svr_top_eco1,cell_area_um2,3415.61
