@@ -43,6 +43,9 @@ whole design with ``constraints/svr_top.flat.sdc`` (mode ``func``) and
 ``constraints/svr_top.shift.sdc`` (mode ``shift``) at the SS and FF corners. The constraints set the
 5% on-chip variation. The flat constraints add a generated clock for each lane's divider
 (``clk_quarter_lane0`` to ``clk_quarter_lane3``). Clocks are propagated once both levels are routed.
+A metal change with constraints of its own names them in ``FLAT_EXTRA_SDC``, and the ``func``
+sessions read them after the mode's: eco3's own checks (``make eco3-VARIANT-own-checks``) read
+``constraints/svr_top_eco3.func.sdc``, the multicycle of its block output enable.
 
 The check reports the worst setup and hold slack through each lane's pins, by crossing, and the
 worst setup and hold slack of the whole design.
@@ -231,8 +234,9 @@ check's own code. The loop log is ``build/signoff/svr_top/bench/run.test=loop.lo
 under check unless ``LOOP_LOG`` names another one. A target that has no input yet (a level not
 routed, or no loop log) fails.
 
-A metal change takes spares into use. ``USED_SPARES`` names the list of spares that it used (eco2's
-stage writes ``route/spares_used.csv``), and those spares are left out of the tie rule. The setup
+A metal change takes spares into use. ``USED_SPARES`` names the lists of spares that the changes on
+the layout used, one for each (eco2's and eco3's stages write ``route/spares_used.csv``; a top with
+eco3 at either grade names both), and those spares are left out of the tie rule. The setup
 uncertainty check times up to ten paths of every pair of clocks of the loaded constraints
 (``CHECK_TIMER``) and reads the uncertainty from each path's report. A class without a path, or a line
 of the report that it cannot read, fails. Pairs that the constraints bound by ``set_max_delay`` (the

@@ -11,8 +11,9 @@ and the changed sections of the specification before the patch was written. Rows
 review of speed grade 1G2, the RTL of release 1.1 at a 1.200 GHz sample clock. Rows 43 to 46 are the
 review of the metal-fix readiness of release 1.3 (spare cells, the metal revision and eco2), row 47 a
 finding from the review of release 1.2, and row 48 a change made during the layout of release 1.3. Rows
-49 to 53 are the review of release 1.4's power recovery, and rows 54 to 58 the review of derivative
-RF128, the top on eight 128x64 SRAMs.
+49 to 53 are the review of release 1.4's power recovery, rows 54 to 58 the review of derivative
+RF128, the top on eight 128x64 SRAMs, and rows 59 to 61 the review of eco3, the block output enable,
+written after the power-up case of row 59 was found.
 Every fix below is part of the specification. A covering run marked run has been done and passes,
 and the one marked not yet run waits for the clean run of release 1.5.
 
@@ -544,6 +545,38 @@ and the one marked not yet run waits for the clean run of release 1.5.
      - run: the derivative's bench with its ``ID`` patch, and the rebuild of release 1.4's seven
        synthesized netlists, byte-identical. Not yet run: eco2's sign-off in both grades on them,
        which the clean run of release 1.5 holds
+   * - 59
+     - At the first reset after power-up the sequencer's history can hold ones, which stay while
+       ``rst_sample_n`` is low, so the divider request rises in the first cycles and the dividers
+       stop before the half-rate registers have had an edge in reset. The receiver takes the
+       framer's power-up ``blk_valid`` and ``blk_start`` at the first rise of ``blk_clk``, edge 5
+       of the release, for example a block start with the power-up contents of ``blk_data``.
+     - high
+     - eco3 gates both outputs with a ``clk_sample`` register that is low from the first forced
+       edge of the dividers to the first edge at which they run again (*Opaleye-SVR
+       specification*, Block output enable).
+     - run: the four-state reset simulation from the stop to the first block, and the testbench's
+       judging of the rises from a+9 of the power-up reset, in sign-off's gate-level runs from all
+       ones; both fail on eco2's RTL (``make eco3-on-base``)
+   * - 60
+     - A change to the history alone cannot mend row 59: a sequencer that holds the dividers
+       forced, with the framer's registers at 1, is a state that a held reset keeps, so a power-up
+       in it gives the divided domains no edge before the release whatever the history does.
+     - medium
+     - The outputs are held at 0 instead of making the sequencer reset the divided domains before
+       the stop; those domains take their reset in the release, at half edges 5, 7, 9 and 11, as
+       the datapath leaves reset after every reset.
+     - reasoning, written in *Opaleye-SVR specification*, Short pulses; run: the gate-level runs
+       from all ones, which start in that state
+   * - 61
+     - The enable launches on ``clk_sample`` into ports timed against ``blk_clk``, so a timer
+       takes one sample cycle for it, which the block outputs' 0.90 ns budget does not leave.
+     - medium
+     - The enable changes only at a rise of ``blk_clk`` or at the first edge of a force, which
+       holds ``blk_clk`` low for three more edges, and eco3's constraints give the path a setup
+       multicycle of 2 and a hold multicycle of 1 with that reason.
+     - run: the testbench's check that the block outputs change only at rises of ``blk_clk``, in
+       every run, and the sign-off of the three configurations with eco3
 
 Bench results
 =============

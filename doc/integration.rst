@@ -716,7 +716,52 @@ A metal-only change follows eco2's stage (``eco/eco2/route.tcl``), which is the 
 
 eco2 used one cluster and two more spare cells at each grade; the spares, nets and wire lengths are
 listed in *Base layers of release 1.3* and written by the stage as ``route/spares_used.csv`` and
-``route/nets.csv``.
+``route/nets.csv``. eco3 (`Block output enable`_) follows the same procedure on the tops with eco2
+and on the derivative's top, and changes no revision bit.
+
+
+Block output enable
+===================
+
+With eco3, ``blk_valid`` and ``blk_start`` leave the block through an AND of the framer's registers with
+a ``clk_sample`` register, the block output enable, which is low from the first sample edge at which
+the dividers are forced to the first at which they run again (*Opaleye-SVR specification*, Block
+output enable). After the first reset the ports behave cycle for cycle as without it. In the first reset
+after power-up they are 0 from the sample edge at which ``blk_clk`` stops low, and the receiver takes 0
+at every rise of ``blk_clk`` from the release to the first block; without eco3 it can take the power-up
+values at the first rise after the release.
+
+The enable's path to the two ports has two sample cycles. Sign-off and flat timing time it with a
+setup multicycle of 2 and a hold multicycle of 1 from ``clk_sample`` (``constraints/svr_top_eco3.func.sdc``),
+so a chip that times the block flat reads that file after the block's own constraints. After the first
+reset no transition passes from the enable to the ports, since the framer's registers hold 0 whenever it
+changes, so the hand-off views cut the path (``constraints/svr_top_eco3.views.sdc``) and the Liberty
+gives both ports the arcs of the framer's registers alone, as before eco3.
+
+.. list-table:: eco3 in spare cells
+   :header-rows: 1
+   :widths: 24 14 16 14 32
+
+   * - Top
+     - Spare cells
+     - Nets routed again
+     - Their wire
+     - Clusters
+   * - 1.0 GHz with eco2
+     - 5
+     - 14, 5 of them new
+     - 345.7 um
+     - 21 (flop), 41 and 43 (a NOR2 and an inverter before each port driver)
+   * - 1.2 GHz with eco2
+     - 7
+     - 16, 7 of them new
+     - 378.8 um
+     - 19 (flop, NOR2 and inverter for its D), 43 (a NOR2 and an inverter for each port)
+   * - RF128
+     - 5
+     - 13, 5 of them new
+     - 271.1 um
+     - 22 (flop), 31 (a NOR2 and an inverter for each port)
 
 
 Not checked

@@ -6,6 +6,43 @@ Each release of Opaleye-SVR is a tagged commit (v1.0 to v1.5) whose configuratio
 in a clean run, recorded under ``runs/``. A release is built from its own tag.
 
 
+eco3, after release 1.5
+=======================
+
+eco3, the block output enable, is made in spare cells and metal on the routed tops of both grades with
+eco2 and on the derivative's top (*Opaleye-SVR specification*, Block output enable). At the first
+reset after power-up the sequencer's history could stop the dividers before the half-rate registers
+had an edge in reset, and the receiver then took the framer's power-up ``blk_valid`` and ``blk_start``
+at the first rise of ``blk_clk`` after the release. With eco3 both are 0 from the dividers' stop to
+the first rise after it, and the ports are otherwise unchanged cycle for cycle. The configurations of
+release 1.5 are unchanged; the new ones are ``svr_top_eco3``, ``svr_top_1g2_eco3`` and
+``svr_top_rf128_eco3``, each with no cell added, removed, moved or resized. They were signed off on
+the working build; no clean run of a release with eco3 has been made, so eco3 is in no tagged release.
+
+- Change, runs and sign-off: `runs/eco3.rst <../runs/eco3.rst>`__.
+
+Listed weaknesses of eco3:
+
+- The sequencer itself is unchanged: in the first reset after power-up the divided domains can still
+  take their reset only in the release, as the specification states (Short pulses). eco3 covers what
+  the receiver takes: ``blk_data`` has no meaning outside beats, and no other output of the block is on
+  a divided clock.
+- Before a+9 of the first reset after power-up, rises of ``blk_clk`` can still carry power-up values
+  on ``blk_valid`` and ``blk_start`` (the dividers run from their power-up state until the datapath
+  reset reaches the framer); the specification gives 0 there only from a+9.
+- The multicycle of the enable's path holds after the first reset, where every divider force lasts at
+  least three edges. A force of one or two edges from power-up state could change the enable one
+  sample cycle before a rise of ``blk_clk`` in the first cycles of the first reset, before a+9.
+- The RTL runs of the testbench start from zeros or from one random state, from which the sequencer
+  never stops the dividers before the framer's reset, so a mutant that holds the enable at 1 shows only
+  in sign-off's gate-level runs from all ones and in the four-state run; the RTL mutant check would
+  not catch it if it drew it.
+- ``ID`` does not change with eco3, so software cannot tell a top with eco3 from one without; nothing
+  that software reads differs after the first reset.
+- The timing model cuts the enable's path, which after the first reset carries no transition; a chip
+  that times the block flat applies eco3's multicycle (``constraints/svr_top_eco3.func.sdc``).
+
+
 Release 1.5
 ===========
 

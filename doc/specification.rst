@@ -835,7 +835,8 @@ Resets
        input register, the valid flag stored with each block, the output register of ``blk_data``,
        which at a datapath reset may load the beat that the reset cut, and in derivative RF128 the
        staging register, the copy of the reader's row and the second-read flag), the sequencer
-       below, and the stages that carry the reset, the phase pulse and the phase check.
+       below with eco3's block output enable, and the stages that carry the reset, the phase pulse
+       and the phase check.
    * - ``ahb_hresetn``
      - synchronous to ``clk_fabric``, used without a synchronizer
      - the fabric registers: register bank and fabric side of the handshake
@@ -845,8 +846,9 @@ request and a divider-reset request. The held reset is the synchronized reset ex
 12 cycles from its last assertion, so every pulse that the synchronizer samples low gives the same
 complete entry and release as a reset of 12 cycles (see `Short pulses`_). At entry the datapath
 request follows the held reset at once, and the divider request rises only after nine consecutive
-cycles of it, so every divided domain takes its reset on a running clock. At release the divider
-request falls first and the datapath request 8 cycles later.
+cycles of it, so every divided domain takes its reset on a running clock. The first reset after
+power-up is the exception: there the divider request can rise in the first cycles (see `Short
+pulses`_). At release the divider request falls first and the datapath request 8 cycles later.
 
 Datapath registers use synchronous reset, because the ASAP7 scan flop has no asynchronous reset. The
 lanes take their resets already synchronous to the sample clock on ports ``rst_n`` and
@@ -901,7 +903,9 @@ of the extension.
    * - 4
      - lane pin registers of ``phase_align`` low, top divider-reset stage 2 low
    * - 5
-     - first divider count edge (r = 5): /4 count 0, /2 count 1, first rise of ``clk_half``
+     - first divider count edge (r = 5): /4 count 0, /2 count 1, first rise of ``clk_half``; with
+       eco3 the block output enable rises, so the receiver takes ``blk_valid`` = ``blk_start`` = 0
+       at this rise of ``blk_clk``
    * - 7
      - first rise of ``clk_quarter``
    * - 10
@@ -966,7 +970,8 @@ sequence (edges 1 to 15 of `Release`_) of an earlier reset.
    * - a+13
      - dividers handle the first cycle of ``phase_align`` as a realignment and hold
    * - a+14
-     - dividers forced (/4 count 3, /2 count 0), ``blk_clk`` low
+     - dividers forced (/4 count 3, /2 count 0), ``blk_clk`` low; with eco3 the block output enable
+       falls
 
 While the held reset is asserted, ``rst_n`` is low from a+3 and ``phase_align`` is high from a+11.
 The held reset lasts to edge a+12 at least, so ``phase_align`` is high for at least four cycles
@@ -977,7 +982,7 @@ dividers during the entry. It holds them as in `Realignment`_, which moves the d
 table by up to three cycles. The dividers stay in phase, and every divided-domain register still
 takes its reset. No pulse is generated during the release sequence, because the sample side of the
 handshake is in reset until edge 13. Every half-rate and quarter-rate register therefore takes its reset while the dividers still
-run. The last rise of ``blk_clk`` is at edge a+12 or a+13. The receiver takes at least three beats
+run, in every reset but the first after power-up. The last rise of ``blk_clk`` is at edge a+12 or a+13. The receiver takes at least three beats
 with ``blk_valid`` = ``blk_start`` = 0 before ``blk_clk`` stops, the first at a+7 or a+8, so a block
 in progress at entry may end after fewer than four beats.
 
@@ -1015,9 +1020,22 @@ stage 2 is low after a high cycle, which is every new assertion.
 one flop). It, the extension, the divider history and the release counter have no reset and power up
 unknown. The first reset after power-up must therefore hold ``rst_sample_n`` low for at least 12
 sample edges with ``clk_sample`` running, counted from the first edge, like the minimum reset of
-release 1.0. That fills the history, raises the divider request, clears the release counter and
-shifts the unknown state out of the extension, since the shift register takes a 0 at every edge that
-does not load it. A shorter first pulse may find stage 2 already low and not load the extension.
+release 1.0. That fills the history with ones, raises the divider request, clears the release
+counter and shifts the unknown state out of the extension, since the shift register takes a 0 at
+every edge that does not load it. A shorter first pulse may find stage 2 already low and not load
+the extension.
+
+The history clears only at an edge at which the held reset is low, and ``rst_sample_n`` is low from
+power-up, so ones that the history powers up with stay and can raise the divider request in the
+first cycles of that reset. The dividers can then stop before a divided domain has had an edge in
+reset, and from a power-up state in which the sequencer already holds them forced they do not run
+at all before the release. No sequencer can tell those states from a stop after the entry above.
+Every divided-domain register then takes its reset in the release, at half edges 5, 7, 9 and 11 and
+quarter edges 7 and 11, so the datapath leaves reset as after any other reset. The framer's output
+registers, however, hold their power-up values until edge 5, at which the receiver takes them. With
+eco3 the block output enable holds ``blk_valid`` and ``blk_start`` at 0 from the first edge at which
+the dividers are forced to edge 5 (see `Block output enable`_). The tops without eco3, release 1.0's
+sequencer included, let the receiver take the power-up values of both at edge 5.
 
 In release 1.0 there is no extension, and the held reset is the synchronized reset itself.
 ``rst_sample_n`` must then be low for at least 12 sample cycles, and pulses of 1 to 3 cycles can
@@ -1708,7 +1726,8 @@ Metal-fix readiness
 
 Release 1.3 adds spare cells and a metal-programmable revision to the base layers of every level of
 both grades, so that a functional fix can be made in metal and vias alone. The fix eco2 is the first
-such change (`Datapath reset record`_).
+such change (`Datapath reset record`_), and eco3 the second, made also on the derivative RF128
+(`Block output enable`_).
 
 Spare cells
 -----------
@@ -1933,6 +1952,86 @@ checked against the lane arithmetic throughout. The other runs leave bit 4 out o
 comparisons, because every datapath reset sets it. On the RTL without eco2 the run fails on every read
 of bit 4 and of ``ID``, which ``make eco2-on-base`` checks in both grades.
 
+Block output enable
+-------------------
+
+The functional change eco3 holds ``blk_valid`` and ``blk_start`` at 0 while the dividers are forced
+and at the first rise of ``blk_clk`` after they run again. In the first reset after power-up the
+dividers can stop before the framer's output registers have had an edge in reset (see `Short
+pulses`_), and without eco3 the receiver then takes their power-up values at edge 5 of the release.
+
+``block_output_enable`` is a flop on ``clk_sample`` in ``svr_clocks``, without reset, that takes
+``!divider_force`` at every sample edge. The top drives ``blk_valid`` and ``blk_start`` as the
+framer's two registers ANDed with it, and ``blk_data`` as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Sample edge
+     - ``block_output_enable`` after the edge
+   * - the dividers forced at it (a+14 of an entry, or any edge of the first reset after power-up)
+     - 0, and ``blk_clk`` is low
+   * - the first edge at which they are no longer forced (edge 5 of a release)
+     - 1, at the rise of ``blk_clk`` at which the half-rate registers take their first value after
+       the stop, so the receiver takes 0 at that rise
+   * - every other edge
+     - 1
+
+At every entry the framer's registers are 0 from a+5 or a+6, before the enable falls at a+14, and
+they are still 0 at edge 5 of the release, so at the ports eco3 changes nothing cycle for cycle after
+the first reset. A realignment holds the dividers without forcing them and leaves the enable at 1.
+From any power-up state the receiver takes ``blk_valid`` = ``blk_start`` = 0 at every rise of
+``blk_clk`` from a+9 of the first reset, counted from the first sample edge, to the first block,
+and both are 0 on the pins from the first edge at which the dividers are forced. The enable changes
+only at a sample edge at which ``blk_clk`` rises or at the first edge of a force, which holds
+``blk_clk`` low for at least three more edges, so the path from it to the two ports has two sample
+cycles: eco3's constraints (``constraints/svr_top_eco3.func.sdc``, read after each top's own) set a
+setup multicycle of 2 and a hold multicycle of 1 from ``clk_sample`` through the enable's net to the
+two ports. The testbench's check that the block outputs change only at rises of ``blk_clk`` holds it
+in every run.
+
+``ID`` is unchanged (0x5356_5202 at both grades with eco2, the derivative's own value in RF128),
+since eco3 changes nothing that software reads.
+
+eco3 is made in metal on three routed tops: each grade's top with eco2 (``svr_top_eco3``,
+``svr_top_1g2_eco3``) and the derivative's top (``svr_top_rf128_eco3``). The flop is the spare flop
+nearest the sequencer's ``phase_align`` registers, on the nearest ``clk_sample`` leaf and between two
+``clk_sample`` flops of a scan chain. Its D takes an existing net that carries ``!divider_force`` where
+synthesis left one, and a spare NOR2 and inverter otherwise. Each output's port driver stays and
+reads a spare NOR2 and inverter from the cluster nearest it. No cell is added, removed, moved or
+resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Configuration
+     - Spare cells
+     - D of the flop
+     - Port drivers
+   * - ``svr_top_eco3``
+     - 5, in 3 clusters
+     - existing net
+     - inverters
+   * - ``svr_top_1g2_eco3``
+     - 7, in 2 clusters
+     - spare NOR2 and inverter
+     - hold buffers (HB1xp67)
+   * - ``svr_top_rf128_eco3``
+     - 5, in 2 clusters
+     - existing net
+     - inverters
+
+The testbench judges the rises of ``blk_clk`` from a+9 of the power-up reset, which it judged only
+from edge 6 of the first release before, and sign-off's gate-level runs start the netlists from all
+ones, a state in which the sequencer holds the dividers forced from the first edge with both outputs
+at 1. The four-state reset simulation checks ``blk_valid`` and ``blk_start`` from the first sample
+cycle in which ``blk_clk`` is known, the dividers' stop, to the first block. ``make eco3-on-base`` runs
+both on eco2's RTL of the 1.0 GHz grade with eco3's benches: the four-state run fails with both
+outputs unknown from the stop, and the testbench's random run from a start of all ones fails at edge
+30, the first rise after its release.
+
 
 Power at the workload
 =====================
@@ -1998,7 +2097,7 @@ Goals
      - 6.27 mW
      - 5.77 mW
      - 8% below release 1.3
-   * - ``svr_top``, ``svr_top_eco1``, ``svr_top_eco2``
+   * - ``svr_top``, ``svr_top_eco1``, ``svr_top_eco2``, ``svr_top_eco3``
      - 90.28 mW
      - 88.3 mW
      - the lanes at their goal, SRAMs and own cells as in release 1.3
@@ -2006,7 +2105,7 @@ Goals
      - 7.79 mW
      - 7.40 mW
      - 5% below release 1.3
-   * - ``svr_top_1g2``, ``svr_top_1g2_eco2``
+   * - ``svr_top_1g2``, ``svr_top_1g2_eco2``, ``svr_top_1g2_eco3``
      - 103.43 mW
      - 101.9 mW
      - the lanes at their goal, SRAMs and own cells as in release 1.3
