@@ -197,7 +197,7 @@ signoff-1g0:
 	$(MAKE) --no-print-directory equiv-eco2 equiv-eco2-reference || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco3-1g0-signoff || status=1; \
-	$(MAKE) --no-print-directory equiv-eco3-1g0 equiv-eco3-1g0-reference || status=1; \
+	$(MAKE) --no-print-directory equiv-eco3-1g0 equiv-eco3-1g0-revised equiv-eco3-1g0-reference || status=1; \
 	$(MAKE) --no-print-directory eco3-1g0-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco3-on-base || status=1; \
 	exit $$status
@@ -208,7 +208,7 @@ signoff-rf128:
 	$(MAKE) --no-print-directory rf128-handoff-views || status=1; \
 	$(MAKE) --no-print-directory rf128-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco3-rf128-signoff || status=1; \
-	$(MAKE) --no-print-directory equiv-eco3-rf128 equiv-eco3-rf128-reference || status=1; \
+	$(MAKE) --no-print-directory equiv-eco3-rf128 equiv-eco3-rf128-revised equiv-eco3-rf128-reference || status=1; \
 	$(MAKE) --no-print-directory eco3-rf128-own-checks || status=1; \
 	exit $$status
 

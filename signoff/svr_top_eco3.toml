@@ -1,7 +1,7 @@
 include = "signoff/svr_top.limits.toml"
 name = "svr_top_eco3"
 design = "build/eco3/design.json"
-patience = 10
+patience = 3
 
 [files]
 synth = "build/eco3/reference/svr_top.v"

@@ -1,7 +1,7 @@
 include = "signoff/svr_top_rf128.limits.toml"
 name = "svr_top_rf128_eco3"
 design = "build/rf128/eco3/design.json"
-patience = 10
+patience = 3
 
 [files]
 synth = "build/rf128/eco3/reference/svr_top.v"

@@ -45,6 +45,18 @@ ECO3_SYNTH_OUT_rf128 := build/rf128/svr_top/synth
 
 ECO3_LAYOUT_SCRIPTS := eco/eco3/route.tcl eco/eco3/queries.tcl
 
+# The sign-off's proof of the layout against a netlist of the patched RTL. Against the resynthesized top it
+# passed at 1.2 GHz, and at 1.0 GHz and in RF128 it was still undecided at its time-out: that synthesis
+# differs in structure throughout from the one under the layout. There the reference is the revised netlist,
+# the start's own synthesized top with eco3's logic added, which the project's equivalence check proves equal
+# to the patched RTL (equiv-eco3-1g0-revised, equiv-eco3-rf128-revised).
+ECO3_REVISED_BASE_1g0 := $(ECO2)/synth/svr_top.v
+ECO3_REVISED_BASE_1g2 := $(ECO2_1G2)/synth/svr_top.v
+ECO3_REVISED_BASE_rf128 := $(RF128)/svr_top/synth/svr_top.v
+ECO3_REFERENCE_SOURCE_1g0 := build/eco3/revised/svr_top.v
+ECO3_REFERENCE_SOURCE_1g2 := build/1g2/eco3/synth/svr_top.v
+ECO3_REFERENCE_SOURCE_rf128 := build/rf128/eco3/revised/svr_top.v
+
 # $(call eco3_variant,VARIANT)
 define eco3_variant
 ECO3_SRC_$(1) := $$(ECO3_DIR_$(1))/src
@@ -81,9 +93,15 @@ $$(ECO3_DIR_$(1))/synth/svr_top.v: $$(ECO3_DIR_$(1))/synth/inputs.sha256
 	mkdir -p $$(@D) && cp $$(ECO3_SRC_$(1))/$$(ECO3_SYNTH_OUT_$(1))/svr_top.v \
 	  $$(ECO3_SRC_$(1))/$$(ECO3_SYNTH_OUT_$(1))/*.rpt $$(ECO3_SRC_$(1))/$$(ECO3_SYNTH_OUT_$(1))/registers.tsv $$(@D)/
 
-# the reference netlist of the sign-off: the synthesized one with every register named as in the start, and
-# the enable named as the spare flop that holds it, so that the proof pairs each register by its name
-$$(ECO3_DIR_$(1))/reference/svr_top.v: $$(ECO3_DIR_$(1))/synth/svr_top.v $$(ECO3_START_$(1))/svr_top.v \
+# the revised netlist: the synthesized top of the start's RTL with eco3's logic added as a netlist change
+$$(ECO3_DIR_$(1))/revised/svr_top.v: $$(ECO3_REVISED_BASE_$(1)) scripts/eco3_revised_netlist.py
+	mkdir -p $$(@D)
+	$$(PYTHON) scripts/eco3_revised_netlist.py $$< $$@
+
+# the reference netlist of the sign-off, the resynthesized or the revised netlist (ECO3_REFERENCE_SOURCE), with
+# every register named as in the start and the enable named as the spare flop that holds it, so that the proof
+# pairs each register by its name
+$$(ECO3_DIR_$(1))/reference/svr_top.v: $$(ECO3_REFERENCE_SOURCE_$(1)) $$(ECO3_START_$(1))/svr_top.v \
     $$(ECO3_DIR_$(1))/route/svr_top.odb scripts/start_register_names.py
 	mkdir -p $$(@D)
 	$$(PYTHON) scripts/start_register_names.py $$(ECO3_START_$(1))/svr_top.v $$< $$@ \
