@@ -116,6 +116,22 @@ svr_top_eco2,setup_slack_ns,0.074488
 svr_top_eco2,synth_cells,20856
 svr_top_eco2,timed_endpoints,14313
 svr_top_eco2,wire_length_um,216151
+svr_top_eco3,bench_block_cycles,12
+svr_top_eco3,bench_loop_cycles,25
+svr_top_eco3,cell_area_um2,3415.61
+svr_top_eco3,core_area_um2,25344.7
+svr_top_eco3,die_area_um2,26826.9
+svr_top_eco3,excepted_endpoints,72
+svr_top_eco3,exceptions,12
+svr_top_eco3,hold_slack_ns,0.009131
+svr_top_eco3,max_delays_ns,3.5
+svr_top_eco3,multicycles,3
+svr_top_eco3,period_ns,1
+svr_top_eco3,power_mw,88.1429
+svr_top_eco3,setup_slack_ns,0.073965
+svr_top_eco3,synth_cells,20862
+svr_top_eco3,timed_endpoints,14317
+svr_top_eco3,wire_length_um,216337
 svr_top_rf128,bench_block_cycles,12
 svr_top_rf128,bench_loop_cycles,25
 svr_top_rf128,cell_area_um2,3676.27
@@ -131,3 +147,19 @@ svr_top_rf128,setup_slack_ns,0.076202
 svr_top_rf128,synth_cells,22638
 svr_top_rf128,timed_endpoints,15131
 svr_top_rf128,wire_length_um,195533
+svr_top_rf128_eco3,bench_block_cycles,12
+svr_top_rf128_eco3,bench_loop_cycles,25
+svr_top_rf128_eco3,cell_area_um2,3676.27
+svr_top_rf128_eco3,core_area_um2,22768.9
+svr_top_rf128_eco3,die_area_um2,24175.4
+svr_top_rf128_eco3,excepted_endpoints,72
+svr_top_rf128_eco3,exceptions,12
+svr_top_rf128_eco3,hold_slack_ns,0.007151
+svr_top_rf128_eco3,max_delays_ns,3.5
+svr_top_rf128_eco3,multicycles,3
+svr_top_rf128_eco3,period_ns,1
+svr_top_rf128_eco3,power_mw,71.4067
+svr_top_rf128_eco3,setup_slack_ns,0.07441
+svr_top_rf128_eco3,synth_cells,22644
+svr_top_rf128_eco3,timed_endpoints,15135
+svr_top_rf128_eco3,wire_length_um,195664
