@@ -301,7 +301,9 @@ netlist with the 5% derates, and compares every port arc (Stokes inputs, block o
 ``blk_clk``, AHB-Lite inputs and outputs) with flat timing of the hand-off netlists and parasitics,
 with the same data slew, clock edge and load on both sides. It fails where an arc differs by more
 than the tolerance that *Opaleye-SVR integration notes* derives (5 ps), and where a session or a
-report line cannot be read.
+report line cannot be read. A metal change's own constraints for the views (``HANDOFF_EXTRA_SDC``)
+are read by the flat side too (``LIBERTY_EXTRA_SDC``): for the tops with eco3 that is
+``constraints/svr_top_eco3.views.sdc``, which cuts the block output enable's path in both.
 
 
 Speed grades

@@ -81,9 +81,9 @@ of the bus.
      - half-rate clock forwarded (``clk_half_out``)
 
 The outputs change after a rising edge of the half-rate clock and are captured by the receiver at
-the next rising edge of ``blk_clk``. ``blk_data`` comes from the framer's output register, and
-``blk_valid`` and ``blk_start`` from the framer's registers gated by the block output enable of eco3,
-a ``clk_sample`` register that changes only at a rise of ``blk_clk`` or while ``blk_clk`` is stopped. A block is four beats on consecutive ``blk_clk`` cycles. Two
+the next rising edge of ``blk_clk``. ``blk_data`` comes from the framer's output register, and so do
+``blk_valid`` and ``blk_start``; with eco3 those two pass a gate with the block output enable, a
+``clk_sample`` register that changes only at a rise of ``blk_clk`` or while ``blk_clk`` is stopped. A block is four beats on consecutive ``blk_clk`` cycles. Two
 idle cycles follow it in steady state, and after a realignment that lengthened a ``blk_clk`` cycle a
 single idle cycle may separate two blocks once. ``blk_valid`` is 1 on the four beats of a valid
 block and ``blk_start`` on its beat 0. On the beats of an invalid block both are 0. Outside beats
@@ -97,8 +97,8 @@ At a datapath reset ``blk_valid`` and ``blk_start`` return to 0 while ``blk_clk`
 the receiver takes at least three idle beats before ``blk_clk`` stops low. ``blk_clk`` first rises
 again at edge 5 of the release, and both stay 0 until the first block after the reset. The edges are
 given in the specification (Resets). In the first reset after power-up ``blk_clk`` may stop low in
-its first cycles, before the half-rate registers have taken their reset; ``blk_valid`` and
-``blk_start`` are then 0 from the sample edge at which it stops, and the receiver takes 0 at every
+its first cycles, before the half-rate registers have taken their reset. With eco3, ``blk_valid``
+and ``blk_start`` are then 0 from the sample edge at which it stops, and the receiver takes 0 at every
 rise from the release to the first block, whatever state the registers powered up in. Without eco3
 the receiver can then take their power-up values at edge 5 of the release.
 
@@ -512,8 +512,8 @@ Resets at the ports
        that it never samples low has no effect. The first reset after power-up must be at least 12
        sample cycles low. Port cycle 12 is the
        first whose samples are accepted, with edge 0 as in the specification (Resets, Release). ``blk_valid`` and ``blk_start`` fall to 0 before
-       ``blk_clk`` stops low, or in the first reset after power-up at the edge at which it stops,
-       and stay 0 until the first block. ``blk_clk`` first rises at edge 5.
+       ``blk_clk`` stops low, and stay 0 until the first block; in the first reset after power-up
+       they may stop low with it, and with eco3 they are 0 from that edge (see Block output). ``blk_clk`` first rises at edge 5.
        ``STATUS.DP_RESET`` is 1 while the datapath is in reset, and ``STATUS.RESET_SEEN`` records
        the reset. The register values are kept and resent to the datapath.
    * - ``ahb_hresetn``

@@ -1989,7 +1989,10 @@ only at a sample edge at which ``blk_clk`` rises or at the first edge of a force
 cycles: eco3's constraints (``constraints/svr_top_eco3.func.sdc``, read after each top's own) set a
 setup multicycle of 2 and a hold multicycle of 1 from ``clk_sample`` through the enable's net to the
 two ports. The testbench's check that the block outputs change only at rises of ``blk_clk`` holds it
-in every run.
+in every run. After the first reset no transition passes from the enable to the ports, since the
+framer's registers hold 0 whenever it changes, so the hand-off views cut its path
+(``constraints/svr_top_eco3.views.sdc``) and the timing model gives both ports the arcs of the
+framer's registers alone.
 
 ``ID`` is unchanged (0x5356_5202 at both grades with eco2, the derivative's own value in RF128),
 since eco3 changes nothing that software reads.
@@ -2000,7 +2003,10 @@ nearest the sequencer's ``phase_align`` registers, on the nearest ``clk_sample``
 ``clk_sample`` flops of a scan chain. Its D takes an existing net that carries ``!divider_force`` where
 synthesis left one, and a spare NOR2 and inverter otherwise. Each output's port driver stays and
 reads a spare NOR2 and inverter from the cluster nearest it. No cell is added, removed, moved or
-resized.
+resized. Sign-off proves each layout equal to a netlist of the patched RTL: at 1.2 GHz the
+synthesized top of eco3's copy, and at 1.0 GHz and in RF128 the revised netlist, the start's own
+synthesized top with eco3's logic added (``scripts/eco3_revised_netlist.py``), since the proof against
+a new synthesis, which differs from the start's in structure throughout, did not end.
 
 .. list-table::
    :header-rows: 1

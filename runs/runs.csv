@@ -58,3 +58,12 @@ rf128-record-6,svr_top_rf128,sign-off,76.2,0,7.2,0,0,24175.4,"derivative RF128 o
 release-1.5,all,sign-off,,,,,,,"clean checkout of bf1ff33 beside the locked limits: SIGNOFF PASS at all eight configurations with the release bars, lock, goals and record; own checks pass; release 1.4's netlists, layouts and views byte-identical; 141 minutes with CI beside it"
 lane-stokes-1,svr_lane,sign-off,25.7,0,9.8,0,0,1543.8,"a721f0b, empty build: Stokes inputs held to the specified 0.47 ns (was 0.45 in the configuration); SIGNOFF PASS, 5.753 mW, every figure as in release 1.5"
 lane_1g2-stokes-1,svr_lane,sign-off,27.5,0,10.1,0,0,1583.4,"a721f0b, empty build, 1.2 GHz grade: Stokes inputs held to 0.47 ns; SIGNOFF PASS, 7.024 mW, every figure as in release 1.5"
+eco3-1g0-1,svr_top_eco3,sign-off,,,,,,26826.9,"eco3 in metal on eco2's 1.0 GHz top, working build of a0bb086: every timing session crashed (signal 11) on the multicycle's -through net; stopped"
+eco3-1g2-1,svr_top_1g2_eco3,sign-off,,,,,,27696.9,"eco3 at 1.2 GHz, a0bb086: the same crash; stopped"
+eco3-rf128-1,svr_top_rf128_eco3,sign-off,,,,,,24175.4,"eco3 on the derivative's top, a0bb086: the same crash; stopped"
+eco3-1g0-2,svr_top_eco3,sign-off,74.0,0,9.1,0,0,26826.9,"multicycle from the register: every check passed but equiv (1942 of 1980 registers undecided at the time-out against the resynthesized top) and record (no row)"
+eco3-1g2-2,svr_top_1g2_eco3,sign-off,35.4,0,11.1,0,0,27696.9,"every check passed but record (no row)"
+eco3-rf128-2,svr_top_rf128_eco3,sign-off,74.4,0,7.2,0,0,24175.4,"every check passed but equiv (2460 of 2482 registers undecided at the time-out) and record (no row)"
+eco3-1g2-record,svr_top_1g2_eco3,sign-off,35.4,0,11.1,0,0,27696.9,"files of 1433543, --record: SIGNOFF PASS, 100.52 mW; own checks pass"
+eco3-1g0-record,svr_top_eco3,sign-off,74.0,0,9.1,0,0,26826.9,"files of 1b393ec, revised netlist as reference, --record: SIGNOFF PASS, 88.14 mW; own checks pass"
+eco3-rf128-record,svr_top_rf128_eco3,sign-off,74.4,0,7.2,0,0,24175.4,"files of 1b393ec, revised netlist as reference, --record: SIGNOFF PASS, 71.41 mW; own checks pass"

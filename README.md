@@ -9,11 +9,19 @@ top `svr_top` with the tracker, the framer with 16 SRAMs, the dividers and an AH
 bank. It comes in two speed grades of the same function, at 1.000 GHz and at 1.200 GHz, each with
 spare cells and a metal revision in its base layers and the metal-only fix eco2 applied, and in the
 derivative RF128, the 1.0 GHz top on eight 128x64 register files in place of sixteen 64x64 SRAMs.
+All three tops also exist with the metal-only fix eco3, which keeps `blk_valid` and `blk_start` at 0
+from the dividers' stop to the first rise of `blk_clk` after it, whatever state the first reset after
+power-up finds.
 
 Release 1.5 is signed off. It adds the derivative RF128, which gives SIGNOFF PASS at 71.40 mW
 against its goal of 75.0 mW in a die 9.9% smaller, and keeps both grades of release 1.4 exactly as
 released: their netlists, layouts and hand-off views are byte-identical to release 1.4's, and their
 figures repeat it. Release 1.4 lowered the power at the workload of both grades against release 1.3.
+
+After release 1.5, eco3 is made in spare cells and metal on the routed tops of both grades with eco2
+and on the derivative's top, and the three tops with it give SIGNOFF PASS on the working build
+(`svr_top_eco3`, `svr_top_1g2_eco3`, `svr_top_rf128_eco3`; [runs/eco3.rst](runs/eco3.rst)). No clean
+run of a release with eco3 has been made, so eco3 is in no tagged release.
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
@@ -33,6 +41,16 @@ commit 665e5c2's working build, the layout signed off in run rf128-record-6
 repeats byte for byte ([runs/release-1.5.rst](runs/release-1.5.rst)): the same four lanes in a die
 9.9% smaller, and
 two groups of two facing pairs of 128x64 macros at the ends of the north strip.
+
+![eco3 in spare cells on the 1.0 GHz top](doc/images/svr_top_eco3_spares.png)
+
+eco3 on the 1.0 GHz top with eco2, drawn by `eco/eco3/image.tcl` from the final DEF that run
+eco3-1g0-record signed off ([runs/eco3.rst](runs/eco3.rst)): the enable's spare flop beside the
+sequencer at the south, its net to the two clusters before the `blk_valid` and `blk_start` port
+drivers at the north edge, between the SRAMs. The same for the 1.2 GHz top and RF128, from runs
+eco3-1g2-record and eco3-rf128-record:
+[doc/images/svr_top_1g2_eco3_spares.png](doc/images/svr_top_1g2_eco3_spares.png),
+[doc/images/svr_top_rf128_eco3_spares.png](doc/images/svr_top_rf128_eco3_spares.png).
 
 ## Targets
 
@@ -71,6 +89,27 @@ column's lane is the 1.0 GHz grade's of release 1.4, and eco1 and eco2 are in it
 | top Liberty against flat timing | within 5 ps | pass | pass | pass |
 | eco2 in metal | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 11 spares, 26 nets rerouted, 198 um of new wire | 0 / 0 / 0 / 0, 11 spares, 23 nets rerouted, 190 um of new wire | not applicable: eco1 and eco2 are in its RTL |
 
+### Tops with eco3
+
+Figures of the three tops with eco3 from their sign-off runs with `--record` on the working build
+(runs eco3-1g0-record, eco3-1g2-record and eco3-rf128-record, [runs/eco3.rst](runs/eco3.rst)); every
+other target is that of the start in the table above, whose base layers, ports and outline the frozen
+check keeps.
+
+| Target | Specification | 1.0 GHz, `svr_top_eco3` | 1.2 GHz, `svr_top_1g2_eco3` | RF128, `svr_top_rf128_eco3` |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| power at the workload, TT | 88.3 / 101.9 / 75.0 mW | 88.14 mW | 100.52 mW | 71.41 mW |
+| setup at SS | uncertainty by the rule | +74.0 ps (start +74.5) | +35.4 ps (start +43.0) | +74.4 ps (start +76.2) |
+| hold at SS and FF | 8 ps uncertainty | +9.1 ps | +11.1 ps | +7.2 ps |
+| static IR drop, top | 2.0% | 1.49% | 1.63% | 1.90% |
+| eco3 in metal | no cell added, removed, moved or resized | 0 / 0 / 0 / 0, 5 spares, 14 nets rerouted | 0 / 0 / 0 / 0, 7 spares, 17 nets rerouted | 0 / 0 / 0 / 0, 5 spares, 13 nets rerouted |
+| flat timing, every path and crossing | no negative slack | worst setup +9 ps, hold +3 ps | worst setup +24 ps, hold +11 ps | worst setup +24 ps, hold +6 ps (shift at FF) |
+| own checks | pass | pass: flat timing, clock and floorplan targets, scan shift, Liberty against flat timing, dividers | pass: flat timing, clock and floorplan targets, scan shift, Liberty against flat timing, dividers | pass: flat timing, clock and floorplan targets, scan shift, Liberty against flat timing, dividers |
+
+The 1.2 GHz top's worst setup path now starts at `u_clocks.align_stage2`, whose output also drives
+eco3's new gate there; flat timing's worst setup there is +24 ps, where the start has +32 ps.
+
 The top's power counts each lane at its own run's power, each SRAM at its view's power plus 2 mW, and
 the top's own cells. The SRAM has a typical-only view, read at every corner with a 10% derate, so the
 figures that involve the SRAMs (framer paths, IR drop, power) are estimates.
@@ -96,6 +135,32 @@ of 0.47 ns (commit a721f0b), where they had held 0.45 ns. Both lanes, built agai
 folder, gave SIGNOFF PASS with it and every figure of release 1.5
 ([runs/lane-stokes-budget.rst](runs/lane-stokes-budget.rst)). The tops and the own checks were not
 run again, since nothing they read changed.
+
+Closed after release 1.5, on the working build: eco3 at the three tops. SIGNOFF PASS at
+`svr_top_eco3`, `svr_top_1g2_eco3` and `svr_top_rf128_eco3`, each with no cell added, removed, moved
+or resized, the locked limits, the lock and the recorded figures; at 1.0 GHz and in RF128 from the
+sign-off runs of commit 1b393ec, at 1.2 GHz from that of commit 1433543, which differ from it only in
+files that the 1.2 GHz sign-off does not read. The new four-state check and the testbench's run from
+a start of all ones fail on eco2's RTL (`make eco3-on-base`) and pass on eco3's. The synthesized tops
+of all three patched copies are proved equal to their RTL, and each reference netlist to the netlist
+it renames. The own checks of the three tops: flat timing with eco3's multicycle, the clock and
+floorplan targets with eco2's and eco3's spares left out of the tie rule, the scan shift through every
+chain with the new flop on its chain, the Liberty of their hand-off views against flat timing, and
+the dividers on the RTL and the netlists, all pass.
+
+Open for eco3:
+
+- No clean run of `make signoff` with eco3 has been made, so the three configurations are in no
+  tagged release and `make handoff` still writes release 1.5's views; `make eco3-handoff` writes those
+  of the tops with eco3.
+- At 1.0 GHz and in RF128 the sign-off's reference is the revised netlist, the start's synthesized top
+  with eco3's logic added, since the proof against a resynthesized top did not end. The project's
+  proof of the revised netlist against eco3's RTL left 164 compare points of the tracker's datapath
+  undecided at its budget of 600 s, at 1.0 GHz and in RF128 alike, so both proofs fail in
+  `make signoff`. eco3 changes no logic there, the revised netlist keeps the start's tracker cell for
+  cell, and the starts' own proofs (eco2's, the derivative's) decide the same points against the same
+  RTL of the tracker. Sign-off's own comparison of the layout with eco3's RTL passes at all three.
+- The listed weaknesses of eco3 are in [Release notes](doc/release_notes.rst).
 
 The derivative's read-path cases, test-mode runs from random starts, four-state runs, dividers and 28
 read-path mutants pass in CI. Its flat hold in shift from the lanes' sums into the tracker stands at
@@ -127,10 +192,14 @@ their results repeat exactly only at the same count.
 | `make svr_lane_1g2-final svr_top_1g2-final` | both levels of the 1.2 GHz grade to GDS (any stage as `svr_lane_1g2-STAGE`) |
 | `make eco1` | eco1's patched copy, its synthesis and the ECO stage on the routed 1.0 GHz top, to GDS |
 | `make eco2-final 1g2-eco2-final` | eco2 in metal on the routed top of each grade (eco1's top at 1.0 GHz), to GDS |
+| `make eco3-final` | eco3 in metal on the routed tops of both grades with eco2 and on the derivative's top, to GDS (one of them as `eco3-VARIANT-final`, VARIANT `1g0`, `1g2` or `rf128`) |
+| `make eco3-VARIANT-signoff eco3-VARIANT-own-checks` | the sign-off command and the own checks on one top with eco3 |
+| `make eco3-on-base eco3-fourstate` | eco3's new checks on eco2's RTL, where they must fail, and the four-state runs of eco3's three copies |
+| `make eco3-handoff` | the hand-off views of the three tops with eco3, into `build/handoff/eco3/VARIANT` |
 | `make svr_top_rf128-final` | the derivative RF128's top to GDS, from eco2's sources with its own patches, placing the 1.0 GHz lane (any stage as `svr_top_rf128-STAGE`) |
 | `make rf128-own-checks` | the own checks on the routed derivative (after `make rf128-handoff-views`) |
 | `make rf128-cases rf128-testmode rf128-mutants` | the derivative's read-path cases, its test-mode runs from random starts and its read-path mutants |
-| `make signoff` | every level of both grades and the derivative from a clean checkout to GDS with eco1 and eco2, the sign-off command on the eight configurations, the own checks on the released top of each grade before and after eco2 and on the derivative, eco1's and eco2's new tests on the bases they fix (where they must fail), and the equivalence proofs; the grades run side by side into `build/signoff-1g0.log` and `build/signoff-1g2.log`, and the derivative beside them into `build/signoff-rf128.log` once the 1.0 GHz lane is signed off |
+| `make signoff` | every level of both grades and the derivative from a clean checkout to GDS with eco1, eco2 and eco3, the sign-off command on the eleven configurations, the own checks on the released top of each grade before and after eco2, after eco3 and on the derivative with and without eco3, eco1's, eco2's and eco3's new tests on the bases they fix (where they must fail), and the equivalence proofs; the grades run side by side into `build/signoff-1g0.log` and `build/signoff-1g2.log`, and the derivative beside them into `build/signoff-rf128.log` once the 1.0 GHz lane is signed off |
 | `make power-breakdown` | the power of the routed levels by sign-off's groups, by unit, by clock-network part and by flop drive |
 | `make handoff` | the hand-off views of release 1.5, both grades with eco2 and the derivative, into `build/handoff/1.5/1g0`, `build/handoff/1.5/1g2` and `build/handoff/1.5/rf128` |
 
@@ -138,8 +207,8 @@ their results repeat exactly only at the same count.
 included), the top's bench with coverage and mutants, the lane's own bench with coverage and mutants,
 the lane through placement with its equivalence check, early sign-off of both levels, the floorplan
 and scan targets of both placed levels with their spares (the top placed against the lane's
-floorplan abstract), eco1's and eco2's patched function and the equivalence of their patched
-synthesis, the metal revision's equivalence with release 1.2's RTL, and the 1.2 GHz grade's synthesis
+floorplan abstract), eco1's, eco2's and eco3's patched function and the equivalence of their
+patched synthesis, eco3's new checks on eco2's RTL, the metal revision's equivalence with release 1.2's RTL, and the 1.2 GHz grade's synthesis
 with both its levels placed, their early sign-off and their floorplan and scan targets, and the
 derivative's synthesis, placement with its equivalence check, early sign-off, floorplan and scan
 targets, function with coverage and mutants, read-path cases and mutants and test-mode runs. Its
