@@ -175,7 +175,9 @@ sign-off). The two inconclusive proofs stay failures of ``make signoff``; they a
 README and the release notes.
 
 A proof of the 1.0 GHz revised netlist with a budget of 3,000 s, run by hand beside the checks, ended
-inconclusive on the same 164 points.
+inconclusive on the same 164 points. The sign-off's proof against the resynthesized tops, run alone
+with patience 10 at 1.0 GHz and in RF128 after the record runs, had no verdict after 50 minutes and
+was stopped.
 
 Own checks
 ----------
