@@ -727,8 +727,8 @@ With eco3, ``blk_valid`` and ``blk_start`` leave the block through an AND of the
 a ``clk_sample`` register, the block output enable, which is low from the first sample edge at which
 the dividers are forced to the first at which they run again (*Opaleye-SVR specification*, Block
 output enable). After the first reset the ports behave cycle for cycle as without it. In the first reset
-after power-up they are 0 from the sample edge at which ``blk_clk`` stops low, and the receiver takes 0
-at every rise of ``blk_clk`` from the release to the first block; without eco3 it can take the power-up
+after power-up they are 0 on the pins from a+9, counted from the first sample edge, and the receiver
+takes 0 at every rise of ``blk_clk`` from a+9 to the first block; without eco3 it can take the power-up
 values at the first rise after the release.
 
 The enable's path to the two ports has two sample cycles. Sign-off and flat timing time it with a

@@ -98,9 +98,9 @@ the receiver takes at least three idle beats before ``blk_clk`` stops low. ``blk
 again at edge 5 of the release, and both stay 0 until the first block after the reset. The edges are
 given in the specification (Resets). In the first reset after power-up ``blk_clk`` may stop low in
 its first cycles, before the half-rate registers have taken their reset. With eco3, ``blk_valid``
-and ``blk_start`` are then 0 from the sample edge at which it stops, and the receiver takes 0 at every
-rise from the release to the first block, whatever state the registers powered up in. Without eco3
-the receiver can then take their power-up values at edge 5 of the release.
+and ``blk_start`` are then 0 on the pins, and the receiver takes 0 at every rise, from a+9 of that
+reset, counted from the first sample edge, to the first block, whatever state the registers powered
+up in. Without eco3 the receiver can then take their power-up values at edge 5 of the release.
 
 AHB-Lite slave
 --------------
@@ -513,7 +513,7 @@ Resets at the ports
        sample cycles low. Port cycle 12 is the
        first whose samples are accepted, with edge 0 as in the specification (Resets, Release). ``blk_valid`` and ``blk_start`` fall to 0 before
        ``blk_clk`` stops low, and stay 0 until the first block; in the first reset after power-up
-       they may stop low with it, and with eco3 they are 0 from that edge (see Block output). ``blk_clk`` first rises at edge 5.
+       they may stop low with it, and with eco3 they are 0 from a+9 (see Block output). ``blk_clk`` first rises at edge 5.
        ``STATUS.DP_RESET`` is 1 while the datapath is in reset, and ``STATUS.RESET_SEEN`` records
        the reset. The register values are kept and resent to the datapath.
    * - ``ahb_hresetn``

@@ -1033,9 +1033,8 @@ at all before the release. No sequencer can tell those states from a stop after 
 Every divided-domain register then takes its reset in the release, at half edges 5, 7, 9 and 11 and
 quarter edges 7 and 11, so the datapath leaves reset as after any other reset. The framer's output
 registers, however, hold their power-up values until edge 5, at which the receiver takes them. With
-eco3 the block output enable holds ``blk_valid`` and ``blk_start`` at 0 from the first edge at which
-the dividers are forced to edge 5 (see `Block output enable`_). The tops without eco3, release 1.0's
-sequencer included, let the receiver take the power-up values of both at edge 5.
+eco3 the receiver takes 0 there instead (see `Block output enable`_). The tops without eco3, release
+1.0's sequencer included, let the receiver take the power-up values of both at edge 5.
 
 In release 1.0 there is no extension, and the held reset is the synchronized reset itself.
 ``rst_sample_n`` must then be low for at least 12 sample cycles, and pulses of 1 to 3 cycles can
@@ -1970,7 +1969,7 @@ framer's two registers ANDed with it, and ``blk_data`` as before.
 
    * - Sample edge
      - ``block_output_enable`` after the edge
-   * - the dividers forced at it (a+14 of an entry, or any edge of the first reset after power-up)
+   * - the dividers forced at it (a+14 of an entry, or an edge of the first reset after power-up)
      - 0, and ``blk_clk`` is low
    * - the first edge at which they are no longer forced (edge 5 of a release)
      - 1, at the rise of ``blk_clk`` at which the half-rate registers take their first value after
@@ -1983,7 +1982,7 @@ they are still 0 at edge 5 of the release, so at the ports eco3 changes nothing 
 the first reset. A realignment holds the dividers without forcing them and leaves the enable at 1.
 From any power-up state the receiver takes ``blk_valid`` = ``blk_start`` = 0 at every rise of
 ``blk_clk`` from a+9 of the first reset, counted from the first sample edge, to the first block,
-and both are 0 on the pins from the first edge at which the dividers are forced. The enable changes
+and both are 0 on the pins from a+9. After the first reset the enable changes
 only at a sample edge at which ``blk_clk`` rises or at the first edge of a force, which holds
 ``blk_clk`` low for at least three more edges, so the path from it to the two ports has two sample
 cycles: eco3's constraints (``constraints/svr_top_eco3.func.sdc``, read after each top's own) set a
@@ -2029,10 +2028,9 @@ a new synthesis, which differs from the start's in structure throughout, did not
      - existing net
      - inverters
 
-The testbench judges the rises of ``blk_clk`` from a+9 of the power-up reset, which it judged only
-from edge 6 of the first release before, and sign-off's gate-level runs start the netlists from all
-ones, a state in which the sequencer holds the dividers forced from the first edge with both outputs
-at 1. The four-state reset simulation checks ``blk_valid`` and ``blk_start`` from the first sample
+The testbench judges the rises of ``blk_clk`` from a+9 of the power-up reset, and sign-off's
+gate-level runs start the netlists from all ones, a state in which the sequencer holds the dividers
+forced from the first edge with both outputs at 1. The four-state reset simulation checks ``blk_valid`` and ``blk_start`` from the first sample
 cycle in which ``blk_clk`` is known, the dividers' stop, to the first block. ``make eco3-on-base`` runs
 both on eco2's RTL of the 1.0 GHz grade with eco3's benches: the four-state run fails with both
 outputs unknown from the stop, and the testbench's random run from a start of all ones fails at edge
