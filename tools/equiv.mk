@@ -165,11 +165,19 @@ equiv-eco3-rf128-reference: build/rf128/eco3/reference/svr_top.v build/rf128/eco
 	$(call equiv_netlists,svr_top_rf128_eco3_reference,build/rf128/eco3/src,build/rf128/eco3/revised/svr_top.v,build/rf128/eco3/reference/svr_top.v,$(EQUIV_RF128_LIBS))
 
 # the revised netlists of eco3 at 1.0 GHz and in RF128 (the synthesized top of the start's RTL with eco3's logic
-# added by scripts/eco3_revised_netlist.py), against eco3's patched RTL, guided by the start's synthesis stages.
-# Both leave 164 compare points of the tracker's datapath undecided at the budget; make signoff runs them and
-# counts them as failures, and CI leaves them out.
-.PHONY: equiv-eco3-1g0-revised equiv-eco3-rf128-revised
+# added by scripts/eco3_revised_netlist.py), against eco3's patched RTL. The start's synthesis stages guide the
+# search once tools/eco3_hint_stages.py has added eco3's logic to each: with the start's own stages every rung
+# of the ladder differed from its ends, the search went without it, and 164 compare points of the tracker's
+# datapath were still undecided at 600 s and at 3,000 s.
+# The hint stages are written again at each run, in a few seconds.
+ECO3_HINTS_1g0 := build/eco3/revised/stages
+ECO3_HINTS_rf128 := build/rf128/eco3/revised/stages
+
+.PHONY: equiv-eco3-revised equiv-eco3-1g0-revised equiv-eco3-rf128-revised
+equiv-eco3-revised: equiv-eco3-1g0-revised equiv-eco3-rf128-revised
 equiv-eco3-1g0-revised: build/eco3/revised/svr_top.v
-	$(call equiv_top,svr_top_eco3_revised,build/eco3/src,build/eco3/revised/svr_top.v,build/eco2/src/build/svr_top/synth/stages)
+	$(PYTHON) tools/eco3_hint_stages.py build/eco2/src/build/svr_top/synth/stages $(ECO3_HINTS_1g0)
+	$(call equiv_top,svr_top_eco3_revised,build/eco3/src,build/eco3/revised/svr_top.v,$(ECO3_HINTS_1g0))
 equiv-eco3-rf128-revised: build/rf128/eco3/revised/svr_top.v
-	$(call equiv_top,svr_top_rf128_eco3_revised,build/rf128/eco3/src,build/rf128/eco3/revised/svr_top.v,build/rf128/svr_top/synth/stages,$(EQUIV_RF128_LIBS))
+	$(PYTHON) tools/eco3_hint_stages.py build/rf128/svr_top/synth/stages $(ECO3_HINTS_rf128)
+	$(call equiv_top,svr_top_rf128_eco3_revised,build/rf128/eco3/src,build/rf128/eco3/revised/svr_top.v,$(ECO3_HINTS_rf128),$(EQUIV_RF128_LIBS))
