@@ -1,6 +1,6 @@
 # continuous integration: function, the lane through placement with its equivalence, early sign-off
 # of both levels, the floorplan targets of both placed levels, eco1's, eco2's and eco3's patched function and
-# synthesis, eco3's new checks on the rtl without it,
+# synthesis, eco3's revised netlists, eco3's new checks on the rtl without it,
 # the metal revision's equivalence with release 1.2's rtl, the 1.2 GHz grade's synthesis and placement of
 # both levels with their early sign-off and floorplan targets, and the derivative RF128's synthesis, placement,
 # equivalence, early sign-off, floorplan targets, function and read-path tests
@@ -10,7 +10,8 @@ CI_OUT := build/ci
 # equivalence checker at THREADS (4), the sign-off function runs at CI_SIGNOFF_JOBS, the read-path mutants at
 # their own six. A step waits for the steps named after its colon: the patched copies of the sources, the placed
 # lane, the synthesized top, eco1's synthesis and equivalence folder, the placed derivative and the derivative's
-# patched testbench. The steps start in this order, the ones that others wait for and the longest first.
+# patched testbench; the proofs of eco3's revised netlists wait for the synthesized tops that they revise
+# (eco2's at 1.0 GHz, the derivative's). The steps start in this order, the ones that others wait for and the longest first.
 CI_JOBS := 5
 CI_SIGNOFF_JOBS := 4
 CI_STEPS := ci-sources ci-lane ci-rf128:ci-sources,ci-lane ci-1g2:ci-sources ci-eco2:ci-sources \
@@ -18,6 +19,7 @@ CI_STEPS := ci-sources ci-lane ci-rf128:ci-sources,ci-lane ci-1g2:ci-sources ci-
 	ci-lane-function equiv-rf128:ci-rf128 ci-floorplan:ci-early equiv-lane:ci-lane equiv-eco1:ci-sources \
 	equiv-revision:ci-early,equiv-eco1 equiv-eco2:ci-sources rf128-cases:ci-sources rf128-mutants:rf128-cases \
 	rf128-testmode:ci-sources ci-eco3:ci-sources equiv-eco3:ci-sources eco3-on-base:ci-sources \
+	equiv-eco3-revised:equiv-eco2,ci-rf128 \
 	ci-model fourstate
 
 .PHONY: ci ci-sources ci-model ci-function ci-lane-function ci-lane ci-early ci-floorplan ci-eco1 ci-eco2 ci-1g2 \
