@@ -1986,9 +1986,11 @@ and both are 0 on the pins from a+9. After the first reset the enable changes
 only at a sample edge at which ``blk_clk`` rises or at the first edge of a force, which holds
 ``blk_clk`` low for at least three more edges, so the path from it to the two ports has two sample
 cycles: eco3's constraints (``constraints/svr_top_eco3.func.sdc``, read after each top's own) set a
-setup multicycle of 2 and a hold multicycle of 1 from ``clk_sample`` through the enable's net to the
-two ports. The testbench's check that the block outputs change only at rises of ``blk_clk`` holds it
-in every run. After the first reset no transition passes from the enable to the ports, since the
+setup multicycle of 2 and a hold multicycle of 1 from the enable's register to the two ports. In the
+first reset after power-up a force can last one or two edges, and the path can then change the
+outputs one sample cycle before a rise of ``blk_clk``, but only before a+9, where nothing that the
+receiver takes is promised. The testbench's check that the block outputs change only at rises of
+``blk_clk`` holds it in every run from edge 6 of the first release. After the first reset no transition passes from the enable to the ports, since the
 framer's registers hold 0 whenever it changes, so the hand-off views cut its path
 (``constraints/svr_top_eco3.views.sdc``) and the timing model gives both ports the arcs of the
 framer's registers alone.
