@@ -9,9 +9,9 @@ top `svr_top` with the tracker, the framer with 16 SRAMs, the dividers and an AH
 bank. It comes in two speed grades of the same function, at 1.000 GHz and at 1.200 GHz, each with
 spare cells and a metal revision in its base layers and the metal-only fix eco2 applied, and in the
 derivative RF128, the 1.0 GHz top on eight 128x64 register files in place of sixteen 64x64 SRAMs.
-All three tops also exist with the metal-only fix eco3, which keeps `blk_valid` and `blk_start` at 0
-from the dividers' stop to the first rise of `blk_clk` after it, whatever state the first reset after
-power-up finds.
+All three tops also exist with the metal-only fix eco3, with which the receiver takes `blk_valid` =
+`blk_start` = 0 at every rise of `blk_clk` from a+9 of the first reset after power-up to the first
+block, whatever state the registers powered up in.
 
 Release 1.5 is signed off. It adds the derivative RF128, which gives SIGNOFF PASS at 71.40 mW
 against its goal of 75.0 mW in a die 9.9% smaller, and keeps both grades of release 1.4 exactly as
