@@ -39,9 +39,8 @@ Listed weaknesses of eco3:
   not catch it if it drew it.
 - At 1.0 GHz and in RF128 sign-off compares the layout with the revised netlist, the start's own
   synthesized top with eco3's logic added, because its proof against a resynthesized top was still
-  undecided at the time-out. The project's proof of each revised netlist against eco3's RTL leaves 164
-  compare points of the tracker's datapath undecided at its budget; eco3 changes no logic there, and
-  the start's proofs decide the same points. Both proofs fail in ``make signoff``.
+  undecided at the time-out. The link from the revised netlist to eco3's RTL is the project's proof
+  (``equiv-eco3-1g0-revised``, ``equiv-eco3-rf128-revised``), not a check of the sign-off command.
 - ``ID`` does not change with eco3, so software cannot tell a top with eco3 from one without; nothing
   that software reads differs after the first reset.
 - The timing model cuts the enable's path, which after the first reset carries no transition; a chip

@@ -2007,7 +2007,9 @@ reads a spare NOR2 and inverter from the cluster nearest it. No cell is added, r
 resized. Sign-off proves each layout equal to a netlist of the patched RTL: at 1.2 GHz the
 synthesized top of eco3's copy, and at 1.0 GHz and in RF128 the revised netlist, the start's own
 synthesized top with eco3's logic added (``scripts/eco3_revised_netlist.py``), since the proof against
-a new synthesis, which differs from the start's in structure throughout, did not end.
+a new synthesis, which differs from the start's in structure throughout, did not end. The project's
+equivalence checks prove each of those netlists equal to the patched RTL, so each layout is linked to
+eco3's RTL by proof.
 
 .. list-table::
    :header-rows: 1

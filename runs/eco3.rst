@@ -163,21 +163,24 @@ The project's checks (``tools/equiv.mk``), each from the RTL of eco3's copy or b
        against the netlist it renames
      - equivalent, all three
    * - ``equiv-eco3-1g0-revised``, ``-rf128-revised``: each revised netlist against its patched RTL,
-       guided by the start's synthesis stages, budget 600 s
-     - inconclusive: 164 compare points of the tracker's datapath not decided at the budget, at both;
-       every other point proved
+       guided by the start's synthesis stages with eco3's logic added to each
+       (``tools/eco3_hint_stages.py``), budget 600 s
+     - equivalent, both, in 35 s and 31 s (run eco3-equiv-hints)
 
-The revised netlist keeps the start's synthesized tracker cell for cell, eco3's RTL keeps the start's
-tracker line for line, and eco2's proof (``equiv-eco2``) and the derivative's (``equiv-rf128``) decide the
-same points between them. Sign-off's own comparison of each layout with eco3's RTL passes (``rtl``: by proof, with
-164 of 10,145 compare points of the tracker resting on 20,000 random cycles, as in every top's
-sign-off). The two inconclusive proofs stay failures of ``make signoff``; they are listed in the
-README and the release notes.
+The first runs of the two revised proofs took the start's synthesis stages unchanged as hints. Each
+rung of that ladder differs from its ends in eco3's logic, the checker reported that the ladder did not
+serve, and the search without it left 164 compare points of the tracker's datapath undecided at 600 s,
+at both, and at 3,000 s at 1.0 GHz (run by hand). A first writing of the stages added eco3's cells to
+the lane's box module, the last module of each stage; the checker could not read the stages (it said
+so when asked what stays open), and the proof ran 10 minutes without a verdict before it was stopped.
+With the cells written into the top module the ladder served and both proofs passed. A copy of the 1.0 GHz
+revised netlist whose ``blk_valid`` gate reads the enable's D in place of its output is not equivalent
+(run eco3-equiv-mutant, 69 s). Each layout is thus linked to eco3's RTL: the sign-off's ``equiv`` proves it
+equal to the revised netlist, and the project's proof proves that equal to the RTL.
 
-A proof of the 1.0 GHz revised netlist with a budget of 3,000 s, run by hand beside the checks, ended
-inconclusive on the same 164 points. The sign-off's proof against the resynthesized tops, run alone
-with patience 10 at 1.0 GHz and in RF128 after the record runs, had no verdict after 50 minutes and
-was stopped.
+The sign-off's proof against the resynthesized tops, run alone with patience 10 at 1.0 GHz and in
+RF128 after the record runs, had no verdict after 50 minutes and was stopped; the reference stays the
+revised netlist.
 
 Own checks
 ----------

@@ -67,3 +67,5 @@ eco3-rf128-2,svr_top_rf128_eco3,sign-off,74.4,0,7.2,0,0,24175.4,"every check pas
 eco3-1g2-record,svr_top_1g2_eco3,sign-off,35.4,0,11.1,0,0,27696.9,"files of 1433543, --record: SIGNOFF PASS, 100.52 mW; own checks pass"
 eco3-1g0-record,svr_top_eco3,sign-off,74.0,0,9.1,0,0,26826.9,"files of 1b393ec, revised netlist as reference, --record: SIGNOFF PASS, 88.14 mW; own checks pass"
 eco3-rf128-record,svr_top_rf128_eco3,sign-off,74.4,0,7.2,0,0,24175.4,"files of 1b393ec, revised netlist as reference, --record: SIGNOFF PASS, 71.41 mW; own checks pass"
+eco3-equiv-hints,svr_top_eco3,equivalence,,,,,,,"files of 286af6f: equiv-eco3-1g0-revised and equiv-eco3-rf128-revised with hint stages carrying eco3's logic: EQUIVALENT in 35 s and 31 s, ladder served"
+eco3-equiv-mutant,svr_top_eco3,equivalence,,,,,,,"the 1.0 GHz revised netlist with blk_valid's gate on the enable's D: NOT-EQUIVALENT in 69 s"

@@ -19,9 +19,10 @@ released: their netlists, layouts and hand-off views are byte-identical to relea
 figures repeat it. Release 1.4 lowered the power at the workload of both grades against release 1.3.
 
 After release 1.5, eco3 is made in spare cells and metal on the routed tops of both grades with eco2
-and on the derivative's top, and the three tops with it give SIGNOFF PASS on the working build
-(`svr_top_eco3`, `svr_top_1g2_eco3`, `svr_top_rf128_eco3`; [runs/eco3.rst](runs/eco3.rst)). No clean
-run of a release with eco3 has been made, so eco3 is in no tagged release.
+and on the derivative's top (`svr_top_eco3`, `svr_top_1g2_eco3`, `svr_top_rf128_eco3`;
+[runs/eco3.rst](runs/eco3.rst)). The three tops with it give SIGNOFF PASS on the working build, but
+they are not signed off until a clean `make signoff` with eco3 passes, and eco3 is in no tagged
+release.
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
@@ -136,32 +137,29 @@ folder, gave SIGNOFF PASS with it and every figure of release 1.5
 ([runs/lane-stokes-budget.rst](runs/lane-stokes-budget.rst)). The tops and the own checks were not
 run again, since nothing they read changed.
 
-Closed after release 1.5, on the working build: eco3 at the three tops. SIGNOFF PASS at
-`svr_top_eco3`, `svr_top_1g2_eco3` and `svr_top_rf128_eco3`, each with no cell added, removed, moved
-or resized, the locked limits, the lock and the recorded figures; at 1.0 GHz and in RF128 from the
-sign-off runs of commit 1b393ec, at 1.2 GHz from that of commit 1433543, which differ from it only in
-files that the 1.2 GHz sign-off does not read. The new four-state check and the testbench's run from
-a start of all ones fail on eco2's RTL (`make eco3-on-base`) and pass on eco3's. The synthesized tops
-of all three patched copies are proved equal to their RTL, and each reference netlist to the netlist
-it renames. The own checks of the three tops: flat timing with eco3's multicycle, the clock and
+eco3 at the three tops, on the working build, not signed off until a clean `make signoff` with eco3
+passes: SIGNOFF PASS at `svr_top_eco3`, `svr_top_1g2_eco3` and `svr_top_rf128_eco3`, each with no cell
+added, removed, moved or resized, the locked limits, the lock and the recorded figures; at 1.0 GHz and
+in RF128 from the sign-off runs of commit 1b393ec, at 1.2 GHz from that of commit 1433543, which differ
+from it only in files that the 1.2 GHz sign-off does not read. The new four-state check and the
+testbench's run from a start of all ones fail on eco2's RTL (`make eco3-on-base`) and pass on eco3's.
+The synthesized tops of all three patched copies are proved equal to their RTL, and each reference
+netlist to the netlist it renames. At 1.0 GHz and in RF128 the sign-off's reference is the revised
+netlist, the start's synthesized top with eco3's logic added, since the proof against a resynthesized
+top did not end; the project's proofs `equiv-eco3-1g0-revised` and `equiv-eco3-rf128-revised` prove
+each revised netlist equal to eco3's RTL (commit 286af6f), so a proof links every layout with eco3 to
+eco3's RTL. The own checks of the three tops: flat timing with eco3's multicycle, the clock and
 floorplan targets with eco2's and eco3's spares left out of the tie rule, the scan shift through every
-chain with the new flop on its chain, the Liberty of their hand-off views against flat timing, and
-the dividers on the RTL and the netlists, all pass. CI passed 25 of 25 steps on commit ed1e644 in a
-clean clone with an empty home, in 23 minutes, with eco3's function, four-state runs, proofs of its
+chain with the new flop on its chain, the Liberty of their hand-off views against flat timing, and the
+dividers on the RTL and the netlists, all pass. CI passed 25 of 25 steps on commit ed1e644 in a clean
+clone with an empty home, in 23 minutes, with eco3's function, four-state runs, proofs of its
 synthesized tops and its checks on eco2's RTL among them.
 
 Open for eco3:
 
-- No clean run of `make signoff` with eco3 has been made, so the three configurations are in no
-  tagged release and `make handoff` still writes release 1.5's views; `make eco3-handoff` writes those
-  of the tops with eco3.
-- At 1.0 GHz and in RF128 the sign-off's reference is the revised netlist, the start's synthesized top
-  with eco3's logic added, since the proof against a resynthesized top did not end. The project's
-  proof of the revised netlist against eco3's RTL left 164 compare points of the tracker's datapath
-  undecided at its budget of 600 s, at 1.0 GHz and in RF128 alike, so both proofs fail in
-  `make signoff`. eco3 changes no logic there, the revised netlist keeps the start's tracker cell for
-  cell, and the starts' own proofs (eco2's, the derivative's) decide the same points against the same
-  RTL of the tracker. Sign-off's own comparison of the layout with eco3's RTL passes at all three.
+- No clean run of `make signoff` with eco3 has passed yet, so the three tops with eco3 are not signed
+  off, are in no tagged release, and `make handoff` still writes release 1.5's views;
+  `make eco3-handoff` writes those of the tops with eco3.
 - The listed weaknesses of eco3 are in [Release notes](doc/release_notes.rst).
 
 The derivative's read-path cases, test-mode runs from random starts, four-state runs, dividers and 28
@@ -210,7 +208,7 @@ included), the top's bench with coverage and mutants, the lane's own bench with 
 the lane through placement with its equivalence check, early sign-off of both levels, the floorplan
 and scan targets of both placed levels with their spares (the top placed against the lane's
 floorplan abstract), eco1's, eco2's and eco3's patched function and the equivalence of their
-patched synthesis, eco3's new checks on eco2's RTL, the metal revision's equivalence with release 1.2's RTL, and the 1.2 GHz grade's synthesis
+patched synthesis, the equivalence of eco3's revised netlists with its RTL, eco3's new checks on eco2's RTL, the metal revision's equivalence with release 1.2's RTL, and the 1.2 GHz grade's synthesis
 with both its levels placed, their early sign-off and their floorplan and scan targets, and the
 derivative's synthesis, placement with its equivalence check, early sign-off, floorplan and scan
 targets, function with coverage and mutants, read-path cases and mutants and test-mode runs. Its
