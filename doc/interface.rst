@@ -512,8 +512,8 @@ Resets at the ports
        that it never samples low has no effect. The first reset after power-up must be at least 12
        sample cycles low. Port cycle 12 is the
        first whose samples are accepted, with edge 0 as in the specification (Resets, Release). ``blk_valid`` and ``blk_start`` fall to 0 before
-       ``blk_clk`` stops low, and stay 0 until the first block; in the first reset after power-up
-       they may stop low with it, and with eco3 they are 0 from a+9 (see Block output). ``blk_clk`` first rises at edge 5.
+       ``blk_clk`` stops low, and stay 0 until the first block; in the first reset after power-up,
+       with eco3, they are 0 from a+9 (see Block output). ``blk_clk`` first rises at edge 5.
        ``STATUS.DP_RESET`` is 1 while the datapath is in reset, and ``STATUS.RESET_SEEN`` records
        the reset. The register values are kept and resent to the datapath.
    * - ``ahb_hresetn``
