@@ -151,9 +151,9 @@ each revised netlist equal to eco3's RTL (commit 286af6f), so a proof links ever
 eco3's RTL. The own checks of the three tops: flat timing with eco3's multicycle, the clock and
 floorplan targets with eco2's and eco3's spares left out of the tie rule, the scan shift through every
 chain with the new flop on its chain, the Liberty of their hand-off views against flat timing, and the
-dividers on the RTL and the netlists, all pass. CI passed 25 of 25 steps on commit ed1e644 in a clean
-clone with an empty home, in 23 minutes, with eco3's function, four-state runs, proofs of its
-synthesized tops and its checks on eco2's RTL among them.
+dividers on the RTL and the netlists, all pass. CI passed 26 of 26 steps on commit e85ada7 in a clean
+clone with an empty home, in 29 minutes, with eco3's function, four-state runs, proofs of its
+synthesized tops and revised netlists and its checks on eco2's RTL among them.
 
 Open for eco3:
 
@@ -212,8 +212,9 @@ patched synthesis, the equivalence of eco3's revised netlists with its RTL, eco3
 with both its levels placed, their early sign-off and their floorplan and scan targets, and the
 derivative's synthesis, placement with its equivalence check, early sign-off, floorplan and scan
 targets, function with coverage and mutants, read-path cases and mutants and test-mode runs. Its
-independent steps run five at a time at fixed thread counts (23 minutes for 25 steps on ed1e644,
-alone; 19 minutes for the 22 steps of release 1.5 on bf1ff33, beside the sign-off run). It leaves out the routing, the ECO stages and the whole sign-off runs and own
+independent steps run five at a time at fixed thread counts (29 minutes for 26 steps on e85ada7,
+beside a clean sign-off run; 19 minutes for the 22 steps of release 1.5 on bf1ff33, beside its
+sign-off run). It leaves out the routing, the ECO stages and the whole sign-off runs and own
 checks, which `make signoff` runs (141 minutes in the clean run of release 1.5, with CI beside it).
 
 Each release is built from its tag (v1.0 to v1.5).
