@@ -13,13 +13,16 @@ eco3, the block output enable, is made in spare cells and metal on the routed to
 eco2 and on the derivative's top (*Opaleye-SVR specification*, Block output enable). At the first
 reset after power-up the sequencer's history could stop the dividers before the half-rate registers
 had an edge in reset, and the receiver then took the framer's power-up ``blk_valid`` and ``blk_start``
-at the first rise of ``blk_clk`` after the release. With eco3 both are 0 from the dividers' stop to
-the first rise after it, and the ports are otherwise unchanged cycle for cycle. The configurations of
-release 1.5 are unchanged; the new ones are ``svr_top_eco3``, ``svr_top_1g2_eco3`` and
-``svr_top_rf128_eco3``, each with no cell added, removed, moved or resized. They were signed off on
-the working build; no clean run of a release with eco3 has been made, so eco3 is in no tagged release.
+at the first rise of ``blk_clk`` after the release. With eco3 the receiver takes 0 on both at every
+rise from a+9 of the first reset to the first block, and the ports are otherwise unchanged cycle for
+cycle. The configurations of release 1.5 are unchanged; the new ones are ``svr_top_eco3``,
+``svr_top_1g2_eco3`` and ``svr_top_rf128_eco3``, each with no cell added, removed, moved or resized.
+The clean ``make signoff`` run of commit e85ada7 gave SIGNOFF PASS at all eleven configurations with
+the release bars, and every own check and proof passed. eco3 is in no tagged release, and
+``make handoff`` still writes release 1.5's views (``make eco3-handoff`` writes eco3's).
 
-- Change, runs and sign-off: `runs/eco3.rst <../runs/eco3.rst>`__.
+- Change, runs and sign-off: `runs/eco3.rst <../runs/eco3.rst>`__; the clean run:
+  `runs/eco3-clean.rst <../runs/eco3-clean.rst>`__.
 
 Listed weaknesses of eco3:
 

@@ -69,3 +69,4 @@ eco3-1g0-record,svr_top_eco3,sign-off,74.0,0,9.1,0,0,26826.9,"files of 1b393ec, 
 eco3-rf128-record,svr_top_rf128_eco3,sign-off,74.4,0,7.2,0,0,24175.4,"files of 1b393ec, revised netlist as reference, --record: SIGNOFF PASS, 71.41 mW; own checks pass"
 eco3-equiv-hints,svr_top_eco3,equivalence,,,,,,,"files of 286af6f: equiv-eco3-1g0-revised and equiv-eco3-rf128-revised with hint stages carrying eco3's logic: EQUIVALENT in 35 s and 31 s, ladder served"
 eco3-equiv-mutant,svr_top_eco3,equivalence,,,,,,,"the 1.0 GHz revised netlist with blk_valid's gate on the enable's D: NOT-EQUIVALENT in 69 s"
+eco3-clean,all,sign-off,,,,,,,"clean checkout of e85ada7, make signoff --release -j 5, 149 min: SIGNOFF PASS at all eleven configurations, own checks pass, 16 of 16 proofs pass; eco3 tops byte-identical to the working build"

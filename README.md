@@ -20,9 +20,9 @@ figures repeat it. Release 1.4 lowered the power at the workload of both grades 
 
 After release 1.5, eco3 is made in spare cells and metal on the routed tops of both grades with eco2
 and on the derivative's top (`svr_top_eco3`, `svr_top_1g2_eco3`, `svr_top_rf128_eco3`;
-[runs/eco3.rst](runs/eco3.rst)). The three tops with it give SIGNOFF PASS on the working build, but
-they are not signed off until a clean `make signoff` with eco3 passes, and eco3 is in no tagged
-release.
+[runs/eco3.rst](runs/eco3.rst)). The clean `make signoff` run of commit e85ada7 signed off all
+eleven configurations, the three tops with eco3 among them
+([runs/eco3-clean.rst](runs/eco3-clean.rst)); eco3 is in no tagged release.
 
 ![Routed top level of the 1.0 GHz grade](doc/images/svr_top.png)
 
@@ -46,7 +46,8 @@ two groups of two facing pairs of 128x64 macros at the ends of the north strip.
 ![eco3 in spare cells on the 1.0 GHz top](doc/images/svr_top_eco3_spares.png)
 
 eco3 on the 1.0 GHz top with eco2, drawn by `eco/eco3/image.tcl` from the final DEF that run
-eco3-1g0-record signed off ([runs/eco3.rst](runs/eco3.rst)): the enable's spare flop beside the
+eco3-1g0-record signed off ([runs/eco3.rst](runs/eco3.rst)) and the clean run of e85ada7 repeats
+byte for byte: the enable's spare flop beside the
 sequencer at the south, its net to the two clusters before the `blk_valid` and `blk_start` port
 drivers at the north edge, between the SRAMs. The same for the 1.2 GHz top and RF128, from runs
 eco3-1g2-record and eco3-rf128-record:
@@ -93,7 +94,9 @@ column's lane is the 1.0 GHz grade's of release 1.4, and eco1 and eco2 are in it
 ### Tops with eco3
 
 Figures of the three tops with eco3 from their sign-off runs with `--record` on the working build
-(runs eco3-1g0-record, eco3-1g2-record and eco3-rf128-record, [runs/eco3.rst](runs/eco3.rst)); every
+(runs eco3-1g0-record, eco3-1g2-record and eco3-rf128-record, [runs/eco3.rst](runs/eco3.rst)), which
+the clean run of commit e85ada7 repeats on byte-identical layouts
+([runs/eco3-clean.rst](runs/eco3-clean.rst)); every
 other target is that of the start in the table above, whose base layers, ports and outline the frozen
 check keeps.
 
@@ -137,28 +140,29 @@ folder, gave SIGNOFF PASS with it and every figure of release 1.5
 ([runs/lane-stokes-budget.rst](runs/lane-stokes-budget.rst)). The tops and the own checks were not
 run again, since nothing they read changed.
 
-eco3 at the three tops, on the working build, not signed off until a clean `make signoff` with eco3
-passes: SIGNOFF PASS at `svr_top_eco3`, `svr_top_1g2_eco3` and `svr_top_rf128_eco3`, each with no cell
-added, removed, moved or resized, the locked limits, the lock and the recorded figures; at 1.0 GHz and
-in RF128 from the sign-off runs of commit 1b393ec, at 1.2 GHz from that of commit 1433543, which differ
-from it only in files that the 1.2 GHz sign-off does not read. The new four-state check and the
-testbench's run from a start of all ones fail on eco2's RTL (`make eco3-on-base`) and pass on eco3's.
-The synthesized tops of all three patched copies are proved equal to their RTL, and each reference
-netlist to the netlist it renames. At 1.0 GHz and in RF128 the sign-off's reference is the revised
-netlist, the start's synthesized top with eco3's logic added, since the proof against a resynthesized
-top did not end; the project's proofs `equiv-eco3-1g0-revised` and `equiv-eco3-rf128-revised` prove
-each revised netlist equal to eco3's RTL (commit 286af6f), so a proof links every layout with eco3 to
-eco3's RTL. The own checks of the three tops: flat timing with eco3's multicycle, the clock and
-floorplan targets with eco2's and eco3's spares left out of the tie rule, the scan shift through every
-chain with the new flop on its chain, the Liberty of their hand-off views against flat timing, and the
-dividers on the RTL and the netlists, all pass. CI passed 26 of 26 steps on commit e85ada7 in a clean
-clone with an empty home, in 29 minutes, with eco3's function, four-state runs, proofs of its
-synthesized tops and revised netlists and its checks on eco2's RTL among them.
+Closed after release 1.5, all from the clean run of commit e85ada7
+([runs/eco3-clean.rst](runs/eco3-clean.rst)): SIGNOFF PASS at all eleven configurations with the
+release bars, the lock check included, the eight of release 1.5 with its figures and byte-identical
+netlists and derivative layout, and eco3 at the three tops (`svr_top_eco3`, `svr_top_1g2_eco3`,
+`svr_top_rf128_eco3`), each with no cell added, removed, moved or resized, and final DEF and GDS
+byte-identical to the working build's that the record runs signed off. The new four-state check and
+the testbench's run from a start of all ones fail on eco2's RTL (`make eco3-on-base`) and pass on
+eco3's. All 16 equivalence proofs pass: the synthesized tops of all three patched copies against
+their RTL, each reference netlist against the netlist it renames, and, at 1.0 GHz and in RF128, where
+the sign-off's reference is the revised netlist (the start's synthesized top with eco3's logic added,
+since the proof against a resynthesized top did not end), `equiv-eco3-1g0-revised` and
+`equiv-eco3-rf128-revised`, which prove each revised netlist equal to eco3's RTL; so a proof links
+every layout with eco3 to eco3's RTL. The own checks of the three tops with eco3 (flat timing with
+eco3's multicycle, the clock and floorplan targets with eco2's and eco3's spares left out of the tie
+rule, the scan shift through every chain with the new flop on its chain, the Liberty of their hand-off
+views against flat timing, and the dividers on the RTL and the netlists) all pass. CI passed 26 of 26
+steps on the same commit in a clean clone with an empty home, in 29 minutes beside the sign-off run,
+with eco3's function, four-state runs, proofs of its synthesized tops and revised netlists and its
+checks on eco2's RTL among them. `signoff/pending` is empty.
 
 Open for eco3:
 
-- No clean run of `make signoff` with eco3 has passed yet, so the three tops with eco3 are not signed
-  off, are in no tagged release, and `make handoff` still writes release 1.5's views;
+- eco3 is in no tagged release, and `make handoff` still writes release 1.5's views;
   `make eco3-handoff` writes those of the tops with eco3.
 - The listed weaknesses of eco3 are in [Release notes](doc/release_notes.rst).
 
@@ -215,7 +219,8 @@ targets, function with coverage and mutants, read-path cases and mutants and tes
 independent steps run five at a time at fixed thread counts (29 minutes for 26 steps on e85ada7,
 beside a clean sign-off run; 19 minutes for the 22 steps of release 1.5 on bf1ff33, beside its
 sign-off run). It leaves out the routing, the ECO stages and the whole sign-off runs and own
-checks, which `make signoff` runs (141 minutes in the clean run of release 1.5, with CI beside it).
+checks, which `make signoff` runs (149 minutes in the clean run of e85ada7 and 141 in that of
+release 1.5, each with CI beside it).
 
 Each release is built from its tag (v1.0 to v1.5).
 
