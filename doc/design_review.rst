@@ -572,11 +572,14 @@ and the one marked not yet run waits for the clean run of release 1.5.
      - The enable launches on ``clk_sample`` into ports timed against ``blk_clk``, so a timer
        takes one sample cycle for it, which the block outputs' 0.90 ns budget does not leave.
      - medium
-     - The enable changes only at a rise of ``blk_clk`` or at the first edge of a force, which
-       holds ``blk_clk`` low for three more edges, and eco3's constraints give the path a setup
-       multicycle of 2 and a hold multicycle of 1 with that reason.
+     - After the first reset the enable changes only at a rise of ``blk_clk`` or at the first
+       edge of a force, which holds ``blk_clk`` low for three more edges; in the first reset a
+       force of one or two edges can change it earlier, before a+9, where nothing that the
+       receiver takes is promised. eco3's constraints give the path a setup multicycle of 2 and a
+       hold multicycle of 1 with that reason.
      - run: the testbench's check that the block outputs change only at rises of ``blk_clk``, in
-       every run, and the sign-off of the three configurations with eco3
+       every run from edge 6 of the first release, and the sign-off of the three configurations
+       with eco3
 
 Bench results
 =============
