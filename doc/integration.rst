@@ -731,7 +731,8 @@ after power-up they are 0 on the pins from a+9, counted from the first sample ed
 takes 0 at every rise of ``blk_clk`` from a+9 to the first block; without eco3 it can take the power-up
 values at the first rise after the release.
 
-The enable's path to the two ports has two sample cycles. Sign-off and flat timing time it with a
+After the first reset the enable's path to the two ports has two sample cycles (before a+9 of the
+first reset nothing that the receiver takes is promised). Sign-off and flat timing time it with a
 setup multicycle of 2 and a hold multicycle of 1 from ``clk_sample`` (``constraints/svr_top_eco3.func.sdc``),
 so a chip that times the block flat reads that file after the block's own constraints. After the first
 reset no transition passes from the enable to the ports, since the framer's registers hold 0 whenever it
