@@ -158,7 +158,8 @@ rule, the scan shift through every chain with the new flop on its chain, the Lib
 views against flat timing, and the dividers on the RTL and the netlists) all pass. CI passed 26 of 26
 steps on the same commit in a clean clone with an empty home, in 29 minutes beside the sign-off run,
 with eco3's function, four-state runs, proofs of its synthesized tops and revised netlists and its
-checks on eco2's RTL among them. `signoff/pending` is empty.
+checks on eco2's RTL among them, and again on commit 24c44f4, which adds the run's records, alone in
+20 minutes. `signoff/pending` is empty.
 
 Open for eco3:
 
